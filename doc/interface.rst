@@ -214,10 +214,11 @@ The tags of the open samples of one pooling lane must differ.
 
 Throughput. Each slice pools one lookup every 32/``POOL_LANES`` cycles when its
 lanes are kept busy. Two limits lie outside the slices. A pooled sum takes 16
-beats on its lane, so samples of fewer than four lookups cannot keep that rate
-(a sample of one lookup takes 16 cycles). The single returned-row port carries
-one row every four cycles, so a miss ratio above 1/8 over all lanes throttles
-every slice to the rate of the returns.
+beats on its lane, so samples of fewer than ``POOL_LANES``/2 lookups cannot keep
+that rate (a sample of one lookup takes 16 cycles). The single returned-row port
+carries one row every four cycles against ``POOL_LANES``/4 lookups a cycle over
+the unit, so a miss ratio above 1/``POOL_LANES`` throttles every slice to the
+rate of the returns.
 
 Latency. A lookup that misses in an idle unit makes ``request_valid`` rise at
 most 9 cycles after the cycle in which it was transferred at the west pins.
@@ -352,7 +353,7 @@ it.
      - ``LINK``
      - RO
      - 0
-     - bit 0 lookup link up, bit 1 request link up, bits 15:8 slices swept
+     - bit 0 lookup link up, bit 1 request link up, bit 2 pooled link up, bits 15:8 slices swept
 
 Ordering. A configuration packet takes effect after every earlier packet on
 its lane has entered the slice of that lane. Packets on different lanes are
@@ -411,15 +412,22 @@ down r0 w1; down r1 w0; either r0), about 2,600 cycles of ``clk``. Then done
 is set, each fail bit shows whether that macro read a wrong value at least
 once, and the slices sweep and bring the links up. Done and fail are held in
 ``tck`` flops that only ``trst_n`` clears, so they survive a core reset. A
-start while a run is going on is ignored.
+start while a run is going on is ignored. A core reset during a run stops it,
+and that run then reads done 0 and running 0 with the fail bits of the last
+finished run.
+
+The instruction register captures 0b0001 in Capture-IR. Codes not in the table
+select ``BYPASS``. The IDCODE's manufacturer field (bits 11:1) is zero and is
+meant to be set at chip integration.
 
 Slice ports
 -----------
 
 ``emb_slice`` is hardened once and placed eight times. Its ports use the
 top's prefixes. Every output of the slice comes from a register, and every
-input is registered in the slice before it reaches logic, except where the
-table says otherwise.
+input is registered in the slice before it reaches logic, except
+``xbar_out_grant``, which addresses the row buffer directly so that the first
+beat leaves two cycles after the grant.
 
 .. list-table:: ``emb_slice`` ports
    :header-rows: 1

@@ -1,0 +1,230 @@
+Scaup-EMB design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in
+writing it and had only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets, and reported only the
+faults they could show with a failing case. Rows R1 to R20 come from that
+review, and each was fixed in the plan or is kept with its reason. Rows S1 to
+S4 come from a second review of the plan against the requirements.
+
+The last column names the bench run, model or flow record that covers each
+case. The bench runs are selected with ``test=NAME``, and ``make model`` runs
+the Murphi models ``miss_protocol`` and ``bucket_pipeline`` and the hub model
+``hub_pool_sim``. None of these exists yet, so every row is marked planned,
+and the column will be brought up to date as they land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Each crossbar source had a single output register ahead of arbitration.
+       A beat waiting for a busy destination held back rows for idle ones. An
+       8x8 switch with FIFO inputs saturates near 62% of its ports, about 6.5
+       cycles a lookup against the 4 needed at 8 pooling lanes.
+     - serious
+     - Each source keeps one queue for each destination. A request-grant-accept
+       matcher with at least two iterations grants whole rows before the
+       source reads its row buffer.
+     - ``make model`` (``hub_pool_sim``, at least 0.227 lookups a cycle per
+       slice), ``test=workload`` (``pool_rate_ratio``). Planned.
+   * - R2
+     - With K accumulator sets and no rule for opening samples, the rows of a
+       fifth open sample took the path to the pooling slice and waited there.
+       The rows that would close the first four samples waited behind them,
+       and nothing moved.
+     - serious
+     - Lane credits (``lookup_credit``). The dispatcher opens a sample only
+       with a credit for its pooling lane, so a released row always finds a
+       set.
+     - ``make model`` (``miss_protocol`` with lane credits), ``test=credits``
+       (more open samples offered than K). Planned.
+   * - R3
+     - The 9-cycle request latency was met only between slice ports. From
+       the west pin to the east pin the planned stages added up to 10 to 14
+       cycles.
+     - serious
+     - The latency is counted from the transfer at the west pins to
+       ``request_valid`` at the east pin, with 8 stages planned.
+     - ``test=latency`` (``request_latency_cycles``, goal at most 9). Planned.
+   * - R4
+     - The single 128-bit returned-row port takes four cycles a row, so it
+       carries 0.25 rows a cycle while the unit pools 2 lookups a cycle. Any
+       miss ratio above 1/8 throttles every slice.
+     - serious
+     - No change. The port is fixed by the requirements. The limit is stated
+       in the specification, and the sustained workload runs a warm cache with
+       at most 10% misses.
+     - ``test=workload``, which prints its miss ratio. Planned.
+   * - R5
+     - A sum takes 16 beats of 64 bits on its pooled lane, so a sample of
+       fewer than 4 lookups cannot be pooled at one lookup in 4 cycles.
+     - serious
+     - No change. Wider lanes would add to the wires that already load the
+       channels across the west column. The limit is stated, and the workload
+       uses samples of 4 to 16 lookups.
+     - ``test=workload``, ``test=directed`` (single-lookup samples at the
+       stated rate). Planned.
+   * - R6
+     - A core reset in mid-traffic cleared slots and credit counts while
+       requests and rows were still in flight. A reused slot received an old
+       row, and shard credits were counted twice.
+     - serious
+     - Link outputs that are low during reset. The engine drops this unit's
+       traffic while they are low, shard credits restart at zero, and
+       ``row_valid`` is ignored.
+     - ``test=core_reset`` (reset in mid-traffic, exact check of the first
+       sample after it, access in the first cycle after link-up). Planned.
+   * - R7
+     - BIST started with misses outstanding. Returned rows were written into
+       macros under test, and March data replaced cached rows that were hit
+       afterwards.
+     - serious
+     - BIST takes the links down and discards the cache. After the run the
+       buckets are swept as after a reset.
+     - ``test=bist_traffic``. Planned.
+   * - R8
+     - Two lookups to one full bucket in consecutive cycles. The second read
+       the bucket before the first wrote it back, so it could hit the way just
+       evicted or take the same victim slot.
+     - serious
+     - The merged bucket in flight replaces the second lookup's read data, and
+       its choice uses the slot table as the first insert left it.
+     - ``make model`` (``bucket_pipeline`` with this pair), ``test=directed``.
+       Planned.
+   * - R9
+     - The bucket SRAM is never written before use. After reset the first
+       lookups compare unknown tags, and control outputs go unknown in a
+       four-state simulation.
+     - serious
+     - A 256-cycle sweep to zero after every reset and BIST, with the links
+       down. A way hits only while the slot table names it as owner.
+     - Four-state Icarus reset run, ``test=core_reset`` (access in the first
+       cycle after link-up). Planned.
+   * - R10
+     - The floorplan had a 64 um spine between the slice rows, more than five
+       times the specification's limit of 12 um for a channel, taking 18% of
+       the die for about 15,000 cells.
+     - serious
+     - Eight slices in a ring around a central island of one slice's size.
+       Every channel is 12 um.
+     - Floorplan check script (channel widths, keep-out, orientations).
+       Planned.
+   * - R11
+     - In the spine floorplan about 1,400 wires had to pass the keep-out
+       against about 1,310 usable tracks, and that count left out scan, BIST
+       and configuration nets.
+     - serious
+     - Ring floorplan. The west-column crossing is counted with every net,
+       about 1,400 wires against 2,310 usable tracks on M2, M4 and M6, and the
+       channels stay free of cells. If it overflows, the slice leaves a band
+       of M6 free for the top.
+     - Global-route congestion record of the top in runs/. Planned.
+   * - R12
+     - The slice's standard-cell estimate of 3,300 um2 was below the area of
+       its own storage, about 8,800 flops, so the outline was too small.
+     - serious
+     - The slice is sized from its storage, about 17,100 um2 at 53%, and
+       planned at 158 x 108 um. The first synthesis re-derives it.
+     - First synthesis record in runs/ (cells and area). Planned.
+   * - R13
+     - Slice chains are equal only within two flops. Unit chains that each
+       took the same chain index from every slice could differ by 16.
+     - minor
+     - Unit chain ``i`` takes chain (``i`` + ``k``) mod 8 of the slice at ring
+       position ``k``.
+     - Floorplan check script (chain lengths), scan shift simulation on the
+       netlist. Planned.
+   * - R14
+     - A core reset after a failing BIST erased the fail bits, and a start bit
+       left set started BIST again after the reset.
+     - minor
+     - Done and fail are copied into ``tck`` flops that only ``trst_n``
+       clears. The start handshake ignores a start written before the reset.
+     - ``test=bist`` (core reset after a failing run, status read through the
+       TAP). Planned.
+   * - R15
+     - Fill beats must always be accepted, and they collided with release
+       reads in a single-port row-buffer bank.
+     - minor
+     - The bank is slot bit 0 xor beat bit 0, and each bank has a fill write
+       buffer.
+     - ``test=workload`` (throughput), ``test=random``. Planned.
+   * - R16
+     - Eviction and request building each needed bucket accesses of their own,
+       up to five a miss.
+     - minor
+     - Invalidation is lazy, through slot ownership. The staged request keeps
+       the row ID of its lookup.
+     - ``make model`` (``bucket_pipeline``), ``test=directed`` (burst of
+       misses only). Planned.
+   * - R17
+     - Sixteen staging FIFOs of full depth do not fit in flops, and shallow
+       ones stall on a burst of misses to one shard.
+     - minor
+     - One pool of staged entries, linked into 16 queues through a next field
+       in each entry.
+     - ``test=directed`` (burst of misses to one shard). Planned.
+   * - R18
+     - A configuration write overtook earlier lookups on its lane through the
+       short decoder path.
+     - minor
+     - A configuration packet takes effect only after every earlier packet on
+       its lane has entered the slice.
+     - ``test=config`` (write between lookups on one lane). Planned.
+   * - R19
+     - With a row's beats in any order the slice could not tell when the row
+       was complete.
+     - minor
+     - The interface requires beats 0 to 3 in consecutive cycles.
+     - ``test=random`` (the bench keeps the rule), assertion in the slice.
+       Planned.
+   * - R20
+     - With shard credits held only in the top, a slice whose next request was
+       for a shard without credit held back its 15 other queues.
+     - minor
+     - Each slice sees one credit bit for each shard and offers only requests
+       that can leave. The arbiter takes the offer, and ``request_taken``
+       follows one cycle later.
+     - ``test=credits`` (one shard starved of credits while the others flow).
+       Planned.
+   * - S1
+     - A row requested before a link drop returns after the link is back up
+       and fills a slot that a new miss has reused, with the wrong row.
+     - serious
+     - The engine discards every row requested before the link last fell. The
+       slice drops beats for slots that are not waiting for a row.
+     - ``test=core_reset`` (late rows after the link rises), ``make model``
+       (``miss_protocol``). Planned.
+   * - S2
+     - BIST entered in mid-traffic left open samples, release queues and hub
+       requests behind, and lane credits were issued only after a reset, so
+       the dispatcher had none after BIST.
+     - serious
+     - BIST entry applies the core reset to all functional state except the
+       BIST controller and the TAP. K credits are issued each time
+       ``lookup_link_up`` rises.
+     - ``test=bist_traffic``, ``test=tap_reset`` (run stopped by
+       ``trst_n``). Planned.
+   * - S3
+     - A reset or BIST cut a sum packet short, and the tensor cluster had no
+       way to know.
+     - serious
+     - A ``pooled_link_up`` output, low with the other links. The cluster
+       discards an unfinished sum packet when it falls.
+     - ``test=core_reset``, ``test=bist_traffic`` (link falls inside a sum
+       packet). Planned.
+   * - S4
+     - A status read that waited for a sample whose sample-end packet was
+       behind it on the same lane held the lane, so the sample never closed
+       and the lane deadlocked.
+     - serious
+     - A read waits only for sum packets whose first beat had left, and a
+       pending read never blocks later packets on its lane.
+     - ``test=config`` (read ahead of a sample end). Planned.
