@@ -208,8 +208,8 @@ Sample credits. A sample is open from its first lookup until its pooled sum has
 left the unit. The dispatcher may open a sample whose pooling lane is ``p`` only
 while it holds a credit for lane ``p``, and it spends that credit in doing so.
 The unit pulses ``lookup_credit[p]`` once for each sum packet whose last beat
-leaves pooled lane ``p``, and four times (one pulse a cycle) each time
-``lookup_link_up`` rises, so each pooling lane has at most K = 4 open samples.
+leaves pooled lane ``p``, and K = 8 times (one pulse a cycle) each time
+``lookup_link_up`` rises, so each pooling lane has at most eight open samples.
 The tags of the open samples of one pooling lane must differ.
 
 Throughput. Each slice pools one lookup every 32/``POOL_LANES`` cycles when its
@@ -294,7 +294,8 @@ in 256 cycles and the links rise about 265 cycles after ``rst_n`` rises.
 Nothing is transferred on any port while the links are down.
 
 TAP reset. ``trst_n`` is asynchronous and resets only the TAP and its BIST
-registers. Traffic goes on. If it lands during BIST, the run stops, the BIST
+registers. It must be held low for at least four ``clk`` cycles, so that the
+core side sees it. Traffic goes on. If it lands during BIST, the run stops, the BIST
 done and fail bits read zero, and the unit reinitializes as after BIST.
 
 Configuration registers
@@ -399,7 +400,7 @@ bits.
      - 33 bits: bits 31:0 macro mask, bit 32 start
    * - 0x9
      - ``BIST_STATUS``
-     - 66 bits, read only: bits 31:0 fail per macro, bit 32 done, bit 33 running, bits 65:34 the mask of the last run
+     - 66 bits, read only: bits 31:0 fail per macro, bit 32 done, bit 33 running, bits 65:34 the mask of the last finished run
    * - 0xF
      - ``BYPASS``
      - 1 bit

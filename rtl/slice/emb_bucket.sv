@@ -1,0 +1,356 @@
+// Bucket read-modify-write: sweep, bucket read, tag match, and the hit, join or insert decision.
+module emb_bucket (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  output logic         sweep_active,
+  output logic [7:0]   sweep_address,
+  output logic         swept,
+
+  input  logic         head_valid,
+  input  logic [31:0]  head_row,
+  input  logic [15:0]  head_tag,
+  output logic         head_take,
+  input  logic [2:0]   shard_field,
+
+  output logic         bucket_ce,
+  output logic         bucket_we,
+  output logic [7:0]   bucket_addr,
+  output logic [127:0] bucket_wdata,
+  input  logic [127:0] bucket_rdata,
+
+  // slot table
+  output logic [6:0]   match_slot,
+  input  logic         match_live,
+  input  logic         match_filled,
+  input  logic         match_pin_full,
+  input  logic [7:0]   match_owner_bucket,
+  input  logic [1:0]   match_owner_way,
+  output logic [27:0]  way_slots,
+  input  logic [3:0]   way_evictable,
+  input  logic         spare_slot_valid,
+  input  logic [6:0]   spare_slot,
+  input  logic         head_busy,
+  input  logic [7:0]   slot_head,
+
+  output logic         use_valid,
+  output logic         use_append,
+  output logic [6:0]   use_slot,
+  output logic [7:0]   use_head,
+  output logic         alloc_valid,
+  output logic         alloc_spare,
+  output logic [6:0]   alloc_slot,
+  output logic [7:0]   alloc_bucket,
+  output logic [1:0]   alloc_way,
+  output logic [7:0]   alloc_head,
+
+  // waiter list
+  input  logic         spare_valid,
+  input  logic [7:0]   spare_entry,
+  output logic         append_valid,
+  output logic         append_last,
+  output logic [7:0]   append_next,
+  output logic [15:0]  append_tag,
+
+  // release of hits on filled slots
+  input  logic         hit_space,
+  output logic         hit_valid,
+  output logic [6:0]   hit_slot,
+  output logic [15:0]  hit_tag,
+
+  // staged request
+  input  logic         stage_space,
+  output logic         stage_valid,
+  output logic [31:0]  stage_row,
+  output logic [6:0]   stage_slot,
+  output logic [3:0]   stage_shard,
+
+  output logic         count_hit,
+  output logic         count_miss,
+  output logic         busy
+);
+
+  // SWEEP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_address <= 8'd0;
+      swept <= 1'b0;
+    end else if (sweep_active) begin
+      sweep_address <= sweep_address + 8'd1;
+      if (sweep_address == 8'd255) begin
+        sweep_active <= 1'b0;
+        swept <= 1'b1;
+      end
+    end
+  end
+
+  // READ STAGE
+  logic [7:0]  head_bucket;
+  logic [23:0] head_btag;
+  logic [3:0]  head_shard;
+
+  emb_hash u_hash (
+    .row    (head_row),
+    .bucket (head_bucket),
+    .tag    (head_btag)
+  );
+
+  always_comb begin
+    head_shard = 4'd0;
+    for (int f = 0; f < 8; f++) begin
+      if (shard_field == 3'(f)) begin
+        head_shard = head_row[4*f +: 4];
+      end
+    end
+  end
+
+  logic         match_valid;       // lookup whose bucket read is in flight or retried
+  logic         match_data;        // its read data is on bucket_rdata in this cycle
+  logic [31:0]  match_row;
+  logic [15:0]  match_tag;
+  logic [7:0]   match_bucket;
+  logic [23:0]  match_btag;
+  logic [3:0]   match_shard;
+
+  logic         decide_valid;
+  logic         decide_go;
+  logic         write_valid;
+  logic [7:0]   write_bucket;
+  logic [127:0] write_data;
+
+  // The lookup waiting for its match moves on only into an empty decision stage, so the one
+  // insert that can land after its read is the write issued in the same cycle as its data.
+  logic match_move;
+  logic read_retry;
+
+  assign match_move = match_valid && match_data && !decide_valid;
+  assign read_retry = match_valid && !match_move;
+  assign head_take = head_valid && swept && !match_valid && !write_valid;
+
+  always_comb begin
+    bucket_ce = 1'b0;
+    bucket_we = 1'b0;
+    bucket_addr = head_bucket;
+    bucket_wdata = write_data;
+    if (sweep_active) begin
+      bucket_ce = 1'b1;
+      bucket_we = 1'b1;
+      bucket_addr = sweep_address;
+      bucket_wdata = '0;
+    end else if (write_valid) begin
+      bucket_ce = 1'b1;
+      bucket_we = 1'b1;
+      bucket_addr = write_bucket;
+    end else if (read_retry) begin
+      bucket_ce = 1'b1;
+      bucket_addr = match_bucket;
+    end else if (head_take) begin
+      bucket_ce = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+      match_data <= 1'b0;
+    end else begin
+      if (head_take) begin
+        match_valid <= 1'b1;
+      end else if (match_move) begin
+        match_valid <= 1'b0;
+      end
+      match_data <= !sweep_active && !write_valid && (read_retry || head_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      match_row <= head_row;
+      match_tag <= head_tag;
+      match_bucket <= head_bucket;
+      match_btag <= head_btag;
+      match_shard <= head_shard;
+    end
+  end
+
+  // MATCH STAGE
+  // Same-bucket check: data read before the write of this cycle is replaced by the merged bucket.
+  logic [127:0] view;
+  logic [3:0]   way_match;
+  logic         any_match;
+  logic [1:0]   first_way;
+
+  assign view = (write_valid && write_bucket == match_bucket) ? write_data : bucket_rdata;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_match[w] = view[32*w + 31] && (view[32*w +: 24] == match_btag);
+    end
+    any_match = |way_match;
+    first_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (way_match[w]) begin
+        first_way = 2'(w);
+      end
+    end
+  end
+
+  logic [31:0]  decide_row;
+  logic [15:0]  decide_tag;
+  logic [7:0]   decide_bucket;
+  logic [23:0]  decide_btag;
+  logic [3:0]   decide_shard;
+  logic [127:0] decide_data;
+  logic         decide_match;
+  logic [1:0]   decide_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_valid <= 1'b0;
+    end else if (match_move) begin
+      decide_valid <= 1'b1;
+    end else if (decide_go) begin
+      decide_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (match_move) begin
+      decide_row <= match_row;
+      decide_tag <= match_tag;
+      decide_bucket <= match_bucket;
+      decide_btag <= match_btag;
+      decide_shard <= match_shard;
+      decide_data <= view;
+      decide_match <= any_match;
+      decide_way <= first_way;
+    end
+  end
+
+  // DECISION STAGE
+  logic [3:0]  way_valid;
+  logic [6:0]  way_slot [4];
+  logic        owned;
+  logic        hit;
+  logic        hit_filled;
+  logic        hit_pending;
+  logic        open_way_found;
+  logic [1:0]  open_way;
+  logic        reuse_found;
+  logic [1:0]  reuse_way;
+  logic        insert_spare;
+  logic        insert_ok;
+  logic [1:0]  insert_way;
+  logic [6:0]  insert_slot;
+  logic        miss;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_valid[w] = decide_data[32*w + 31];
+      way_slot[w] = decide_data[32*w + 24 +: 7];
+      way_slots[7*w +: 7] = way_slot[w];
+    end
+  end
+
+  assign match_slot = way_slot[decide_way];
+  assign owned = match_live && match_owner_bucket == decide_bucket && match_owner_way == decide_way;
+  assign hit = decide_match && owned;
+  assign hit_filled = hit && match_filled;
+  assign hit_pending = hit && !match_filled;
+  assign miss = !hit;
+
+  // Way for an insert. A way whose tag matched without ownership is stale and is reused first, so
+  // that a bucket never holds one tag twice. Next come invalid ways; both take the spare slot. Last
+  // comes a way whose slot is filled and unpinned, and that slot is taken over.
+  always_comb begin
+    open_way_found = decide_match || !(&way_valid);
+    open_way = decide_way;
+    if (!decide_match) begin
+      for (int w = 3; w >= 0; w--) begin
+        if (!way_valid[w]) begin
+          open_way = 2'(w);
+        end
+      end
+    end
+    reuse_found = |(way_evictable & way_valid);
+    reuse_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (way_evictable[w] && way_valid[w]) begin
+        reuse_way = 2'(w);
+      end
+    end
+    insert_spare = open_way_found && spare_slot_valid;
+    insert_ok = insert_spare || reuse_found;
+    insert_way = insert_spare ? open_way : reuse_way;
+    insert_slot = insert_spare ? spare_slot : way_slot[reuse_way];
+  end
+
+  assign decide_go = decide_valid && (
+      (hit_filled && hit_space && !match_pin_full) ||
+      (hit_pending && spare_valid && !match_pin_full && !head_busy) ||
+      (miss && insert_ok && spare_valid && stage_space));
+
+  // SLOT TABLE AND WAITER UPDATES
+  assign use_valid = decide_go && hit;
+  assign use_append = hit_pending;
+  assign use_slot = match_slot;
+  assign use_head = spare_entry;
+
+  assign alloc_valid = decide_go && miss;
+  assign alloc_spare = insert_spare;
+  assign alloc_slot = insert_slot;
+  assign alloc_bucket = decide_bucket;
+  assign alloc_way = insert_way;
+  assign alloc_head = spare_entry;
+
+  assign append_valid = decide_go && !hit_filled;
+  assign append_last = miss;
+  assign append_next = slot_head;
+  assign append_tag = decide_tag;
+
+  assign hit_valid = decide_go && hit_filled;
+  assign hit_slot = match_slot;
+  assign hit_tag = decide_tag;
+
+  // MERGED BUCKET
+  logic [127:0] merged;
+
+  always_comb begin
+    merged = decide_data;
+    for (int w = 0; w < 4; w++) begin
+      if (insert_way == 2'(w)) begin
+        merged[32*w +: 32] = {1'b1, insert_slot, decide_btag};
+      end else if (decide_match && decide_way == 2'(w)) begin
+        merged[32*w + 31] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      stage_valid <= 1'b0;
+      count_hit <= 1'b0;
+      count_miss <= 1'b0;
+    end else begin
+      write_valid <= alloc_valid;
+      stage_valid <= alloc_valid;
+      count_hit <= use_valid;
+      count_miss <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      write_bucket <= decide_bucket;
+      write_data <= merged;
+      stage_row <= decide_row;
+      stage_slot <= insert_slot;
+      stage_shard <= decide_shard;
+    end
+  end
+
+  assign busy = match_valid || decide_valid || write_valid || stage_valid;
+
+endmodule

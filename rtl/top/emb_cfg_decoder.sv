@@ -1,0 +1,171 @@
+// Configuration decoder: one packet at a time from the lanes, slice and top registers.
+module emb_cfg_decoder
+  import emb_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // LANES
+  input  logic [SLICES-1:0]              offer,
+  input  logic [SLICES-1:0]              offer_write,
+  input  logic [SLICES*TAG_BITS-1:0]     offer_addr,
+  input  logic [SLICES*32-1:0]           offer_wdata,
+  output logic [SLICES-1:0]              taken,
+  output logic [SLICES-1:0]              status_valid,
+  output logic [TAG_BITS-1:0]            status_addr,
+  output logic [31:0]                    status_data,
+
+  // SLICE REGISTER BUS
+  output logic [SLICES-1:0]              cfg_valid,
+  output logic                           cfg_write,
+  output logic [7:0]                     cfg_addr,
+  output logic [31:0]                    cfg_wdata,
+  input  logic [SLICES*32-1:0]           cfg_rdata,
+
+  // TOP REGISTER SOURCES
+  input  logic                           link_up,
+  input  logic [SLICES-1:0]              slices_swept
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD,
+    ISSUE,
+    WAIT_FIRST,
+    WAIT_SECOND,
+    CAPTURE,
+    ANSWER
+  } state_t;
+
+  state_t              state;
+  logic [SLICES-1:0]   priority_mask;
+  logic [SLICES-1:0]   pick;
+  logic [2:0]          lane;
+  logic                command_write;
+  logic [TAG_BITS-1:0] command_addr;
+  logic [31:0]         command_wdata;
+
+  // LANE ARBITRATION
+  always_comb begin
+    logic [SLICES-1:0] masked;
+    logic              found;
+    masked = offer & priority_mask;
+    pick = '0;
+    found = 1'b0;
+    for (int i = 0; i < SLICES; i++) begin
+      if (masked[i] && !found) begin
+        pick[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    for (int i = 0; i < SLICES; i++) begin
+      if (offer[i] && !found) begin
+        pick[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  // DECODE
+  logic [3:0]  target;
+  logic        mapped;
+  logic        to_slice;
+  logic [31:0] top_value;
+
+  assign target = command_addr[15:12];
+  assign mapped = (command_addr[11:8] == 4'd0);
+  assign to_slice = mapped && !target[3];
+
+  always_comb begin
+    top_value = 32'd0;
+    if (mapped && (target == TARGET_TOP)) begin
+      case (command_addr[7:0])
+        REG_UNIT_ID: top_value = UNIT_ID;
+        REG_LINK:    top_value = {16'd0, slices_swept, 6'd0, link_up, link_up};
+        default:     top_value = 32'd0;
+      endcase
+    end
+  end
+
+  // SEQUENCE
+  // The decoder goes back to IDLE only after an answer has entered its
+  // lane's status queue, so the lane's room check at the next pick is exact.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      priority_mask <= '1;
+      taken <= '0;
+      cfg_valid <= '0;
+      status_valid <= '0;
+    end else begin
+      taken <= '0;
+      cfg_valid <= '0;
+      status_valid <= '0;
+      case (state)
+        IDLE: begin
+          if (|offer) begin
+            taken <= pick;
+            for (int i = 0; i < SLICES; i++) begin
+              priority_mask[i] <= |(pick & SLICES'((1 << i) - 1));
+            end
+            state <= LOAD;
+          end
+        end
+        LOAD: begin
+          state <= ISSUE;
+        end
+        ISSUE: begin
+          if (to_slice) begin
+            cfg_valid[target[2:0]] <= 1'b1;
+            state <= command_write ? IDLE : WAIT_FIRST;
+          end else if (command_write) begin
+            state <= IDLE;
+          end else begin
+            status_valid[lane] <= 1'b1;
+            state <= ANSWER;
+          end
+        end
+        WAIT_FIRST: begin
+          state <= WAIT_SECOND;
+        end
+        WAIT_SECOND: begin
+          state <= CAPTURE;
+        end
+        CAPTURE: begin
+          status_valid[lane] <= 1'b1;
+          state <= ANSWER;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // COMMAND AND ANSWER REGISTERS
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      for (int i = 0; i < SLICES; i++) begin
+        if (pick[i]) begin
+          lane <= 3'(i);
+        end
+      end
+    end
+    if (state == LOAD) begin
+      command_write <= offer_write[lane];
+      command_addr <= offer_addr[lane*TAG_BITS +: TAG_BITS];
+      command_wdata <= offer_wdata[lane*32 +: 32];
+    end
+    if (state == ISSUE) begin
+      cfg_write <= command_write;
+      cfg_addr <= command_addr[7:0];
+      cfg_wdata <= command_wdata;
+      status_addr <= command_addr;
+      status_data <= top_value;
+    end
+    if (state == CAPTURE) begin
+      status_data <= cfg_rdata[target[2:0]*32 +: 32];
+    end
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+// Core reset synchronizer, reset pipeline to the slices and link state.
+module emb_reset_ctrl
+  import emb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,           // pin, asynchronous
+  input  logic              test_mode,
+  input  logic              bist_active,
+  input  logic [SLICES-1:0] slice_link_up,
+
+  output logic              core_rst_n,      // BIST controller and TAP crossing
+  output logic              func_rst_n,      // every other top flop
+  output logic [SLICES-1:0] slice_rst_n,
+  output logic              link_up,
+  output logic              lookup_link_up,
+  output logic              pooled_link_up,
+  output logic              request_link_up,
+  output logic [SLICES-1:0] slices_swept
+);
+
+  // RESET SYNCHRONIZER
+  // Scan test drives the reset straight from the pin, so the synchronizer
+  // flops can sit in a chain without holding the design in reset.
+  logic rst_sync_n;
+
+  emb_sync u_rst_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (rst_sync_n)
+  );
+
+  assign core_rst_n = test_mode ? rst_n : rst_sync_n;
+
+  // RESET PIPELINE
+  logic func_rst_q;
+
+  always_ff @(posedge clk) begin
+    func_rst_q <= core_rst_n && !bist_active;
+  end
+
+  assign func_rst_n = func_rst_q;
+
+  // One flop a slice, placed toward that slice's corner of the island.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLICES; k++) begin
+      slice_rst_n[k] <= core_rst_n && !bist_active;
+    end
+  end
+
+  // LINK STATE
+  logic [SLICES-1:0] swept_q;
+  logic              link_next;
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_q) begin
+      swept_q <= '0;
+    end else begin
+      swept_q <= slice_link_up;
+    end
+  end
+
+  assign slices_swept = swept_q;
+  assign link_next = func_rst_q && (&swept_q);
+
+  always_ff @(posedge clk) begin
+    link_up <= link_next;
+    lookup_link_up <= link_next;
+    pooled_link_up <= link_next;
+    request_link_up <= link_next;
+  end
+
+endmodule

@@ -1,0 +1,294 @@
+// One west lane: lookup and pooled port registers, status merge and lane credits.
+module emb_west_port
+  import emb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   link_up,
+
+  // LOOKUP PINS
+  input  logic                   lookup_valid,
+  input  logic [1:0]             lookup_kind,
+  input  logic [ROW_ID_BITS-1:0] lookup_row,
+  input  logic [TAG_BITS-1:0]    lookup_tag,
+  output logic                   lookup_ready,
+  output logic                   lookup_credit,
+
+  // POOLED PINS
+  output logic                   pooled_valid,
+  output logic [1:0]             pooled_kind,
+  output logic                   pooled_last,
+  output logic [TAG_BITS-1:0]    pooled_tag,
+  output logic [POOLED_BITS-1:0] pooled_data,
+  input  logic                   pooled_ready,
+
+  // SLICE LOOKUP LANE
+  output logic                   slice_lookup_valid,
+  output logic [1:0]             slice_lookup_kind,
+  output logic [ROW_ID_BITS-1:0] slice_lookup_row,
+  output logic [TAG_BITS-1:0]    slice_lookup_tag,
+  input  logic                   slice_lookup_ready,
+
+  // SLICE POOLED LANE
+  input  logic                   slice_pooled_valid,
+  input  logic                   slice_pooled_last,
+  input  logic [TAG_BITS-1:0]    slice_pooled_tag,
+  input  logic [POOLED_BITS-1:0] slice_pooled_data,
+  output logic                   slice_pooled_ready,
+
+  // CONFIGURATION DECODER
+  output logic                   cfg_offer,
+  output logic                   cfg_offer_write,
+  output logic [TAG_BITS-1:0]    cfg_offer_addr,
+  output logic [31:0]            cfg_offer_wdata,
+  input  logic                   cfg_taken,        // pops the head in this cycle
+  input  logic                   status_valid,
+  input  logic [TAG_BITS-1:0]    status_addr,
+  input  logic [31:0]            status_data
+);
+
+  // LOOKUP PORT REGISTER
+  // Two entries with a registered ready. The head entry drives the slice
+  // lane, so a configuration packet reaches the decoder only once every
+  // earlier packet of the lane has been taken by the slice.
+  logic                   head_valid;
+  logic [1:0]             head_kind;
+  logic [ROW_ID_BITS-1:0] head_row;
+  logic [TAG_BITS-1:0]    head_tag;
+  logic                   spare_valid;
+  logic [1:0]             spare_kind;
+  logic [ROW_ID_BITS-1:0] spare_row;
+  logic [TAG_BITS-1:0]    spare_tag;
+  logic                   ready_q;
+  logic                   push;
+  logic                   head_is_cfg;
+  logic                   head_pop;
+  logic                   head_load;
+  logic                   spare_valid_next;
+  logic                   status_room;
+
+  assign push = lookup_valid && ready_q;
+  assign head_is_cfg = head_kind[1];
+  assign head_pop = head_valid && (head_is_cfg ? cfg_taken : slice_lookup_ready);
+  assign head_load = !head_valid || head_pop;
+
+  always_comb begin
+    spare_valid_next = spare_valid;
+    if (head_load) begin
+      spare_valid_next = spare_valid && push;
+    end else if (push) begin
+      spare_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= spare_valid || push;
+      end
+      spare_valid <= spare_valid_next;
+      ready_q <= link_up && !spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (spare_valid) begin
+        head_kind <= spare_kind;
+        head_row <= spare_row;
+        head_tag <= spare_tag;
+      end else begin
+        head_kind <= lookup_kind;
+        head_row <= lookup_row;
+        head_tag <= lookup_tag;
+      end
+    end
+    if (push && (spare_valid || !head_load)) begin
+      spare_kind <= lookup_kind;
+      spare_row <= lookup_row;
+      spare_tag <= lookup_tag;
+    end
+  end
+
+  assign lookup_ready = ready_q;
+
+  assign slice_lookup_valid = head_valid && !head_is_cfg;
+  assign slice_lookup_kind = head_kind;
+  assign slice_lookup_row = head_row;
+  assign slice_lookup_tag = head_tag;
+
+  // Reads wait at the head until their answer has a place in the status queue.
+  assign cfg_offer = head_valid && head_is_cfg && (!head_kind[0] || status_room);
+  assign cfg_offer_write = !head_kind[0];
+  assign cfg_offer_addr = head_tag;
+  assign cfg_offer_wdata = head_row;
+
+  // SUM BEATS FROM THE SLICE
+  logic                   sum_valid;
+  logic                   sum_last;
+  logic [TAG_BITS-1:0]    sum_tag;
+  logic [POOLED_BITS-1:0] sum_data;
+  logic                   sum_spare_valid;
+  logic                   sum_spare_last;
+  logic [TAG_BITS-1:0]    sum_spare_tag;
+  logic [POOLED_BITS-1:0] sum_spare_data;
+  logic                   sum_ready_q;
+  logic                   sum_push;
+  logic                   sum_pop;
+  logic                   sum_load;
+  logic                   sum_spare_valid_next;
+
+  assign sum_push = slice_pooled_valid && sum_ready_q;
+  assign sum_load = !sum_valid || sum_pop;
+
+  always_comb begin
+    sum_spare_valid_next = sum_spare_valid;
+    if (sum_load) begin
+      sum_spare_valid_next = sum_spare_valid && sum_push;
+    end else if (sum_push) begin
+      sum_spare_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_spare_valid <= 1'b0;
+      sum_ready_q <= 1'b0;
+    end else begin
+      if (sum_load) begin
+        sum_valid <= sum_spare_valid || sum_push;
+      end
+      sum_spare_valid <= sum_spare_valid_next;
+      sum_ready_q <= !sum_spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_load) begin
+      if (sum_spare_valid) begin
+        sum_last <= sum_spare_last;
+        sum_tag <= sum_spare_tag;
+        sum_data <= sum_spare_data;
+      end else begin
+        sum_last <= slice_pooled_last;
+        sum_tag <= slice_pooled_tag;
+        sum_data <= slice_pooled_data;
+      end
+    end
+    if (sum_push && (sum_spare_valid || !sum_load)) begin
+      sum_spare_last <= slice_pooled_last;
+      sum_spare_tag <= slice_pooled_tag;
+      sum_spare_data <= slice_pooled_data;
+    end
+  end
+
+  assign slice_pooled_ready = sum_ready_q;
+
+  // STATUS QUEUE
+  logic [1:0]          status_count;
+  logic                status_write_index;
+  logic                status_read_index;
+  logic [TAG_BITS-1:0] status_addr_q [2];
+  logic [31:0]         status_data_q [2];
+  logic                status_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_count <= '0;
+      status_write_index <= 1'b0;
+      status_read_index <= 1'b0;
+    end else begin
+      status_count <= status_count + 2'(status_valid) - 2'(status_pop);
+      if (status_valid) begin
+        status_write_index <= !status_write_index;
+      end
+      if (status_pop) begin
+        status_read_index <= !status_read_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_valid) begin
+      status_addr_q[status_write_index] <= status_addr;
+      status_data_q[status_write_index] <= status_data;
+    end
+  end
+
+  assign status_room = (status_count != 2'd2);
+
+  // POOLED PORT REGISTER
+  // A status answer may take the port between sum packets, never inside
+  // one, because the tensor cluster assembles a sum from consecutive beats.
+  logic in_sum;
+  logic out_load;
+  logic take_status;
+  logic take_sum;
+
+  assign out_load = !pooled_valid || pooled_ready;
+  assign take_status = !in_sum && (status_count != 2'd0);
+  assign take_sum = !take_status && sum_valid;
+  assign status_pop = out_load && link_up && take_status;
+  assign sum_pop = out_load && link_up && take_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pooled_valid <= 1'b0;
+      in_sum <= 1'b0;
+    end else if (out_load) begin
+      pooled_valid <= link_up && (take_status || take_sum);
+      if (sum_pop) begin
+        in_sum <= !sum_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (take_status) begin
+        pooled_kind <= POOLED_STATUS;
+        pooled_last <= 1'b1;
+        pooled_tag <= status_addr_q[status_read_index];
+        pooled_data <= {32'd0, status_data_q[status_read_index]};
+      end else begin
+        pooled_kind <= POOLED_SUM;
+        pooled_last <= sum_last;
+        pooled_tag <= sum_tag;
+        pooled_data <= sum_data;
+      end
+    end
+  end
+
+  // LANE CREDITS
+  // K credits go out one a cycle when the link rises, then one for each
+  // sum packet whose last beat leaves the lane.
+  localparam int PENDING_BITS = $clog2(2 * OPEN_SAMPLES);
+
+  logic                    link_seen;
+  logic [PENDING_BITS-1:0] credit_pending;
+  logic       sum_done;
+  logic       link_rise;
+  logic       credit_send;
+
+  assign sum_done = pooled_valid && pooled_ready && (pooled_kind == POOLED_SUM) && pooled_last;
+  assign link_rise = link_up && !link_seen;
+  assign credit_send = (credit_pending != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      link_seen <= 1'b0;
+      credit_pending <= '0;
+      lookup_credit <= 1'b0;
+    end else begin
+      link_seen <= 1'b1;
+      credit_pending <= credit_pending + PENDING_BITS'(sum_done) + (link_rise ? PENDING_BITS'(OPEN_SAMPLES) : '0) - PENDING_BITS'(credit_send);
+      lookup_credit <= credit_send;
+    end
+  end
+
+endmodule
