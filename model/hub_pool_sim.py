@@ -230,7 +230,7 @@ def main():
               f"pool_lanes={args.pool_lanes} open_samples={args.open_samples}")
 
     # The plan's matcher has two iterations, so the goal applies to rga2.
-    goal = args.goal * 8 / args.pool_lanes
+    goal = args.goal * args.pool_lanes / 8
     if rates["rga2"] < goal:
         print(f"FAIL rga2 gives {rates['rga2']:.4f} lookups a cycle per slice, goal {goal:.4f}")
         raise SystemExit(1)
