@@ -1,0 +1,37 @@
+include = "signoff/emb_slice.limits.toml"
+design = "designs/emb_slice.json"
+
+[files]
+synth = "build/emb_slice/synth.v"
+odb = "build/emb_slice/final.odb"
+gds = "build/emb_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emb_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emb_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/emb_slice/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/emb_slice/bist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"

@@ -1,0 +1,44 @@
+include = "signoff/scaup_emb.limits.toml"
+design = "designs/scaup_emb.json"
+patience = 4
+
+[files]
+synth = "build/scaup_emb/synth.v"
+odb = "build/scaup_emb/final.odb"
+gds = "build/scaup_emb/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scaup_emb/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scaup_emb/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/scaup_emb/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/scaup_emb/bist.sdc"]
+
+[[macro]]
+name = "emb_slice"
+lef = "build/emb_slice/views/emb_slice.lef"
+gds = "build/emb_slice/final.gds"
+lib = { slow = "build/emb_slice/views/emb_slice_slow.lib", fast = "build/emb_slice/views/emb_slice_fast.lib", typical = "build/emb_slice/views/emb_slice_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
