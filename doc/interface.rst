@@ -208,8 +208,8 @@ Sample credits. A sample is open from its first lookup until its pooled sum has
 left the unit. The dispatcher may open a sample whose pooling lane is ``p`` only
 while it holds a credit for lane ``p``, and it spends that credit in doing so.
 The unit pulses ``lookup_credit[p]`` once for each sum packet whose last beat
-leaves pooled lane ``p``, and K = 8 times (one pulse a cycle) each time
-``lookup_link_up`` rises, so each pooling lane has at most eight open samples.
+leaves pooled lane ``p``, and K = 6 times (one pulse a cycle) each time
+``lookup_link_up`` rises, so each pooling lane has at most six open samples.
 The tags of the open samples of one pooling lane must differ.
 
 Throughput. Each slice pools one lookup every 32/``POOL_LANES`` cycles when its

@@ -235,7 +235,30 @@ a credit (``--dispatch credited``) reaches 0.2232 at K = 4, still short. The
 goal is met from K = 6 (0.2305 with two iterations), and K = 8 gives a margin of
 6%. Seeds 2 and 3 agree within 0.002.
 
-K was therefore raised from 4 to 8. The accumulators grow from about 4,100 to
-about 8,200 flops a slice, so the slice outline is derived again from the
-synthesis at K = 8. ``make model`` reads K from the package and fails while the
+K was therefore raised above 4. The first synthesis then set ``POOL_LANES``
+to 4 (see the run records), and at 4 lanes the model gives the figures below,
+from which K = 6 was chosen for its margin over the goal. ``make model`` reads K from the package and fails while the
 hub model misses the goal.
+
+At ``POOL_LANES`` = 4 (two iterations, 20,000 cycles after 2,000 of warm-up,
+``python3 model/hub_pool_sim.py --pool-lanes 4 --open-samples K --seed N``),
+the goal is 0.1125 lookups a cycle per slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - seed 1
+     - seed 2
+   * - 4
+     - 0.1161
+     - 0.1165
+   * - 6
+     - 0.1198
+     - 0.1196
+   * - 8
+     - 0.1215
+     -
+
+K = 4 meets the goal by 3%, too little for the latencies that the RTL adds to
+the model's, and K = 6 by 6%.

@@ -3,6 +3,7 @@ MODEL_DIR := $(BUILD)/model
 MODEL_THREADS ?= 2
 MURPHI_MODELS := miss_protocol bucket_pipeline
 MODEL_OPEN_SAMPLES := $(shell sed -n 's/.*OPEN_SAMPLES *= *\([0-9]*\);.*/\1/p' rtl/common/emb_pkg.sv)
+MODEL_POOL_LANES := $(shell sed -n 's/.*POOL_LANES *= *\([0-9]*\);.*/\1/p' rtl/common/emb_pkg.sv)
 
 .PHONY: model
 model: ## check the Murphi models and run the hub and pooling model (outside CI)
@@ -19,4 +20,4 @@ model: ## check the Murphi models and run the hub and pooling model (outside CI)
 	  echo "PASS $$name: $$(grep -E '^[[:space:]]*[0-9]+ states,' $(MODEL_DIR)/$$name.log | sed 's/^[[:space:]]*//') ($$seconds s wall)"; \
 	  grep -E 'cover .* hit' $(MODEL_DIR)/$$name.log | sed 's/^[[:space:]]*/  /' || true; \
 	done
-	set -o pipefail; python3 model/hub_pool_sim.py --pool-lanes 8 --open-samples $(MODEL_OPEN_SAMPLES) | tee $(MODEL_DIR)/hub_pool_sim.log
+	set -o pipefail; python3 model/hub_pool_sim.py --pool-lanes $(MODEL_POOL_LANES) --open-samples $(MODEL_OPEN_SAMPLES) | tee $(MODEL_DIR)/hub_pool_sim.log

@@ -10,8 +10,8 @@ package emb_pkg;
   localparam int WAITERS = 256;
   localparam int ROW_BEATS = 4;
   localparam int ROW_ELEMENTS = 32;
-  localparam int OPEN_SAMPLES = 8;  // K, sample credits per pooling lane
-  localparam int POOL_LANES = 8;    // BF16 adds a cycle in each slice
+  localparam int OPEN_SAMPLES = 6;  // K, sample credits per pooling lane
+  localparam int POOL_LANES = 4;    // BF16 adds a cycle in each slice
   localparam int ROW_CYCLES = ROW_ELEMENTS / POOL_LANES;
   localparam int POOLED_BEATS = 16;
   localparam int MAX_SHARD_CREDITS = 63;
