@@ -1,0 +1,42 @@
+# FLOORPLAN AND SCAN TARGETS
+CHECK_DIR := $(BUILD)/check
+CHECK_SLICE_PLACE ?= $(BUILD)/emb_slice/place.odb
+CHECK_SLICE_FLOORPLAN ?= $(BUILD)/emb_slice/floorplan.odb
+CHECK_TOP_PLACE ?= $(BUILD)/scaup_emb/place.odb
+CHECK_TOP_BUMPS ?= $(BUILD)/scaup_emb/bumps.csv
+CHECK_SLICE_SETTINGS = flow/emb_slice/config.mk mk/flow_slice.mk $(sort $(wildcard flow/emb_slice/*.tcl flow/common/*.tcl))
+CHECK_TOP_SETTINGS = flow/scaup_emb/config.mk mk/flow_top.mk $(sort $(wildcard flow/scaup_emb/*.tcl))
+CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 1 tests/check_floorplan.tcl
+
+check_slice = CHECK_LEVEL=emb_slice CHECK_PLACE_DB=$(1) CHECK_FLOORPLAN_DB=$(CHECK_SLICE_FLOORPLAN) \
+  CHECK_SETTINGS="$(CHECK_SLICE_SETTINGS)" $(CHECK_OPENROAD)
+check_top = CHECK_LEVEL=scaup_emb CHECK_PLACE_DB=$(CHECK_TOP_PLACE) CHECK_BUMPS=$(CHECK_TOP_BUMPS) \
+  CHECK_SLICE_DB=$(CHECK_SLICE_PLACE) CHECK_SETTINGS="$(CHECK_TOP_SETTINGS)" $(CHECK_OPENROAD)
+
+.PHONY: check-floorplan
+check-floorplan: ## placed databases and flow settings against the floorplan and scan targets
+	@mkdir -p $(CHECK_DIR)
+	@set -o pipefail; status=0; \
+	$(call check_slice,$(CHECK_SLICE_PLACE)) 2>&1 | tee $(CHECK_DIR)/floorplan_emb_slice.log || status=1; \
+	$(check_top) 2>&1 | tee $(CHECK_DIR)/floorplan_scaup_emb.log || status=1; \
+	exit $$status
+
+# FAULT CASE
+# One fakeram of a copy of the placed slice is mirrored in place. The check
+# must pass the orientation item on the original and fail it on the copy.
+CHECK_FAULT_DB := $(CHECK_DIR)/fault_macro_turned.odb
+
+.PHONY: check-floorplan-fault
+check-floorplan-fault: ## the floorplan check must fail on a slice with one macro turned away from the logic
+	@mkdir -p $(CHECK_DIR)
+	FAULT_SOURCE_DB=$(CHECK_SLICE_PLACE) FAULT_RESULT_DB=$(CHECK_FAULT_DB) \
+	  openroad -exit -no_init -no_splash -threads 1 tests/cases/floorplan_macro_turned.tcl
+	@$(call check_slice,$(CHECK_SLICE_PLACE)) > $(CHECK_DIR)/fault_original.log 2>&1 || true
+	@grep -q '^PASS slice_macro_orientation:' $(CHECK_DIR)/fault_original.log \
+	  || { grep 'slice_macro_orientation\|^Error' $(CHECK_DIR)/fault_original.log; \
+	       echo "FAIL the original slice does not pass slice_macro_orientation"; exit 1; }
+	@if $(call check_slice,$(CHECK_FAULT_DB)) > $(CHECK_DIR)/fault_turned.log 2>&1; then \
+	  echo "FAIL the check passed a slice with a turned macro"; exit 1; fi
+	@grep '^FAIL slice_macro_orientation:' $(CHECK_DIR)/fault_turned.log \
+	  || { tail -n 5 $(CHECK_DIR)/fault_turned.log; echo "FAIL the check failed, but not on slice_macro_orientation"; exit 1; }
+	@echo "PASS check-floorplan-fault: the turned macro fails slice_macro_orientation"
