@@ -75,7 +75,8 @@
       "+test=credits",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_slice[0].u_slice"

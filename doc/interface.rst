@@ -365,6 +365,11 @@ lanes in the same cycle may take either order. A write that changes
 Same-resource cases
 -------------------
 
+A row's bucket and bucket tag come from an invertible XOR-shift of its row ID
+``x`` (32-bit, logical shifts): ``h1 = x ^ (x << 13)``, ``h2 = h1 ^ (h1 >> 17)``,
+``h3 = h2 ^ (h2 << 5)``. The bucket is ``h3[7:0]`` and the bucket tag
+``h3[31:8]``, so two rows share a bucket exactly when their ``h3[7:0]`` agree.
+
 * Two lookups of one row on one lane. The second finds the first's slot,
   pending or filled, and joins it. Only one remote request is sent.
 * Two lookups on one lane to the same bucket in consecutive cycles. The second

@@ -1,0 +1,67 @@
+# Top-level testbench on Verilator, one run per line of BENCH_RUNS.
+BENCH_DIR := $(BUILD)/bench
+BENCH_THREADS ?= 4
+BENCH_RTL := rtl/common/emb_pkg.sv $(sort $(filter-out rtl/common/emb_pkg.sv,$(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+BENCH_TB := tb/emb_tb_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
+	tb/emb_engine_model.sv tb/emb_tap_driver.sv tb/scaup_emb_tb.sv
+BENCH_DATA := tests/cases/pool_fixed_order.hex
+BENCH_PERIOD_NS ?= 1.176
+BENCH_RUNS := \
+	+test=workload \
+	+test=latency \
+	+test=core_reset \
+	+test=tap_reset \
+	+test=bist|+bist_fault=g_slice[5].u_slice.u_bank1_ram \
+	+test=bist_busy \
+	+test=config \
+	+test=credits \
+	+test=directed \
+	+test=random|+seed=1 \
+	+test=random|+seed=2 \
+	+test=random|+seed=3
+
+# Behaviour of the kit's clock-gate cell for this build only; sign-off brings its own cell models.
+$(BENCH_DIR)/kit_cells.sv:
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' \
+		'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+		'  logic enable_latch;' \
+		'  always_latch if (!CLK) enable_latch = ENA | SE;' \
+		'  assign GCLK = CLK & enable_latch;' \
+		'endmodule' > $@
+
+$(BENCH_DIR)/Vscaup_emb_tb: $(BENCH_RTL) $(BENCH_TB) tb/scaup_emb_tb_tests.svh $(BENCH_DIR)/kit_cells.sv
+	verilator --binary --timing -O2 -CFLAGS -O2 -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module scaup_emb_tb -Itb -Mdir $(BENCH_DIR)/obj $(BENCH_DIR)/kit_cells.sv $(BENCH_RTL) $(BENCH_TB) \
+		-o ../Vscaup_emb_tb > $(BENCH_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench-build
+bench-build: $(BENCH_DIR)/Vscaup_emb_tb ## build the top-level testbench
+
+.PHONY: bench
+bench: $(BENCH_DIR)/Vscaup_emb_tb $(BENCH_DATA) ## run every bench run; each must end in BENCH PASS
+	@failed=0; \
+	for run in $(foreach run,$(BENCH_RUNS),'$(run)'); do \
+		args=$$(echo "$$run" | tr '|' ' '); \
+		name=$$(echo "$$run" | tr -d '+' | tr '|' ','); \
+		log=$(BENCH_DIR)/$$(echo "$$name" | tr -c 'a-zA-Z0-9_=,\n' '_').log; \
+		start=$$(date +%s.%N); \
+		$(BENCH_DIR)/Vscaup_emb_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if grep -v '^- \|^FIGURE ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|^%Error\|Assertion failed' $$log; then \
+			printf '%-48s pass %6.1f s\n' "$$name" $$seconds; \
+		else \
+			printf '%-48s FAIL %6.1f s  %s\n' "$$name" $$seconds "$$(grep -m1 'ERROR\|%Error' $$log)"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: bench-one
+bench-one: $(BENCH_DIR)/Vscaup_emb_tb $(BENCH_DATA) ## one bench run, for example TEST="+test=random +seed=3"
+	$(BENCH_DIR)/Vscaup_emb_tb $(if $(findstring +,$(TEST)),$(TEST),+test=$(TEST)) +period_ns=$(BENCH_PERIOD_NS)
+
+.PHONY: model-ref-test
+model-ref-test: ## self-test of the reference model's arithmetic and hash
+	python3 model/emb_ref.py selftest

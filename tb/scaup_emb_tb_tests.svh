@@ -1,0 +1,822 @@
+// RUNS OF THE TOP-LEVEL BENCH
+
+  // SHARED STEPS
+  task automatic set_engine_delay(int low, int high);
+    u_engine.delay_min = low;
+    u_engine.delay_max = high;
+  endtask
+
+  task automatic set_credit_targets(int target);
+    for (int s = 0; s < 16; s++)
+      u_engine.credit_target[s] = target;
+  endtask
+
+  task automatic check_counters();
+    for (int k = 0; k < LANES; k++) begin
+      config_read(k, k, emb_pkg::REG_LOOKUPS);
+      config_read(k, k, emb_pkg::REG_HITS);
+      config_read((k + 3) % LANES, k, emb_pkg::REG_MISSES);
+    end
+    wait_idle();
+  endtask
+
+  task automatic clear_counters();
+    for (int k = 0; k < LANES; k++) begin
+      config_write(k, k, emb_pkg::REG_LOOKUPS, 32'h0);
+      config_write(k, k, emb_pkg::REG_HITS, 32'hFFFF_FFFF);
+      config_write(k, k, emb_pkg::REG_MISSES, 32'h1234_5678);
+    end
+    wait_idle();
+  endtask
+
+  task automatic set_shard_fields(logic [2:0] fields[LANES]);
+    for (int k = 0; k < LANES; k++)
+      config_write(k, k, emb_pkg::REG_CONTROL, {29'h0, fields[k]});
+    wait_idle();
+  endtask
+
+  function automatic logic [31:0] fresh_row_in_shard(int lane, int shard);
+    logic [31:0] row;
+    do
+      row = fresh_row();
+    while (shard_of(row, shard_field[lane]) != 4'(shard));
+    return row;
+  endfunction
+
+  function automatic logic [31:0] hot_row_avoiding(int lane, int index, int shard);
+    while (shard_of(hot_row(lane, index), shard_field[lane]) == 4'(shard))
+      index = (index + 1) % hot_rows;
+    return hot_row(lane, index);
+  endfunction
+
+  // Rows whose hash lands in one bucket
+  function automatic logic [31:0] bucket_row(logic [7:0] bucket, int serial);
+    return row_from_hash({24'(32'hA5_0000 + serial * 977), bucket});
+  endfunction
+
+  task automatic wait_links_down(int limit);
+    int waited;
+    waited = 0;
+    while (lookup_link_up) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("links still up %0d cycles after BIST was started", limit));
+        end_run();
+      end
+    end
+  endtask
+
+  // BIST through the TAP; the links fall for the run and rise after the sweep
+  task automatic run_bist(logic [31:0] mask, logic [31:0] expected_fail, bit check_running);
+    logic [65:0] status;
+    expect_link_down = 1;
+    u_tap.write_bist(mask, 1'b1);
+    wait_links_down(400);
+    if (check_running) begin
+      u_tap.read_bist_status(status);
+      if (!status[33] && lookup_link_up == 1'b0 && !status[32])
+        fail($sformatf("BIST_STATUS %h during a run: running is low", status));
+    end
+    wait_links_up(5000);
+    expect_link_down = 0;
+    u_tap.read_bist_status(status);
+    $display("INFO BIST mask %h: status fail %h done %b running %b mask %h",
+             mask, status[31:0], status[32], status[33], status[65:34]);
+    if (status[31:0] != expected_fail)
+      fail($sformatf("BIST on mask %h reported fails %h, expected %h", mask, status[31:0], expected_fail));
+    if (status[32] != 1'b1 || status[33] != 1'b0)
+      fail($sformatf("BIST on mask %h ended with done %b running %b", mask, status[32], status[33]));
+    if (status[65:34] != mask)
+      fail($sformatf("BIST_STATUS gives mask %h for a run on %h", status[65:34], mask));
+  endtask
+
+  // Sample opened by hand, for packet orders that the dispatcher never builds by itself
+  task automatic open_by_hand(sample_c sample, packet_t packets[$], int packet_lanes[$]);
+    int pool_lane;
+    pool_lane = sample.tag[2:0];
+    while (credits[pool_lane] == 0)
+      @(posedge clk);
+    credits[pool_lane]--;
+    open_count[pool_lane]++;
+    sample.opened = cycle;
+    open_by_tag[sample.tag] = sample;
+    foreach (packets[i])
+      lane_queue[packet_lanes[i]].push_back(packets[i]);
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    int window_cycles;
+    real worst;
+    real total;
+    real start_ns;
+    real end_ns;
+
+    set_engine_delay(100, 100);
+    set_credit_targets(16);
+    pooled_ready_permille = 1000;
+    size_min = 4;
+    size_max = 16;
+    hot_rows = 48;
+
+    // Warm-up: hot rows only, then the cold misses
+    cold_permille = 0;
+    run_traffic(1500);
+    cold_permille = 35;
+    run_traffic(1000);
+
+    window_cycles = 3000;
+    window_start = cycle;
+    start_ns = $realtime;
+    run_traffic(window_cycles);
+    window_end = cycle;
+    end_ns = $realtime;
+    stop_traffic();
+    wait_idle();
+
+    worst = 0.0;
+    total = 0.0;
+    for (int n = 0; n < LANES; n++) begin
+      real per_lookup;
+      per_lookup = window_lookups_done[n] > 0 ? real'(window_cycles) / real'(window_lookups_done[n]) : 1.0e9;
+      $display("INFO pooling slice %0d: %0d lookups pooled in %0d cycles, %0.3f cycles a lookup",
+               n, window_lookups_done[n], window_cycles, per_lookup);
+      if (per_lookup > worst)
+        worst = per_lookup;
+      total += real'(window_lookups_done[n]);
+    end
+    $display("INFO mean cycles per pooled lookup over the slices %0.3f", real'(window_cycles) * LANES / total);
+    $display("INFO lookups %0d, requests %0d in the window", window_lookups_in, window_requests);
+    $display("FIGURE slice_cycles_per_lookup %0.3f", worst);
+    $display("FIGURE pool_lanes %0d", emb_pkg::POOL_LANES);
+    $display("FIGURE miss_ratio %0.4f", window_lookups_in > 0 ? real'(window_requests) / real'(window_lookups_in) : 0.0);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", end_ns);
+    if (window_lookups_in == 0 || real'(window_requests) / real'(window_lookups_in) > 0.10)
+      fail("the workload window must run a warm cache with at most 10% misses");
+  endtask
+
+  // ISOLATED MISSES
+  task automatic test_latency();
+    set_engine_delay(20, 40);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < LANES; n++) begin
+        sample_c sample;
+        wait_idle();
+        sample = new_sample(pass == 0 ? n : (n + 3) % LANES);
+        sample.add(n, fresh_row());
+        sample.isolated = 1;
+        sample.expect_exact();
+        send_sample(sample);
+      end
+    end
+    wait_idle();
+    if (latency_count != 2 * LANES)
+      fail($sformatf("measured %0d isolated misses, expected %0d", latency_count, 2 * LANES));
+    $display("FIGURE request_latency_cycles %0d", max_latency);
+  endtask
+
+  // CORE RESET IN MID-TRAFFIC
+  task automatic test_core_reset();
+    sample_c sample;
+    int lanes[$];
+    logic [31:0] rows[$];
+    logic [2:0] fields[LANES];
+    int first_lanes[4] = '{0, 2, 3, 4};
+
+    set_engine_delay(40, 160);
+    pooled_ready_permille = 800;
+    cold_permille = 150;
+    hot_rows = 64;
+    gap_permille = 100;
+    random_end = 1;
+    foreach (fields[k])
+      fields[k] = 3'(k == 2 ? 5 : 0);
+    set_shard_fields(fields);
+
+    run_traffic(1500);
+    if (u_engine.pending_count() == 0)
+      fail("no row outstanding when the core reset was applied");
+
+    // Reset while lookups, rows and sums are in flight
+    stop_traffic();
+    core_reset(6);
+    while (lookup_link_up)
+      @(posedge clk);
+
+    // Rows that the engine would have returned are offered while the link is down
+    for (int k = 0; k < LANES; k++)
+      for (int slot = 0; slot < 4; slot++)
+        u_engine.inject(3'(k), 7'(slot), ~row_words(32'(slot)));
+
+    // Packets waiting at every lane for the first cycle of the links
+    config_read(0, 8, emb_pkg::REG_LINK);
+    config_read(1, 1, emb_pkg::REG_LOOKUPS);
+    config_read(2, 2, emb_pkg::REG_CONTROL);
+    config_write(3, 3, emb_pkg::REG_CONTROL, 32'h2);
+    config_read(3, 3, emb_pkg::REG_CONTROL);
+    config_read(4, 8, emb_pkg::REG_UNIT_ID);
+    config_read(5, 5, emb_pkg::REG_MISSES);
+    config_read(6, 6, emb_pkg::REG_HITS);
+    config_write(7, 7, emb_pkg::REG_LOOKUPS, 32'h0);
+
+    // First sample: rows cached before the reset must miss again. It keeps off the
+    // lanes whose counters are read or cleared, because those may see later lookups.
+    for (int i = 0; i < 12; i++) begin
+      int lane;
+      lane = first_lanes[i % 4];
+      lanes.push_back(lane);
+      rows.push_back(hot_row(lane, i));
+    end
+    sample = directed_sample(5, lanes, rows);
+    send_sample(sample);
+
+    links_settle();
+    wait_idle();
+    if (sample.closed <= 0)
+      fail("the first sample after the core reset did not complete");
+    check_counters();
+
+    run_traffic(1500);
+  endtask
+
+  // TAP RESET IN MID-TRAFFIC AND DURING BIST
+  task automatic test_tap_reset();
+    logic [31:0] id;
+    logic [65:0] status;
+    longint reset_cycle;
+
+    set_engine_delay(20, 120);
+    pooled_ready_permille = 850;
+    cold_permille = 100;
+    random_end = 1;
+    generator_on = 1;
+
+    u_tap.read_idcode(0, id);
+    if (id != emb_pkg::UNIT_ID)
+      fail($sformatf("IDCODE after the TAP reset read %h", id));
+    u_tap.check_bypass();
+
+    repeat (300) @(posedge clk);
+    u_tap.pulse_trst();
+    u_tap.read_idcode(0, id);
+    if (id != emb_pkg::UNIT_ID)
+      fail($sformatf("IDCODE after a TAP reset in traffic read %h", id));
+    repeat (500) @(posedge clk);
+
+    // A TAP reset stops a run
+    expect_link_down = 1;
+    u_tap.write_bist(32'hFFFF_FFFF, 1'b1);
+    wait_links_down(400);
+    repeat (600) @(posedge clk);
+    if (lookup_link_up)
+      fail("links rose while BIST was running");
+    u_tap.pulse_trst();
+    reset_cycle = u_tap.trst_cycle;
+    wait_links_up(700);
+    $display("INFO links up %0d cycles after trst_n fell during BIST", link_rise_cycle - reset_cycle);
+    if (link_rise_cycle - reset_cycle < 256)
+      fail("links rose before the bucket sweep that follows BIST could have finished");
+    expect_link_down = 0;
+    u_tap.read_bist_status(status);
+    if (status != 66'h0)
+      fail($sformatf("BIST_STATUS after a TAP reset during BIST is %h, expected zero", status));
+
+    run_traffic(1000);
+  endtask
+
+  // BIST WITH AN INJECTED FAULT
+  task automatic test_bist();
+    string fault_name;
+    int fault_macro;
+    logic [31:0] fault_bit;
+    logic [31:0] subset;
+    logic [31:0] id;
+    logic [65:0] status;
+
+    fault_macro = -1;
+    if ($value$plusargs("bist_fault=%s", fault_name))
+      fault_macro = macro_of(fault_name);
+    if (fault_macro < 0)
+      fail("the bist run needs +bist_fault naming one macro instance");
+    fault_bit = fault_macro >= 0 ? 32'h1 << fault_macro : 32'h0;
+
+    // The faulty slice caches nothing, so traffic stays exact
+    if (fault_macro >= 0)
+      lane_enabled[fault_macro / 4] = 0;
+    set_engine_delay(20, 100);
+    pooled_ready_permille = 900;
+    cold_permille = 100;
+    generator_on = 1;
+
+    u_tap.read_idcode(1, id);
+    if (id != emb_pkg::UNIT_ID)
+      fail($sformatf("IDCODE read %h", id));
+    u_tap.check_bypass();
+
+    subset = 32'h5A5A_A5A5 & ~fault_bit;
+    run_bist(subset, 32'h0, 0);
+    run_bist(32'hFFFF_FFFF, fault_bit, 1);
+
+    // A core reset keeps the status and does not restart the run
+    core_reset(8);
+    links_settle();
+    u_tap.read_bist_status(status);
+    if (status[31:0] != fault_bit || status[32] != 1'b1 || status[65:34] != 32'hFFFF_FFFF)
+      fail($sformatf("BIST_STATUS after a core reset is %h, expected fails %h kept", status, fault_bit));
+    run_traffic(800);
+  endtask
+
+  function automatic int macro_of(string name);
+    int slice;
+    int macro;
+    slice = -1;
+    macro = -1;
+    for (int i = 0; i + 8 < name.len(); i++)
+      if (name.substr(i, i + 7) == "g_slice[")
+        slice = name.getc(i + 8) - "0";
+    for (int i = 0; i + 11 < name.len(); i++) begin
+      if (name.substr(i, i + 11) == "u_bucket_ram")
+        macro = 0;
+      if (name.substr(i, i + 11) == "u_waiter_ram")
+        macro = 1;
+    end
+    for (int i = 0; i + 10 < name.len(); i++) begin
+      if (name.substr(i, i + 10) == "u_bank0_ram")
+        macro = 2;
+      if (name.substr(i, i + 10) == "u_bank1_ram")
+        macro = 3;
+    end
+    if (slice < 0 || slice >= LANES || macro < 0)
+      return -1;
+    return 4 * slice + macro;
+  endfunction
+
+  // BIST WITH MISSES OUTSTANDING
+  task automatic test_bist_busy();
+    answer_t held[$];
+
+    set_engine_delay(250, 400);
+    pooled_ready_permille = 900;
+    cold_permille = 300;
+    hot_rows = 64;
+    run_traffic(700);
+    if (u_engine.outstanding.size() < 8)
+      fail($sformatf("only %0d misses outstanding when BIST started", u_engine.outstanding.size()));
+    held = u_engine.outstanding;
+
+    // The rows held by the engine come back while BIST owns the macros
+    fork
+      begin
+        while (lookup_link_up)
+          @(posedge clk);
+        repeat (100) @(posedge clk);
+        foreach (held[i])
+          u_engine.inject(held[i].slice, held[i].slot, held[i].words);
+      end
+    join_none
+    run_bist(32'hFFFF_FFFF, 32'h0, 0);
+
+    set_engine_delay(20, 100);
+    run_traffic(1500);
+  endtask
+
+  // CONFIGURATION AND STATUS
+  task automatic test_config();
+    logic [2:0] fields[LANES];
+    sample_c sample;
+    packet_t packets[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    packet_t packet;
+
+    set_engine_delay(20, 80);
+    pooled_ready_permille = 700;
+
+    // Top registers from several lanes
+    config_read(0, 8, emb_pkg::REG_UNIT_ID);
+    config_read(3, 8, emb_pkg::REG_LINK);
+    config_read(5, 8, 8'h07);
+    config_write(6, 8, emb_pkg::REG_UNIT_ID, 32'h0);
+    config_read(6, 8, emb_pkg::REG_UNIT_ID);
+    config_write(7, 8, emb_pkg::REG_LINK, 32'hFFFF_FFFF);
+    config_read(7, 8, emb_pkg::REG_LINK);
+    config_read(1, 8, 8'h40);
+    wait_idle();
+
+    // Slice registers, each written and read back from another lane
+    for (int k = 0; k < LANES; k++) begin
+      config_write((k + 3) % LANES, k, emb_pkg::REG_CONTROL, 32'(k));
+      config_read((k + 3) % LANES, k, emb_pkg::REG_CONTROL);
+      config_read((k + 3) % LANES, k, 8'h20);
+    end
+    config_write(1, 4, 8'h20, 32'hDEAD_BEEF);
+    config_read(1, 4, 8'h20);
+    wait_idle();
+    clear_counters();
+    check_counters();
+
+    // Traffic with status reads between lookups and sample ends
+    read_permille = 150;
+    cold_permille = 120;
+    hot_rows = 96;
+    generator_on = 1;
+    fork
+      begin
+        repeat (40) begin
+          repeat (50) @(posedge clk);
+          config_read(rand_range(0, LANES - 1), rand_range(0, LANES - 1), emb_pkg::REG_CONTROL);
+          config_read(rand_range(0, LANES - 1), 8, emb_pkg::REG_UNIT_ID);
+        end
+      end
+    join_none
+    run_traffic(2500);
+    stop_traffic();
+    wait_idle();
+    check_counters();
+
+    // A write between lookups on one lane changes only the later requests
+    for (int k = 0; k < LANES; k++)
+      fields[k] = 3'h2;
+    set_shard_fields(fields);
+    do
+      first = fresh_row();
+    while (shard_of(first, 3'h2) == shard_of(first, 3'h6));
+    do
+      second = fresh_row();
+    while (shard_of(second, 3'h2) == shard_of(second, 3'h6));
+    sample = new_sample(2);
+    sample.add(2, first);
+    sample.add(2, second);
+    sample.expect_exact();
+    strict_shard[key_of(2, first)] = shard_of(first, 3'h2);
+    strict_shard[key_of(2, second)] = shard_of(second, 3'h6);
+    packet = make_packet(KIND_LOOKUP, first, sample.tag);
+    packet.isolated = 1;
+    packets.push_back(packet);
+    packets.push_back(make_packet(KIND_CFG_WRITE, 32'h6, register_tag(2, emb_pkg::REG_CONTROL)));
+    packets.push_back(make_packet(KIND_LOOKUP, second, sample.tag));
+    packets.push_back(make_packet(KIND_SAMPLE_END, 32'h2, sample.tag));
+    open_by_hand(sample, packets, '{2, 2, 2, 2});
+    wait_idle();
+    config_read(2, 2, emb_pkg::REG_CONTROL);
+    wait_idle();
+
+    for (int k = 0; k < LANES; k++)
+      fields[k] = 3'h0;
+    set_shard_fields(fields);
+  endtask
+
+  // SHARD CREDITS
+  task automatic test_credits();
+    sample_c starved[$];
+    longint done_before[LANES];
+    int requests_before;
+    int starved_requests;
+    longint slice_requests[LANES];
+
+    set_engine_delay(30, 80);
+    set_credit_targets(8);
+    pooled_ready_permille = 1000;
+    hot_rows = 64;
+
+    // One shard without credit while the others flow. The credits that the
+    // engine granted at link-up are used up first.
+    u_engine.credit_target[3] = 0;
+    for (int p = 0; p < LANES; p++) begin
+      sample_c sample;
+      sample = new_sample(p);
+      sample.add(p, fresh_row_in_shard(p, 3));
+      sample.expect_exact();
+      send_sample(sample);
+    end
+    wait_idle();
+    if (u_engine.unit_credit[3] != 0)
+      fail($sformatf("the unit still holds %0d credits for shard 3", u_engine.unit_credit[3]));
+    starved_requests = u_engine.requests_seen[3];
+    avoid_shard[3] = 1;
+    // Few misses, so that the returned-row port is not what limits the rate
+    cold_permille = 20;
+    for (int p = 0; p < 3; p++) begin
+      sample_c sample;
+      sample = new_sample(p);
+      sample.add(p + 4, fresh_row_in_shard(p + 4, 3));
+      for (int i = 0; i < 5; i++)
+        sample.add(i, hot_row_avoiding(i, i + 7 * p, 3));
+      sample.expect_exact();
+      starved.push_back(sample);
+      send_sample(sample);
+    end
+    repeat (50) @(posedge clk);
+    for (int n = 0; n < LANES; n++)
+      done_before[n] = completed_samples[n];
+    requests_before = total_requests.sum() with (int'(item));
+    for (int k = 0; k < LANES; k++)
+      slice_requests[k] = total_requests[k];
+    run_traffic(2500);
+    for (int k = 0; k < LANES; k++)
+      $display("INFO slice %0d sent %0d requests while shard 3 had no credit", k, total_requests[k] - slice_requests[k]);
+    foreach (starved[i])
+      if (!open_by_tag.exists(starved[i].tag))
+        fail($sformatf("sample %0d completed without its row from the starved shard", starved[i].id));
+    // At least 40% of the pooling rate, with samples of 10 lookups on average
+    for (int n = 0; n < LANES; n++)
+      if (completed_samples[n] - done_before[n] < 2500 * 4 / (10 * 10 * emb_pkg::ROW_CYCLES))
+        fail($sformatf("pooling lane %0d completed only %0d samples while shard 3 had no credit",
+                       n, completed_samples[n] - done_before[n]));
+    if (errors > 0)
+      dump_open_samples();
+    if ((total_requests.sum() with (int'(item))) - requests_before < 100)
+      fail("requests to the other shards stalled behind the starved shard");
+    if (u_engine.requests_seen[3] != starved_requests)
+      fail("a request went to the starved shard");
+    u_engine.credit_target[3] = 8;
+    avoid_shard[3] = 0;
+    run_traffic(300);
+    stop_traffic();
+    wait_idle();
+    foreach (starved[i])
+      if (starved[i].closed <= 0)
+        fail($sformatf("starved sample %0d did not complete after shard 3 got credits", starved[i].id));
+
+    // Miss bursts to one shard, with few credits and with the engine's limit
+    cold_permille = 50;
+    u_engine.credit_target[9] = 2;
+    for (int p = 0; p < 6; p++) begin
+      sample_c sample;
+      sample = new_sample(p);
+      for (int i = 0; i < 8; i++)
+        sample.add(i, fresh_row_in_shard(i, 9));
+      sample.expect_exact();
+      send_sample(sample);
+    end
+    run_traffic(1500);
+    stop_traffic();
+    wait_idle();
+    u_engine.credit_target[12] = 63;
+    for (int p = 0; p < 4; p++) begin
+      sample_c sample;
+      sample = new_sample(p + 4);
+      for (int i = 0; i < 16; i++)
+        sample.add(5, fresh_row_in_shard(5, 12));
+      sample.expect_exact();
+      send_sample(sample);
+    end
+    wait_idle();
+    if (u_engine.requests_seen[9] < 48 || u_engine.requests_seen[12] < 64)
+      fail($sformatf("bursts sent %0d requests to shard 9 and %0d to shard 12",
+                     u_engine.requests_seen[9], u_engine.requests_seen[12]));
+  endtask
+
+  // DIRECTED CASES
+  logic [31:0] vectors[0:4095];
+
+  task automatic fixed_order_samples();
+    int position;
+    int count;
+    set_engine_delay(20, 20);
+    $readmemh("tests/cases/pool_fixed_order.hex", vectors);
+    position = 0;
+    count = vectors[position++];
+    if (count == 0 || count > 64)
+      fail($sformatf("tests/cases/pool_fixed_order.hex gives %0d samples", count));
+    for (int s = 0; s < count; s++) begin
+      sample_c sample;
+      int rows;
+      int lane;
+      sample = new_sample(s % LANES);
+      sample.fixed_order = 1;
+      sample.end_position = 0;
+      // Lookups far apart, so the rows are added in the order of the file
+      sample.gap = 100;
+      lane = (3 * s + 1) % LANES;
+      rows = vectors[position++];
+      for (int r = 0; r < rows; r++) begin
+        logic [31:0] row;
+        logic [511:0] words;
+        row = vectors[position++];
+        for (int w = 0; w < 16; w++)
+          words[32*w +: 32] = vectors[position++];
+        u_engine.add_directed_row(row, words);
+        sample.add(lane, row);
+      end
+      for (int j = 0; j < 32; j++)
+        sample.expect_sum[j] = vectors[position++];
+      send_sample(sample);
+      wait_idle();
+    end
+  endtask
+
+  task automatic full_bucket_pair();
+    logic [31:0] rows[6];
+    int lanes[$];
+    logic [31:0] list[$];
+    longint requests_before;
+    sample_c sample;
+
+    set_engine_delay(20, 60);
+    foreach (rows[i])
+      rows[i] = bucket_row(8'h5A, i);
+
+    // Four rows fill the bucket, then two new rows reach it in consecutive cycles
+    lanes = '{3, 3, 3, 3};
+    list = '{rows[0], rows[1], rows[2], rows[3]};
+    send_sample(directed_sample(3, lanes, list));
+    wait_idle();
+    lanes = '{3, 3};
+    list = '{rows[4], rows[5]};
+    send_sample(directed_sample(4, lanes, list));
+    wait_idle();
+    if (last_slot[key_of(3, rows[4])] == last_slot[key_of(3, rows[5])])
+      fail("two back-to-back misses to one full bucket got the same slot");
+
+    // Both must still be cached
+    requests_before = total_requests[3];
+    send_sample(directed_sample(5, lanes, list));
+    wait_idle();
+    if (total_requests[3] != requests_before)
+      fail($sformatf("rows %h and %h missed again: one insert overwrote the other's way", rows[4], rows[5]));
+
+    // All six rows together
+    lanes = '{3, 3, 3, 3, 3, 3};
+    list = '{rows[0], rows[1], rows[2], rows[3], rows[4], rows[5]};
+    send_sample(directed_sample(6, lanes, list));
+    wait_idle();
+  endtask
+
+  task automatic pending_bucket_wait();
+    logic [31:0] rows[5];
+    int lanes[$];
+    logic [31:0] list[$];
+    longint returned;
+
+    // Four pending rows hold every way, so the fifth lookup waits for a fill
+    set_engine_delay(200, 200);
+    foreach (rows[i])
+      rows[i] = bucket_row(8'hC3, 10 + i);
+    lanes = '{6, 6, 6, 6, 6};
+    list = '{rows[0], rows[1], rows[2], rows[3], rows[4]};
+    send_sample(directed_sample(7, lanes, list));
+    wait_idle();
+    returned = request_cycle[key_of(6, rows[0])] + 200;
+    if (request_cycle[key_of(6, rows[4])] < returned)
+      fail($sformatf("a lookup took a way of a bucket whose four ways were all pending: requests in cycles %0d %0d %0d %0d, then %0d",
+                     request_cycle[key_of(6, rows[0])], request_cycle[key_of(6, rows[1])], request_cycle[key_of(6, rows[2])],
+                     request_cycle[key_of(6, rows[3])], request_cycle[key_of(6, rows[4])]));
+  endtask
+
+  task automatic shared_rows();
+    logic [31:0] row;
+    longint slice1_before;
+    longint slice6_before;
+    int lanes[$];
+    logic [31:0] list[$];
+
+    set_engine_delay(20, 60);
+    row = fresh_row();
+    slice1_before = total_requests[1];
+    slice6_before = total_requests[6];
+    lanes = '{1, 1, 6, 1};
+    list = '{row, row, row, row};
+    send_sample(directed_sample(2, lanes, list));
+    wait_idle();
+    if (total_requests[1] - slice1_before != 1 || total_requests[6] - slice6_before != 1)
+      fail($sformatf("row on lanes 1 and 6: %0d and %0d requests, expected one each",
+                     total_requests[1] - slice1_before, total_requests[6] - slice6_before));
+  endtask
+
+  task automatic all_miss_burst();
+    logic [31:0] kept;
+    logic [6:0] slot;
+    longint count_before;
+    int lanes[$];
+    logic [31:0] list[$];
+
+    clear_counters();
+    set_engine_delay(10, 200);
+    for (int p = 0; p < LANES; p++) begin
+      sample_c sample;
+      sample = new_sample(p);
+      for (int i = 0; i < 16; i++)
+        sample.add((p + i) % LANES, fresh_row());
+      sample.expect_exact();
+      send_sample(sample);
+    end
+    wait_idle();
+    check_counters();
+
+    // A repeated row for a filled slot is dropped
+    kept = fresh_row();
+    lanes = '{2};
+    list = '{kept};
+    send_sample(directed_sample(2, lanes, list));
+    wait_idle();
+    slot = last_slot[key_of(2, kept)];
+    u_engine.inject(3'd2, slot, ~row_words(kept));
+    u_engine.inject(3'd2, slot + 7'd1, ~row_words(kept));
+    wait_idle();
+    count_before = total_requests[2];
+    send_sample(directed_sample(3, lanes, list));
+    wait_idle();
+    if (total_requests[2] != count_before)
+      fail("a cached row missed after a repeated row was offered for its slot");
+  endtask
+
+  task automatic single_lookup_rate();
+    int per_lane;
+    real worst;
+
+    set_engine_delay(20, 60);
+    for (int n = 0; n < LANES; n++) begin
+      int lanes[$];
+      logic [31:0] list[$];
+      for (int i = 0; i < 16; i++) begin
+        lanes.push_back(n);
+        list.push_back(hot_row(n, i));
+      end
+      send_sample(directed_sample(n, lanes, list));
+    end
+    wait_idle();
+
+    per_lane = 24;
+    for (int p = 0; p < LANES; p++) begin
+      first_completion[p] = -1;
+      for (int i = 0; i < per_lane; i++) begin
+        sample_c sample;
+        sample = new_sample(p);
+        sample.add((p + 1) % LANES, hot_row((p + 1) % LANES, i % 16));
+        sample.expect_exact();
+        send_sample(sample);
+      end
+    end
+    wait_idle();
+    worst = 0.0;
+    for (int p = 0; p < LANES; p++) begin
+      real rate;
+      rate = real'(last_completion[p] - first_completion[p]) / real'(per_lane - 1);
+      if (rate > worst)
+        worst = rate;
+    end
+    $display("FIGURE single_lookup_cycles_per_sample %0.2f", worst);
+    if (worst > 16.0 * 1.10)
+      fail($sformatf("samples of one lookup take %0.2f cycles each on a pooled lane, against 16", worst));
+  endtask
+
+  task automatic samples_beyond_credits();
+    set_engine_delay(20, 120);
+    cold_permille = 100;
+    hot_rows = 32;
+    for (int n = 0; n < LANES; n++)
+      lane_enabled[n] = n < 2;
+    for (int p = 0; p < LANES; p++)
+      for (int i = 0; i < 12; i++)
+        pending[p].push_back(random_sample(p));
+    wait_idle();
+    for (int n = 0; n < LANES; n++)
+      lane_enabled[n] = 1;
+  endtask
+
+  task automatic test_directed();
+    pooled_ready_permille = 1000;
+    fixed_order_samples();
+    full_bucket_pair();
+    pending_bucket_wait();
+    shared_rows();
+    all_miss_burst();
+    single_lookup_rate();
+    samples_beyond_credits();
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    logic [2:0] fields[LANES];
+    int low;
+
+    size_min = 1;
+    size_max = rand_range(4, 20);
+    long_sample_permille = 20;
+    cold_permille = rand_range(20, 300);
+    hot_rows = rand_range(40, 200);
+    gap_permille = 200;
+    read_permille = 50;
+    random_end = 1;
+    garbage_when_idle = 1;
+    pooled_ready_permille = rand_range(400, 950);
+    low = rand_range(5, 50);
+    set_engine_delay(low, low + rand_range(0, 250));
+    for (int s = 0; s < 16; s++)
+      u_engine.credit_target[s] = rand_range(1, 63);
+    u_engine.credit_permille = rand_range(300, 1000);
+    $display("INFO sizes 1..%0d, cold %0d permille, %0d hot rows, pooled_ready %0d permille, engine delay %0d..%0d",
+             size_max, cold_permille, hot_rows, pooled_ready_permille, u_engine.delay_min, u_engine.delay_max);
+
+    foreach (fields[k])
+      fields[k] = 3'(rand_range(0, 7));
+    set_shard_fields(fields);
+    clear_counters();
+    run_traffic(6000);
+    stop_traffic();
+    wait_idle();
+    check_counters();
+  endtask
