@@ -27,26 +27,48 @@ module emb_pool
   output logic [TAG_BITS-1:0]    sum_tag,
   input  logic                   sum_busy,       // read_set is being streamed
   input  logic [SET_BITS-1:0]    read_set,
-  input  logic [3:0]             read_beat,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]             read_beat,      // only the beat within a group is used
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [POOLED_BITS-1:0] read_data,
+  input  logic                   read_taken,     // read_beat is taken in this cycle
   input  logic                   sum_free        // last beat of read_set taken
 );
 
   localparam int SETS = OPEN_SAMPLES;
   localparam int LANES = POOL_LANES;
   localparam int PARTS = (BEAT_BITS / 16) / LANES;  // issue cycles per beat
-  localparam int GROUPS = ROW_ELEMENTS / LANES;
+  localparam int GROUPS = ROW_ELEMENTS / LANES;     // issue cycles per row
   localparam int GROUP_BITS = $clog2(GROUPS);
-  localparam int PART_BITS = $clog2(PARTS + 1);
+  localparam int ADD_DEPTH = 4;                     // adder read to write-back, cycles
+  localparam int PAIRS = LANES / 2;                 // pooled beats per group
+  localparam int PAIR_BITS = $clog2(PAIRS);
 
   // INPUT
-  // The destination never refuses a beat. With fewer than eight lanes a beat
-  // takes several issue cycles, so one row is buffered here.
-  logic                 head_valid;
-  logic [1:0]           head_beat;
-  logic [TAG_BITS-1:0]  head_tag;
-  logic [BEAT_BITS-1:0] head_data;
-  logic                 head_pop;
+  // The destination never refuses a beat. A row's tag is needed only when its
+  // first group issues, so it is held once per row rather than per beat.
+  logic                   head_valid;
+  logic [LANES-1:0][15:0] head_values;
+  logic [GROUP_BITS-1:0]  group;         // group of the row at the head
+  logic [TAG_BITS-1:0]    row_tag;
+  logic [1:0]             arrival_beat;
+
+  always_ff @(posedge clk) begin
+    if (xbar_in_valid && xbar_in_beat == 2'd0) begin
+      row_tag <= xbar_in_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_beat <= '0;
+    end else if (xbar_in_valid) begin
+      arrival_beat <= arrival_beat + 2'd1;
+    end
+  end
+
+  beats_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+                                   xbar_in_valid |-> xbar_in_beat == arrival_beat);
 
   if (PARTS == 1) begin : gen_input_register
     always_ff @(posedge clk) begin
@@ -58,17 +80,21 @@ module emb_pool
     end
 
     always_ff @(posedge clk) begin
-      head_beat <= xbar_in_beat;
-      head_tag <= xbar_in_tag;
-      head_data <= xbar_in_data;
+      head_values <= xbar_in_data;
     end
   end else begin : gen_input_buffer
-    logic [ROW_BEATS-1:0][1:0]           buffer_beat;
-    logic [ROW_BEATS-1:0][TAG_BITS-1:0]  buffer_tag;
-    logic [ROW_BEATS-1:0][BEAT_BITS-1:0] buffer_data;
-    logic [1:0]                          write_pointer;
-    logic [1:0]                          read_pointer;
-    logic [2:0]                          fill;
+    // A beat takes several issue cycles here. With one row every
+    // 32/POOL_LANES cycles and no stall at the issue, at most three beats
+    // are held at once.
+    localparam int ENTRIES = 3;
+
+    logic [ENTRIES-1:0][BEAT_BITS-1:0] buffer_data;
+    logic [BEAT_BITS-1:0]              head_data;
+    logic [$clog2(PARTS)-1:0]          part;
+    logic                              head_pop;
+    logic [1:0]                        write_pointer;
+    logic [1:0]                        read_pointer;
+    logic [1:0]                        fill;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -76,37 +102,52 @@ module emb_pool
         read_pointer <= '0;
         fill <= '0;
       end else begin
-        write_pointer <= write_pointer + 2'(xbar_in_valid);
-        read_pointer <= read_pointer + 2'(head_pop);
-        fill <= fill + 3'(xbar_in_valid) - 3'(head_pop);
+        if (xbar_in_valid) begin
+          write_pointer <= write_pointer == 2'(ENTRIES - 1) ? '0 : write_pointer + 2'd1;
+        end
+        if (head_pop) begin
+          read_pointer <= read_pointer == 2'(ENTRIES - 1) ? '0 : read_pointer + 2'd1;
+        end
+        fill <= fill + 2'(xbar_in_valid) - 2'(head_pop);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (xbar_in_valid) begin
-        buffer_beat[write_pointer] <= xbar_in_beat;
-        buffer_tag[write_pointer] <= xbar_in_tag;
-        buffer_data[write_pointer] <= xbar_in_data;
+    for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+      logic                 entry_clk;
+      logic [BEAT_BITS-1:0] entry_data;
+
+      emb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (xbar_in_valid && write_pointer == 2'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_data <= xbar_in_data;
       end
+
+      assign buffer_data[e] = entry_data;
     end
 
     assign head_valid = fill != '0;
-    assign head_beat = buffer_beat[read_pointer];
-    assign head_tag = buffer_tag[read_pointer];
     assign head_data = buffer_data[read_pointer];
+    assign part = group[$clog2(PARTS)-1:0];
+    assign head_pop = head_valid && part == '1;
+    assign head_values = head_data[int'(part) * LANES * 16 +: LANES * 16];
 
     input_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-                                     xbar_in_valid |-> fill != 3'(ROW_BEATS) || head_pop);
+                                     xbar_in_valid |-> fill != 2'(ENTRIES) || head_pop);
   end
 
   // SET STATE
-  logic [SETS-1:0]                  set_valid;
-  logic [SETS-1:0][TAG_BITS-1:0]    set_tag;
-  logic [SETS-1:0]                  set_end_seen;
-  logic [SETS-1:0][7:0]             set_count;
-  logic [SETS-1:0][7:0]             set_rows;
-  logic [SETS-1:0][GROUPS-1:0]      set_started;  // group holds a partial sum
-  logic [SETS-1:0]                  set_done;
+  logic [SETS-1:0]               set_valid;
+  logic [SETS-1:0][TAG_BITS-1:0] set_tag;
+  logic [SETS-1:0]               set_end_seen;
+  logic [SETS-1:0][7:0]          set_count;
+  logic [SETS-1:0][7:0]          set_rows;
+  logic [SETS-1:0]               set_fresh;  // no row has issued yet
+  logic [SETS-1:0]               set_done;
 
   for (genvar s = 0; s < SETS; s++) begin : gen_done
     assign set_done[s] = set_valid[s] && set_end_seen[s] && set_rows[s] == set_count[s];
@@ -115,15 +156,14 @@ module emb_pool
   // ISSUE
   logic                  first_group;
   logic                  last_group;
-  logic [PART_BITS-1:0] part;
-  logic [SETS-1:0]       row_match;
-  logic [SETS-1:0]       end_match;
+  logic [TAG_BITS-1:0]   match_tag;
+  logic [SETS-1:0]       match;
+  logic [SET_BITS-1:0]   match_set;
   logic [SET_BITS-1:0]   free_set;
   logic                  free_found;
-  logic [SET_BITS-1:0]   row_match_set;
-  logic [SET_BITS-1:0]   end_match_set;
   logic [SET_BITS-1:0]   row_set;
   logic [SET_BITS-1:0]   issue_set_next;
+  logic [SETS-1:0]       issue_set_pick;
   logic                  row_allocate;
   logic                  end_pending;
   logic [TAG_BITS-1:0]   end_pending_tag;
@@ -131,49 +171,50 @@ module emb_pool
   logic                  end_take;
   logic                  end_allocate;
 
-  assign first_group = head_valid && head_beat == 2'd0 && part == '0;
-  assign last_group = head_beat == 2'd3 && part == PART_BITS'(PARTS - 1);
-  assign head_pop = head_valid && part == PART_BITS'(PARTS - 1);
+  assign first_group = head_valid && group == '0;
+  assign last_group = group == GROUP_BITS'(GROUPS - 1);
 
-  // A finished set is never matched, since its tag may open a new sample as
-  // soon as the sum leaves.
+  // Rows and sample ends share one tag compare. A sample end is taken only in
+  // a cycle that starts no row, so the two never compete for a free set. A
+  // finished set is never matched, since its tag may open a new sample as
+  // soon as the sum leaves. The tags of open samples differ, so at most one
+  // set matches.
+  assign match_tag = first_group ? row_tag : end_pending_tag;
+
   always_comb begin
     free_set = '0;
     free_found = 1'b0;
-    row_match_set = '0;
-    end_match_set = '0;
+    match_set = '0;
     for (int s = SETS - 1; s >= 0; s--) begin
-      row_match[s] = set_valid[s] && !set_done[s] && set_tag[s] == head_tag;
-      end_match[s] = set_valid[s] && !set_done[s] && set_tag[s] == end_pending_tag;
+      match[s] = set_valid[s] && !set_done[s] && set_tag[s] == match_tag;
       if (!set_valid[s]) begin
         free_set = SET_BITS'(s);
         free_found = 1'b1;
       end
-      if (row_match[s]) begin
-        row_match_set = SET_BITS'(s);
-      end
-      if (end_match[s]) begin
-        end_match_set = SET_BITS'(s);
+      if (match[s]) begin
+        match_set = SET_BITS'(s);
       end
     end
   end
 
-  assign row_allocate = first_group && !(|row_match);
-  assign issue_set_next = first_group ? (|row_match ? row_match_set : free_set) : row_set;
+  assign row_allocate = first_group && !(|match);
+  assign issue_set_next = first_group ? (|match ? match_set : free_set) : row_set;
 
-  // A sample end is taken only in a cycle that starts no row, so the two never
-  // compete for a free set.
+  for (genvar s = 0; s < SETS; s++) begin : gen_issue_set
+    assign issue_set_pick[s] = first_group ? match[s] : row_set == SET_BITS'(s);
+  end
+
   assign end_take = end_pending && !first_group;
-  assign end_allocate = end_take && !(|end_match);
+  assign end_allocate = end_take && !(|match);
   assign end_ready = !end_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part <= '0;
+      group <= '0;
       end_pending <= 1'b0;
     end else begin
       if (head_valid) begin
-        part <= head_pop ? '0 : part + 1'b1;
+        group <= group + 1'b1;
       end
       if (end_valid && end_ready) begin
         end_pending <= 1'b1;
@@ -195,13 +236,48 @@ module emb_pool
 
   row_needs_set: assert property (@(posedge clk) disable iff (!rst_n) row_allocate |-> free_found);
   end_needs_set: assert property (@(posedge clk) disable iff (!rst_n) end_allocate |-> free_found);
+  one_match: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
 
-  // ISSUE REGISTER
-  logic                    issue_valid;
-  logic [SET_BITS-1:0]     issue_set;
-  logic [GROUP_BITS-1:0]   issue_group;
-  logic                    issue_last;
-  logic [LANES-1:0][15:0]  issue_values;
+  // ACCUMULATOR POSITION
+  // Each set is a ring of groups that moves one group toward position 0 at
+  // every write-back into it, with the sum entering at the top. The group
+  // that issues next therefore sits at the position given by the number of
+  // that set's groups still inside the adder.
+  logic                               issue_valid;
+  logic [ADD_DEPTH-2:0]               stage_valid;
+  logic [ADD_DEPTH-2:0][SET_BITS-1:0] stage_set;
+  logic [ADD_DEPTH-2:0]               stage_last;
+  logic [SET_BITS-1:0]                issue_set;
+  logic                               issue_last;
+  logic [SETS-1:0][ADD_DEPTH-1:0]     issue_pick;  // set and position read by the adder
+  logic [LANES-1:0][15:0]             issue_values;
+
+  for (genvar s = 0; s < SETS; s++) begin : gen_in_flight
+    logic [$clog2(ADD_DEPTH)-1:0] in_flight;
+
+    always_comb begin
+      in_flight = '0;
+      if (issue_valid && issue_set == SET_BITS'(s)) begin
+        in_flight = in_flight + 1'b1;
+      end
+      for (int j = 0; j < ADD_DEPTH - 2; j++) begin
+        if (stage_valid[j] && stage_set[j] == SET_BITS'(s)) begin
+          in_flight = in_flight + 1'b1;
+        end
+      end
+    end
+
+    // A new sample reads +0.0 until its first row has issued
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issue_pick[s] <= '0;
+      end else begin
+        for (int p = 0; p < ADD_DEPTH; p++) begin
+          issue_pick[s][p] <= head_valid && issue_set_pick[s] && !set_fresh[s] && in_flight == $clog2(ADD_DEPTH)'(p);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,9 +289,8 @@ module emb_pool
 
   always_ff @(posedge clk) begin
     issue_set <= issue_set_next;
-    issue_group <= GROUP_BITS'(head_beat * PARTS + int'(part));
     issue_last <= last_group;
-    issue_values <= head_data[int'(part) * LANES * 16 +: LANES * 16];
+    issue_values <= head_values;
   end
 
   // ACCUMULATE
@@ -223,14 +298,28 @@ module emb_pool
   // safe because the hub sends this destination at most one row every
   // 32/POOL_LANES cycles, so an accumulator is read again only after its last
   // sum has been written back.
-  logic [LANES*32-1:0]    group_value [SETS][GROUPS];
-  logic [POOLED_BITS-1:0] pair_value [SETS][POOLED_BEATS];
-  logic [LANES*32-1:0]    operand_group;
-  logic [LANES-1:0][31:0] operand;
-  logic [LANES-1:0][31:0] result;
+  //
+  // Odd positions of a ring hold their sums inverted. The flops have only an
+  // inverted output, so a move between positions then needs no inverter.
+  logic [SETS-1:0][GROUPS-1:0][LANES*32-1:0]    ring;
+  logic [SETS-1:0][ADD_DEPTH-1:0][LANES*32-1:0] position_value;
+  logic [LANES-1:0][31:0]                       operand;
+  logic [LANES-1:0][31:0]                       result;
 
-  assign operand_group = set_started[issue_set][issue_group] ? group_value[issue_set][issue_group] : '0;
-  assign operand = operand_group;
+  for (genvar s = 0; s < SETS; s++) begin : gen_position
+    for (genvar p = 0; p < ADD_DEPTH; p++) begin : gen_value
+      assign position_value[s][p] = p % 2 == 1 ? ~ring[s][p] : ring[s][p];
+    end
+  end
+
+  always_comb begin
+    operand = '0;
+    for (int s = 0; s < SETS; s++) begin
+      for (int p = 0; p < ADD_DEPTH; p++) begin
+        operand = operand | ({LANES * 32{issue_pick[s][p]}} & position_value[s][p]);
+      end
+    end
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     emb_fp32_add u_add (
@@ -241,53 +330,46 @@ module emb_pool
     );
   end
 
-  logic [2:0]                  stage_valid;
-  logic [2:0][SET_BITS-1:0]    stage_set;
-  logic [2:0][GROUP_BITS-1:0]  stage_group;
-  logic [2:0]                  stage_last;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], issue_valid};
+      stage_valid <= {stage_valid[ADD_DEPTH-3:0], issue_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_set <= {stage_set[1:0], issue_set};
-    stage_group <= {stage_group[1:0], issue_group};
-    stage_last <= {stage_last[1:0], issue_last};
+    stage_set <= {stage_set[ADD_DEPTH-3:0], issue_set};
+    stage_last <= {stage_last[ADD_DEPTH-3:0], issue_last};
   end
 
-  // Each group of a set has its own clock gate, opened only in the cycle
-  // that writes that group.
+  // Streaming a finished sum moves its set one group every PAIRS beats, so
+  // the pooled output always reads position 0. A set moves GROUPS times for
+  // every row and every sum sent, so it is back in place when it is idle.
+  logic output_move;
+
+  assign output_move = read_taken && read_beat[PAIR_BITS-1:0] == PAIR_BITS'(PAIRS - 1);
+
   for (genvar s = 0; s < SETS; s++) begin : gen_set
-    for (genvar g = 0; g < GROUPS; g++) begin : gen_group
-      logic                   group_clk;
-      logic                   group_write;
-      logic [LANES-1:0][31:0] group_sum;
+    logic                            set_clk;
+    logic                            set_move;
+    logic [GROUPS-1:0][LANES*32-1:0] set_ring;
 
-      assign group_write = stage_valid[2] && stage_set[2] == SET_BITS'(s) && stage_group[2] == GROUP_BITS'(g);
+    assign set_move = (stage_valid[ADD_DEPTH-2] && stage_set[ADD_DEPTH-2] == SET_BITS'(s))
+                   || (output_move && read_set == SET_BITS'(s));
 
-      emb_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (group_write),
-        .test_enable (scan_en),
-        .gated_clk   (group_clk)
-      );
+    emb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (set_move),
+      .test_enable (scan_en),
+      .gated_clk   (set_clk)
+    );
 
-      always_ff @(posedge group_clk) begin
-        group_sum <= result;
-      end
-
-      assign group_value[s][g] = group_sum;
+    always_ff @(posedge set_clk) begin
+      set_ring <= ~{result, set_ring[GROUPS-1:1]};
     end
 
-    // Beat i of the pooled sum holds elements 2i and 2i+1
-    for (genvar i = 0; i < POOLED_BEATS; i++) begin : gen_pair
-      assign pair_value[s][i] = group_value[s][(2 * i) / LANES][(2 * i) % LANES * 32 +: 64];
-    end
+    assign ring[s] = set_ring;
   end
 
   // SET BOOKKEEPING
@@ -296,7 +378,7 @@ module emb_pool
       set_valid <= '0;
       set_end_seen <= '0;
       set_rows <= '0;
-      set_started <= '0;
+      set_fresh <= '0;
     end else begin
       if (sum_free) begin
         set_valid[read_set] <= 1'b0;
@@ -305,39 +387,40 @@ module emb_pool
         set_valid[free_set] <= 1'b1;
         set_end_seen[free_set] <= 1'b0;
         set_rows[free_set] <= '0;
-        set_started[free_set] <= '0;
+        set_fresh[free_set] <= 1'b1;
       end
       if (end_allocate) begin
         set_valid[free_set] <= 1'b1;
         set_rows[free_set] <= '0;
-        set_started[free_set] <= '0;
+        set_fresh[free_set] <= 1'b1;
       end
       if (end_take) begin
-        set_end_seen[end_allocate ? free_set : end_match_set] <= 1'b1;
+        set_end_seen[end_allocate ? free_set : match_set] <= 1'b1;
       end
-      if (issue_valid) begin
-        set_started[issue_set][issue_group] <= 1'b1;
+      if (head_valid && last_group) begin
+        set_fresh[issue_set_next] <= 1'b0;
       end
-      if (stage_valid[2] && stage_last[2]) begin
-        set_rows[stage_set[2]] <= set_rows[stage_set[2]] + 8'd1;
+      if (stage_valid[ADD_DEPTH-2] && stage_last[ADD_DEPTH-2]) begin
+        set_rows[stage_set[ADD_DEPTH-2]] <= set_rows[stage_set[ADD_DEPTH-2]] + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_allocate) begin
-      set_tag[free_set] <= head_tag;
+      set_tag[free_set] <= row_tag;
     end
     if (end_allocate) begin
       set_tag[free_set] <= end_pending_tag;
     end
     if (end_take) begin
-      set_count[end_allocate ? free_set : end_match_set] <= end_pending_count;
+      set_count[end_allocate ? free_set : match_set] <= end_pending_count;
     end
   end
 
   // FINISHED SUMS
-  logic [SETS-1:0] ready_sets;
+  logic [SETS-1:0]        ready_sets;
+  logic [LANES*32-1:0]    window;
 
   always_comb begin
     ready_sets = set_done;
@@ -354,6 +437,7 @@ module emb_pool
 
   assign sum_valid = |ready_sets;
   assign sum_tag = set_tag[sum_set];
-  assign read_data = pair_value[read_set][read_beat];
+  assign window = ring[read_set][0];
+  assign read_data = window[int'(read_beat[PAIR_BITS-1:0]) * POOLED_BITS +: POOLED_BITS];
 
 endmodule

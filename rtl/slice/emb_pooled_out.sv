@@ -16,6 +16,7 @@ module emb_pooled_out
   output logic [SET_BITS-1:0]    read_set,
   output logic [3:0]             read_beat,
   input  logic [POOLED_BITS-1:0] read_data,
+  output logic                   read_taken,
   output logic                   sum_free,
 
   // Pooled lane
@@ -41,6 +42,7 @@ module emb_pooled_out
   assign push_ready = !skid_valid;
   assign push = active && push_ready;
   assign push_last = read_beat == 4'(POOLED_BEATS - 1);
+  assign read_taken = push;
   assign sum_free = push && push_last;
   assign sum_busy = active;
 

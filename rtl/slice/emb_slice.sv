@@ -232,6 +232,7 @@ module emb_slice (
   logic [$clog2(emb_pkg::OPEN_SAMPLES)-1:0] sum_read_set;
   logic [3:0]   sum_read_beat;
   logic [63:0]  sum_read_data;
+  logic         sum_read_taken;
   logic         sum_free;
 
   emb_pool u_pool (
@@ -253,6 +254,7 @@ module emb_slice (
     .read_set      (sum_read_set),
     .read_beat     (sum_read_beat),
     .read_data     (sum_read_data),
+    .read_taken    (sum_read_taken),
     .sum_free      (sum_free)
   );
 
@@ -266,6 +268,7 @@ module emb_slice (
     .read_set     (sum_read_set),
     .read_beat    (sum_read_beat),
     .read_data    (sum_read_data),
+    .read_taken   (sum_read_taken),
     .sum_free     (sum_free),
     .pooled_valid (pooled_valid),
     .pooled_last  (pooled_last),
