@@ -88,7 +88,6 @@ module emb_bucket (
   // READ STAGE
   logic [7:0]  head_bucket;
   logic [23:0] head_btag;
-  logic [3:0]  head_shard;
 
   emb_hash u_hash (
     .row    (head_row),
@@ -96,22 +95,12 @@ module emb_bucket (
     .tag    (head_btag)
   );
 
-  always_comb begin
-    head_shard = 4'd0;
-    for (int f = 0; f < 8; f++) begin
-      if (shard_field == 3'(f)) begin
-        head_shard = head_row[4*f +: 4];
-      end
-    end
-  end
-
   logic         match_valid;       // lookup whose bucket read is in flight or retried
   logic         match_data;        // its read data is on bucket_rdata in this cycle
   logic [31:0]  match_row;
   logic [15:0]  match_tag;
   logic [7:0]   match_bucket;
   logic [23:0]  match_btag;
-  logic [3:0]   match_shard;
 
   logic         decide_valid;
   logic         decide_go;
@@ -170,7 +159,6 @@ module emb_bucket (
       match_tag <= head_tag;
       match_bucket <= head_bucket;
       match_btag <= head_btag;
-      match_shard <= head_shard;
     end
   end
 
@@ -200,7 +188,6 @@ module emb_bucket (
   logic [15:0]  decide_tag;
   logic [7:0]   decide_bucket;
   logic [23:0]  decide_btag;
-  logic [3:0]   decide_shard;
   logic [127:0] decide_data;
   logic         decide_match;
   logic [1:0]   decide_way;
@@ -221,7 +208,6 @@ module emb_bucket (
       decide_tag <= match_tag;
       decide_bucket <= match_bucket;
       decide_btag <= match_btag;
-      decide_shard <= match_shard;
       decide_data <= view;
       decide_match <= any_match;
       decide_way <= first_way;
@@ -290,6 +276,20 @@ module emb_bucket (
       (hit_filled && hit_space && !match_pin_full) ||
       (hit_pending && spare_valid && !match_pin_full && !head_busy) ||
       (miss && insert_ok && spare_valid && stage_space));
+
+  // OWNER SHARD
+  // The shard is selected here rather than at the bucket read, so a CONTROL
+  // write that lands while a lookup is in the pipeline applies to its request.
+  logic [3:0] decide_shard;
+
+  always_comb begin
+    decide_shard = 4'd0;
+    for (int f = 0; f < 8; f++) begin
+      if (shard_field == 3'(f)) begin
+        decide_shard = decide_row[4*f +: 4];
+      end
+    end
+  end
 
   // SLOT TABLE AND WAITER UPDATES
   assign use_valid = decide_go && hit;

@@ -42,8 +42,22 @@ module emb_fill (
   end
 
   // CHECK
+  // A row is taken or dropped whole at its beat 0. A repeat that starts while
+  // its slot is free would otherwise fill the slot with its later beats if a
+  // lookup allocated the slot in the middle of the row.
+  logic row_taken;
+
   assign check_slot = beat_slot;
-  assign accept = beat_valid && check_pending;
+  assign accept = beat_valid && (beat_number == 2'd0 ? check_pending : row_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_taken <= 1'b0;
+    end else if (beat_valid && beat_number == 2'd0) begin
+      row_taken <= check_pending;
+    end
+  end
+
   assign done = accept && (beat_number == 2'd3);
   assign done_slot = beat_slot;
 

@@ -29,19 +29,23 @@ module emb_xbar_source
   input  logic                 buffer_close
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  // Six entries a destination, because with four the queues of a busy
+  // destination filled and stopped the release path, and with it the lane.
+  localparam int QUEUE_DEPTH = 6;
+  localparam int HELD_TAG_BITS = TAG_BITS - 3;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   // RELEASE QUEUES
   // Shift queues keep every head in a fixed register, so the grant selects
-  // the row to read with a single AND-OR level.
-  logic [SLICES-1:0][QUEUE_DEPTH-1:0][SLOT_BITS-1:0] entry_slot;
-  logic [SLICES-1:0][QUEUE_DEPTH-1:0][TAG_BITS-1:0]  entry_tag;
-  logic [SLICES-1:0][COUNT_BITS-1:0]                 count;
-  logic [SLICES-1:0][COUNT_BITS-1:0]                 count_next;
-  logic [SLICES-1:0]                                 push;
-  logic [SLICES-1:0]                                 pop;
-  logic [2:0]                                        destination;
+  // the row to read with a single AND-OR level. Queue d holds tag bits 15:3
+  // only, because bits 2:0 are d.
+  logic [SLICES-1:0][QUEUE_DEPTH-1:0][SLOT_BITS-1:0]     entry_slot;
+  logic [SLICES-1:0][QUEUE_DEPTH-1:0][HELD_TAG_BITS-1:0] entry_tag;
+  logic [SLICES-1:0][COUNT_BITS-1:0]                     count;
+  logic [SLICES-1:0][COUNT_BITS-1:0]                     count_next;
+  logic [SLICES-1:0]                                     push;
+  logic [SLICES-1:0]                                     pop;
+  logic [2:0]                                            destination;
 
   assign destination = release_tag[2:0];
   assign release_ready = count[destination] != COUNT_BITS'(QUEUE_DEPTH);
@@ -66,7 +70,7 @@ module emb_xbar_source
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (push[d] && write_index == COUNT_BITS'(i)) begin
           entry_slot[d][i] <= release_slot;
-          entry_tag[d][i] <= release_tag;
+          entry_tag[d][i] <= release_tag[TAG_BITS-1:3];
         end else if (pop[d] && i < QUEUE_DEPTH - 1) begin
           entry_slot[d][i] <= entry_slot[d][i+1];
           entry_tag[d][i] <= entry_tag[d][i+1];
@@ -107,7 +111,7 @@ module emb_xbar_source
     granted_tag = '0;
     for (int d = 0; d < SLICES; d++) begin
       granted_slot = granted_slot | (xbar_out_grant[d] ? entry_slot[d][0] : '0);
-      granted_tag = granted_tag | (xbar_out_grant[d] ? entry_tag[d][0] : '0);
+      granted_tag = granted_tag | (xbar_out_grant[d] ? {entry_tag[d][0], 3'(d)} : '0);
     end
   end
 
