@@ -135,7 +135,7 @@ module emb_engine_model (
         active = 1;
         beat = 0;
       end else if (request_link_up && judging) begin
-        int due[$];
+        automatic int due[$];
         foreach (outstanding[i])
           if (outstanding[i].due <= cycle)
             due.push_back(i);

@@ -551,7 +551,7 @@ module scaup_emb_tb;
 
     // Isolated misses must reach the east pins within the limit
     begin
-      logic [34:0] late[$];
+      automatic logic [34:0] late[$];
       foreach (isolated[key])
         assert (cycle - isolated[key] <= LATENCY_LIMIT)
         else late.push_back(key);

@@ -126,7 +126,7 @@
     cold_permille = 35;
     run_traffic(1000);
 
-    window_cycles = 3000;
+    window_cycles = 8000;
     window_start = cycle;
     start_ns = $realtime;
     run_traffic(window_cycles);
