@@ -1,0 +1,22 @@
+set clk_period 1176
+
+source constraints/scaup_emb/clocks.sdc
+
+# BIST runs with the controller and collars in functional mode: its paths are timed as functional paths
+set_case_analysis 0 [get_ports scan_en]
+# BIST runs without the test muxes
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/scaup_emb/drivers.sdc
+source constraints/scaup_emb/loads.sdc
+source constraints/scaup_emb/ocv.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set tap_outside [at_mean_arrival tck]
+source constraints/scaup_emb/west.sdc
+source constraints/scaup_emb/east.sdc
+source constraints/scaup_emb/tap.sdc
+source constraints/scaup_emb/scan.sdc
+source constraints/scaup_emb/crossings.sdc

@@ -1,0 +1,13 @@
+# CORE CLOCK
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# TAP CLOCK
+create_clock -name tck -period 40000 [get_ports tck]
+set_clock_uncertainty -setup 35 [get_clocks tck]
+set_clock_uncertainty -hold 8 [get_clocks tck]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk tck}]
+}

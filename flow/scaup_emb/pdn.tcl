@@ -1,0 +1,132 @@
+set build $::env(TOP_BUILD)
+read_db $build/floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Cell rows get the kit's M1 and M2 rails with M5 and M6 straps, which stop
+# at the slices. M7 crosses the slices and joins their M6 supply pins. M8 and
+# M9 carry power only and spread the bump current.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.7
+
+# Bumps: VDD on a 50 um grid from (25, 25), VSS on the same grid moved by half
+# a pitch. Each bump sits over three M9 straps of its net, 4 um apart, under
+# its 16 um pad.
+set bump_pitch 50.0
+set bump_pad 16.0
+set strap_offsets {-4.0 0.0 4.0}
+set m9_width 1.6
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+foreach {net start} {VDD 25.0 VSS 50.0} {
+  foreach offset $strap_offsets {
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
+      -offset [expr {$start + $offset - $core_left}]
+  }
+}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 cuts at the tool's default pitch break the deck's 45 nm spacing.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+# V8 arrays at the default pitch fail the deck's wire checks.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE CONNECTION
+define_pdn_grid -name slices -macro -cells emb_slice -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# BUMPS
+# No bump pad may touch the keep-out. Each bump feeds its net at three points
+# along each M9 strap under its pad, which signoff reads as power sources.
+# The grid trims its straps at the last M8 crossing, so a point near the die
+# edge may move onto the strap's end.
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M1"} {
+    set box [$obstruction getBBox]
+    set keepout [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+if {$keepout eq ""} {
+  error "no keep-out found in the floorplan"
+}
+lassign $keepout keepout_left keepout_bottom keepout_right keepout_top
+
+proc m9_straps {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set half_pad [expr {$bump_pad / 2}]
+set bump_file [open $build/bumps.csv w]
+puts $bump_file "net,x_um,y_um"
+set sources [open $build/power_sources.toml w]
+puts $sources "\[power\]"
+foreach {net start} {VDD 25.0 VSS 50.0} {
+  set straps [m9_straps $net]
+  set points {}
+  set bumps 0
+  for {set x $start} {$x + $half_pad <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $start} {$y + $half_pad <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      if {$x + $half_pad > $keepout_left && $x - $half_pad < $keepout_right &&
+          $y + $half_pad > $keepout_bottom && $y - $half_pad < $keepout_top} {
+        continue
+      }
+      incr bumps
+      puts $bump_file "$net,$x,$y"
+      set under_pad 0
+      foreach strap $straps {
+        lassign $strap left bottom right top
+        set centre [expr {($left + $right) / 2}]
+        if {abs($centre - $x) > $half_pad || $bottom > $y || $top < $y} {
+          continue
+        }
+        incr under_pad
+        foreach dy {-6.0 0.0 6.0} {
+          set feed [expr {min(max($y + $dy, $bottom), $top)}]
+          lappend points [format {["M9", %.3f, %.3f]} $centre $feed]
+        }
+      }
+      if {$under_pad != [llength $strap_offsets]} {
+        error "$net bump at ($x, $y) has $under_pad M9 straps under its pad"
+      }
+    }
+  }
+  puts "$net: $bumps bumps, [llength $points] feed points"
+  puts $sources "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+}
+close $sources
+close $bump_file
+
+write_db $build/pdn.odb
