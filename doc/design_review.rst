@@ -9,10 +9,16 @@ review, and each was fixed in the plan or is kept with its reason. Rows S1 to
 S4 come from a second review of the plan against the requirements.
 
 The last column names the bench run, model or flow record that covers each
-case. The bench runs are selected with ``test=NAME``, and ``make model`` runs
-the Murphi models ``miss_protocol`` and ``bucket_pipeline`` and the hub model
-``hub_pool_sim``. None of these exists yet, so every row is marked planned,
-and the column will be brought up to date as they land.
+case. The bench runs are selected with ``test=NAME`` and all twelve pass
+(``make bench``). ``make model`` runs the Murphi models ``miss_protocol`` and
+``bucket_pipeline`` and the hub model ``hub_pool_sim``, and all three pass. A
+row is covered only when the run or model exists, passes and exercises the
+case. Otherwise it is partly covered, with what is missing, or planned.
+
+Since the review, ``POOL_LANES`` has become 4 and K 6 (run record 001). Rows
+R1, R4 and R5 keep their failing cases as found. At 4 lanes a slice pools one
+lookup every 8 cycles, and the limits become samples of at least 2 lookups
+and a miss ratio below 1/4.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +38,9 @@ and the column will be brought up to date as they land.
      - Each source keeps one queue for each destination. A request-grant-accept
        matcher with at least two iterations grants whole rows before the
        source reads its row buffer.
-     - ``make model`` (``hub_pool_sim``, at least 0.227 lookups a cycle per
-       slice), ``test=workload`` (``pool_rate_ratio``). Planned.
+     - ``hub_pool_sim`` at 4 lanes and K = 6: 0.1198 lookups a cycle per
+       slice against 0.1125 (FIFO switch 0.0825). ``test=workload``:
+       ``pool_rate_ratio`` 1.023 against 1.10. Covered.
    * - R2
      - With K accumulator sets and no rule for opening samples, the rows of a
        fifth open sample took the path to the pooling slice and waited there.
@@ -43,8 +50,10 @@ and the column will be brought up to date as they land.
      - Lane credits (``lookup_credit``). The dispatcher opens a sample only
        with a credit for its pooling lane, so a released row always finds a
        set.
-     - ``make model`` (``miss_protocol`` with lane credits), ``test=credits``
-       (more open samples offered than K). Planned.
+     - ``miss_protocol`` (lane credits, liveness of every open sample).
+       ``test=directed`` queues 12 samples on every pooling lane against
+       K = 6, and every run checks credits plus open samples against K.
+       Covered.
    * - R3
      - The 9-cycle request latency was met only between slice ports. From
        the west pin to the east pin the planned stages added up to 10 to 14
@@ -52,7 +61,8 @@ and the column will be brought up to date as they land.
      - serious
      - The latency is counted from the transfer at the west pins to
        ``request_valid`` at the east pin, with 8 stages planned.
-     - ``test=latency`` (``request_latency_cycles``, goal at most 9). Planned.
+     - ``test=latency``: ``request_latency_cycles`` 8, goal at most 9. The
+       top asserts that every offer it takes reaches the east pins. Covered.
    * - R4
      - The single 128-bit returned-row port takes four cycles a row, so it
        carries 0.25 rows a cycle while the unit pools 2 lookups a cycle. Any
@@ -61,7 +71,7 @@ and the column will be brought up to date as they land.
      - No change. The port is fixed by the requirements. The limit is stated
        in the specification, and the sustained workload runs a warm cache with
        at most 10% misses.
-     - ``test=workload``, which prints its miss ratio. Planned.
+     - ``test=workload`` prints ``miss_ratio`` 0.0314. Covered.
    * - R5
      - A sum takes 16 beats of 64 bits on its pooled lane, so a sample of
        fewer than 4 lookups cannot be pooled at one lookup in 4 cycles.
@@ -69,8 +79,8 @@ and the column will be brought up to date as they land.
      - No change. Wider lanes would add to the wires that already load the
        channels across the west column. The limit is stated, and the workload
        uses samples of 4 to 16 lookups.
-     - ``test=workload``, ``test=directed`` (single-lookup samples at the
-       stated rate). Planned.
+     - ``test=workload`` (samples of 4 to 16). ``test=directed``: samples
+       of one lookup at 16.00 cycles each. Covered.
    * - R6
      - A core reset in mid-traffic cleared slots and credit counts while
        requests and rows were still in flight. A reused slot received an old
@@ -79,8 +89,9 @@ and the column will be brought up to date as they land.
      - Link outputs that are low during reset. The engine drops this unit's
        traffic while they are low, shard credits restart at zero, and
        ``row_valid`` is ignored.
-     - ``test=core_reset`` (reset in mid-traffic, exact check of the first
-       sample after it, access in the first cycle after link-up). Planned.
+     - ``test=core_reset``: reset with rows outstanding, rows offered while
+       the link is down, packets waiting for the first cycle of the links,
+       exact check of the first sample. Covered.
    * - R7
      - BIST started with misses outstanding. Returned rows were written into
        macros under test, and March data replaced cached rows that were hit
@@ -88,7 +99,9 @@ and the column will be brought up to date as they land.
      - serious
      - BIST takes the links down and discards the cache. After the run the
        buckets are swept as after a reset.
-     - ``test=bist_traffic``. Planned.
+     - ``test=bist_busy``: BIST with at least 8 misses outstanding, their
+       rows returned during the run, then traffic in which every first
+       lookup must miss. Covered.
    * - R8
      - Two lookups to one full bucket in consecutive cycles. The second read
        the bucket before the first wrote it back, so it could hit the way just
@@ -96,8 +109,9 @@ and the column will be brought up to date as they land.
      - serious
      - The merged bucket in flight replaces the second lookup's read data, and
        its choice uses the slot table as the first insert left it.
-     - ``make model`` (``bucket_pipeline`` with this pair), ``test=directed``.
-       Planned.
+     - ``bucket_pipeline`` (cover of the pair hit 774 times).
+       ``test=directed``: two new rows to a full bucket back to back get
+       different slots and both stay cached. Covered.
    * - R9
      - The bucket SRAM is never written before use. After reset the first
        lookups compare unknown tags, and control outputs go unknown in a
@@ -105,8 +119,9 @@ and the column will be brought up to date as they land.
      - serious
      - A 256-cycle sweep to zero after every reset and BIST, with the links
        down. A way hits only while the slot table names it as owner.
-     - Four-state Icarus reset run, ``test=core_reset`` (access in the first
-       cycle after link-up). Planned.
+     - Partly. Every bench run checks that the first lookup of a row after
+       a reset misses, and ``test=core_reset`` offers packets in the first
+       cycle after link-up. The four-state Icarus run does not exist yet.
    * - R10
      - The floorplan had a 64 um spine between the slice rows, more than five
        times the specification's limit of 12 um for a channel, taking 18% of
@@ -114,8 +129,9 @@ and the column will be brought up to date as they land.
      - serious
      - Eight slices in a ring around a central island of one slice's size.
        Every channel is 12 um.
-     - Floorplan check script (channel widths, keep-out, orientations).
-       Planned.
+     - Partly. ``make check-floorplan`` checks channel widths, keep-out and
+       ring orientations, and it passed them on the earlier 158 x 108 um
+       slice. It has not been run on the current die.
    * - R11
      - In the spine floorplan about 1,400 wires had to pass the keep-out
        against about 1,310 usable tracks, and that count left out scan, BIST
@@ -125,66 +141,73 @@ and the column will be brought up to date as they land.
        about 1,400 wires against 2,310 usable tracks on M2, M4 and M6, and the
        channels stay free of cells. If it overflows, the slice leaves a band
        of M6 free for the top.
-     - Global-route congestion record of the top in runs/. Planned.
+     - Planned. The top's global-route stage exists, but no congestion
+       record is in runs/.
    * - R12
      - The slice's standard-cell estimate of 3,300 um2 was below the area of
        its own storage, about 8,800 flops, so the outline was too small.
      - serious
      - The slice is sized from its storage, about 17,100 um2 at 53%, and
        planned at 158 x 108 um. The first synthesis re-derives it.
-     - First synthesis record in runs/ (cells and area). Planned.
+     - Run record 003 gives the first synthesis (89,404 cells, 16,387
+       um2 with macros), and the slice floorplan stage derives the outline
+       from the netlist. Covered.
    * - R13
      - Slice chains are equal only within two flops. Unit chains that each
        took the same chain index from every slice could differ by 16.
      - minor
      - Unit chain ``i`` takes chain (``i`` + ``k``) mod 8 of the slice at ring
        position ``k``.
-     - Floorplan check script (chain lengths), scan shift simulation on the
-       netlist. Planned.
+     - Planned. The floorplan check fails its chain item, because chains
+       are not stitched yet, and there is no shift simulation.
    * - R14
      - A core reset after a failing BIST erased the fail bits, and a start bit
        left set started BIST again after the reset.
      - minor
      - Done and fail are copied into ``tck`` flops that only ``trst_n``
        clears. The start handshake ignores a start written before the reset.
-     - ``test=bist`` (core reset after a failing run, status read through the
-       TAP). Planned.
+     - ``test=bist``: core reset after a failing run keeps the status read
+       through the TAP, and the links rise after the sweep, not after a
+       second run. Covered.
    * - R15
      - Fill beats must always be accepted, and they collided with release
        reads in a single-port row-buffer bank.
      - minor
      - The bank is slot bit 0 xor beat bit 0, and each bank has a fill write
        buffer.
-     - ``test=workload`` (throughput), ``test=random``. Planned.
+     - ``test=workload`` (throughput), ``test=random``, and the row
+       buffer's overflow assertion in every run. Covered.
    * - R16
      - Eviction and request building each needed bucket accesses of their own,
        up to five a miss.
      - minor
      - Invalidation is lazy, through slot ownership. The staged request keeps
        the row ID of its lookup.
-     - ``make model`` (``bucket_pipeline``), ``test=directed`` (burst of
-       misses only). Planned.
+     - ``bucket_pipeline``, ``test=directed`` (all-miss burst of 128
+       rows). Covered.
    * - R17
      - Sixteen staging FIFOs of full depth do not fit in flops, and shallow
        ones stall on a burst of misses to one shard.
      - minor
      - One pool of staged entries, linked into 16 queues through a next field
        in each entry.
-     - ``test=directed`` (burst of misses to one shard). Planned.
+     - ``test=credits``: bursts of 48 misses to a shard with 2 credits and
+       64 from one lane to a shard with 63. Covered.
    * - R18
      - A configuration write overtook earlier lookups on its lane through the
        short decoder path.
      - minor
      - A configuration packet takes effect only after every earlier packet on
        its lane has entered the slice.
-     - ``test=config`` (write between lookups on one lane). Planned.
+     - ``test=config``: a write between two lookups on one lane, each
+       request checked against the ``shard_field`` in force. Covered.
    * - R19
      - With a row's beats in any order the slice could not tell when the row
        was complete.
      - minor
      - The interface requires beats 0 to 3 in consecutive cycles.
-     - ``test=random`` (the bench keeps the rule), assertion in the slice.
-       Planned.
+     - The bench's engine asserts the rule in every run, and the slice's
+       fill unit asserts it. Covered.
    * - R20
      - With shard credits held only in the top, a slice whose next request was
        for a shard without credit held back its 15 other queues.
@@ -192,16 +215,18 @@ and the column will be brought up to date as they land.
      - Each slice sees one credit bit for each shard and offers only requests
        that can leave. The arbiter takes the offer, and ``request_taken``
        follows one cycle later.
-     - ``test=credits`` (one shard starved of credits while the others flow).
-       Planned.
+     - ``test=credits``: shard 3 without credit while the other shards
+       carry at least 100 requests. Covered.
    * - S1
      - A row requested before a link drop returns after the link is back up
        and fills a slot that a new miss has reused, with the wrong row.
      - serious
      - The engine discards every row requested before the link last fell. The
        slice drops beats for slots that are not waiting for a row.
-     - ``test=core_reset`` (late rows after the link rises), ``make model``
-       (``miss_protocol``). Planned.
+     - Partly. ``test=core_reset`` offers old rows while the link is down
+       and ``test=directed`` offers a repeat for a filled slot, and both are
+       dropped. No run returns an old row after the link has risen.
+       ``miss_protocol`` covers the engine's duty.
    * - S2
      - BIST entered in mid-traffic left open samples, release queues and hub
        requests behind, and lane credits were issued only after a reset, so
@@ -210,16 +235,18 @@ and the column will be brought up to date as they land.
      - BIST entry applies the core reset to all functional state except the
        BIST controller and the TAP. K credits are issued each time
        ``lookup_link_up`` rises.
-     - ``test=bist_traffic``, ``test=tap_reset`` (run stopped by
-       ``trst_n``). Planned.
+     - ``test=bist_busy`` (BIST entered in traffic, K credits after it),
+       ``test=tap_reset`` (run stopped by ``trst_n``, status zero, links up
+       264 cycles later). Covered.
    * - S3
      - A reset or BIST cut a sum packet short, and the tensor cluster had no
        way to know.
      - serious
      - A ``pooled_link_up`` output, low with the other links. The cluster
        discards an unfinished sum packet when it falls.
-     - ``test=core_reset``, ``test=bist_traffic`` (link falls inside a sum
-       packet). Planned.
+     - Partly. Every run checks that ``pooled_valid`` stays low while the
+       link is down and discards unfinished packets, but no run checks that
+       the link fell inside a sum packet.
    * - S4
      - A status read that waited for a sample whose sample-end packet was
        behind it on the same lane held the lane, so the sample never closed
@@ -227,4 +254,6 @@ and the column will be brought up to date as they land.
      - serious
      - A read waits only for sum packets whose first beat had left, and a
        pending read never blocks later packets on its lane.
-     - ``test=config`` (read ahead of a sample end). Planned.
+     - ``test=config`` and ``test=random`` place status reads directly
+       ahead of sample ends on the pooling lane, and the bench fails on a
+       stall. Covered.

@@ -2,11 +2,15 @@ Scaup-EMB integration notes
 ===========================
 
 Scaup-EMB (``scaup_emb``) is the embedding cache and pooling unit placed beside
-one HBM stack. The chip carries four instances. It is a hard block of 522 x 372
-um in ASAP7 with eight placed copies of the slice ``emb_slice``. Its lookup and
+one HBM stack. The chip carries four instances. It is a hard block in ASAP7
+with eight placed copies of the slice ``emb_slice``, about 1.4:1. Its size
+follows from the slice outline, which the flow derives from the slice netlist.
+The current slice of 216.000 x 149.040 um gives a die of at most 696 x 495 um,
+and the last top-level floorplan, built on an earlier slice of 224.64 x 155.52
+um, is 721.116 x 511.92 um. The plan gives the derivation. Its lookup and
 pooled lanes are on the west edge, the collective engine's request and
-returned-row ports on the east edge, and clock, reset, TAP and scan pins on the
-south edge near x = 261 um. The ports, packets and registers are specified in
+returned-row ports on the east edge, and clock, reset, TAP and scan pins at
+the middle of the south edge. The ports, packets and registers are specified in
 the Scaup-EMB interface. These notes list what the chip must provide around
 the block.
 
@@ -23,7 +27,7 @@ Clocks
    * - ``clk``
      - 850 MHz (1.176 ns), 100 MHz in scan shift
      - chip core clock, tester in shift
-     - enters at (261, 0) on M5, balanced inside the block to 100 ps over every register
+     - enters at the middle of the south edge on M5, balanced inside the block to 100 ps over every register
    * - ``tck``
      - 25 MHz (40 ns)
      - chip TAP controller or tester
@@ -48,7 +52,8 @@ Reset sequence
 #. Hold ``rst_n`` low for at least four ``clk`` cycles, then release it. The
    release is synchronized inside the block.
 #. The block sweeps its buckets, and ``lookup_link_up``, ``pooled_link_up`` and
-   ``request_link_up`` rise together about 265 cycles after ``rst_n`` rises.
+   ``request_link_up`` rise together about 265 cycles after ``rst_n`` rises
+   (263 in the testbench).
    Neighbours must wait for the links rather than count cycles.
 
 ``rst_n`` may be asserted at any time. The links fall a few cycles later, and
@@ -72,7 +77,7 @@ The collective engine (east edge) must:
 
 The dispatcher (west edge, lookup lanes) must:
 
-* clear its lane credits while ``lookup_link_up`` is low, and count the four
+* clear its lane credits while ``lookup_link_up`` is low, and count the six
   ``lookup_credit`` pulses that each lane gets each time the link rises
 * open a sample whose pooling lane is ``p`` only while it holds a credit for
   lane ``p``, and spend that credit in doing so
@@ -84,9 +89,9 @@ The dispatcher (west edge, lookup lanes) must:
 The tensor cluster (west edge, pooled lanes) must discard any sum packet whose
 last beat it has not received when ``pooled_link_up`` falls.
 
-For the stated rate of one lookup every 4 cycles in each slice, samples should
-have at least 4 lookups and the miss ratio over all lanes should stay below
-1/8. Outside these limits the block works correctly at a lower rate.
+For the stated rate of one lookup every 8 cycles in each slice, samples should
+have at least 2 lookups and the miss ratio over all lanes should stay below
+1/4. Outside these limits the block works correctly at a lower rate.
 
 Hand-off views
 --------------
@@ -129,7 +134,8 @@ Scan
 ~~~~
 
 * 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chains 0 to 7 run
-  through all eight slices and have equal lengths, about 8,800 flops each.
+  through all eight slices and have equal lengths, about 16,600 flops each
+  from the slice synthesis. Chains are not stitched yet.
   Chains 8 to 11 are the top's own and are equal within two flops.
 * Shift with ``scan_en`` and ``test_mode`` high and ``clk`` at 100 MHz. Capture
   at speed (1.176 ns, launch on capture) with ``scan_en`` low and ``test_mode``
@@ -181,9 +187,9 @@ Power
 -----
 
 * VDD and VSS bumps are on 50 um grids, VDD at (25 + 50i, 25 + 50j) and VSS
-  moved by 25 um in x and y, 69 of each. There are no bumps in the 40 x 40 um
-  keep-out centred at (208.8, 186), which is left for the thermal diode and
-  droop monitor.
+  moved by 25 um in x and y, 139 of each on the 721.116 x 511.92 um die. There
+  are no bumps in the 40 x 40 um keep-out centred 40% in from the west edge at
+  mid height, which is left for the thermal diode and droop monitor.
 * M8 and M9 carry power only. The block routes signals on M1 to M7.
 * Static IR drop inside the block is at most 2.4% at the sustained workload's
   power (2.0% in the top grid, 0.4% in the slices), which is 3% at 1.25 times

@@ -11,7 +11,10 @@ on a timeout and on a hub figure below the goal. It is not part of CI.
 Results
 -------
 
-Run with ``make model`` (rumur 2025.02.02, gcc -O2 -mcx16, two threads).
+Run with ``make model`` (rumur 2025.02.02, gcc -O2 -mcx16, two threads). The
+Murphi figures are from the run before ``POOL_LANES`` and K were fixed, which
+the Murphi models do not read. The hub model was run again at the package's
+values.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +38,7 @@ Run with ``make model`` (rumur 2025.02.02, gcc -O2 -mcx16, two threads).
      - 
      - 
      - 6 s
-     - meets the 0.225 goal at K = 8 and fails it at K = 4 (see below)
+     - at ``POOL_LANES`` = 4 and K = 6, 0.1198 lookups a cycle per slice against a goal of 0.1125
 
 Neither Murphi model found a fault in the specification at these sizes. To be
 sure that the checks can fail, we seeded one fault at a time into a copy of
@@ -114,7 +117,8 @@ victim order is fixed, while the message model tries every legal victim.
 Rules decided while writing the models
 --------------------------------------
 
-These rules are not yet in the interface and must be stated there.
+The rules that are seen at the ports are now among the plan's rules (section
+Rules that the designers keep), phrased for the RTL.
 
 #. A hit on a filled slot takes a waiter entry, as a hit on a pending slot
    does. The entry goes to the release queue of the sample's pooling slice and
@@ -148,15 +152,37 @@ These rules are not yet in the interface and must be stated there.
    cycle. A hit and a release on one slot in the same cycle both change the pin
    count.
 
+The RTL made other choices inside the slice in four places. Each keeps the
+checked property, and each is visible at the ports only in when a lookup
+waits.
+
+* Rule 1. A hit on a filled slot takes no waiter entry. It goes straight to
+  the release queue and pins the slot, so the pin count of rule 2 counts
+  waiter entries and queued releases. The pin count is 4 bits, and a hit on a
+  slot with 15 pins waits.
+* Rule 3. A way that is valid but whose slot another bucket now owns is not
+  free. It is reused only together with that slot, once the slot is filled
+  with no pins. A way whose tag matches a slot owned elsewhere is reused first,
+  so that a bucket never holds one tag twice. A spare slot comes from a
+  round-robin scan of the slot table.
+* Rule 4. A lookup also waits while the staging pool or its release queue is
+  full.
+* Rule 10. One more lookup enters the match stage behind the held lookup. It
+  reads its bucket again every cycle until the decision stage is free, so its
+  read data is never older than one cycle.
+
 Counterexamples
 ---------------
 
-Each seeded fault gave a short trace. They are the directed tests that the
-testbench needs at the pins.
+Each seeded fault gave a short trace, and each is meant to become a directed
+test at the pins. Below each we note how far the bench covers it.
 
 * Compare stage without the bypass (25 states). Lane 0 sends row A and then
   row A again in the next cycle, to an empty bucket. The second lookup must
-  join the first's slot: exactly one ``request_valid`` for row A.
+  join the first's slot, so exactly one ``request_valid`` leaves for row A.
+  Covered: ``test=directed`` sends one row twice in a row on one lane and
+  counts one request, and the bench's engine fails any second request for a
+  row that a slice has outstanding, in every run.
 * Held lookup that keeps its SRAM read data (1,951 states). Bucket B holds row
   A, filled and pinned by a waiter that has not been read. Lane 0 sends row C
   (same bucket, misses and takes the second way) and row D (same bucket) in the
@@ -164,14 +190,24 @@ testbench needs at the pins.
   waiter is read. D must now take A's way and slot. If it used its old read
   data, it would take C's way, and a later lookup of C would send a second
   request. Check that exactly one request leaves for each of A, C and D, and
-  that a repeat lookup of C after D is a hit.
+  that a repeat lookup of C after D is a hit. Partly covered: in
+  ``test=directed`` a fifth row waits on a bucket whose four ways are pending
+  and takes a way only after a return, but no run repeats the other rows
+  afterwards to show that none lost its way.
 * Engine that keeps a row across a link drop (3,949 states). A lookup misses
   and its request leaves, a core reset follows, the links rise again, and the
   engine returns the old row for the same slot. The unit must drop it, and the
-  first sample after the reset must hold only its own rows.
+  first sample after the reset must hold only its own rows. Partly covered:
+  ``test=core_reset`` offers old rows for slots 0 to 3 of every slice while the
+  link is down and checks the first sample exactly, but no run offers an old
+  row after the link has risen.
 * Hit on a filled slot that does not pin it (7,450 states). A row is filled and
   a second lookup hits it while the row is still queued for the hub. A miss of
   a third row in the same bucket must not evict the slot before that read.
+  Partly covered: ``test=directed`` sends six rows of one bucket in one sample,
+  so hits and misses on that bucket overlap, and every run checks sums
+  exactly. No run forces the hit to wait behind a busy destination while the
+  miss arrives.
 
 Hub and pooling model
 ---------------------
@@ -235,8 +271,8 @@ a credit (``--dispatch credited``) reaches 0.2232 at K = 4, still short. The
 goal is met from K = 6 (0.2305 with two iterations), and K = 8 gives a margin of
 6%. Seeds 2 and 3 agree within 0.002.
 
-K was therefore raised above 4. The first synthesis then set ``POOL_LANES``
-to 4 (see the run records), and at 4 lanes the model gives the figures below,
+K was therefore raised above 4. The trial synthesis of the pooling unit then
+set ``POOL_LANES`` to 4 (run record 001), and at 4 lanes the model gives the figures below,
 from which K = 6 was chosen for its margin over the goal. ``make model`` reads K from the package and fails while the
 hub model misses the goal.
 

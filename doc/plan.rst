@@ -21,30 +21,35 @@ We harden the unit in ASAP7 at 850 MHz as two levels.
    * - level
      - module
      - instances
-     - cells (estimate)
+     - cells after synthesis
      - macros
    * - slice
      - ``emb_slice``
      - 8, one hardened block
-     - 25,000
+     - about 79,000
      - 3 ``fakeram_256x128``, 1 ``fakeram7_256x32``
    * - top
      - ``scaup_emb``
      - 1
-     - 15,000 of its own
+     - about 41,000 of its own
      - none
 
-In all the unit holds about 215,000 placed cells and 32 macros. The RTL is
-SystemVerilog. The sizes shared by both levels are in the package ``emb_pkg``
-(``SLOTS`` = 128, ``BUCKETS`` = 256, ``OPEN_SAMPLES`` = K = 4,
-``POOL_LANES``), and every macro, clock gate and synchronizer is reached
-through a wrapper (``emb_ram_256x128``, ``emb_ram_256x32``,
-``emb_clock_gate``, ``emb_sync``).
+The requirements estimated 25,000 cells a slice and 15,000 for the top. The
+slice's storage alone is about 16,600 flops (pooling accumulators, slot table,
+staging pool and pipelines), so neither figure holds. The run records on pool
+sizing and pooling area give the figures. The RTL is SystemVerilog. The sizes
+shared by both levels are in the package ``emb_pkg`` (``SLOTS`` = 128,
+``BUCKETS`` = 256, ``OPEN_SAMPLES`` = K = 6, ``POOL_LANES`` = 4), and every
+macro, clock gate and synchronizer is reached through a wrapper
+(``emb_ram_256x128``, ``emb_ram_256x32``, ``emb_clock_gate``, ``emb_sync``).
 
-``POOL_LANES`` is the number of BF16 additions a slice makes in a cycle. It
-is 8 in the plan and may drop to 4 after trial synthesis. The two divisors of
-32 in that range are the only legal values, and a slice then pools one lookup
-every 32/``POOL_LANES`` cycles.
+``POOL_LANES`` is the number of BF16 additions a slice makes in a cycle. The
+requirements allow 4 or 8, and a slice then pools one lookup every
+32/``POOL_LANES`` cycles. We use 4, so a slice pools one lookup every 8
+cycles. The trial synthesis of the pooling unit put neither lane count near
+the planned slice size, and 4 lanes with K = 6 comes nearest while keeping a
+6% margin over the throughput goal in the hub model. K = 4 left 3%, and at 8
+lanes K had to be 8 (run record 001).
 
 Slice
 -----
@@ -84,7 +89,7 @@ sent on two lanes is cached twice, which is harmless.
      - on a fill, or a hit on a filled slot, queues the row for its pooling slice, one queue for each destination
      - flops
    * - pooling
-     - sums each sample's rows into 32 FP32 accumulators over ``POOL_LANES`` BF16 lanes, K = 4 accumulator sets
+     - sums each sample's rows into 32 FP32 accumulators over ``POOL_LANES`` BF16 lanes, K = 6 accumulator sets
      - flops
    * - pooled output
      - sends the 32 sums as 16 beats of 64 bits with the sample tag
@@ -115,51 +120,91 @@ slice ``tag[2:0]``, which adds it to the sample's accumulators.
 Rules that the designers keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+These rules decide what is seen at the ports when requests meet on one bucket,
+slot or lane. Several of them were settled while writing the Murphi models
+(Protocol and hub models, section Rules decided while writing the models).
+
 * A bucket way counts as a hit only while the slot table names that bucket and
-  way as the slot's owner and the slot is pending or filled. Eviction therefore
-  needs no bucket write, and stale or random bucket contents never hit.
-* A slot is reused only when it is free, or filled with a pin count of zero.
-  The pin count covers waiters not yet released and releases not yet read. A
-  lookup that misses waits at its lane while all four ways of its bucket, or
-  all 128 slots, are held by slots that cannot be reused.
+  way as the slot's owner. A slot that was ever allocated stays owned until
+  another miss takes it over, so eviction needs no bucket write, and stale or
+  random bucket contents never hit.
+* A hit on a pending slot takes a waiter entry and is released when the row
+  arrives. A hit on a filled slot takes no waiter entry. It goes straight to
+  the release queue of its pooling slice. Both pin the slot.
+* The pin count of a slot is the number of its waiter entries and queued
+  releases. It falls when the crossbar source has read beat 3 of the row from
+  the row buffer, so a refill never overwrites a row that is still being
+  read. The count is 4 bits, and a hit on a slot with 15 pins waits at the lane.
+* A miss takes a way and a slot in this order: a way whose tag matches but
+  whose slot is owned elsewhere, then an invalid way, both with a spare slot
+  (one never used since reset, or a filled slot with no pins found by a
+  round-robin scan of the slot table). If neither exists, the miss takes a way
+  whose own slot is filled with no pins, together with that slot. A pending slot is never a
+  victim. A valid way whose slot now belongs to another bucket is reused only
+  through that slot, once it is filled with no pins.
+* A lookup waits at its lane while it cannot be decided: a miss with no way
+  and slot as above, no free waiter entry or no free staging entry, a hit on a
+  pending slot with no free waiter entry, or a hit on a filled slot whose
+  release queue is full.
 * The bucket read-modify-write is not pipelined further. It is the one loop
   that must close in a single cycle (see below).
 * Every core reset and every BIST run is followed by a sweep of the 256
   buckets to zero, and every slot is freed. The slice takes no lookup until
-  its sweep is done.
+  its sweep is done. All slices, the hub and the pooling units enter and
+  leave reset in the same cycle, and rows in flight in the hub are dropped.
 * A returned row arrives as beats 0 to 3 in consecutive cycles. Rows may
   return in any order against each other. The slice drops any beat for a slot
   that is not pending, so a repeat or a row from before a link drop is never
-  written.
+  written. A beat is written only while ``request_link_up`` is high.
+* Shard credit pulses that arrive while ``request_link_up`` is low are
+  ignored, and every count starts from zero when the link rises.
 * A staged request keeps the row ID taken from its lookup, so building the
-  request needs no bucket access.
+  request needs no bucket access. The owner shard is taken from
+  ``shard_field`` at the decision stage.
 * The request to the top is an offer. The slice offers one staged request at a
   time, only for a shard whose credit bit is high, and may change the offer in
   any cycle. ``request_taken`` in cycle ``t+1`` removes the offer of cycle
   ``t``. A shard without credit therefore never blocks the other 15.
+* A sample is opened, and its lane credit spent, by its first packet of
+  either kind. The pooling slice takes an accumulator set at the sample's
+  first row or its sample end, whichever arrives first.
 * Rows of one sample reach the pooling slice in any order, so the order of the
   FP32 additions is free. The bench checks sums without depending on that
   order, and directed tests fix the order to check exact values.
 * The accumulate loop (read an accumulator, add, write it back) completes
-  within 32/``POOL_LANES`` cycles, or forwards the sum in flight, because the
-  next row of the same sample can reach the same accumulators that many
-  cycles later.
+  within 32/``POOL_LANES`` cycles, because the next row of the same sample can
+  reach the same accumulators that many cycles later.
 
 Bucket read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bucket SRAM is read in one cycle. Its clock-to-output time is 218 ps in
 the fakeram Liberty view and 240 ps with the 10% derate that we apply to a
-typical-only view, so this figure is an estimate. The read data is registered,
-and the next cycle compares tags, checks owners and resolves against the
-insert in flight. When the next lookup reads the bucket that is being
-written, its read data is replaced by the merged bucket in flight, and its
-victim and slot choice uses the slot table as that insert left it. The second
-of two back-to-back lookups to one full bucket therefore sees the way that
-the first took and never picks the first's slot.
+typical-only view, so this figure is an estimate. The lookup then passes
+three stages:
 
-An insert takes two SRAM cycles, a read and a write. That allows 0.5 lookups
-a cycle against the 0.25 that the slice needs at ``POOL_LANES`` = 8.
+* read: the bucket address goes to the SRAM
+* match: the tags are compared, and read data from before the write of this
+  cycle is replaced by the merged bucket being written. The slot table is
+  read for the matching way and for the four slots of the bucket.
+* decision: hit, join or insert. An insert writes the merged bucket in the
+  next cycle and stages the request.
+
+The victim and slot choice therefore uses the slot table as the previous
+insert left it. The second of two back-to-back lookups to one full bucket
+sees the way that the first took and never picks the first's slot.
+
+A lookup that cannot be decided stays in the decision stage with the bucket
+that it took, merged bucket included, and the slot table is read for it again
+every cycle. The model holds every later lookup back at that point. The RTL
+lets one more lookup enter the match stage, which reads its bucket again every
+cycle until the decision stage is free, so it never uses read data older than
+one cycle. A cycle that writes the SRAM cannot read it, and the lookup at the
+head of the lane waits for that cycle.
+
+A hit takes two cycles of the SRAM port and a miss three, a read, a lost
+cycle and a write. That is well above the one lookup in 8 cycles that the
+slice needs at ``POOL_LANES`` = 4.
 
 Row buffer
 ~~~~~~~~~~
@@ -178,7 +223,7 @@ of them are still in the buffer.
 Pooling
 ~~~~~~~
 
-The pooling slice of sample ``s`` is slice ``s[2:0]``. It holds K = 4
+The pooling slice of sample ``s`` is slice ``s[2:0]``. It holds K = 6
 accumulator sets, each of 32 FP32 sums with the sample's tag, the number of
 rows summed and the count from the sample-end packet. A set is taken by the
 first row or sample end of a sample and is released when the last beat of its
@@ -186,11 +231,12 @@ sum has left the unit. The dispatcher's lane credits (``lookup_credit``) keep
 at most K samples open on each pooling lane, so a released row always finds a
 set, and the hub can always deliver it.
 
-Each cycle the lanes add ``POOL_LANES`` elements of one beat. At 8 lanes a
-beat is consumed in each cycle. At 4 lanes it takes two cycles, so the
-pooling input holds one row, because the hub delivers all four beats in four
-consecutive cycles. The hub grants a destination at most once in
-32/``POOL_LANES`` cycles, so one row of buffering is enough. The arithmetic
+Each cycle the four lanes add four elements of one beat, so a beat takes two
+cycles and a row eight. The hub delivers the four beats of a row in four
+consecutive cycles and grants a destination at most once in 8 cycles, so the
+pooling input holds at most three beats. Each set is a ring of eight groups
+behind one clock gate, which shifts by one group at each write-back, so every
+accumulator flop has one fixed source (run record 003). The arithmetic
 (BF16 widened exactly, binary32 addition with round to nearest even,
 subnormals flushed, the NaN value) is given in the Scaup-EMB interface,
 section Pooled lanes.
@@ -245,9 +291,10 @@ grants a source at most once in four cycles and a destination at most once in
 32/``POOL_LANES`` cycles. A destination always takes the beats, since its
 set was reserved by the lane credit.
 
-The grant reaches the slice in cycle ``g`` and addresses the row buffer in
-that cycle, without an input register, so that beat 0 leaves the slice in
-cycle ``g+2`` as the interface requires.
+The hub raises the grant in cycle ``g``. The slice registers it like every
+other input, addresses the row buffer in cycle ``g+1`` and sends beat 0 on
+``xbar_out_*`` in cycle ``g+3``. The source updates ``xbar_out_req`` from
+cycle ``g+2`` on.
 
 Request arbiter and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,9 +386,9 @@ core reset, during BIST and during the sweep that follows either. They rise
 together when all eight slices have swept. The sweep takes 256 cycles, and
 with the synchronizer, the reset pipeline and the collection of the slices'
 link bits the links rise about 265 cycles after ``rst_n`` rises. The bench
-measures the exact count.
+measures 263, and 264 after a ``trst_n`` pulse that stops a BIST run.
 
-* Each time ``lookup_link_up`` rises the unit issues K = 4 credits on every
+* Each time ``lookup_link_up`` rises the unit issues K = 6 credits on every
   lookup lane, one pulse a cycle.
 * ``pooled_link_up`` tells the tensor cluster that a reset or BIST cut a sum
   packet short. It falls with the other links, and the cluster then discards
@@ -369,8 +416,9 @@ Scan
   the eight unit chains have the same length. Chains 8 to 11 are the top's own.
 * A DLLx1 lockup latch sits at every hop between slices and wherever a chain
   passes from one clock-gate branch to another.
-* Shift runs at 100 MHz on ``clk`` (``shift`` mode). With about 8,800 scan
-  flops in a slice, a unit chain is about 8,800 flops long.
+* Shift runs at 100 MHz on ``clk`` (``shift`` mode). The slice synthesizes to
+  about 16,600 flops, so a slice chain holds about 2,070 and a unit chain,
+  which takes one chain from each slice, about 16,600.
 
 Clock gates are ICGx1 cells behind ``emb_clock_gate``. Their test enable is
 driven by ``scan_en``, so every gated clock runs during shift.
@@ -400,160 +448,130 @@ Floorplan
 Slice size
 ~~~~~~~~~~
 
-The slice is sized from its storage. The flop count is set by K = 4
-accumulator sets of 32 FP32 sums, the 128-entry slot table, and the queues and
-pipeline registers.
+The plan first sized the slice from an estimate of its storage, about 8,800
+flops and 158 x 108 um. Synthesis replaced that estimate:
 
-.. list-table:: Slice area (estimate)
+.. list-table:: Slice synthesis (Yosys and ABC at the slow corner, macros from their LEF)
    :header-rows: 1
 
-   * - item
-     - count
-     - area (um2)
-   * - accumulators, K = 4
-     - 4,100 flops
-     -
-   * - slot table
-     - 2,700 flops
-     -
-   * - queues and pipelines
-     - 2,000 flops
-     -
-   * - scan flops, SDFHx1 at 0.365 um2
-     - 8,800
-     - 3,200
-   * - other cells, about 0.08 um2 each
-     - 16,000
-     - 1,300
-   * - macros from the LEF abstracts, 3 x (16.72 x 84) + 8.36 x 42
-     - 4
-     - 4,564
-   * - total
-     -
-     - 9,064
-   * - outline at 53% utilization
-     -
-     - 17,100
-   * - planned outline, 158 x 108 um
-     -
-     - 17,064 (53.1%)
-   * - **first synthesis: see runs/**
-     - **see runs/**
-     - **see runs/**
+   * - netlist
+     - cells
+     - area with macros (um2)
+   * - first synthesis in the flow
+     - 89,404
+     - 16,387
+   * - after the pooling rewrite (run record 003)
+     - 78,322
+     - 15,101
+   * - current RTL
+     - 79,464
+     - 15,223
 
-The queue figure assumes that the staging pool is well below 128 entries. Each
-staged entry holds a 32-bit row ID, its slot and a next link, about 44 flops,
-so a pool of 32 takes about 1,400 flops. A pool of 128 would add about 4,500
-flops and 3,100 um2 of outline.
+The floorplan stage of the slice derives the outline from its netlist. It
+adds the area that the scan swap will add (DFFHQNx1 to SDFHx1, 0.073 um2 a
+flop), divides by 53% and picks the smallest die that keeps ``w`` = 1.4 ``h``
++ 6.4 um, which makes the top's 3 x 3 ring 1.4:1. Both sides are multiples of
+1.728 um (sites, M5 and M7) and 2.16 um (rows and M4), so that every
+orientation of the slice lands on the top's grids. For the current RTL:
 
-This is an estimate. The first synthesis replaces it, the slice outline and
-the die are re-derived from that run, and the run record in runs/ gives the
-figures.
+* standard cells 10,751 um2, scan growth 1,208 um2 (16,565 flops), macros
+  4,565 um2, so 31,180 um2 of core at 53%
+* die 216.000 x 149.040 um, core 31,409 um2 inside a 1.08 um margin, 52.6%
+
+The first synthesis gave 224.64 x 155.52 um by the same rule.
 
 Die
 ~~~
 
 The eight slices sit in a ring around a central island of one slice's size,
-in a 3 x 3 grid with 12 um channels between them and at the edges. The width
-is 3 x 158 + 4 x 12 = 522 um and the height 3 x 108 + 4 x 12 = 372 um, so the
-die is 522 x 372 um and 1.40:1. The slice outline was chosen for this ratio.
-With ``w`` = 1.4 ``h`` + 6.4 (which makes the die 1.4:1) and ``w h`` = 17,100
-um2, ``h`` is 108.3 um and ``w`` is 158.0 um. The height is 400 rows of
-0.27 um.
+in a 3 x 3 grid with channels of at most 12 um between them and at the edges.
+The top's floorplan stage places each slice at the first position, west and
+south of its 12 um channel, at which the slice's pins fall on the top's
+tracks in its orientation, so a channel comes out between 10.8 and 12 um. The
+die is therefore at most 3 ``w`` + 48 by 3 ``h`` + 48 um, 696.0 x 495.1 um
+for the current slice, and about 1.4:1. On the 224.64 x 155.52 um slice the
+stage derived 721.116 x 511.92 um (1.41:1), and that is the die of the last
+top-level floorplan.
 
 ::
 
-   y=372 +--------------------------------------------------+
-         | [6 NW MX ]  [5 N  R180]  [4 NE R180]             |
-   y=252 |                                                  |
-         | [7 W  MX ]  [ island, keep-out  ]  [3 E  MY ]    |
-         |             [ hub, BIST, TAP    ]                |
-   y=120 |                                                  |
-         | [0 SW R0 ]  [1 S  R0  ]  [2 SE MY ]              |
-     y=0 +--------------------------------------------------+
-         x=0     clk, rst_n, TAP and scan pins near x=261   x=522
+   +--------------------------------------------------+
+   | [6 NW MX ]  [5 N  R180]  [4 NE R180]             |
+   |                                                  |
+   | [7 W  MX ]  [ island, keep-out  ]  [3 E  MY ]    |
+   |             [ hub, BIST, TAP    ]                |
+   |                                                  |
+   | [0 SW R0 ]  [1 S  R0  ]  [2 SE MY ]              |
+   +--------------------------------------------------+
+     clk, rst_n, TAP and scan pins at the middle of the south edge
 
 Slice ``k`` is placed at ring position ``k``. Each slice has its ports on its
 two inner edges near its inner corner (north-east in R0). The orientations
 put the inner corners of two slices at each corner of the island.
 
-.. list-table:: Slice placement (um, x from the west edge, y from the south)
+.. list-table:: Slice placement
    :header-rows: 1
 
    * - slice
      - position
-     - origin
      - orientation
-     - inner corner
      - island corner
    * - 0
      - SW
-     - (12, 12)
      - R0
-     - (170, 120)
      - SW
    * - 1
      - S
-     - (182, 12)
      - R0
-     - (340, 120)
      - SE
    * - 2
      - SE
-     - (352, 12)
      - MY
-     - (352, 120)
      - SE
    * - 3
      - E
-     - (352, 132)
      - MY
-     - (352, 240)
      - NE
    * - 4
      - NE
-     - (352, 252)
      - R180
-     - (352, 252)
      - NE
    * - 5
      - N
-     - (182, 252)
      - R180
-     - (182, 252)
      - NW
    * - 6
      - NW
-     - (12, 252)
      - MX
-     - (170, 252)
      - NW
    * - 7
      - W
-     - (12, 132)
      - MX
-     - (170, 132)
      - SW
 
-Inside the slice the four macros stay upright (R0 or MY), because their pins
-are on M4 along one vertical edge. They sit along the slice's outer edges with
-their pins facing the logic, away from the port corner.
+Inside the slice the four macros stay upright, because their pins are on M4
+along one vertical edge. They stand in a row along the south edge from the
+west corner, away from the port corner, all in MY so that their pins face
+east toward the logic, with the bucket array nearest the logic.
 
 Island and keep-out
 ~~~~~~~~~~~~~~~~~~~
 
-The island is the centre cell, x 182 to 340 and y 132 to 240. The keep-out
-for the thermal diode and droop monitor is 40 x 40 um centred 40% in from the
-west edge at mid height, at (0.4 x 522, 372 / 2) = (208.8, 186). It spans x
-188.8 to 228.8 and y 166 to 206, inside the island's west part. It holds no
-cells, no signal routing on M1 to M7 and no bumps.
+The island is the centre cell of the grid. The keep-out for the thermal diode
+and droop monitor is 40 x 40 um centred 40% in from the west edge at mid
+height, widened to the site and row grid. On the 721.116 x 511.92 um die it
+is centred at (288.4, 256.0) and spans x 268.4 to 308.4 and y 235.7 to
+276.2, inside the island (x 248.0 to 472.8, y 177.1 to 333.7). On a die of
+696 um the island starts at about x 240, so the keep-out stays inside its
+west part. It holds no cells, no signal routing on M1 to M7 and no bumps.
 
 The hub is east of the keep-out. The two slices at each west corner of the
-island reach it through the bands of 34 um north and south of the keep-out.
-Each band has 34/0.036 + 34/0.048 + 34/0.064 = 2,183 tracks on M2, M4 and M6,
-or about 1,640 after the 0.25 layer adjustment. The two slices at one corner
-send at most about 1,020 wires east past the keep-out (crossbar 310, request
-offer 61 and returned rows 138 for each).
+island reach it through the bands north and south of the keep-out, each
+about (149 - 40) / 2 = 54 um high. A band has 54/0.036 + 54/0.048 +
+54/0.064 = 3,469 tracks on M2, M4 and M6, or about 2,600 after the 0.25 layer
+adjustment. The two slices at one corner send at most about 1,020 wires east
+past the keep-out (crossbar 310, request offer 61 and returned rows 138 for
+each).
 
 Pins
 ~~~~
@@ -566,15 +584,15 @@ Pins
      - pins
      - layers
    * - west
-     - lookup lanes (425), pooled lanes (681)
+     - lookup lanes (425), pooled lanes (681), each lane's pins in its eighth of the edge
      - 1,106
-     - M4, M6
+     - M4
    * - east
-     - requests and credits (64), returned rows (141)
+     - returned rows (141) beside the channel south of the E slice, requests and credits (64) beside the channel north of it
      - 205
-     - M4, M6
+     - M4
    * - south
-     - ``clk``, ``rst_n``, TAP (5), ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (24), near x = 261
+     - ``clk`` at the middle of the edge, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` (15) west of it, TAP (5) and ``scan_out`` (12) east of it
      - 33
      - M5
    * - north
@@ -596,17 +614,17 @@ Slices route on M1 to M6. The top routes signals on M1 to M7, and M8 and M9
 carry power only. Over a slice only M7 is free, and M7 is vertical, so every
 west-east top wire runs in a channel or in the island.
 
-The west lanes enter at x = 0 and must cross the west column (x 12 to 170) to
+The west lanes enter at x = 0 and must cross the west column of slices to
 reach the inner corners and the island. They can do so only in the four
 horizontal channels.
 
 * We count about 1,400 wires. The eight west lanes give 1,106, counted in
   full, and we add about 200 for returned rows and requests routed along the
   channels and about 100 test and configuration nets.
-* Each 12 um channel has 12/0.036 + 12/0.048 + 12/0.064 = 771 tracks on M2, M4
-  and M6. Four channels give 3,083 tracks, or 2,310 after the 0.25 layer
-  adjustment.
-* The crossing uses about 61% of the usable tracks. The four channels are
+* A channel of 10.8 um, the narrowest that the floorplan gives, has
+  10.8/0.036 + 10.8/0.048 + 10.8/0.064 = 694 tracks on M2, M4 and M6. Four
+  such channels give 2,775 tracks, or 2,080 after the 0.25 layer adjustment.
+* The crossing uses about 67% of the usable tracks. The four channels are
   kept free of cells so that their M2 tracks stay usable. Repeaters for the
   long lanes go in the vertical channels and the island.
 * The crossing is judged at global route of the top. If it overflows, the
@@ -621,9 +639,9 @@ Clock and power
 Clock
 ~~~~~
 
-``clk`` enters at (261, 0). It runs north on M7 over the S slice (whose
-centre line is x = 261) to the island centre at (261, 186), splits to the
-island's four corners, and reaches the two slice clock pins at each corner.
+``clk`` enters at the middle of the south edge. It runs north on M7 over the S
+slice, whose centre line is close to the die's, to the island centre, splits
+to the island's four corners, and reaches the two slice clock pins at each corner.
 The port registers in the edge channels are fed from the island through the
 horizontal channels.
 
@@ -641,9 +659,9 @@ Power grid
 * The top grid has M7 straps that join the slices' M6, and M8 and M9 straps
   for power only.
 * VDD bumps are on a 50 um grid at (25 + 50i, 25 + 50j), and VSS bumps on the
-  same grid moved by 25 um in x and y, 70 of each. The VDD bump at (225, 175)
-  and the VSS bump at (200, 200) fall in the keep-out and are left out, so 69
-  of each remain.
+  same grid moved by 25 um in x and y. A bump whose 16 um pad would leave the
+  die or touch the keep-out is left out. On the 721.116 x 511.92 um die that
+  leaves 139 of each.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -735,8 +753,10 @@ at most 9 cycles after it was transferred at the west pins. We plan 8.
      - east port register, ``request_valid`` at the pin
      - east edge channel
 
+The latency run of the bench measures 8 cycles (``request_latency_cycles``).
+
 A pooling read reaches its first beat within 9 cycles of the grant. We plan
-6, counted from the cycle in which the matcher decides.
+7, counted from the cycle in which the matcher decides.
 
 .. list-table:: Pooling read, grant to first beat at the pooling input
    :header-rows: 1
@@ -748,81 +768,118 @@ A pooling read reaches its first beat within 9 cycles of the grant. We plan
      - matcher decides
      - hub
    * - ``g``
-     - grant register, ``xbar_out_grant`` addresses the row buffer
-     - hub, source slice
+     - grant register, ``xbar_out_grant`` at the slice
+     - hub
    * - ``g+1``
-     - row buffer read data
+     - slice input register, row buffer addressed
      - source slice
    * - ``g+2``
-     - source register, beat 0 on ``xbar_out_*``
+     - row buffer read data
      - source slice
    * - ``g+3``
+     - source register, beat 0 on ``xbar_out_*``
+     - source slice
+   * - ``g+4``
      - hub input register
      - hub
-   * - ``g+4``
+   * - ``g+5``
      - hub output register, beat 0 on ``xbar_in_*``
      - hub
-   * - ``g+5``
+   * - ``g+6``
      - destination input register
      - pooling slice
 
 In an idle hub the matcher takes three cycles from ``xbar_out_req`` to the
-grant (request register and two iterations), so even counted from the
-source's request the first beat arrives after 8 cycles.
+grant (request register and two iterations), so counted from the source's
+request the first beat arrives after 9 cycles.
 
 Throughput
 ~~~~~~~~~~
 
-Each slice pools one lookup every 32/``POOL_LANES`` cycles, within 10%
+Each slice pools one lookup every 32/``POOL_LANES`` = 8 cycles, within 10%
 (``pool_rate_ratio`` at most 1.10), in the sustained workload. The unit then
-pools 8 x ``POOL_LANES`` / 32 lookups a cycle, 2 at 8 lanes and 1 at 4.
+pools one lookup a cycle.
 
-At 8 lanes every hub port is busy every cycle. Eight slices pool 2 rows a
-cycle, or 8 beats a cycle spread over 8 destination ports, and each source
-sends the rows of its own lane's lookups at the same rate. The matcher must
-keep every port matched at least 1/1.10 = 91% of the time, which is 0.227
-lookups a cycle per slice. A FIFO-input switch of this size saturates near
-62%, which is why each source has a queue for each destination.
+Eight slices pool one row a cycle, or 4 beats a cycle spread over 8
+destination ports, so every hub port is busy half the time, and each source
+sends the rows of its own lane's lookups at the same rate. A FIFO-input switch
+still loses rows behind busy destinations, which is why each source has a
+queue for each destination and the hub a matcher.
 
 Two limits lie outside the slices. The specification states both:
 
 * A sum packet takes 16 beats on its pooled lane, so samples of fewer than
-  ``POOL_LANES``/2 lookups (4 at 8 lanes) cannot keep the rate. A sample of one
-  lookup takes 16 cycles.
+  ``POOL_LANES``/2 = 2 lookups cannot keep the rate. A sample of one lookup
+  takes 16 cycles.
 * The single returned-row port carries one row every four cycles, 0.25 rows a
-  cycle, so a miss ratio above 0.25 divided by the unit's rate (1/8 at 8 lanes,
-  1/4 at 4) throttles every slice to the rate of the returns.
+  cycle, so a miss ratio above 0.25 divided by the unit's rate, 1/4,
+  throttles every slice to the rate of the returns.
 
 The sustained workload loads all 8 lanes, uses samples of 4 to 16 lookups,
 runs a warm cache with at most 10% misses and a 100-cycle remote return, and
 measures at least 2,000 cycles after warm-up.
 
-K = 4 is tight for short samples with misses. A sample that waits for a miss
-holds its accumulator set for about 125 cycles (request, 100-cycle return,
-fill, release, hub and pooling), while a pooling lane closes a sample of 4
-lookups every 16 cycles. With 10% misses about a third of such samples wait,
-which needs about 5 open sets on average against K = 4. Samples of 10
-lookups need about 3. The cycle-level model therefore includes the lane
-credits and the miss return, and it decides whether K stays at 4. Each added
-set costs about 1,060 flops.
+K is set by samples that wait for a miss. Such a sample holds its accumulator
+set for well over 100 cycles (request, 100-cycle return, fill, release, hub
+and pooling), and while it waits its pooling lane needs other sets to keep
+the rate. The hub and pooling model, which includes the lane credits and the
+miss return, gives 0.1161 lookups a cycle per slice at K = 4 and 0.1198 at
+K = 6, against a goal of 0.1125 (90% of the rate). We use K = 6 for the
+margin. Each set costs about 1,060 flops.
 
 Models and checks
 -----------------
 
-The miss protocol and the bucket pipeline are model-checked in Murphi before
-their RTL (``make model``). The message model, ``miss_protocol``, covers slot
-ownership, waiter release exactly once, out-of-order returns, eviction, lane
-credits, reset and BIST flush, and deadlock. The pipeline model,
-``bucket_pipeline``, follows the bucket RMW cycle by cycle with its tables and
-only the bypass stated above, including two back-to-back lookups to one full
-bucket. A cycle-level model of the hub and pooling, ``hub_pool_sim``, must show
-at least 0.227 lookups a cycle per slice at 8 lanes before the RTL. None of
-them has been run yet. What they find, and what each leaves out, will be
-written here.
+The miss protocol and the bucket pipeline are model-checked in Murphi, and the
+hub and pooling are sized with a cycle-level model (``make model``, outside CI).
+The message model, ``miss_protocol``, covers slot ownership, waiter release
+exactly once, out-of-order returns, eviction, lane credits, reset and BIST
+flush, and deadlock. The pipeline model, ``bucket_pipeline``, follows the
+bucket RMW cycle by cycle with its tables and only the bypass stated above,
+including two back-to-back lookups to one full bucket. Both pass, and the hub
+model meets its goal at ``POOL_LANES`` = 4 and K = 6. Their sizes, what they
+leave out, and the counterexamples that seeded faults gave are in Protocol and
+hub models.
 
-The self-checking top-level testbench is written from the Scaup-EMB interface.
-Its workload run reports ``FIGURE slice_cycles_per_lookup``, ``FIGURE
-pool_lanes`` and the miss ratio, and its latency run reports ``FIGURE
-request_latency_cycles`` (longest isolated miss, west pin to east pin). The
-SLVT share (at most 32% of cells), the clock skew and the scan chain lengths
-are counted by our own scripts.
+The self-checking top-level testbench is written from the Scaup-EMB interface
+and runs on Verilator (``make bench``). Every run must end in ``BENCH PASS``.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - figures
+   * - ``workload``
+     - sustained workload, 8,000 cycles measured after warm-up
+     - ``slice_cycles_per_lookup`` 8.180 (worst slice), ``pool_lanes`` 4, ``miss_ratio`` 0.0314, so ``pool_rate_ratio`` 1.023
+   * - ``latency``
+     - isolated misses on every lane, twice
+     - ``request_latency_cycles`` 8
+   * - ``core_reset``
+     - core reset in mid-traffic, rows offered while the link is down, packets waiting for the first cycle of the links, exact first sample
+     -
+   * - ``tap_reset``
+     - TAP reset in traffic, and a TAP reset that stops a BIST run
+     -
+   * - ``bist``
+     - BIST on a subset and on all 32 macros with one faulty macro, then a core reset that keeps the status
+     -
+   * - ``bist_busy``
+     - BIST started with misses outstanding, their rows returned during the run
+     -
+   * - ``config``
+     - top and slice registers from all lanes, status reads among traffic, a write between lookups on one lane
+     -
+   * - ``credits``
+     - one shard without credit while the others flow, miss bursts to one shard
+     -
+   * - ``directed``
+     - fixed-order sums, full-bucket pairs, a bucket of pending rows, shared rows, an all-miss burst, samples of one lookup, more samples than credits
+     - ``single_lookup_cycles_per_sample`` 16.00
+   * - ``random``, seeds 1 to 3
+     - random sizes, miss ratios, back-pressure, engine delays and credits
+     -
+
+The SLVT share (at most 32% of cells), the clock skew and the scan chain
+lengths are counted by our own scripts.
