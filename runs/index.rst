@@ -32,3 +32,27 @@ excluded. A dash marks a figure that the run did not reach.
      - 20,449 to 31,058
      - -
      - `001 <001_pool_sizing.rst>`_
+   * - 002
+     - see record
+     - ``emb_slice``
+     - placement
+     - -388
+     - -1,603,278
+     - 13.5
+     - -
+     - -
+     - 89,404
+     - 11,915
+     - `002 <002_first_synthesis.rst>`_
+   * - 003
+     - see record
+     - ``emb_pool``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18,788
+     - 3,368
+     - `003 <003_pool_area.rst>`_
