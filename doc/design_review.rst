@@ -111,7 +111,11 @@ and a miss ratio below 1/4.
        its choice uses the slot table as the first insert left it.
      - ``bucket_pipeline`` (cover of the pair hit 774 times).
        ``test=directed``: two new rows to a full bucket back to back get
-       different slots and both stay cached. Covered.
+       different slots and both stay cached. A fifth row held on a bucket of
+       four pending rows takes the way and slot of the first row to be read
+       out, after which the other four rows hit and the displaced row misses
+       once. ``test=core_reset``: one row twice in consecutive cycles to an
+       empty bucket sends one request, on four lanes. Covered.
    * - R9
      - The bucket SRAM is never written before use. After reset the first
        lookups compare unknown tags, and control outputs go unknown in a
@@ -223,10 +227,15 @@ and a miss ratio below 1/4.
      - serious
      - The engine discards every row requested before the link last fell. The
        slice drops beats for slots that are not waiting for a row.
-     - Partly. ``test=core_reset`` offers old rows while the link is down
-       and ``test=directed`` offers a repeat for a filled slot, and both are
-       dropped. No run returns an old row after the link has risen.
-       ``miss_protocol`` covers the engine's duty.
+     - ``test=core_reset`` offers old rows while the link is down, and
+       returns up to 8 rows a slice that were requested before the reset
+       just after the links rise, to slices that take no lookup until then.
+       It then applies five more core resets. After each, 127 slots of slice
+       6 are held pending, and the old row of the free slot starts at the
+       pins 0 to 4 cycles before the lookup that takes that slot, so the slot
+       is allocated while the row's beats go by. Every sum stays exact.
+       ``test=directed`` offers a repeat for a filled slot.
+       ``miss_protocol`` covers the engine's duty. Covered.
    * - S2
      - BIST entered in mid-traffic left open samples, release queues and hub
        requests behind, and lane credits were issued only after a reset, so
@@ -244,9 +253,10 @@ and a miss ratio below 1/4.
      - serious
      - A ``pooled_link_up`` output, low with the other links. The cluster
        discards an unfinished sum packet when it falls.
-     - Partly. Every run checks that ``pooled_valid`` stays low while the
-       link is down and discards unfinished packets, but no run checks that
-       the link fell inside a sum packet.
+     - ``test=core_reset`` holds ``pooled_ready`` low on a lane inside a sum
+       packet until the core reset. ``pooled_link_up`` falls with the packet
+       cut short, ``pooled_valid`` stays low while the link is down, and the
+       lane's next packet is a whole new one of 16 beats. Covered.
    * - S4
      - A status read that waited for a sample whose sample-end packet was
        behind it on the same lane held the lane, so the sample never closed

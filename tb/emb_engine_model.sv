@@ -76,6 +76,17 @@ module emb_engine_model (
     inject_queue.push_back(answer);
   endfunction
 
+  // Rows held with a long delay are returned now; a negative slice means every slice
+  function automatic void return_now(int slice);
+    foreach (outstanding[i])
+      if (slice < 0 || int'(outstanding[i].slice) == slice)
+        outstanding[i].due = 0;
+  endfunction
+
+  function automatic bit idle();
+    return !active && inject_queue.size() == 0;
+  endfunction
+
   function automatic int pending_count();
     return outstanding.size() + (active && !current.garbage ? 1 : 0);
   endfunction

@@ -155,6 +155,8 @@ module scaup_emb_tb;
   int          sums_started[LANES];
   int          sums_done[LANES];
   int          pooled_ready_permille = 1000;
+  bit          hold_pooled[LANES];   // pooled_ready held low on the lane
+  int          cut_beats[LANES];     // beats received of the packet cut by the last link drop
   logic [7:0]  previous_pooled_valid = '0;
   logic [7:0]  previous_pooled_ready = '0;
   logic [15:0] previous_pooled_kind;
@@ -169,6 +171,8 @@ module scaup_emb_tb;
   int          strict_shard[logic [34:0]];
   logic [6:0]  last_slot[logic [34:0]];
   longint      request_cycle[logic [34:0]];
+  longint      transfer_cycles[logic [34:0]][$];
+  longint      row_start[logic [9:0]];  // beat 0 of the last row for {slice, slot} at the pins
   logic [2:0]  shard_field[LANES];
   logic [2:0]  previous_field[LANES];
   longint      field_changed[LANES];
@@ -488,6 +492,7 @@ module scaup_emb_tb;
             total_lookups[n]++;
             if (cycle >= window_start && window_start >= 0 && (window_end < 0 || cycle < window_end))
               window_lookups_in++;
+            transfer_cycles[key].push_back(cycle);
             if (!touched.exists(key)) begin
               touched[key] = 1;
               must_request[key] = cycle;
@@ -548,6 +553,10 @@ module scaup_emb_tb;
         isolated.delete(key);
       end
     end
+
+    // Returned rows at the east pins
+    if (row_valid && row_beat == 2'd0 && judging)
+      row_start[{row_slice, row_slot}] = cycle;
 
     // Isolated misses must reach the east pins within the limit
     begin
@@ -674,6 +683,14 @@ module scaup_emb_tb;
       end
     end
 
+    // The tensor cluster drops an unfinished sum packet when pooled_link_up falls
+    if (previous_pooled_link && !pooled_link_up && judging)
+      for (int n = 0; n < LANES; n++) begin
+        cut_beats[n] = in_packet[n] ? beat_index[n] : 0;
+        in_packet[n] = 0;
+        sums_done[n] = sums_started[n];
+      end
+
     // Link drop: the dispatcher and the tensor cluster forget everything
     if (previous_lookup_link && !lookup_link_up && judging)
       flush_after_link_drop();
@@ -708,7 +725,7 @@ module scaup_emb_tb;
         lookup_row[32*n +: 32] <= garbage_when_idle ? rand32() : 32'h0;
         lookup_tag[16*n +: 16] <= garbage_when_idle ? 16'(rand32()) : 16'h0;
       end
-      pooled_ready[n] <= chance(pooled_ready_permille);
+      pooled_ready[n] <= chance(pooled_ready_permille) && !hold_pooled[n];
     end
 
     // Watchdogs
@@ -769,8 +786,6 @@ module scaup_emb_tb;
       credits[n] = 0;
       open_count[n] = 0;
       read_queue[n].delete();
-      in_packet[n] = 0;
-      sums_done[n] = sums_started[n];
       pending[n].delete();
     end
     open_by_tag.delete();
@@ -780,6 +795,8 @@ module scaup_emb_tb;
     strict_shard.delete();
     last_slot.delete();
     request_cycle.delete();
+    transfer_cycles.delete();
+    row_start.delete();
     reset_registers();
   endfunction
 
@@ -976,6 +993,8 @@ module scaup_emb_tb;
       offering[n] = 0;
       lane_transfers[n] = 0;
       lane_waits[n] = 0;
+      hold_pooled[n] = 0;
+      cut_beats[n] = 0;
     end
     foreach (avoid_shard[s])
       avoid_shard[s] = 0;

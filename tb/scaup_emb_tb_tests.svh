@@ -105,6 +105,59 @@
       lane_queue[packet_lanes[i]].push_back(packets[i]);
   endtask
 
+  // Newest row requested for each {slice, slot} since the links last rose
+  logic [31:0] slot_rows[logic [9:0]];
+
+  function automatic void requested_slots();
+    longint newest[logic [9:0]];
+    slot_rows.delete();
+    foreach (last_slot[key]) begin
+      logic [9:0] place;
+      place = {key[34:32], last_slot[key]};
+      if (!newest.exists(place) || request_cycle[key] > newest[place]) begin
+        newest[place] = request_cycle[key];
+        slot_rows[place] = key[31:0];
+      end
+    end
+  endfunction
+
+  // A bucket that no lookup on the lane has touched since the cache was cleared
+  function automatic logic [7:0] untouched_bucket(int lane, int start);
+    bit used[256];
+    foreach (touched[key])
+      if (key[34:32] == 3'(lane))
+        used[row_hash(key[31:0]) & 32'hFF] = 1;
+    for (int i = 0; i < 256; i++)
+      if (!used[(start + i) % 256])
+        return 8'((start + i) % 256);
+    return 8'(start);
+  endfunction
+
+  task automatic wait_lane_empty(int lane);
+    while (lane_queue[lane].size() > 0 || offering[lane])
+      @(posedge clk);
+  endtask
+
+  // Wait for a lane that is inside a sum packet and hold its pooled_ready low
+  task automatic hold_sum_packet(int limit, output int lane);
+    lane = -1;
+    for (int waited = 0; waited < limit && lane < 0; waited++) begin
+      @(posedge clk);
+      for (int n = 0; n < LANES; n++)
+        if (lane < 0 && in_packet[n] && beat_index[n] >= 2 && beat_index[n] <= 12)
+          lane = n;
+    end
+    if (lane < 0) begin
+      fail($sformatf("no pooled lane was inside a sum packet within %0d cycles", limit));
+      return;
+    end
+    hold_pooled[lane] = 1;
+    repeat (8) @(posedge clk);
+    if (!in_packet[lane] || !pooled_valid[lane])
+      fail($sformatf("pooled lane %0d left its sum packet while pooled_ready was low", lane));
+    $display("INFO pooled lane %0d held after %0d beats of a sum packet", lane, beat_index[lane]);
+  endtask
+
   // SUSTAINED WORKLOAD
   task automatic test_workload();
     int window_cycles;
@@ -178,12 +231,17 @@
   endtask
 
   // CORE RESET IN MID-TRAFFIC
+  int old_rows_returned = 0;
+
   task automatic test_core_reset();
     sample_c sample;
     int lanes[$];
     logic [31:0] rows[$];
     logic [2:0] fields[LANES];
     int first_lanes[4] = '{0, 2, 3, 4};
+    int cut_lane;
+    longint cut_sums;
+    logic [31:0] old_rows[logic [9:0]];
 
     set_engine_delay(40, 160);
     pooled_ready_permille = 800;
@@ -198,12 +256,41 @@
     run_traffic(1500);
     if (u_engine.pending_count() == 0)
       fail("no row outstanding when the core reset was applied");
+    hold_sum_packet(3000, cut_lane);
 
     // Reset while lookups, rows and sums are in flight
     stop_traffic();
+    requested_slots();
+    old_rows = slot_rows;
     core_reset(6);
-    while (lookup_link_up)
+    while (lookup_link_up || pooled_link_up)
       @(posedge clk);
+    if (cut_lane >= 0) begin
+      hold_pooled[cut_lane] = 0;
+      $display("INFO pooled_link_up fell after %0d beats of the sum packet on lane %0d", cut_beats[cut_lane], cut_lane);
+      if (cut_beats[cut_lane] < 1 || cut_beats[cut_lane] > 15)
+        fail($sformatf("pooled lane %0d had %0d beats of its sum packet when pooled_link_up fell, expected a packet cut short",
+                       cut_lane, cut_beats[cut_lane]));
+    end
+
+    // Old rows return just after the links rise, for slices whose lanes carry no
+    // lookup until the first sample has closed, so every such slot is free
+    fork
+      begin
+        int per_slice[LANES];
+        while (!request_link_up)
+          @(posedge clk);
+        foreach (old_rows[place]) begin
+          int slice;
+          slice = place[9:7];
+          if ((slice == 1 || slice >= 5) && per_slice[slice] < 8) begin
+            u_engine.inject(3'(slice), place[6:0], row_words(old_rows[place]));
+            per_slice[slice]++;
+            old_rows_returned++;
+          end
+        end
+      end
+    join_none
 
     // Rows that the engine would have returned are offered while the link is down
     for (int k = 0; k < LANES; k++)
@@ -233,12 +320,182 @@
     send_sample(sample);
 
     links_settle();
+    if (cut_lane >= 0)
+      cut_sums = completed_samples[cut_lane];
     wait_idle();
     if (sample.closed <= 0)
       fail("the first sample after the core reset did not complete");
+    $display("INFO %0d rows from before the reset returned after the links rose", old_rows_returned);
+    if (old_rows_returned < 8)
+      fail($sformatf("only %0d old rows to return after the links rose", old_rows_returned));
     check_counters();
+    same_row_back_to_back();
 
     run_traffic(1500);
+    stop_traffic();
+    wait_idle();
+    if (cut_lane >= 0 && completed_samples[cut_lane] == cut_sums)
+      fail($sformatf("pooled lane %0d sent no whole sum packet after the one cut by the reset", cut_lane));
+
+    for (int gap = 0; gap < 5; gap++)
+      row_across_allocation(6, gap, 1000 * gap);
+  endtask
+
+  // One row twice in consecutive cycles to an empty bucket, on the lanes that
+  // have taken no lookup since the reset
+  task automatic same_row_back_to_back();
+    int lanes[4] = '{1, 5, 6, 7};
+    logic [31:0] rows[4];
+    longint first_count[4];
+    int back_to_back;
+    sample_c sample;
+    packet_t packets[$];
+    int packet_lanes[$];
+
+    set_engine_delay(20, 40);
+    sample = new_sample(6);
+    foreach (lanes[i]) begin
+      rows[i] = bucket_row(untouched_bucket(lanes[i], 17 * i), 77 + i);
+      first_count[i] = total_requests[lanes[i]];
+      repeat (2) begin
+        sample.add(lanes[i], rows[i]);
+        packets.push_back(make_packet(KIND_LOOKUP, rows[i], sample.tag));
+        packet_lanes.push_back(lanes[i]);
+      end
+    end
+    sample.expect_exact();
+    packets.push_back(make_packet(KIND_SAMPLE_END, 32'h8, sample.tag));
+    packet_lanes.push_back(6);
+    open_by_hand(sample, packets, packet_lanes);
+    wait_idle();
+
+    back_to_back = 0;
+    foreach (lanes[i]) begin
+      logic [34:0] key;
+      key = key_of(lanes[i], rows[i]);
+      if (total_requests[lanes[i]] - first_count[i] != 1)
+        fail($sformatf("row %h looked up twice on lane %0d: %0d requests, expected one",
+                       rows[i], lanes[i], total_requests[lanes[i]] - first_count[i]));
+      if (transfer_cycles[key].size() == 2 && transfer_cycles[key][1] == transfer_cycles[key][0] + 1)
+        back_to_back++;
+    end
+    $display("INFO one row twice in consecutive cycles on %0d of 4 lanes", back_to_back);
+    if (back_to_back == 0)
+      fail("no lane took the two lookups of one row in consecutive cycles");
+  endtask
+
+  // A core reset, then every slot of one slice but one is held pending by the
+  // engine. The row that the free slot received before the reset starts at the
+  // pins `gap` cycles before the lookup that takes that slot, so the slot is
+  // allocated while the old row's beats go by. The row must be dropped whole.
+  task automatic row_across_allocation(int lane, int gap, int serial);
+    logic [31:0] old_rows[logic [9:0]];
+    logic [31:0] probe_row;
+    logic [34:0] probe_key;
+    logic [511:0] words;
+    bit used[128];
+    int free_count;
+    logic [6:0] free_slot;
+    longint requests_before;
+    int placed;
+    int waited;
+    int pool_lane;
+    sample_c probe;
+    packet_t packets[$];
+    int packet_lanes[$];
+    packet_t packet;
+
+    requested_slots();
+    old_rows = slot_rows;
+    core_reset(4);
+    links_settle();
+
+    // 127 misses in 127 buckets, their rows held by the engine
+    set_engine_delay(100000, 100000);
+    requests_before = total_requests[lane];
+    placed = 0;
+    for (int p = 0; p < LANES; p++) begin
+      sample_c sample;
+      sample = new_sample(p);
+      for (int i = 0; i < 16 && placed < emb_pkg::SLOTS - 1; i++) begin
+        sample.add(lane, bucket_row(8'(placed), serial + placed));
+        placed++;
+      end
+      sample.expect_exact();
+      send_sample(sample);
+    end
+    waited = 0;
+    while (total_requests[lane] - requests_before < emb_pkg::SLOTS - 1 || lane_queue[lane].size() > 0 || offering[lane]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("slice %0d sent %0d of %0d requests", lane, total_requests[lane] - requests_before, emb_pkg::SLOTS - 1));
+        end_run();
+      end
+    end
+    foreach (last_slot[key])
+      if (key[34:32] == 3'(lane))
+        used[last_slot[key]] = 1;
+    free_count = 0;
+    free_slot = '0;
+    for (int slot = 0; slot < emb_pkg::SLOTS; slot++)
+      if (!used[slot]) begin
+        free_count++;
+        free_slot = 7'(slot);
+      end
+    if (free_count != 1)
+      fail($sformatf("%0d slots of slice %0d are not pending, expected one", free_count, lane));
+
+    // The probe's sample end goes first, on another lane
+    probe_row = bucket_row(8'(200 + gap), serial + 500);
+    probe_key = key_of(lane, probe_row);
+    pool_lane = (lane + 1) % LANES;
+    probe = new_sample(pool_lane);
+    probe.add(lane, probe_row);
+    probe.expect_exact();
+    packets.push_back(make_packet(KIND_SAMPLE_END, 32'h1, probe.tag));
+    packet_lanes.push_back(pool_lane);
+    open_by_hand(probe, packets, packet_lanes);
+    wait_lane_empty(pool_lane);
+    while (!u_engine.idle())
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+
+    // Both are queued between clock edges, so beat 0 and the lookup reach the
+    // pins `gap` cycles apart
+    if (old_rows.exists({3'(lane), free_slot}))
+      words = row_words(old_rows[{3'(lane), free_slot}]);
+    else
+      words = row_words(fresh_row());
+    @(negedge clk);
+    u_engine.inject(3'(lane), free_slot, words);
+    packet = make_packet(KIND_LOOKUP, probe_row, probe.tag);
+    packet.gap = gap;
+    lane_queue[lane].push_back(packet);
+
+    waited = 0;
+    while (!request_cycle.exists(probe_key) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!request_cycle.exists(probe_key)) begin
+      fail($sformatf("no request for the lookup that should take slot %0d of slice %0d", free_slot, lane));
+    end else begin
+      $display("INFO slice %0d slot %0d: old row at the pins in cycle %0d, lookup %0d cycles later, request %0d cycles later",
+               lane, free_slot, row_start[{3'(lane), free_slot}], transfer_cycles[probe_key][0] - row_start[{3'(lane), free_slot}],
+               request_cycle[probe_key] - row_start[{3'(lane), free_slot}]);
+      if (last_slot[probe_key] != free_slot)
+        fail($sformatf("the lookup took slot %0d of slice %0d, but only slot %0d was not pending", last_slot[probe_key], lane, free_slot));
+      if (transfer_cycles[probe_key][0] < row_start[{3'(lane), free_slot}])
+        fail("bench: the lookup reached the pins before the old row");
+    end
+
+    // Every held row comes back, and every sum must be exact
+    set_engine_delay(20, 60);
+    u_engine.return_now(-1);
+    wait_idle();
+    if (probe.closed <= 0)
+      fail("the sample of the lookup that took the free slot did not complete");
   endtask
 
   // TAP RESET IN MID-TRAFFIC AND DURING BIST
@@ -650,6 +907,8 @@
     int lanes[$];
     logic [31:0] list[$];
     longint returned;
+    int evicted;
+    longint requests_before;
 
     // Four pending rows hold every way, so the fifth lookup waits for a fill
     set_engine_delay(200, 200);
@@ -664,6 +923,39 @@
       fail($sformatf("a lookup took a way of a bucket whose four ways were all pending: requests in cycles %0d %0d %0d %0d, then %0d",
                      request_cycle[key_of(6, rows[0])], request_cycle[key_of(6, rows[1])], request_cycle[key_of(6, rows[2])],
                      request_cycle[key_of(6, rows[3])], request_cycle[key_of(6, rows[4])]));
+    $display("INFO fifth row of the pending bucket taken %0d cycles after the fourth",
+             transfer_cycles[key_of(6, rows[4])][0] - transfer_cycles[key_of(6, rows[3])][0]);
+
+    // The held lookup took the way and slot of the first row whose slot was
+    // filled and unpinned, so the other four rows must still hit
+    evicted = -1;
+    for (int i = 0; i < 4; i++)
+      if (last_slot[key_of(6, rows[i])] == last_slot[key_of(6, rows[4])])
+        evicted = i;
+    if (evicted < 0) begin
+      fail($sformatf("the fifth row of a full bucket took slot %0d, which none of the four rows held",
+                     last_slot[key_of(6, rows[4])]));
+      evicted = 0;
+    end
+    set_engine_delay(20, 60);
+    requests_before = total_requests[6];
+    lanes = '{6, 6, 6, 6};
+    list.delete();
+    for (int i = 0; i < 5; i++)
+      if (i != evicted)
+        list.push_back(rows[i]);
+    send_sample(directed_sample(0, lanes, list));
+    wait_idle();
+    if (total_requests[6] != requests_before)
+      fail($sformatf("%0d of the four rows left in the bucket missed after the held lookup took row %h's way",
+                     total_requests[6] - requests_before, rows[evicted]));
+    lanes = '{6};
+    list = '{rows[evicted]};
+    send_sample(directed_sample(1, lanes, list));
+    wait_idle();
+    if (total_requests[6] != requests_before + 1)
+      fail($sformatf("row %h, whose way the held lookup took, sent %0d requests, expected one",
+                     rows[evicted], total_requests[6] - requests_before));
   endtask
 
   task automatic shared_rows();
@@ -777,6 +1069,116 @@
       lane_enabled[n] = 1;
   endtask
 
+  // A hit on a filled row whose release waits behind a busy pooling slice pins
+  // the slot. The bucket's other ways are pending, so a miss to that bucket
+  // must wait until the row has been read and must not refill the slot first.
+  task automatic hit_behind_busy_destination();
+    int lane = 4;
+    int destination = 1;
+    logic [7:0] bucket;
+    logic [31:0] filled_row;
+    logic [31:0] held[3];
+    logic [31:0] late_row;
+    logic [31:0] warm[LANES][$];
+    sample_c held_sample;
+    sample_c hit_sample;
+    sample_c flood;
+    packet_t packets[$];
+    int packet_lanes[$];
+    int lanes[$];
+    logic [31:0] list[$];
+    longint requests_before;
+    int waited;
+
+    bucket = untouched_bucket(lane, 60);
+    filled_row = bucket_row(bucket, 300);
+    foreach (held[i])
+      held[i] = bucket_row(bucket, 301 + i);
+    late_row = bucket_row(bucket, 304);
+
+    // Rows cached on every lane for the flood, and the filled row of the bucket
+    set_engine_delay(20, 40);
+    for (int n = 0; n < LANES; n++) begin
+      int index;
+      index = 200;
+      lanes.delete();
+      list.delete();
+      while (warm[n].size() < 6) begin
+        logic [31:0] row;
+        row = hot_row(n, index++);
+        if ((row_hash(row) & 32'hFF) != 32'(bucket)) begin
+          warm[n].push_back(row);
+          lanes.push_back(n);
+          list.push_back(row);
+        end
+      end
+      if (n == lane) begin
+        lanes.push_back(n);
+        list.push_back(filled_row);
+      end
+      send_sample(directed_sample(n, lanes, list));
+    end
+    wait_idle();
+
+    // Three rows of the bucket stay pending
+    set_engine_delay(100000, 100000);
+    lanes = '{lane, lane, lane};
+    list = '{held[0], held[1], held[2]};
+    held_sample = directed_sample(2, lanes, list);
+    send_sample(held_sample);
+    waited = 0;
+    while (!(request_cycle.exists(key_of(lane, held[0])) && request_cycle.exists(key_of(lane, held[1]))
+             && request_cycle.exists(key_of(lane, held[2]))) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    set_engine_delay(4, 4);
+
+    // Every lane floods the destination with hits, then the filled row is hit
+    // from the lane under test and the late row misses right behind it
+    flood = new_sample(destination);
+    for (int n = 0; n < LANES; n++)
+      for (int r = 0; r < 6; r++) begin
+        flood.add(n, warm[n][r]);
+        packets.push_back(make_packet(KIND_LOOKUP, warm[n][r], flood.tag));
+        packet_lanes.push_back(n);
+      end
+    flood.expect_exact();
+    packets.push_back(make_packet(KIND_SAMPLE_END, 32'(flood.rows.size()), flood.tag));
+    packet_lanes.push_back(destination);
+    open_by_hand(flood, packets, packet_lanes);
+    wait_lane_empty(lane);
+
+    hit_sample = new_sample(destination);
+    hit_sample.add(lane, filled_row);
+    hit_sample.add(lane, late_row);
+    hit_sample.expect_exact();
+    packets.delete();
+    packet_lanes.delete();
+    packets.push_back(make_packet(KIND_LOOKUP, filled_row, hit_sample.tag));
+    packets.push_back(make_packet(KIND_LOOKUP, late_row, hit_sample.tag));
+    packets.push_back(make_packet(KIND_SAMPLE_END, 32'h2, hit_sample.tag));
+    packet_lanes = '{lane, lane, destination};
+    requests_before = total_requests[lane];
+    open_by_hand(hit_sample, packets, packet_lanes);
+
+    waited = 0;
+    while (!request_cycle.exists(key_of(lane, late_row)) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("INFO late row of the bucket: lookup %0d cycles after the hit, request %0d cycles after its lookup",
+             transfer_cycles[key_of(lane, late_row)][0] - transfer_cycles[key_of(lane, filled_row)][$],
+             request_cycle.exists(key_of(lane, late_row)) ? request_cycle[key_of(lane, late_row)] - transfer_cycles[key_of(lane, late_row)][0] : -1);
+    u_engine.return_now(lane);
+    wait_idle();
+    if (total_requests[lane] - requests_before != 1)
+      fail($sformatf("the hit and the late miss on bucket %h sent %0d requests, expected one", bucket,
+                     total_requests[lane] - requests_before));
+    if (hit_sample.closed <= 0 || held_sample.closed <= 0)
+      fail("a sample of the pinned-bucket case did not complete");
+  endtask
+
   task automatic test_directed();
     pooled_ready_permille = 1000;
     fixed_order_samples();
@@ -786,6 +1188,7 @@
     all_miss_burst();
     single_lookup_rate();
     samples_beyond_credits();
+    hit_behind_busy_destination();
   endtask
 
   // RANDOM MIX
