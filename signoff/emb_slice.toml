@@ -22,6 +22,14 @@ sdc = ["constraints/emb_slice/capture.sdc"]
 name = "bist"
 sdc = ["constraints/emb_slice/bist.sdc"]
 
+# Every port meets a register of the top one cycle away, which keeps 60% of the period outside
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

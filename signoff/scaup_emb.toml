@@ -23,6 +23,12 @@ sdc = ["constraints/scaup_emb/capture.sdc"]
 name = "bist"
 sdc = ["constraints/scaup_emb/bist.sdc"]
 
+# Every pin is driven by a buffer of the neighbouring block and sees about 25 um of wire and one buffer input
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "emb_slice"
 lef = "build/emb_slice/views/emb_slice.lef"

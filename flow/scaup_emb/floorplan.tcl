@@ -405,28 +405,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# PORT REGISTER BANDS
-# Each lane's west port registers belong in the west edge channel beside the
-# lane's pins, and the east port registers beside theirs. The next register
-# is one cycle away in the slice or the island. The bands are kept on the
-# block for the placement stage, which packs the registers into them.
-set core [$block getCoreArea]
-set bands [list]
-for {set lane 0} {$lane < 8} {incr lane} {
-  lappend bands [list g_lane\[$lane\].u_west_port. \
-    [list [$core xMin] [expr {max($lane * $lane_span, [$core yMin])}] $ring_left [expr {min(($lane + 1) * $lane_span, [$core yMax])}]]]
-}
-set east_half_band [expr {30 * $dbu}]
-set row_centre [expr {($row0_top + $row1_bottom) / 2}]
-set request_centre [expr {($row1_top + $row2_bottom) / 2}]
-set row_band [list $ring_right [expr {$row_centre - $east_half_band}] [$core xMax] [expr {$row_centre + $east_half_band}]]
-set request_band [list $ring_right [expr {$request_centre - $east_half_band}] [$core xMax] [expr {$request_centre + $east_half_band}]]
-lappend bands [list u_row_distributor.port_ $row_band]
-lappend bands [list u_request_arbiter.request_ $request_band]
-lappend bands [list u_request_arbiter.credit_q $request_band]
-odb::dbStringProperty_create $block port_register_bands $bands
-foreach band $bands {
-  puts "port registers [lindex $band 0]* in [lmap v [lindex $band 1] {um $v}]"
-}
-
 write_db $::env(TOP_BUILD)/floorplan.odb
