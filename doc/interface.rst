@@ -431,9 +431,9 @@ Slice ports
 
 ``emb_slice`` is hardened once and placed eight times. Its ports use the
 top's prefixes. Every output of the slice comes from a register, and every
-input is registered in the slice before it reaches logic, except
-``xbar_out_grant``, which addresses the row buffer directly so that the first
-beat leaves two cycles after the grant.
+input is registered in the slice before it reaches logic. This includes
+``rst_n``, so the slice's logic enters and leaves reset one cycle after the
+port.
 
 .. list-table:: ``emb_slice`` ports
    :header-rows: 1
@@ -540,18 +540,20 @@ beat leaves two cycles after the grant.
      - sticky fail per macro
 
 Request offer. The slice offers one staged request at a time, only for a shard
-whose ``request_credit`` bit is high. It may change or withdraw its offer in
-any cycle. When ``request_taken`` is high, the offer of the previous cycle has
-been sent, and the slice removes that request. The arbiter never takes offers
-from one slice in two consecutive cycles.
+whose ``request_credit`` bit was high two cycles earlier. It may change or
+withdraw its offer in any cycle. When ``request_taken`` is high, the offer of
+the previous cycle has been sent, and the slice removes that request. The
+arbiter never takes offers from one slice in two consecutive cycles. Because
+``request_taken`` is registered in the slice before it removes the request,
+every offer is followed by at least two cycles without one.
 
 Crossbar. A slice raises ``xbar_out_req[d]`` while it holds a row for pooling
 slice ``d``. When the hub raises ``xbar_out_grant[d]`` in cycle ``g``, the slice
 sends the first row of that queue as beats 0 to 3 on ``xbar_out_*`` in cycles
-``g+2`` to ``g+5``, and updates ``xbar_out_req`` from cycle ``g+1`` on. The hub
+``g+3`` to ``g+6``, and updates ``xbar_out_req`` from cycle ``g+2`` on. The hub
 grants a source at most once in four cycles and a destination at most once in
 32/``POOL_LANES`` cycles. Beat ``k`` reaches the destination's ``xbar_in_*`` in
-cycle ``g+4+k``. The destination always takes it.
+cycle ``g+5+k``. The destination always takes it.
 
 Configuration bus. ``cfg_valid`` is high for one cycle per access. A write
 takes effect at the end of that cycle. The read data is on ``cfg_rdata`` two

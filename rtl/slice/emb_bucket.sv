@@ -19,19 +19,17 @@ module emb_bucket (
   output logic [127:0] bucket_wdata,
   input  logic [127:0] bucket_rdata,
 
-  // slot table
-  output logic [6:0]   match_slot,
-  input  logic         match_live,
-  input  logic         match_filled,
-  input  logic         match_pin_full,
-  input  logic [7:0]   match_owner_bucket,
-  input  logic [1:0]   match_owner_way,
-  output logic [27:0]  way_slots,
-  input  logic [3:0]   way_evictable,
+  // slot table, read for the lookup that enters or holds the decision stage
+  output logic [7:0]   look_bucket,
+  output logic [27:0]  look_slots,     // four 7-bit slot fields of the bucket
+  input  logic [3:0]   look_owned,
+  input  logic [3:0]   look_filled,
+  input  logic [3:0]   look_pin_full,
+  input  logic [3:0]   look_evictable,
   input  logic         spare_slot_valid,
   input  logic [6:0]   spare_slot,
-  input  logic         head_busy,
-  input  logic [7:0]   slot_head,
+  output logic [6:0]   decide_slot,
+  input  logic [7:0]   decide_head,
 
   output logic         use_valid,
   output logic         use_append,
@@ -214,67 +212,92 @@ module emb_bucket (
     end
   end
 
-  // DECISION STAGE
-  logic [3:0]  way_valid;
-  logic [6:0]  way_slot [4];
-  logic        owned;
-  logic        hit;
-  logic        hit_filled;
-  logic        hit_pending;
-  logic        open_way_found;
-  logic [1:0]  open_way;
-  logic        reuse_found;
-  logic [1:0]  reuse_way;
-  logic        insert_spare;
-  logic        insert_ok;
-  logic [1:0]  insert_way;
-  logic [6:0]  insert_slot;
-  logic        miss;
+  // SLOT TABLE LOOK-AHEAD
+  // The slot table is read one cycle ahead of the decision: for the lookup that moves into the
+  // decision stage, or again for the one held there. Nothing but a decision takes a slot away, and
+  // the decision stage is empty whenever a lookup moves in, so these reads still hold in the next
+  // cycle. The filled flag is read as it will be after a fill that completes in this cycle.
+  logic [127:0] look_data;
+  logic         look_match;
+  logic [1:0]   look_way;
+  logic [3:0]   look_valid;
+  logic [6:0]   look_way_slot [4];
+
+  assign look_data = decide_valid ? decide_data : view;
+  assign look_bucket = decide_valid ? decide_bucket : match_bucket;
+  assign look_match = decide_valid ? decide_match : any_match;
+  assign look_way = decide_valid ? decide_way : first_way;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_valid[w] = decide_data[32*w + 31];
-      way_slot[w] = decide_data[32*w + 24 +: 7];
-      way_slots[7*w +: 7] = way_slot[w];
+      look_valid[w] = look_data[32*w + 31];
+      look_way_slot[w] = look_data[32*w + 24 +: 7];
+      look_slots[7*w +: 7] = look_way_slot[w];
     end
   end
-
-  assign match_slot = way_slot[decide_way];
-  assign owned = match_live && match_owner_bucket == decide_bucket && match_owner_way == decide_way;
-  assign hit = decide_match && owned;
-  assign hit_filled = hit && match_filled;
-  assign hit_pending = hit && !match_filled;
-  assign miss = !hit;
 
   // Way for an insert. A way whose tag matched without ownership is stale and is reused first, so
   // that a bucket never holds one tag twice. Next come invalid ways; both take the spare slot. Last
   // comes a way whose slot is filled and unpinned, and that slot is taken over.
+  logic       open_way_found;
+  logic [1:0] open_way;
+  logic       reuse_found;
+  logic [1:0] reuse_way;
+  logic       look_spare;
+
   always_comb begin
-    open_way_found = decide_match || !(&way_valid);
-    open_way = decide_way;
-    if (!decide_match) begin
+    open_way_found = look_match || !(&look_valid);
+    open_way = look_way;
+    if (!look_match) begin
       for (int w = 3; w >= 0; w--) begin
-        if (!way_valid[w]) begin
+        if (!look_valid[w]) begin
           open_way = 2'(w);
         end
       end
     end
-    reuse_found = |(way_evictable & way_valid);
+    reuse_found = |(look_evictable & look_valid);
     reuse_way = 2'd0;
     for (int w = 3; w >= 0; w--) begin
-      if (way_evictable[w] && way_valid[w]) begin
+      if (look_evictable[w] && look_valid[w]) begin
         reuse_way = 2'(w);
       end
     end
-    insert_spare = open_way_found && spare_slot_valid;
-    insert_ok = insert_spare || reuse_found;
-    insert_way = insert_spare ? open_way : reuse_way;
-    insert_slot = insert_spare ? spare_slot : way_slot[reuse_way];
+    look_spare = open_way_found && spare_slot_valid;
   end
 
+  logic       hit;
+  logic       slot_filled;
+  logic       slot_pin_full;
+  logic       insert_ok;
+  logic       insert_spare;
+  logic [1:0] insert_way;
+  logic [6:0] insert_slot;
+
+  always_ff @(posedge clk) begin
+    if (match_move || decide_valid) begin
+      hit <= look_match && look_owned[look_way];
+      slot_filled <= look_filled[look_way];
+      slot_pin_full <= look_pin_full[look_way];
+      decide_slot <= look_way_slot[look_way];
+      insert_ok <= look_spare || reuse_found;
+      insert_spare <= look_spare;
+      insert_way <= look_spare ? open_way : reuse_way;
+      insert_slot <= look_spare ? spare_slot : look_way_slot[reuse_way];
+    end
+  end
+
+  // DECISION STAGE
+  logic hit_filled;
+  logic hit_pending;
+  logic miss;
+
+  assign hit_filled = hit && slot_filled;
+  assign hit_pending = hit && !slot_filled;
+  assign miss = !hit;
+
   assign decide_go = decide_valid && (
-      (hit_filled && hit_space && !match_pin_full) ||
-      (hit_pending && spare_valid && !match_pin_full && !head_busy) ||
+      (hit_filled && hit_space && !slot_pin_full) ||
+      (hit_pending && spare_valid && !slot_pin_full) ||
       (miss && insert_ok && spare_valid && stage_space));
 
   // OWNER SHARD
@@ -294,7 +317,7 @@ module emb_bucket (
   // SLOT TABLE AND WAITER UPDATES
   assign use_valid = decide_go && hit;
   assign use_append = hit_pending;
-  assign use_slot = match_slot;
+  assign use_slot = decide_slot;
   assign use_head = spare_entry;
 
   assign alloc_valid = decide_go && miss;
@@ -306,11 +329,11 @@ module emb_bucket (
 
   assign append_valid = decide_go && !hit_filled;
   assign append_last = miss;
-  assign append_next = slot_head;
+  assign append_next = decide_head;
   assign append_tag = decide_tag;
 
   assign hit_valid = decide_go && hit_filled;
-  assign hit_slot = match_slot;
+  assign hit_slot = decide_slot;
   assign hit_tag = decide_tag;
 
   // MERGED BUCKET

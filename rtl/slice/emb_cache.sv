@@ -87,17 +87,16 @@ module emb_cache (
   // BUCKET PIPELINE
   logic        sweep_active;
   logic [7:0]  sweep_address;
-  logic [6:0]  match_slot;
-  logic        match_live;
-  logic        match_filled;
-  logic        match_pin_full;
-  logic [7:0]  match_owner_bucket;
-  logic [1:0]  match_owner_way;
-  logic [27:0] way_slots;
-  logic [3:0]  way_evictable;
+  logic [7:0]  look_bucket;
+  logic [27:0] look_slots;
+  logic [3:0]  look_owned;
+  logic [3:0]  look_filled;
+  logic [3:0]  look_pin_full;
+  logic [3:0]  look_evictable;
   logic        spare_slot_valid;
   logic [6:0]  spare_slot;
-  logic [7:0]  slot_head;
+  logic [6:0]  decide_slot;
+  logic [7:0]  decide_head;
   logic        use_valid;
   logic        use_append;
   logic [6:0]  use_slot;
@@ -128,6 +127,8 @@ module emb_cache (
   logic        walk_valid;
   logic [6:0]  walk_slot;
   logic        walk_take;
+  logic [6:0]  walk_index;
+  logic [7:0]  walk_head;
 
   emb_bucket u_bucket (
     .clk                (clk),
@@ -145,18 +146,16 @@ module emb_cache (
     .bucket_addr        (bucket_addr),
     .bucket_wdata       (bucket_wdata),
     .bucket_rdata       (bucket_rdata),
-    .match_slot         (match_slot),
-    .match_live         (match_live),
-    .match_filled       (match_filled),
-    .match_pin_full     (match_pin_full),
-    .match_owner_bucket (match_owner_bucket),
-    .match_owner_way    (match_owner_way),
-    .way_slots          (way_slots),
-    .way_evictable      (way_evictable),
+    .look_bucket        (look_bucket),
+    .look_slots         (look_slots),
+    .look_owned         (look_owned),
+    .look_filled        (look_filled),
+    .look_pin_full      (look_pin_full),
+    .look_evictable     (look_evictable),
     .spare_slot_valid   (spare_slot_valid),
     .spare_slot         (spare_slot),
-    .head_busy          (walk_take),
-    .slot_head          (slot_head),
+    .decide_slot        (decide_slot),
+    .decide_head        (decide_head),
     .use_valid          (use_valid),
     .use_append         (use_append),
     .use_slot           (use_slot),
@@ -196,18 +195,18 @@ module emb_cache (
   emb_slot_table u_slot_table (
     .clk                (clk),
     .rst_n              (rst_n),
-    .match_slot         (match_slot),
-    .match_live         (match_live),
-    .match_filled       (match_filled),
-    .match_pin_full     (match_pin_full),
-    .match_owner_bucket (match_owner_bucket),
-    .match_owner_way    (match_owner_way),
-    .way_slots          (way_slots),
-    .way_evictable      (way_evictable),
+    .look_bucket        (look_bucket),
+    .look_slots         (look_slots),
+    .look_owned         (look_owned),
+    .look_filled        (look_filled),
+    .look_pin_full      (look_pin_full),
+    .look_evictable     (look_evictable),
     .spare_slot_valid   (spare_slot_valid),
     .spare_slot         (spare_slot),
-    .head_index         (walk_take ? walk_slot : match_slot),
-    .head               (slot_head),
+    .decide_slot        (decide_slot),
+    .decide_head        (decide_head),
+    .walk_index         (walk_index),
+    .walk_head          (walk_head),
     .use_valid          (use_valid),
     .use_append         (use_append),
     .use_slot           (use_slot),
@@ -249,7 +248,8 @@ module emb_cache (
     .walk_valid    (walk_valid),
     .walk_slot     (walk_slot),
     .walk_take     (walk_take),
-    .walk_head     (slot_head),
+    .walk_index    (walk_index),
+    .walk_head     (walk_head),
     .release_valid (walk_release_valid),
     .release_slot  (walk_release_slot),
     .release_tag   (walk_release_tag),

@@ -52,18 +52,20 @@ module emb_miss_queue
   assign empty = (free_count == 6'(ENTRIES));
 
   // REMOVAL OF THE REQUEST SENT
-  // The arbiter reports a take one cycle late, and never takes twice in a row, so the entry taken is
-  // still the head of its queue here.
+  // A take reaches this queue two cycles after the offer, through the slice's port register. No
+  // offer is made in those two cycles, so the entry taken is still the head of its queue here.
   logic [3:0] sent_shard;
   logic [4:0] sent_entry;
   logic       sent_last;
+  logic [3:0] request_shard_held;
 
   assign sent_shard = request_shard_prev;
   assign sent_entry = queue_head[sent_shard];
   assign sent_last = (queue_head[sent_shard] == queue_tail[sent_shard]);
 
   always_ff @(posedge clk) begin
-    request_shard_prev <= request_shard;
+    request_shard_held <= request_shard;
+    request_shard_prev <= request_shard_held;
   end
 
   // QUEUES
@@ -126,8 +128,9 @@ module emb_miss_queue
   end
 
   // OFFER
-  // Only queues whose shard holds a credit compete. After a take the next cycle offers nothing, so
-  // the credit vector has caught up with the request sent before the same shard is offered again.
+  // Only queues whose shard holds a credit compete. An offer is followed by two cycles without one,
+  // until its take or its absence is known, and a take by one more while the queue moves on. The
+  // registered credit vector has caught up with the request sent by then.
   logic [SHARDS-1:0] eligible;
   logic [SHARDS-1:0] eligible_after;
   logic [3:0]  pick;
@@ -153,12 +156,16 @@ module emb_miss_queue
     end
   end
 
+  logic offered;                      // an offer two cycles ago, whose take is not known yet
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+      offered <= 1'b0;
       last_shard <= 4'd15;
     end else begin
-      request_valid <= pick_valid && !request_taken;
+      request_valid <= pick_valid && !request_valid && !offered && !request_taken;
+      offered <= request_valid;
       if (request_taken) begin
         last_shard <= sent_shard;
       end

@@ -70,6 +70,49 @@ module emb_slice (
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // PORT REGISTERS
+  // The top's register and the channel take most of the cycle at every input,
+  // so each input that reaches logic is registered here first. The reset is
+  // registered once for each unit to keep its fanout local.
+  logic        reset_cache;
+  logic        reset_buffer;
+  logic        reset_source;
+  logic        reset_pool;
+  logic        reset_output;
+  logic        reset_regs;
+  logic        reset_link;
+  logic        taken_q;
+  logic [15:0] credit_q;
+  logic [7:0]  grant_q;
+
+  always_ff @(posedge clk) begin
+    reset_cache <= rst_n;
+    reset_buffer <= rst_n;
+    reset_source <= rst_n;
+    reset_pool <= rst_n;
+    reset_output <= rst_n;
+    reset_regs <= rst_n;
+    reset_link <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_cache) begin
+      taken_q <= 1'b0;
+      credit_q <= '0;
+    end else begin
+      taken_q <= request_taken;
+      credit_q <= request_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_source) begin
+      grant_q <= '0;
+    end else begin
+      grant_q <= xbar_out_grant;
+    end
+  end
+
   // CACHE CORE
   logic         swept;
   logic         end_valid;
@@ -103,7 +146,7 @@ module emb_slice (
 
   emb_cache u_cache (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_cache),
     .lookup_valid    (lookup_valid),
     .lookup_kind     (lookup_kind),
     .lookup_row      (lookup_row),
@@ -128,8 +171,8 @@ module emb_slice (
     .request_row     (request_row),
     .request_shard   (request_shard),
     .request_slot    (request_slot),
-    .request_taken   (request_taken),
-    .request_credit  (request_credit),
+    .request_taken   (taken_q),
+    .request_credit  (credit_q),
     .shard_field     (shard_field),
     .row_valid       (row_valid),
     .row_slot        (row_slot),
@@ -152,7 +195,7 @@ module emb_slice (
 
   // LINK STATE
   always_ff @(posedge clk) begin
-    lookup_link_up <= rst_n && swept;
+    lookup_link_up <= reset_link && swept;
   end
 
   // ROW BUFFER
@@ -174,7 +217,7 @@ module emb_slice (
 
   emb_row_buffer u_row_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_buffer),
     .fill_valid   (fill_valid),
     .fill_slot    (fill_slot),
     .fill_beat    (fill_beat),
@@ -199,7 +242,7 @@ module emb_slice (
   // CROSSBAR SOURCE
   emb_xbar_source u_xbar_source (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_source),
     .release_valid   (release_valid),
     .release_slot    (release_slot),
     .release_tag     (release_tag),
@@ -207,7 +250,7 @@ module emb_slice (
     .read_done_valid (read_done_valid),
     .read_done_slot  (read_done_slot),
     .xbar_out_req    (xbar_out_req),
-    .xbar_out_grant  (xbar_out_grant),
+    .xbar_out_grant  (grant_q),
     .xbar_out_valid  (xbar_out_valid),
     .xbar_out_beat   (xbar_out_beat),
     .xbar_out_tag    (xbar_out_tag),
@@ -222,7 +265,7 @@ module emb_slice (
   // POOLING
   // The pool never looks at slice_id, because the hub and the dispatcher bring
   // only samples whose tag[2:0] names this slice.
-  pooling_slice: assert property (@(posedge clk) disable iff (!rst_n)
+  pooling_slice: assert property (@(posedge clk) disable iff (!reset_pool)
                                   xbar_in_valid |-> xbar_in_tag[2:0] == slice_id);
 
   logic         sum_valid;
@@ -237,7 +280,7 @@ module emb_slice (
 
   emb_pool u_pool (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_pool),
     .scan_en       (scan_en),
     .xbar_in_valid (xbar_in_valid),
     .xbar_in_beat  (xbar_in_beat),
@@ -260,7 +303,7 @@ module emb_slice (
 
   emb_pooled_out u_pooled_out (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_output),
     .sum_valid    (sum_valid),
     .sum_set      (sum_set),
     .sum_tag      (sum_tag),
@@ -280,7 +323,7 @@ module emb_slice (
   // REGISTERS
   emb_slice_regs u_regs (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_regs),
     .cfg_valid    (cfg_valid),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),

@@ -5,21 +5,23 @@ module emb_slot_table
   input  logic        clk,
   input  logic        rst_n,
 
-  // decision stage reads
-  input  logic [6:0]  match_slot,
-  output logic        match_live,
-  output logic        match_filled,
-  output logic        match_pin_full,
-  output logic [7:0]  match_owner_bucket,
-  output logic [1:0]  match_owner_way,
-  input  logic [27:0] way_slots,      // four 7-bit slot fields of the bucket
-  output logic [3:0]  way_evictable,
+  // look-ahead reads for the decision stage, one bit for each way of the bucket
+  input  logic [7:0]  look_bucket,
+  input  logic [27:0] look_slots,     // four 7-bit slot fields of the bucket
+  output logic [3:0]  look_owned,
+  output logic [3:0]  look_filled,    // after a fill that completes in this cycle
+  output logic [3:0]  look_pin_full,
+  output logic [3:0]  look_evictable,
   output logic        spare_slot_valid,
   output logic [6:0]  spare_slot,
 
-  // waiter list head port, shared by the decision stage and the walker
-  input  logic [6:0]  head_index,
-  output logic [7:0]  head,
+  // waiter list head of the slot in the decision stage
+  input  logic [6:0]  decide_slot,
+  output logic [7:0]  decide_head,
+
+  // waiter list head of the slot being walked
+  input  logic [6:0]  walk_index,
+  output logic [7:0]  walk_head,
 
   // decision stage updates
   input  logic        use_valid,      // hit: one more use of the slot
@@ -73,20 +75,32 @@ module emb_slot_table
     end
   end
 
-  // DECISION STAGE READS
-  assign match_live = live[match_slot];
-  assign match_filled = filled[match_slot];
-  assign match_pin_full = pin_full[match_slot];
-  assign match_owner_bucket = owner_bucket[match_slot];
-  assign match_owner_way = owner_way[match_slot];
+  // LOOK-AHEAD READS
+  // Every way's slot is read in parallel with the tag compare, and the owner is compared in every
+  // slot, so that only single bits are muxed behind the bucket read.
+  logic [3:0][SLOTS-1:0] owned_way;
+  logic [SLOTS-1:0]      filled_next;
 
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      way_evictable[w] = evictable[way_slots[7*w +: 7]];
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        owned_way[w][s] = live[s] && owner_bucket[s] == look_bucket && owner_way[s] == 2'(w);
+      end
+      filled_next[s] = filled[s] || (fill_done && fill_done_slot == 7'(s));
     end
   end
 
-  assign head = head_list[head_index];
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      look_owned[w] = owned_way[w][look_slots[7*w +: 7]];
+      look_filled[w] = filled_next[look_slots[7*w +: 7]];
+      look_pin_full[w] = pin_full[look_slots[7*w +: 7]];
+      look_evictable[w] = evictable[look_slots[7*w +: 7]];
+    end
+  end
+
+  assign decide_head = head_list[decide_slot];
+  assign walk_head = head_list[walk_index];
   assign fill_check_pending = live[fill_check_slot] && !filled[fill_check_slot];
 
   // SPARE SLOT

@@ -20,6 +20,7 @@ module emb_waiter (
   input  logic        walk_valid,
   input  logic [6:0]  walk_slot,
   output logic        walk_take,
+  output logic [6:0]  walk_index,      // slot whose list head is read in WALK_HEAD
   input  logic [7:0]  walk_head,
 
   output logic        release_valid,
@@ -59,6 +60,7 @@ module emb_waiter (
   // WALKER
   typedef enum logic [2:0] {
     WALK_IDLE,
+    WALK_HEAD,
     WALK_READ,
     WALK_DATA,
     WALK_RELEASE,
@@ -161,6 +163,7 @@ module emb_waiter (
   assign walk_take = (walk_state == WALK_IDLE) && walk_valid && !sweep_active;
   assign release_valid = (walk_state == WALK_RELEASE);
   assign release_slot = walk_slot_held;
+  assign walk_index = walk_slot_held;
   assign release_tag = walk_tag;
 
   always_ff @(posedge clk) begin
@@ -170,8 +173,11 @@ module emb_waiter (
       case (walk_state)
         WALK_IDLE: begin
           if (walk_take) begin
-            walk_state <= WALK_READ;
+            walk_state <= WALK_HEAD;
           end
+        end
+        WALK_HEAD: begin
+          walk_state <= WALK_READ;
         end
         WALK_READ: begin
           if (grant_walk) begin
@@ -201,6 +207,8 @@ module emb_waiter (
   always_ff @(posedge clk) begin
     if (walk_take) begin
       walk_slot_held <= walk_slot;
+    end
+    if (walk_state == WALK_HEAD) begin
       walk_pointer <= walk_head;
       walk_first <= walk_head;
       walk_count <= 9'd0;

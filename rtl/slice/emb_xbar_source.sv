@@ -96,8 +96,8 @@ module emb_xbar_source
   end
 
   // ROW READ
-  // Beat 0 is read in the grant cycle, so the grant goes straight to the bank
-  // address without a register.
+  // The grant comes from the slice's port register, so beat 0 is read in the
+  // cycle after the hub's grant and leaves the slice two cycles later.
   logic                 granted;
   logic [SLOT_BITS-1:0] granted_slot;
   logic [TAG_BITS-1:0]  granted_tag;

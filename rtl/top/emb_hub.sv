@@ -230,16 +230,17 @@ module emb_hub
   end
 
   // SELECT PIPELINE
-  // A source sends its row two cycles after the grant, and the hub input
-  // register holds beat 0 one cycle later, so the select for a destination
-  // is the grant delayed by three cycles and held for the four beats.
+  // A source registers the grant, sends its row three cycles after it, and
+  // the hub input register holds beat 0 one cycle later, so the select for a
+  // destination is the grant delayed by four cycles and held for the four
+  // beats.
   logic [N-1:0] select_valid [3];
-  logic [2:0]   select_source [3][N];
+  logic [2:0]   select_source [4][N];
   logic [2:0]   beats_left [N];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 2; stage++) begin
+      for (int stage = 0; stage < 3; stage++) begin
         select_valid[stage] <= '0;
       end
       for (int d = 0; d < N; d++) begin
@@ -248,8 +249,9 @@ module emb_hub
     end else begin
       select_valid[0] <= dest_granted;
       select_valid[1] <= select_valid[0];
+      select_valid[2] <= select_valid[1];
       for (int d = 0; d < N; d++) begin
-        if (select_valid[1][d]) begin
+        if (select_valid[2][d]) begin
           beats_left[d] <= 3'(ROW_BEATS);
         end else if (beats_left[d] != '0) begin
           beats_left[d] <= beats_left[d] - 1'b1;
@@ -266,8 +268,9 @@ module emb_hub
         end
       end
       select_source[1][d] <= select_source[0][d];
-      if (select_valid[1][d]) begin
-        select_source[2][d] <= select_source[1][d];
+      select_source[2][d] <= select_source[1][d];
+      if (select_valid[2][d]) begin
+        select_source[3][d] <= select_source[2][d];
       end
     end
   end
@@ -300,16 +303,16 @@ module emb_hub
       in_valid <= '0;
     end else begin
       for (int d = 0; d < N; d++) begin
-        in_valid[d] <= (beats_left[d] != '0) && hold_valid[select_source[2][d]];
+        in_valid[d] <= (beats_left[d] != '0) && hold_valid[select_source[3][d]];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < N; d++) begin
-      in_beat[d*2 +: 2] <= hold_beat[select_source[2][d]];
-      in_tag[d*TAG_BITS +: TAG_BITS] <= hold_tag[select_source[2][d]];
-      in_data[d*BEAT_BITS +: BEAT_BITS] <= hold_data[select_source[2][d]];
+      in_beat[d*2 +: 2] <= hold_beat[select_source[3][d]];
+      in_tag[d*TAG_BITS +: TAG_BITS] <= hold_tag[select_source[3][d]];
+      in_data[d*BEAT_BITS +: BEAT_BITS] <= hold_data[select_source[3][d]];
     end
   end
 
