@@ -493,9 +493,21 @@ if {$level eq "emb_slice"} {
     set floorplan_block [open_database $floorplan_path]
     set floorplan_core [$floorplan_block getCoreArea]
     lassign [cell_areas $floorplan_block] cells macros
+    # The start counts the scan swap, since every plain flop becomes an SDFH
+    # one site wider before the first placement.
+    set site_width 0.054
+    set row_height 0.27
+    set flops 0
+    foreach inst [$floorplan_block getInsts] {
+      if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+        incr flops
+      }
+    }
+    set scan_growth [expr {$flops * 5 * $site_width * $row_height}]
     set core_area [expr {[um [$floorplan_core dx]] * [um [$floorplan_core dy]]}]
-    set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
-    set figure [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cells $macros $core_area]
+    set utilization [expr {100.0 * ($cells + $scan_growth + $macros) / $core_area}]
+    set figure [format "%.1f%% (cells %.0f um2 with %.0f um2 of scan swap, macros %.0f um2, core %.0f um2)" \
+      $utilization [expr {$cells + $scan_growth}] $scan_growth $macros $core_area]
     if {abs($utilization - $target_utilization) <= 1.0} {
       item PASS floorplan_utilization $figure
     } else {
@@ -959,6 +971,32 @@ if {$level eq "scaup_emb"} {
       }
     }
   }
+}
+
+# SUPPLIES
+# Every supply pin of every instance, macros and slices included, is on a
+# supply net of its own kind.
+set unconnected {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$supply_pins == 0} {
+  item FAIL supplies "no supply pins found"
+} elseif {[llength $unconnected]} {
+  item FAIL supplies "[llength $unconnected] of $supply_pins supply pins not on a supply net of their kind: [join [lrange $unconnected 0 4] {, }]"
+} else {
+  item PASS supplies "$supply_pins supply pins on VDD or VSS"
 }
 
 finish

@@ -12,6 +12,11 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/emb_slice/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
+# ROUTING LAYERS
+# M7 and above belong to the top.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef

@@ -5,6 +5,10 @@ read_db $build/global_place.odb
 read_sdc constraints/emb_slice/func.sdc
 source flow/common/rc.tcl
 
+# ROUTING LAYERS
+# The slice routes on M2 to M6 only. M7 belongs to the top, which crosses the slice on it.
+set_routing_layers -signal M2-M6 -clock M2-M6
+
 # SCAN
 set scan_flops [swap_scan_flops scan_en]
 puts "Scan flops: [llength $scan_flops]"
@@ -20,12 +24,14 @@ foreach port {scan_en test_mode} {
     insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_$kit_tag -buffer_name ${port}_port_buffer
   }
 }
+global_connect
 
 # REPAIR
 estimate_parasitics -placement
 repair_design
 # Buffer removal stays off, so that the port buffers stay in place.
 repair_timing -setup -repair_tns 50 -skip_buffer_removal
+global_connect
 write_db $build/place_repair.odb
 
 # LEGALIZATION
