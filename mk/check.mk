@@ -21,6 +21,11 @@ check-floorplan: ## placed databases and flow settings against the floorplan and
 	$(check_top) 2>&1 | tee $(CHECK_DIR)/floorplan_scaup_emb.log || status=1; \
 	exit $$status
 
+.PHONY: check-floorplan-slice
+check-floorplan-slice: ## the placed slice and its flow settings against the floorplan and scan targets
+	@mkdir -p $(CHECK_DIR)
+	@set -o pipefail; $(call check_slice,$(CHECK_SLICE_PLACE)) 2>&1 | tee $(CHECK_DIR)/floorplan_emb_slice.log
+
 # FAULT CASE
 # One fakeram of a copy of the placed slice is mirrored in place. The check
 # must pass the orientation item on the original and fail it on the copy.

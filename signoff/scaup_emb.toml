@@ -29,6 +29,19 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# In shift the functional ports keep the budgets that they have at speed
+[[timing.port]]
+name = ["lookup_*", "pooled_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["request_*", "row_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.64]
+
 [[macro]]
 name = "emb_slice"
 lef = "build/emb_slice/views/emb_slice.lef"
