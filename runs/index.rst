@@ -56,3 +56,15 @@ excluded. A dash marks a figure that the run did not reach.
      - 18,788
      - 3,368
      - `003 <003_pool_area.rst>`_
+   * - 004
+     - see record
+     - ``emb_slice``
+     - placement, views
+     - +27.6
+     - 0
+     - +13.4
+     - -
+     - -
+     - 82,143
+     - 11,015
+     - `004 <004_slice_placed.rst>`_
