@@ -31,7 +31,7 @@ $(BENCH_DIR)/kit_cells.sv:
 		'  assign GCLK = CLK & enable_latch;' \
 		'endmodule' > $@
 
-$(BENCH_DIR)/Vscaup_emb_tb: $(BENCH_RTL) $(BENCH_TB) tb/scaup_emb_tb_tests.svh $(BENCH_DIR)/kit_cells.sv
+$(BENCH_DIR)/Vscaup_emb_tb: $(BENCH_RTL) $(BENCH_TB) tb/scaup_emb_tb_tests.svh tb/scaup_emb_tb_stress.svh $(BENCH_DIR)/kit_cells.sv
 	verilator --binary --timing -O2 -CFLAGS -O2 -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--top-module scaup_emb_tb -Itb -Mdir $(BENCH_DIR)/obj $(BENCH_DIR)/kit_cells.sv $(BENCH_RTL) $(BENCH_TB) \
 		-o ../Vscaup_emb_tb > $(BENCH_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }

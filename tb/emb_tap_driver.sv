@@ -128,6 +128,20 @@ module emb_tap_driver (
                      out[32:0], pattern[31:0]));
   endtask
 
+  // A data register of the stated length: what enters at tdi leaves tdo exactly that many bits later
+  task automatic check_length(input logic [3:0] code, input bit load, input int length, output logic [127:0] captured);
+    logic [127:0] out;
+    logic [15:0] pattern;
+    pattern = 16'hC5A3;
+    if (load)
+      load_ir(code);
+    shift_dr(length + 16, {112'h0, pattern}, out);
+    captured = out & ((128'h1 << length) - 1);
+    if (out[length +: 16] !== pattern)
+      fail($sformatf("TAP: instruction %h gave %h after %0d bits, expected the %h shifted in first",
+                     code, out[length +: 16], length, pattern));
+  endtask
+
   task automatic write_bist(input logic [31:0] mask, input bit start);
     logic [127:0] out;
     load_ir(IR_BIST_CTRL);

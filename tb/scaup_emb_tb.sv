@@ -972,6 +972,7 @@ module scaup_emb_tb;
   endtask
 
   `include "scaup_emb_tb_tests.svh"
+  `include "scaup_emb_tb_stress.svh"
 
   // RUN SELECTION
   initial begin

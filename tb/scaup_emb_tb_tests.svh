@@ -67,17 +67,25 @@
     end
   endtask
 
+  logic [31:0] finished_mask = '0;  // mask of the last finished run since the TAP reset
+
+  // During a run BIST_STATUS shows running, not done, and the last finished run's mask
+  task automatic check_status_running();
+    logic [65:0] status;
+    u_tap.read_bist_status(status);
+    if (status[33] != 1'b1 || status[32] != 1'b0)
+      fail($sformatf("BIST_STATUS %h during a run: running %b done %b", status, status[33], status[32]));
+    if (status[65:34] != finished_mask)
+      fail($sformatf("BIST_STATUS gives mask %h during a run, expected %h from the last finished run",
+                     status[65:34], finished_mask));
+  endtask
+
   // BIST through the TAP; the links fall for the run and rise after the sweep
-  task automatic run_bist(logic [31:0] mask, logic [31:0] expected_fail, bit check_running);
+  task automatic run_bist(logic [31:0] mask, logic [31:0] expected_fail);
     logic [65:0] status;
     expect_link_down = 1;
     u_tap.write_bist(mask, 1'b1);
     wait_links_down(400);
-    if (check_running) begin
-      u_tap.read_bist_status(status);
-      if (!status[33] && lookup_link_up == 1'b0 && !status[32])
-        fail($sformatf("BIST_STATUS %h during a run: running is low", status));
-    end
     wait_links_up(5000);
     expect_link_down = 0;
     u_tap.read_bist_status(status);
@@ -89,6 +97,7 @@
       fail($sformatf("BIST on mask %h ended with done %b running %b", mask, status[32], status[33]));
     if (status[65:34] != mask)
       fail($sformatf("BIST_STATUS gives mask %h for a run on %h", status[65:34], mask));
+    finished_mask = mask;
   endtask
 
   // Sample opened by hand, for packet orders that the dispatcher never builds by itself
@@ -339,6 +348,53 @@
 
     for (int gap = 0; gap < 5; gap++)
       row_across_allocation(6, gap, 1000 * gap);
+    every_slot_hits();
+  endtask
+
+  // After a core reset each lane takes 128 rows in 128 buckets, so every slot
+  // of every slice holds one. Each row is looked up twice in the first round,
+  // a miss and a hit on the pending slot, and hit again in a second round
+  // after every read of the first has finished.
+  task automatic every_slot_hits();
+    int per_sample = emb_pkg::SLOTS / LANES;
+    logic [31:0] rows[LANES][emb_pkg::SLOTS];
+    longint requests_before[LANES];
+    int lanes[$];
+    logic [31:0] list[$];
+
+    core_reset(4);
+    links_settle();
+    set_engine_delay(10, 100);
+    for (int n = 0; n < LANES; n++)
+      for (int j = 0; j < emb_pkg::SLOTS; j++)
+        rows[n][j] = bucket_row(8'(2 * j + n), 7000 + emb_pkg::SLOTS * n + j);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < LANES; n++)
+        requests_before[n] = total_requests[n];
+      // Two samples a pooling lane, because a sample holds at most 255 lookups
+      for (int p = 0; p < LANES; p++)
+        for (int half = 0; half < 2; half++) begin
+          lanes.delete();
+          list.delete();
+          for (int i = half * emb_pkg::SLOTS / 2; i < (half + 1) * emb_pkg::SLOTS / 2; i++)
+            for (int copy = 0; copy < 2 - round; copy++) begin
+              lanes.push_back(i % LANES);
+              list.push_back(rows[i % LANES][per_sample * p + i / LANES]);
+            end
+          send_sample(directed_sample(p, lanes, list));
+        end
+      wait_idle();
+      for (int n = 0; n < LANES; n++) begin
+        longint sent;
+        sent = total_requests[n] - requests_before[n];
+        if (round == 0 && sent != emb_pkg::SLOTS)
+          fail($sformatf("lane %0d: %0d requests for %0d new rows after a core reset", n, sent, emb_pkg::SLOTS));
+        if (round > 0 && sent != 0)
+          fail($sformatf("lane %0d: %0d of %0d rows missed in the second round, though the slice holds no other row",
+                         n, sent, emb_pkg::SLOTS));
+      end
+    end
   endtask
 
   // One row twice in consecutive cycles to an empty bucket, on the lanes that
@@ -501,7 +557,7 @@
   // TAP RESET IN MID-TRAFFIC AND DURING BIST
   task automatic test_tap_reset();
     logic [31:0] id;
-    logic [65:0] status;
+    logic [127:0] captured;
     longint reset_cycle;
 
     set_engine_delay(20, 120);
@@ -517,10 +573,15 @@
 
     repeat (300) @(posedge clk);
     u_tap.pulse_trst();
-    u_tap.read_idcode(0, id);
-    if (id != emb_pkg::UNIT_ID)
-      fail($sformatf("IDCODE after a TAP reset in traffic read %h", id));
-    repeat (500) @(posedge clk);
+    u_tap.check_length(4'h1, 0, 32, captured);
+    if (captured[31:0] != emb_pkg::UNIT_ID)
+      fail($sformatf("IDCODE after a TAP reset in traffic read %h", captured[31:0]));
+
+    // A code that is not in the table acts as BYPASS
+    u_tap.check_length(4'h5, 1, 1, captured);
+    if (captured[0] != 1'b0)
+      fail("instruction 5 is not in the table, so it must act as BYPASS and capture 0");
+    repeat (300) @(posedge clk);
 
     // A TAP reset stops a run
     expect_link_down = 1;
@@ -536,9 +597,9 @@
     if (link_rise_cycle - reset_cycle < 256)
       fail("links rose before the bucket sweep that follows BIST could have finished");
     expect_link_down = 0;
-    u_tap.read_bist_status(status);
-    if (status != 66'h0)
-      fail($sformatf("BIST_STATUS after a TAP reset during BIST is %h, expected zero", status));
+    u_tap.check_length(4'h9, 1, 66, captured);
+    if (captured[65:0] != 66'h0)
+      fail($sformatf("BIST_STATUS after a TAP reset during BIST is %h, expected zero", captured[65:0]));
 
     run_traffic(1000);
   endtask
@@ -573,8 +634,8 @@
     u_tap.check_bypass();
 
     subset = 32'h5A5A_A5A5 & ~fault_bit;
-    run_bist(subset, 32'h0, 0);
-    run_bist(32'hFFFF_FFFF, fault_bit, 1);
+    run_bist(subset, 32'h0);
+    run_bist(32'hFFFF_FFFF, fault_bit);
 
     // A core reset keeps the status and does not restart the run
     core_reset(8);
@@ -582,6 +643,27 @@
     u_tap.read_bist_status(status);
     if (status[31:0] != fault_bit || status[32] != 1'b1 || status[65:34] != 32'hFFFF_FFFF)
       fail($sformatf("BIST_STATUS after a core reset is %h, expected fails %h kept", status, fault_bit));
+
+    // A core reset stops a run, which then leaves the last finished run's
+    // fails and mask, with done and running low
+    expect_link_down = 1;
+    u_tap.write_bist(subset, 1'b1);
+    wait_links_down(400);
+    fork
+      check_status_running();
+      begin
+        // The status scan outlasts the run, so the reset goes in about 800
+        // cycles after the scan starts, past its Capture-DR (about 410 cycles)
+        // and well before the run's 2,600 cycles are over.
+        repeat (800) @(posedge clk);
+        core_reset(8);
+      end
+    join
+    links_settle();
+    u_tap.read_bist_status(status);
+    if (status != {32'hFFFF_FFFF, 1'b0, 1'b0, fault_bit})
+      fail($sformatf("BIST_STATUS after a core reset during a run is %h, expected fails %h, mask ffffffff, done and running 0",
+                     status, fault_bit));
     run_traffic(800);
   endtask
 
@@ -633,7 +715,7 @@
           u_engine.inject(held[i].slice, held[i].slot, held[i].words);
       end
     join_none
-    run_bist(32'hFFFF_FFFF, 32'h0, 0);
+    run_bist(32'hFFFF_FFFF, 32'h0);
 
     set_engine_delay(20, 100);
     run_traffic(1500);
@@ -865,97 +947,137 @@
     end
   endtask
 
-  task automatic full_bucket_pair();
-    logic [31:0] rows[6];
+  // Sample whose lookups all go to one lane
+  function automatic sample_c lane_sample(int pool_lane, int lane, logic [31:0] rows[$]);
     int lanes[$];
+    foreach (rows[i])
+      lanes.push_back(lane);
+    return directed_sample(pool_lane, lanes, rows);
+  endfunction
+
+  // Directed bucket cases run on every lane at once, each lane with its own
+  // bucket, so that one slice that differs from the others is seen.
+  task automatic full_bucket_pair();
+    logic [31:0] rows[LANES][6];
     logic [31:0] list[$];
-    longint requests_before;
-    sample_c sample;
+    longint requests_before[LANES];
 
     set_engine_delay(20, 60);
-    foreach (rows[i])
-      rows[i] = bucket_row(8'h5A, i);
+    for (int n = 0; n < LANES; n++)
+      for (int i = 0; i < 6; i++)
+        rows[n][i] = bucket_row(8'(8'h5A + 16 * n), 6 * n + i);
 
     // Four rows fill the bucket, then two new rows reach it in consecutive cycles
-    lanes = '{3, 3, 3, 3};
-    list = '{rows[0], rows[1], rows[2], rows[3]};
-    send_sample(directed_sample(3, lanes, list));
+    for (int n = 0; n < LANES; n++) begin
+      list.delete();
+      for (int i = 0; i < 4; i++)
+        list.push_back(rows[n][i]);
+      send_sample(lane_sample((n + 3) % LANES, n, list));
+    end
     wait_idle();
-    lanes = '{3, 3};
-    list = '{rows[4], rows[5]};
-    send_sample(directed_sample(4, lanes, list));
+    for (int n = 0; n < LANES; n++) begin
+      list.delete();
+      list.push_back(rows[n][4]);
+      list.push_back(rows[n][5]);
+      send_sample(lane_sample((n + 4) % LANES, n, list));
+    end
     wait_idle();
-    if (last_slot[key_of(3, rows[4])] == last_slot[key_of(3, rows[5])])
-      fail("two back-to-back misses to one full bucket got the same slot");
+    for (int n = 0; n < LANES; n++)
+      if (last_slot[key_of(n, rows[n][4])] == last_slot[key_of(n, rows[n][5])])
+        fail($sformatf("lane %0d: two back-to-back misses to one full bucket got the same slot", n));
 
     // Both must still be cached
-    requests_before = total_requests[3];
-    send_sample(directed_sample(5, lanes, list));
+    for (int n = 0; n < LANES; n++) begin
+      list.delete();
+      list.push_back(rows[n][4]);
+      list.push_back(rows[n][5]);
+      requests_before[n] = total_requests[n];
+      send_sample(lane_sample((n + 5) % LANES, n, list));
+    end
     wait_idle();
-    if (total_requests[3] != requests_before)
-      fail($sformatf("rows %h and %h missed again: one insert overwrote the other's way", rows[4], rows[5]));
+    for (int n = 0; n < LANES; n++)
+      if (total_requests[n] != requests_before[n])
+        fail($sformatf("lane %0d: rows %h and %h missed again, so one insert overwrote the other's way",
+                       n, rows[n][4], rows[n][5]));
 
     // All six rows together
-    lanes = '{3, 3, 3, 3, 3, 3};
-    list = '{rows[0], rows[1], rows[2], rows[3], rows[4], rows[5]};
-    send_sample(directed_sample(6, lanes, list));
+    for (int n = 0; n < LANES; n++) begin
+      list.delete();
+      for (int i = 0; i < 6; i++)
+        list.push_back(rows[n][i]);
+      send_sample(lane_sample((n + 6) % LANES, n, list));
+    end
     wait_idle();
   endtask
 
   task automatic pending_bucket_wait();
-    logic [31:0] rows[5];
-    int lanes[$];
+    logic [31:0] rows[LANES][5];
     logic [31:0] list[$];
-    longint returned;
-    int evicted;
-    longint requests_before;
+    int evicted[LANES];
+    longint requests_before[LANES];
+    longint slowest;
 
     // Four pending rows hold every way, so the fifth lookup waits for a fill
     set_engine_delay(200, 200);
-    foreach (rows[i])
-      rows[i] = bucket_row(8'hC3, 10 + i);
-    lanes = '{6, 6, 6, 6, 6};
-    list = '{rows[0], rows[1], rows[2], rows[3], rows[4]};
-    send_sample(directed_sample(7, lanes, list));
+    for (int n = 0; n < LANES; n++) begin
+      list.delete();
+      for (int i = 0; i < 5; i++) begin
+        rows[n][i] = bucket_row(8'(8'hC3 + 8 * n), 10 + 5 * n + i);
+        list.push_back(rows[n][i]);
+      end
+      send_sample(lane_sample((n + 7) % LANES, n, list));
+    end
     wait_idle();
-    returned = request_cycle[key_of(6, rows[0])] + 200;
-    if (request_cycle[key_of(6, rows[4])] < returned)
-      fail($sformatf("a lookup took a way of a bucket whose four ways were all pending: requests in cycles %0d %0d %0d %0d, then %0d",
-                     request_cycle[key_of(6, rows[0])], request_cycle[key_of(6, rows[1])], request_cycle[key_of(6, rows[2])],
-                     request_cycle[key_of(6, rows[3])], request_cycle[key_of(6, rows[4])]));
-    $display("INFO fifth row of the pending bucket taken %0d cycles after the fourth",
-             transfer_cycles[key_of(6, rows[4])][0] - transfer_cycles[key_of(6, rows[3])][0]);
+    slowest = 0;
+    for (int n = 0; n < LANES; n++) begin
+      longint requested[5];
+      for (int i = 0; i < 5; i++)
+        requested[i] = request_cycle[key_of(n, rows[n][i])];
+      if (requested[4] < requested[0] + 200)
+        fail($sformatf("lane %0d: a lookup took a way of a bucket whose four ways were all pending: requests in cycles %0d %0d %0d %0d, then %0d",
+                       n, requested[0], requested[1], requested[2], requested[3], requested[4]));
+      if (transfer_cycles[key_of(n, rows[n][4])][0] - transfer_cycles[key_of(n, rows[n][3])][0] > slowest)
+        slowest = transfer_cycles[key_of(n, rows[n][4])][0] - transfer_cycles[key_of(n, rows[n][3])][0];
+    end
+    $display("INFO fifth row of the pending bucket taken at most %0d cycles after the fourth", slowest);
 
     // The held lookup took the way and slot of the first row whose slot was
     // filled and unpinned, so the other four rows must still hit
-    evicted = -1;
-    for (int i = 0; i < 4; i++)
-      if (last_slot[key_of(6, rows[i])] == last_slot[key_of(6, rows[4])])
-        evicted = i;
-    if (evicted < 0) begin
-      fail($sformatf("the fifth row of a full bucket took slot %0d, which none of the four rows held",
-                     last_slot[key_of(6, rows[4])]));
-      evicted = 0;
+    for (int n = 0; n < LANES; n++) begin
+      evicted[n] = -1;
+      for (int i = 0; i < 4; i++)
+        if (last_slot[key_of(n, rows[n][i])] == last_slot[key_of(n, rows[n][4])])
+          evicted[n] = i;
+      if (evicted[n] < 0) begin
+        fail($sformatf("lane %0d: the fifth row of a full bucket took slot %0d, which none of the four rows held",
+                       n, last_slot[key_of(n, rows[n][4])]));
+        evicted[n] = 0;
+      end
     end
     set_engine_delay(20, 60);
-    requests_before = total_requests[6];
-    lanes = '{6, 6, 6, 6};
-    list.delete();
-    for (int i = 0; i < 5; i++)
-      if (i != evicted)
-        list.push_back(rows[i]);
-    send_sample(directed_sample(0, lanes, list));
+    for (int n = 0; n < LANES; n++) begin
+      list.delete();
+      for (int i = 0; i < 5; i++)
+        if (i != evicted[n])
+          list.push_back(rows[n][i]);
+      requests_before[n] = total_requests[n];
+      send_sample(lane_sample(n, n, list));
+    end
     wait_idle();
-    if (total_requests[6] != requests_before)
-      fail($sformatf("%0d of the four rows left in the bucket missed after the held lookup took row %h's way",
-                     total_requests[6] - requests_before, rows[evicted]));
-    lanes = '{6};
-    list = '{rows[evicted]};
-    send_sample(directed_sample(1, lanes, list));
+    for (int n = 0; n < LANES; n++)
+      if (total_requests[n] != requests_before[n])
+        fail($sformatf("lane %0d: %0d of the four rows left in the bucket missed after the held lookup took row %h's way",
+                       n, total_requests[n] - requests_before[n], rows[n][evicted[n]]));
+    for (int n = 0; n < LANES; n++) begin
+      list.delete();
+      list.push_back(rows[n][evicted[n]]);
+      send_sample(lane_sample((n + 1) % LANES, n, list));
+    end
     wait_idle();
-    if (total_requests[6] != requests_before + 1)
-      fail($sformatf("row %h, whose way the held lookup took, sent %0d requests, expected one",
-                     rows[evicted], total_requests[6] - requests_before));
+    for (int n = 0; n < LANES; n++)
+      if (total_requests[n] != requests_before[n] + 1)
+        fail($sformatf("lane %0d: row %h, whose way the held lookup took, sent %0d requests, expected one",
+                       n, rows[n][evicted[n]], total_requests[n] - requests_before[n]));
   endtask
 
   task automatic shared_rows();
@@ -979,9 +1101,9 @@
   endtask
 
   task automatic all_miss_burst();
-    logic [31:0] kept;
+    logic [31:0] kept[LANES];
     logic [6:0] slot;
-    longint count_before;
+    longint count_before[LANES];
     int lanes[$];
     logic [31:0] list[$];
 
@@ -998,21 +1120,27 @@
     wait_idle();
     check_counters();
 
-    // A repeated row for a filled slot is dropped
-    kept = fresh_row();
-    lanes = '{2};
-    list = '{kept};
+    // A repeated row for a filled slot is dropped, on every lane
+    for (int n = 0; n < LANES; n++) begin
+      kept[n] = fresh_row();
+      lanes.push_back(n);
+      list.push_back(kept[n]);
+    end
     send_sample(directed_sample(2, lanes, list));
     wait_idle();
-    slot = last_slot[key_of(2, kept)];
-    u_engine.inject(3'd2, slot, ~row_words(kept));
-    u_engine.inject(3'd2, slot + 7'd1, ~row_words(kept));
+    for (int n = 0; n < LANES; n++) begin
+      slot = last_slot[key_of(n, kept[n])];
+      u_engine.inject(3'(n), slot, ~row_words(kept[n]));
+      u_engine.inject(3'(n), slot + 7'd1, ~row_words(kept[n]));
+    end
     wait_idle();
-    count_before = total_requests[2];
+    for (int n = 0; n < LANES; n++)
+      count_before[n] = total_requests[n];
     send_sample(directed_sample(3, lanes, list));
     wait_idle();
-    if (total_requests[2] != count_before)
-      fail("a cached row missed after a repeated row was offered for its slot");
+    for (int n = 0; n < LANES; n++)
+      if (total_requests[n] != count_before[n])
+        fail($sformatf("lane %0d: a cached row missed after a repeated row was offered for its slot", n));
   endtask
 
   task automatic single_lookup_rate();
@@ -1189,6 +1317,7 @@
     single_lookup_rate();
     samples_beyond_credits();
     hit_behind_busy_destination();
+    slice_zero_stress();
   endtask
 
   // RANDOM MIX

@@ -1,0 +1,244 @@
+// SLICE STRESS ON LANE 0
+
+  // Rows that the engine owes slice `slice`, released one at a time
+  function automatic void release_row(int slice, logic [31:0] row);
+    foreach (u_engine.outstanding[i])
+      if (int'(u_engine.outstanding[i].slice) == slice && u_engine.outstanding[i].row == row)
+        u_engine.outstanding[i].due = cycle;
+  endfunction
+
+  task automatic wait_requests(int lane, longint target, int limit, string what);
+    int waited;
+    waited = 0;
+    while (total_requests[lane] < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (total_requests[lane] < target)
+      fail($sformatf("%s: slice %0d sent %0d of %0d requests within %0d cycles", what, lane,
+                     total_requests[lane] - (target - emb_pkg::SLOTS), emb_pkg::SLOTS, limit));
+  endtask
+
+  // Lookups of `rows` on one lane, cut into samples of at most `size` over the given pooling lanes
+  task automatic send_rows(int lane, logic [31:0] rows[$], int size, int pool_lanes[$]);
+    int next_pool;
+    next_pool = 0;
+    for (int first = 0; first < rows.size(); first += size) begin
+      int lanes[$];
+      logic [31:0] list[$];
+      for (int i = first; i < first + size && i < rows.size(); i++) begin
+        lanes.push_back(lane);
+        list.push_back(rows[i]);
+      end
+      send_sample(directed_sample(pool_lanes[next_pool], lanes, list));
+      next_pool = (next_pool + 1) % pool_lanes.size();
+    end
+  endtask
+
+  task automatic hit_run(int lane, logic [31:0] row, int first_pool);
+    sample_c samples[4];
+    for (int i = 0; i < 4; i++) begin
+      packet_t packets[$];
+      int packet_lanes[$];
+      samples[i] = new_sample((first_pool + i) % LANES);
+      repeat (4)
+        samples[i].add(lane, row);
+      samples[i].expect_exact();
+      packets.push_back(make_packet(KIND_SAMPLE_END, 32'h4, samples[i].tag));
+      packet_lanes.push_back(samples[i].tag[2:0]);
+      open_by_hand(samples[i], packets, packet_lanes);
+    end
+    for (int i = 0; i < 16; i++) begin
+      packet_t packet;
+      packet = make_packet(KIND_LOOKUP, row, samples[i % 4].tag);
+      packet.gap = rand_range(0, 3);
+      lane_queue[lane].push_back(packet);
+    end
+  endtask
+
+  // Slot pressure. 128 rows of slice 0 are looked up many times with slow
+  // pooled lanes, so slots stay pinned while their rows are read. Then 128 new
+  // rows must all be pending at once, which needs every pin count back at zero.
+  // The new rows take the old rows' slots at the same way of other buckets, so
+  // the old rows must miss again when they come back.
+  task automatic slot_pressure();
+    localparam int LANE = 0;
+    int pool_lanes[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    logic [31:0] old_rows[emb_pkg::SLOTS];
+    logic [31:0] new_rows[emb_pkg::SLOTS];
+    logic [31:0] rows[$];
+    bit used[emb_pkg::SLOTS];
+    int distinct;
+    longint requests_before;
+
+    wait_idle();
+    core_reset(4);
+    links_settle();
+    for (int k = 0; k < emb_pkg::SLOTS; k++) begin
+      old_rows[k] = bucket_row(8'(k), 6000 + k);
+      new_rows[k] = bucket_row(8'(emb_pkg::SLOTS + k), 7000 + k);
+    end
+
+    // Misses joined while pending, some by long waiter lists
+    set_engine_delay(30, 120);
+    pooled_ready_permille = 300;
+    rows.delete();
+    for (int k = 0; k < emb_pkg::SLOTS; k++)
+      repeat (k % 16 == 5 ? 13 : 3)
+        rows.push_back(old_rows[k]);
+    send_rows(LANE, rows, 16, pool_lanes);
+    wait_idle();
+
+    // Runs of hits on each filled row, spread over four pooling slices and
+    // spaced at random, so later hits meet the reads of earlier ones
+    set_engine_delay(20, 60);
+    pooled_ready_permille = 1000;
+    for (int k = 0; k < emb_pkg::SLOTS; k++)
+      hit_run(LANE, old_rows[(k * 37) % emb_pkg::SLOTS], k);
+    wait_idle();
+
+    // Every slot pending at once
+    set_engine_delay(100000, 100000);
+    requests_before = total_requests[LANE];
+    rows.delete();
+    for (int k = 0; k < emb_pkg::SLOTS; k++)
+      rows.push_back(new_rows[k]);
+    send_rows(LANE, rows, 16, pool_lanes);
+    wait_requests(LANE, requests_before + emb_pkg::SLOTS, 3000, "all slots pending at once");
+    distinct = 0;
+    foreach (new_rows[k])
+      if (last_slot.exists(key_of(LANE, new_rows[k])) && !used[last_slot[key_of(LANE, new_rows[k])]]) begin
+        used[last_slot[key_of(LANE, new_rows[k])]] = 1;
+        distinct++;
+      end
+    if (distinct != emb_pkg::SLOTS)
+      fail($sformatf("128 pending rows of slice %0d hold only %0d distinct slots", LANE, distinct));
+    set_engine_delay(20, 60);
+    u_engine.return_now(LANE);
+    wait_idle();
+
+    // The old rows lost their slots and must miss again, every sum exact
+    requests_before = total_requests[LANE];
+    rows.delete();
+    for (int k = 0; k < emb_pkg::SLOTS; k++)
+      rows.push_back(old_rows[k]);
+    send_rows(LANE, rows, 16, pool_lanes);
+    wait_idle();
+    if (total_requests[LANE] - requests_before != emb_pkg::SLOTS)
+      fail($sformatf("%0d of 128 rows whose slots were taken by other buckets were requested again",
+                     total_requests[LANE] - requests_before));
+  endtask
+
+  // A row fills while lookups join another pending row of the same slice. Each
+  // fill of slot x is met by a run of joins to slot x + 8, which must wait for
+  // their own row. Lookups decide one every two cycles, so a second pass moves
+  // the fills by one cycle against the joins.
+  task automatic fill_beside_join();
+    localparam int LANE = 0;
+    localparam int JOINS = 7;
+    logic [31:0] rows[$];
+    logic [31:0] slot_row[emb_pkg::SLOTS];
+    bit known[emb_pkg::SLOTS];
+    int pool_lanes[$] = '{1, 2, 3, 4, 5, 6, 7};
+    int next_pool;
+    longint requests_before;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_idle();
+      core_reset(4);
+      links_settle();
+
+      // Every slot pending, and which row each one waits for
+      set_engine_delay(100000, 100000);
+      requests_before = total_requests[LANE];
+      rows.delete();
+      for (int k = 0; k < emb_pkg::SLOTS; k++)
+        rows.push_back(bucket_row(8'(k), 8000 + 200 * pass + k));
+      send_rows(LANE, rows, 16, pool_lanes);
+      wait_requests(LANE, requests_before + emb_pkg::SLOTS, 3000, "fill beside join");
+      foreach (known[s])
+        known[s] = 0;
+      foreach (rows[k])
+        if (last_slot.exists(key_of(LANE, rows[k]))) begin
+          slot_row[last_slot[key_of(LANE, rows[k])]] = rows[k];
+          known[last_slot[key_of(LANE, rows[k])]] = 1;
+        end
+      repeat (20) @(posedge clk);
+
+      next_pool = 0;
+      for (int slot = 0; slot < emb_pkg::SLOTS; slot++) begin
+        int partner;
+        sample_c sample;
+        packet_t packets[$];
+        int packet_lanes[$];
+        partner = slot + 8;
+        if (slot % 16 >= 8 || !known[slot] || !known[partner])
+          continue;
+
+        sample = new_sample(pool_lanes[next_pool]);
+        next_pool = (next_pool + 1) % pool_lanes.size();
+        repeat (JOINS)
+          sample.add(LANE, slot_row[partner]);
+        sample.expect_exact();
+        packets.push_back(make_packet(KIND_SAMPLE_END, 32'(JOINS), sample.tag));
+        packet_lanes.push_back(sample.tag[2:0]);
+        open_by_hand(sample, packets, packet_lanes);
+        wait_lane_empty(LANE);
+        repeat (4) @(posedge clk);
+
+        @(negedge clk);
+        repeat (JOINS)
+          lane_queue[LANE].push_back(make_packet(KIND_LOOKUP, slot_row[partner], sample.tag));
+        repeat (4 + pass) @(posedge clk);
+        release_row(LANE, slot_row[slot]);
+        repeat (30) @(posedge clk);
+        release_row(LANE, slot_row[partner]);
+        repeat (10) @(posedge clk);
+      end
+      set_engine_delay(20, 60);
+      u_engine.return_now(LANE);
+      wait_idle();
+    end
+  endtask
+
+  // Sums that cancel to a few low bits in every adder lane. Element j ends as
+  // 2^-(16 + j/4), so each lane normalizes from eight different depths. The
+  // lookups are far apart, so the rows are added in the order given.
+  task automatic cancelling_sums();
+    logic [31:0] serial_rows[3];
+    logic [511:0] words[3];
+    int orders[2][3] = '{'{0, 1, 2}, '{1, 2, 0}};
+
+    set_engine_delay(20, 20);
+    for (int sign = 0; sign < 2; sign++) begin
+      for (int i = 0; i < 3; i++)
+        serial_rows[i] = fresh_row();
+      for (int j = 0; j < 32; j++) begin
+        words[0][16*j +: 16] = {1'(sign), 15'h3F80};      // +1 or -1
+        words[1][16*j +: 16] = {1'(sign), 8'(127 - 16 - j / 4), 7'h0};
+        words[2][16*j +: 16] = {1'(!sign), 15'h3F80};     // the opposite
+      end
+      for (int i = 0; i < 3; i++)
+        u_engine.add_directed_row(serial_rows[i], words[i]);
+
+      foreach (orders[order]) begin
+        sample_c sample;
+        sample = new_sample(0);
+        sample.fixed_order = 1;
+        sample.end_position = 0;
+        sample.gap = 100;
+        for (int i = 0; i < 3; i++)
+          sample.add(0, serial_rows[orders[order][i]]);
+        for (int j = 0; j < 32; j++)
+          sample.expect_sum[j] = {1'(sign), 8'(127 - 16 - j / 4), 23'h0};
+        send_sample(sample);
+        wait_idle();
+      end
+    end
+  endtask
+
+  task automatic slice_zero_stress();
+    cancelling_sums();
+    slot_pressure();
+    fill_beside_join();
+  endtask
