@@ -33,9 +33,11 @@ module emb_row_buffer
 
   // A fill goes straight to an idle bank whose buffer is empty. Otherwise it
   // waits in the buffer for a cycle without a read on that bank. Beyond CLOSE_LEVEL
-  // entries the release side stops asking for grants. Up to two grants already
-  // in flight and the row being read can still add entries, which the depth covers.
-  localparam int DEPTH = 6;
+  // entries the release side stops asking for grants. Fills and reads both
+  // alternate banks beat by beat, so a search over every fill and read sequence
+  // never put more than two beats in one bank's buffer; the third entry is
+  // margin, and the overflow assertion below guards it.
+  localparam int DEPTH = 3;
   localparam int CLOSE_LEVEL = 2;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
