@@ -7,6 +7,7 @@ MODEL_POOL_LANES := $(shell sed -n 's/.*POOL_LANES *= *\([0-9]*\);.*/\1/p' rtl/c
 
 .PHONY: model
 model: ## check the Murphi models and run the hub and pooling model (outside CI)
+	@command -v rumur >/dev/null || { echo "FAIL rumur is not installed (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	@set -e; for name in $(MURPHI_MODELS); do \
 	  rumur --quiet --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$$name.c model/murphi/$$name.m; \
