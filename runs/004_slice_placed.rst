@@ -84,7 +84,7 @@ minutes).
 ``signoff run signoff/emb_slice.toml --early build/emb_slice/place.odb`` gave
 SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing.
 
-.. image:: img/004_slice_placed.png
+The picture of this run was replaced by run 005's, which differs only by the smaller buffers.
 
 Not checked here: clock tree, hold with a built tree, routing, and the fast
 corner. The SLVT share was counted by a one-off query, not a committed script.

@@ -68,3 +68,15 @@ excluded. A dash marks a figure that the run did not reach.
      - 82,143
      - 11,015
      - `004 <004_slice_placed.rst>`_
+   * - 005
+     - see record
+     - ``emb_slice``
+     - placement, views
+     - +3.3
+     - 0
+     - +12.4
+     - -
+     - -
+     - 76,779
+     - 10,321
+     - `005 <005_write_buffer.rst>`_

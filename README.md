@@ -6,9 +6,9 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![placed slice](runs/img/004_slice_placed.png)
+![placed slice](runs/img/005_slice_placed.png)
 
-The picture is the placed slice of run 004: the four macros in the south-west, the ports at the north-east corner, the M5 and M6 straps across it.
+The picture is the placed slice of run 005: the four macros in the south-west, the ports at the north-east corner, the M5 and M6 straps across it.
 
 ## Status
 
