@@ -5,9 +5,8 @@ Scaup-EMB (``scaup_emb``) is the embedding cache and pooling unit placed beside
 one HBM stack. The chip carries four instances. It is a hard block in ASAP7
 with eight placed copies of the slice ``emb_slice``, about 1.4:1. Its size
 follows from the slice outline, which the flow derives from the slice netlist.
-The current slice of 216.000 x 149.040 um gives a die of at most 696 x 495 um,
-and the last top-level floorplan, built on an earlier slice of 224.64 x 155.52
-um, is 721.116 x 511.92 um. The plan gives the derivation. Its lookup and
+The current slice of 212.544 x 146.880 um gives a die of at most 686 x 489 um.
+The plan gives the derivation. Its lookup and
 pooled lanes are on the west edge, the collective engine's request and
 returned-row ports on the east edge, and clock, reset, TAP and scan pins at
 the middle of the south edge. The ports, packets and registers are specified in

@@ -26,7 +26,7 @@ We harden the unit in ASAP7 at 850 MHz as two levels.
    * - slice
      - ``emb_slice``
      - 8, one hardened block
-     - about 79,000
+     - about 77,000
      - 3 ``fakeram_256x128``, 1 ``fakeram7_256x32``
    * - top
      - ``scaup_emb``
@@ -463,9 +463,12 @@ flops and 158 x 108 um. Synthesis replaced that estimate:
    * - after the pooling rewrite (run record 003)
      - 78,322
      - 15,101
-   * - current RTL
-     - 79,464
-     - 15,223
+   * - slice timing fixes (run record 004)
+     - 82,143
+     - 15,580
+   * - write buffers of three entries (run record 005)
+     - 76,779
+     - 14,886
 
 The floorplan stage of the slice derives the outline from its netlist. It
 adds the area that the scan swap will add (DFFHQNx1 to SDFHx1, 0.073 um2 a
@@ -474,9 +477,9 @@ flop), divides by 53% and picks the smallest die that keeps ``w`` = 1.4 ``h``
 1.728 um (sites, M5 and M7) and 2.16 um (rows and M4), so that every
 orientation of the slice lands on the top's grids. For the current RTL:
 
-* standard cells 10,751 um2, scan growth 1,208 um2 (16,565 flops), macros
-  4,565 um2, so 31,180 um2 of core at 53%
-* die 216.000 x 149.040 um, core 31,409 um2 inside a 1.08 um margin, 52.6%
+* standard cells 10,414 um2, scan growth 1,149 um2, macros 4,565 um2, so
+  30,430 um2 of core at 53% (run record 005)
+* die 212.544 x 146.880 um, core 30,447 um2 inside a 1.08 um margin, 53.0%
 
 The first synthesis gave 224.64 x 155.52 um by the same rule.
 
@@ -488,7 +491,7 @@ in a 3 x 3 grid with channels of at most 12 um between them and at the edges.
 The top's floorplan stage places each slice at the first position, west and
 south of its 12 um channel, at which the slice's pins fall on the top's
 tracks in its orientation, so a channel comes out between 10.8 and 12 um. The
-die is therefore at most 3 ``w`` + 48 by 3 ``h`` + 48 um, 696.0 x 495.1 um
+die is therefore at most 3 ``w`` + 48 by 3 ``h`` + 48 um, 685.6 x 488.6 um
 for the current slice, and about 1.4:1. On the 224.64 x 155.52 um slice the
 stage derived 721.116 x 511.92 um (1.41:1), and that is the die of the last
 top-level floorplan.
