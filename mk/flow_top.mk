@@ -95,6 +95,6 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.md5
 top-image: $(TOP_BUILD)/place.png ## Picture of the placed top
 
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/scaup_emb/image.tcl
-	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) openroad -gui -no_splash \
+	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) openroad -exit -no_splash \
 	  flow/scaup_emb/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/image.log; exit 1; }
