@@ -133,9 +133,9 @@ and a miss ratio below 1/4.
      - serious
      - Eight slices in a ring around a central island of one slice's size.
        Every channel is 12 um.
-     - Partly. ``make check-floorplan`` checks channel widths, keep-out and
-       ring orientations, and it passed them on the earlier 158 x 108 um
-       slice. It has not been run on the current die.
+     - Covered. ``make check-floorplan`` passed the die ratio, ring and
+       orientations, channel widths (10.8 to 11.99 um) and keep-out on the
+       placed top of run record 006.
    * - R11
      - In the spine floorplan about 1,400 wires had to pass the keep-out
        against about 1,310 usable tracks, and that count left out scan, BIST

@@ -80,3 +80,15 @@ excluded. A dash marks a figure that the run did not reach.
      - 76,779
      - 10,321
      - `005 <005_write_buffer.rst>`_
+   * - 006
+     - see record
+     - ``scaup_emb``
+     - placement
+     - -580
+     - -462,905
+     - +7.0
+     - -
+     - -
+     - 45,364
+     - 9,192
+     - `006 <006_top_placed.rst>`_

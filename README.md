@@ -6,37 +6,48 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![placed slice](runs/img/005_slice_placed.png)
+![placed top](runs/img/006_top_placed.png)
 
-The picture is the placed slice of run 005: the four macros in the south-west, the ports at the north-east corner, the M5 and M6 straps across it.
+The picture is a placement-density map of the placed top from run 006: eight slices in a ring around the island,
+the keep-out at the island's west side, the lanes' pins on the west edge and the collective engine's on the east.
 
 ## Status
 
-This is a trial netlist: full RTL, testbench, models, constraints for every mode and both levels through
-placement. Nothing is signed off. Figures below are from commit `COMMIT` unless a run is named.
+This is a trial netlist: full RTL, testbench, models, constraints for every mode, and both levels through
+placement. Nothing is signed off. The slice's figures come from commit `07f5fb2` (run 005), the top's from the
+top flow of commit `e8d86be` (run 006), and the bench's from the bench of commit `cb9122d` on the RTL of `07f5fb2`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.176 ns | slice placed: func WNS +27.6 ps, TNS 0; capture and bist the same; shift +3,649 ps | runs/004 |
-| top placed WNS at SS | no worse than -59 ps at placement | TOP_WNS | TOP_RUN |
-| hold at SS (ideal clocks) | 8 ps uncertainty | slice +13.4 ps in every mode | runs/004 |
-| pool rate, `pool_rate_ratio` | at most 1.10 | 1.019 (8.155 cycles a lookup at `POOL_LANES` = 4) | bench `test=workload` |
+| core clock at SS, slice placed | 1.176 ns | func WNS +3.3 ps, TNS 0; capture and bist the same; shift +3,633 ps | runs/005 |
+| core clock at SS, top placed | no worse than -59 ps at placement | func WNS -580 ps, TNS -462,905 ps: **missed** | runs/006 |
+| hold at SS, ideal clocks | 8 ps uncertainty | slice +12.4 ps, top +7.0 ps | runs/005, 006 |
+| pool rate, `pool_rate_ratio` | at most 1.10 | 1.019 (8.155 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
-| slice size | about 25,000 cells | 82,143 cells, 11,015 um2 of cells | runs/004 |
-| top size | about 15,000 cells | about 45,000 cells | runs/002 |
-| slice outline at 53% | 158 x 108 um planned | 219.456 x 151.200 um at 52.1% | runs/004 |
-| SLVT share | at most 32% | slice 21.1% | runs/004 |
-| scan chains | 8 per slice equal within two | 8 of 2,073 to 2,074 flops, 9 lockup latches | runs/004 |
-| keep-out, channels, ring | 40 x 40 um, 12 um | TOP_FLOORPLAN | TOP_RUN |
+| slice size | about 25,000 cells | 76,779 cells, 10,321 um2 of cells: far over the plan | runs/005 |
+| top size | about 15,000 cells of its own | 45,364 cells after synthesis: far over the plan | runs/006 |
+| slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
+| SLVT share | at most 32% | slice 18.6% of placed cells (one-off count) | runs/005 |
+| scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops, 9 lockup latches; top: not stitched | runs/005 |
+| die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | IR drop | 0.4% slice, 2.0% top | not run | |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | function checks (lock, design, bench, mutants) pass at both levels; nothing else run | |
 
-Closed: the RTL of both levels, the bench (twelve runs pass), the Murphi models and the hub model (`make model`),
-the slice's placement within the period in every mode.
+Closed in this state: the RTL of both levels, the bench (twelve runs pass, mutants caught at both levels), the
+Murphi models and the hub model (`make model`), the slice placed within the period in every mode with its scan
+chains, the floorplan and scan target check on both placed levels.
 
-Open, with the reason in `signoff/pending` where the sign-off command judges it:
+Open:
 
-- OPEN_ITEMS
+- The top misses the placement target by 521 ps. Repair buffers land over the slices and are moved away, equal
+  registers merged by synthesis drive across the die, and the west ports' gates leave their channel (runs/006).
+- Both levels are two to three times the planned cell counts: about 660,000 cells for the unit against about
+  215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
+  (runs/002, 005). The size check of `signoff` has not been run yet.
+- Not built yet: clock trees, routing, GDS, the top's scan chains, the hand-off views, IR analysis, the shift, BIST
+  and four-state simulations on netlists, flat timing, coverage, and every layout and timing check of `signoff`.
+- `make signoff` fails at the first check that needs a routed database.
 
 ## Building and testing
 
