@@ -51,7 +51,7 @@ var
   read_data: bucket_r;   -- its bucket, from the SRAM or the bypass
   insert: insert_r;      -- merged bucket being written this cycle
 
--- HELPERS
+-- FUNCTIONS
 
 function bucket_of(r: row_t): bucket_t;
 begin

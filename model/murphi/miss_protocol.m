@@ -121,7 +121,7 @@ var
   held: array [slot_t] of held_r;
   returning: return_r;
 
--- HELPERS
+-- FUNCTIONS
 
 function way_live(w: way_t): boolean;
 begin
