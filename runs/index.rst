@@ -92,3 +92,15 @@ excluded. A dash marks a figure that the run did not reach.
      - 45,364
      - 9,192
      - `006 <006_top_placed.rst>`_
+   * - 007
+     - see record
+     - ``scaup_emb``
+     - placement
+     - +3.8
+     - 0
+     - +12.4
+     - -
+     - -
+     - 45,690
+     - 9,543
+     - `007 <007_top_timing.rst>`_

@@ -400,12 +400,50 @@ proc spread {lengths} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# The port at the root of a clock net, through buffers, inverters and clock
+# gates, or "" where the net starts elsewhere.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB|ICG|CKINV)} [[$inst getMaster] getName]]} {
+        return ""
+      }
+      foreach pin {A CLK} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Every flop but those clocked from the TAP's clock, which stay out of the
+# chains.
 proc all_flops {block} {
   set flops {}
   foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
-      lappend flops $inst
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      continue
     }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [clock_root $clock] eq "tck"} {
+      continue
+    }
+    lappend flops $inst
   }
   return $flops
 }

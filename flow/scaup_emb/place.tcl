@@ -4,6 +4,7 @@ set build $::env(TOP_BUILD)
 read_db $build/pdn.odb
 read_sdc constraints/scaup_emb/func.sdc
 source flow/common/rc.tcl
+source flow/scaup_emb/procs.tcl
 file mkdir $build/reports
 
 set block [ord::get_db_block]
@@ -11,51 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-proc um {value} {
-  return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
-}
-
-proc stage_done {name} {
-  global stage_clock
-  set now [clock seconds]
-  puts "STAGE $name [expr {$now - $stage_clock}] s"
-  set stage_clock $now
-}
 set stage_clock [clock seconds]
-
-# PORT BUFFERS
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$kit_tag
-
-# ROW AREAS
-# Rows of the same extent in x that follow each other in y make one area:
-# the edge channels, the vertical channels and the island around the
-# keep-out. Cells outside every area have no row to go to.
-proc row_areas {} {
-  set spans {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    dict lappend spans [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
-  }
-  set areas {}
-  dict for {span heights} $spans {
-    lassign $span left right
-    set bottom ""
-    foreach height [lsort -integer -index 0 $heights] {
-      lassign $height low high
-      if {$bottom ne "" && $low <= $top} {
-        set top [expr {max($top, $high)}]
-        continue
-      }
-      if {$bottom ne ""} {
-        lappend areas [list $left $bottom $right $top]
-      }
-      set bottom $low
-      set top $high
-    }
-    lappend areas [list $left $bottom $right $top]
-  }
-  return $areas
-}
 
 set areas [row_areas]
 puts "[llength $areas] row areas"
@@ -89,12 +46,12 @@ proc pin_heights {pattern} {
 set bands {}
 set lane_span [expr {[$die dy] / 8}]
 for {set lane 0} {$lane < 8} {incr lane} {
-  lappend bands [list "g_lane\[$lane\].u_west_port." \
+  lappend bands [list "g_lane\[$lane\].u_west_port" \
     [list [$core xMin] [expr {max($lane * $lane_span, [$core yMin])}] \
       $west_channel_right [expr {min(($lane + 1) * $lane_span, [$core yMax])}]]]
 }
 set east_margin [expr {10 * $dbu}]
-foreach {prefixes pattern} {{u_row_distributor.port_} row_* {u_request_arbiter.credit_q} request_credit*} {
+foreach {prefixes pattern} {{u_row_distributor.port_} row_* {u_request_arbiter/credit_q} request_credit*} {
   set heights [pin_heights $pattern]
   set band [list $east_channel_left [expr {max([tcl::mathfunc::min {*}$heights] - $east_margin, [$core yMin])}] \
     [$core xMax] [expr {min([tcl::mathfunc::max {*}$heights] + $east_margin, [$core yMax])}]]
@@ -139,12 +96,17 @@ proc row_gaps {row fixed} {
   return $gaps
 }
 
+# Synthesis keeps each west lane as a module, so its gates carry the lane's
+# name too. Only the registers are placed here, the gates are kept to the
+# band below.
 set members {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   foreach band $bands {
     if {[string first [lindex $band 0] $name] == 0} {
-      dict lappend members [lindex $band 1] [list $name $inst]
+      if {[[$inst getMaster] isSequential]} {
+        dict lappend members [lindex $band 1] [list $name $inst]
+      }
       break
     }
   }
@@ -211,195 +173,143 @@ dict for {rect entries} $members {
 }
 stage_done port_registers
 
+# AREAS OF THE LANES AND THE ISLAND
+# The gates of each west lane stay in the lane's band with its registers, so
+# that the paths from pooled_ready and the lookup pins into the port
+# registers never leave the west channel. Every other register of the top
+# but the east port registers stays in the island, between the slices'
+# port corners, so that no register is drawn out toward one lane or one
+# slice and leaves the others a crossing there and back.
+# The placer's fence regions are not reliable in this version (GPL-0304 with
+# a region per lane), so the cells are placed freely and then each one left
+# outside its area is moved to the nearest point inside it, ahead of
+# legalization.
+proc pull_into {rect insts} {
+  lassign $rect left bottom right top
+  set moved 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], $left), $right - [$box getDX])}]
+    set y [expr {min(max([$box yMin], $bottom), $top - [$box getDY])}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# The island with its vertical channels: between the slice columns and rows
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set island_rect [list \
+  [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box xMax] < $centre_x ? [$box xMax] : [continue]}}]] \
+  [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box yMax] < $centre_y ? [$box yMax] : [continue]}}]] \
+  [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box xMin] > $centre_x ? [$box xMin] : [continue]}}]] \
+  [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box yMin] > $centre_y ? [$box yMin] : [continue]}}]]]
+# Cells kept to an area: each lane's cells to its band, and the island's
+# registers to the island. Taken by name each time, since the scan swap
+# replaces the registers.
+proc area_members {bands island_rect} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match g_lane* $name]} {
+      # The lane's own gates only: repair buffers in the lane drive out of it.
+      if {![regexp {/_[0-9]+_$} $name] && ![$master isSequential]} {
+        continue
+      }
+      foreach band $bands {
+        if {[string first [lindex $band 0] $name] == 0} {
+          dict lappend members [lindex $band 1] $inst
+          break
+        }
+      }
+    } elseif {[$master isSequential] && ![string match scan_* $name]} {
+      dict lappend members $island_rect $inst
+    }
+  }
+  return $members
+}
+
+proc pull_members {bands island_rect} {
+  set pulled 0
+  dict for {rect insts} [area_members $bands $island_rect] {
+    incr pulled [pull_into $rect $insts]
+  }
+  puts "$pulled cells moved into their lane band or the island"
+}
+
 # GLOBAL PLACEMENT
 # The slices and port registers are fixed. The bin grid is set, because the
 # placer otherwise picks a million bins for the small cells and runs five
 # times longer.
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -bin_grid_count 512
-foreach inst $port_registers {
-  $inst setPlacementStatus PLACED
-}
+pull_members $bands $island_rect
 stage_done global_placement
 
-# REGISTER COPIES
-# Synthesis merges registers of equal input, so the link state and the reset
-# pipeline each come from one flop whose loads span the die. Such a flop,
-# with the inverter behind it where it has one, gets a copy for each west
-# lane band and for the east edge channel that holds enough of its loads,
-# placed among them. The original keeps the loads in the island.
-proc load_region {x y} {
-  global west_channel_right east_channel_left lane_span
-  if {$x < $west_channel_right} {
-    return "lane[expr {min(7, $y / $lane_span)}]"
-  }
-  if {$x > $east_channel_left} {
-    return east
-  }
-  return island
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc signal_loads {net} {
-  return [lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set iterm
-  }]
-}
-
-proc copy_inst {inst name} {
-  set block [ord::get_db_block]
-  set copy [odb::dbInst_create $block [$inst getMaster] $name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  return $copy
-}
-
-set copies 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock]} {
-    continue
-  }
-  set output [output_of $inst]
-  if {$output eq "" || [set net [$output getNet]] eq "NULL"} {
-    continue
-  }
-  # The flop alone, or the flop and each inverter that it drives
-  set chains {}
-  if {[llength [signal_loads $net]] >= 24} {
-    lappend chains [list $inst]
-  } else {
-    foreach iterm [signal_loads $net] {
-      set load [$iterm getInst]
-      if {[string match INV* [[$load getMaster] getName]] && [set inverted [[output_of $load] getNet]] ne "NULL" \
-          && [llength [signal_loads $inverted]] >= 24} {
-        lappend chains [list $inst $load]
-      }
-    }
-  }
-  lassign [$inst getLocation] x y
-  set home [load_region $x $y]
-  foreach chain $chains {
-    set last [lindex $chain end]
-    set last_output [output_of $last]
-    set groups {}
-    foreach iterm [signal_loads [$last_output getNet]] {
-      set box [$iterm getBBox]
-      dict lappend groups [load_region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm
-    }
-    dict for {region members} $groups {
-      if {$region in [list island $home] || [llength $members] < 2} {
-        continue
-      }
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $members {
-        set box [$iterm getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      set x [expr {$sum_x / [llength $members]}]
-      set y [expr {$sum_y / [llength $members]}]
-      set previous ""
-      foreach member $chain {
-        set copy [copy_inst $member "[$member getName]_$region"]
-        if {$previous ne ""} {
-          set input [lindex [lmap iterm [$copy getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-          $input connect [[output_of $previous] getNet]
-        }
-        set copy_net [odb::dbNet_create $block "[[[output_of $member] getNet] getName]_$region"]
-        [output_of $copy] connect $copy_net
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        set previous $copy
-        incr copies
-      }
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-    }
-  }
-}
-puts "$copies register copies"
 write_db $build/global_place.odb
-stage_done register_copies
+stage_done global_placement_saved
 
-# STRAY CELLS
-# Repair puts buffers along the estimated route, over slices and blocked
-# channels, where the legalizer finds no row within reach. Each such cell
-# moves first to the nearest point of the nearest row area.
-proc move_strays {areas} {
-  set block [ord::get_db_block]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-    set width [$box getDX]
-    set inside 0
-    foreach area $areas {
-      lassign $area left bottom right top
-      if {$x >= $left && $x + $width <= $right && $y >= $bottom && $y < $top} {
-        set inside 1
-        break
-      }
-    }
-    if {$inside} {
-      continue
-    }
-    set best ""
-    foreach area $areas {
-      lassign $area left bottom right top
-      set near_x [expr {min(max($x, $left), $right - $width)}]
-      set near_y [expr {min(max($y, $bottom), $top - $row_height)}]
-      set near_x [expr {$left + (($near_x - $left) / $site_width) * $site_width}]
-      set near_y [expr {$bottom + (($near_y - $bottom) / $row_height) * $row_height}]
-      set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $near_x $near_y]
-      }
-    }
-    $inst setLocation [lindex $best 1] [lindex $best 2]
-    incr moved
+# SCAN
+# The top's own flops, the TAP's aside, form chains 8 to 11 in placement
+# order, and the slices' chains are joined into unit chains 0 to 7.
+source flow/scaup_emb/scan.tcl
+set tap_flops {}
+foreach cell [all_registers -clock tck -cells] {
+  dict set tap_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+set scan_flops [swap_top_scan_flops scan_en $tap_flops]
+puts "Scan flops: [llength $scan_flops], TAP flops kept out: [dict size $tap_flops]"
+stitch_top_chains $scan_flops 8 4 DLLx1_ASAP7_75t_$kit_tag $west_channel_right $east_channel_left
+
+set ring {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "emb_slice" && [regexp {\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    lappend ring [list $index $inst]
   }
-  puts "moved $moved cells to the nearest row area"
 }
+set ring [lmap entry [lsort -integer -index 0 $ring] {lindex $entry 1}]
+stitch_unit_chains $ring DLLx1_ASAP7_75t_$kit_tag
+global_connect
+stage_done scan
 
-proc legalize {areas} {
-  move_strays $areas
-  detailed_placement
+# PORT BUFFERS
+# After the chains, so that the scan ports get theirs too. buffer_ports
+# skips inputs held by case analysis, so scan_en and test_mode get theirs by
+# hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$kit_tag
+foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_$kit_tag -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+global_connect
 
 # DESIGN REPAIR
-# The second pass mends the slew and load of nets whose buffers the first
-# legalization moved off the slices.
+# No top wire of one net crosses more than a slice or a blocked channel,
+# about 220 um, where no buffer can stand. Repair's wire-length limit sits
+# just above that, so that it buffers such nets at their ends and not over
+# the slice, where the legalizer would only push the buffers aside. The
+# second pass mends what the first legalization moved.
+set max_wire 250
+free_test_ports
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire
 stage_done repair_design
 legalize $areas
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire
 stage_done repair_design
 legalize $areas
+# The port registers, held until now, are free for the last legalization.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 stage_done legalize
 
 # TIMING REPAIR

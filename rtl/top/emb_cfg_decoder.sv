@@ -34,7 +34,8 @@ module emb_cfg_decoder
     WAIT_FIRST,
     WAIT_SECOND,
     CAPTURE,
-    ANSWER
+    ANSWER,
+    SETTLE
   } state_t;
 
   state_t              state;
@@ -46,10 +47,25 @@ module emb_cfg_decoder
   logic [31:0]         command_wdata;
 
   // LANE ARBITRATION
+  // The offers cross from the west channel to the island, so they are
+  // registered here and the pick works on the offers of the previous cycle.
+  // An offer is withdrawn only by its own pick, and a lane's room for an
+  // answer falls only when this decoder answers, so a stale offer is never
+  // wrong, given the SETTLE cycle after each answer.
+  logic [SLICES-1:0] offer_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_q <= '0;
+    end else begin
+      offer_q <= offer;
+    end
+  end
+
   always_comb begin
     logic [SLICES-1:0] masked;
     logic              found;
-    masked = offer & priority_mask;
+    masked = offer_q & priority_mask;
     pick = '0;
     found = 1'b0;
     for (int i = 0; i < SLICES; i++) begin
@@ -59,7 +75,7 @@ module emb_cfg_decoder
       end
     end
     for (int i = 0; i < SLICES; i++) begin
-      if (offer[i] && !found) begin
+      if (offer_q[i] && !found) begin
         pick[i] = 1'b1;
         found = 1'b1;
       end
@@ -88,8 +104,9 @@ module emb_cfg_decoder
   end
 
   // SEQUENCE
-  // The decoder goes back to IDLE only after an answer has entered its
-  // lane's status queue, so the lane's room check at the next pick is exact.
+  // The decoder goes back to IDLE only once an answer has entered its lane's
+  // status queue and the lane's offer has been registered after that, so the
+  // room check behind the next pick is exact.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -103,7 +120,7 @@ module emb_cfg_decoder
       status_valid <= '0;
       case (state)
         IDLE: begin
-          if (|offer) begin
+          if (|offer_q) begin
             taken <= pick;
             for (int i = 0; i < SLICES; i++) begin
               priority_mask[i] <= |(pick & SLICES'((1 << i) - 1));
@@ -134,6 +151,9 @@ module emb_cfg_decoder
         CAPTURE: begin
           status_valid[lane] <= 1'b1;
           state <= ANSWER;
+        end
+        ANSWER: begin
+          state <= SETTLE;
         end
         default: begin
           state <= IDLE;

@@ -5,6 +5,7 @@ module emb_request_arbiter
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          link_up,
+  input  logic                          link_next,       // D of link_up
 
   // SLICE OFFERS
   input  logic [SLICES-1:0]             offer_valid,
@@ -20,13 +21,14 @@ module emb_request_arbiter
   output logic [3:0]                    request_shard,
   output logic [2:0]                    request_slice,
   output logic [SLOT_BITS-1:0]          request_slot,
+  output logic                          request_link_up,
   input  logic [SHARDS-1:0]             request_credit
 );
 
   localparam int COUNT_BITS = $clog2(MAX_SHARD_CREDITS + 1);
 
   logic [SHARDS-1:0]     credit_q;
-  logic [COUNT_BITS-1:0] credit_count [SHARDS];
+  logic [COUNT_BITS:0]   credit_count [SHARDS];   // one request ahead of what is left
   logic [SHARDS-1:0]     credit_nonzero;
   logic [SLICES-1:0]     priority_mask;
 
@@ -94,6 +96,13 @@ module emb_request_arbiter
   end
 
   // EAST PORT REGISTER
+  // The east copy of the link register sits here with the other east
+  // outputs. Synthesis keeps this module whole, so it is not merged with
+  // the top's link register.
+  always_ff @(posedge clk) begin
+    request_link_up <= link_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
@@ -118,29 +127,40 @@ module emb_request_arbiter
   end
 
   // SHARD CREDIT COUNTERS
-  // The available vector to the slices is the counters' next state, so a
-  // credit used in this cycle is already withdrawn when the slices see it.
+  // A count takes off a request one cycle after it was sent, from a
+  // registered copy of the pick, so that no count sits behind the pick in
+  // one cycle. What is left for a shard is its count less that request, and
+  // flags of the count, registered with it, give that without arithmetic.
+  // A credit is dropped only where the engine grants more than
+  // MAX_SHARD_CREDITS unused credits, which the interface does not allow.
+  logic [SHARDS-1:0] used_q;
+  logic [SHARDS-1:0] count_two;
+  logic [SHARDS-1:0] count_one;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SHARDS; s++) begin
-      logic                  used;
-      logic [COUNT_BITS-1:0] next_count;
-      used = take && (pick_shard == 4'(s));
-      next_count = credit_count[s];
-      if (credit_q[s] && !used && (credit_count[s] != COUNT_BITS'(MAX_SHARD_CREDITS))) begin
-        next_count = credit_count[s] + 1'b1;
-      end else if (used && !credit_q[s]) begin
-        next_count = credit_count[s] - 1'b1;
+      logic [COUNT_BITS:0] next_count;
+      logic [COUNT_BITS:0] left;
+      left = credit_count[s] - (COUNT_BITS + 1)'(used_q[s]);
+      next_count = left;
+      if (credit_q[s] && (left != (COUNT_BITS + 1)'(MAX_SHARD_CREDITS))) begin
+        next_count = left + 1'b1;
       end
       if (!rst_n || !link_up) begin
+        used_q[s] <= 1'b0;
         credit_count[s] <= '0;
-        credit_nonzero[s] <= 1'b0;
+        count_two[s] <= 1'b0;
+        count_one[s] <= 1'b0;
       end else begin
+        used_q[s] <= take && (pick_shard == 4'(s));
         credit_count[s] <= next_count;
-        credit_nonzero[s] <= (next_count != '0);
+        count_two[s] <= (next_count >= 2);
+        count_one[s] <= (next_count == 1);
       end
     end
   end
 
+  assign credit_nonzero = count_two | (count_one & ~used_q);
   assign shard_available = credit_nonzero;
 
 endmodule

@@ -10,11 +10,12 @@ module emb_reset_ctrl
 
   output logic              core_rst_n,      // BIST controller and TAP crossing
   output logic              func_rst_n,      // every other top flop
+  output logic              func_rst_next_n, // D of func_rst_n, for the copies in the lanes
   output logic [SLICES-1:0] slice_rst_n,
   output logic              link_up,
+  output logic              link_next,       // D of link_up, for the copies in the lanes and the east port
   output logic              lookup_link_up,
   output logic              pooled_link_up,
-  output logic              request_link_up,
   output logic [SLICES-1:0] slices_swept
 );
 
@@ -34,8 +35,10 @@ module emb_reset_ctrl
   // RESET PIPELINE
   logic func_rst_q;
 
+  assign func_rst_next_n = core_rst_n && !bist_active;
+
   always_ff @(posedge clk) begin
-    func_rst_q <= core_rst_n && !bist_active;
+    func_rst_q <= func_rst_next_n;
   end
 
   assign func_rst_n = func_rst_q;
@@ -43,13 +46,12 @@ module emb_reset_ctrl
   // One flop a slice, placed toward that slice's corner of the island.
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLICES; k++) begin
-      slice_rst_n[k] <= core_rst_n && !bist_active;
+      slice_rst_n[k] <= func_rst_next_n;
     end
   end
 
   // LINK STATE
   logic [SLICES-1:0] swept_q;
-  logic              link_next;
 
   always_ff @(posedge clk) begin
     if (!func_rst_q) begin
@@ -66,7 +68,6 @@ module emb_reset_ctrl
     link_up <= link_next;
     lookup_link_up <= link_next;
     pooled_link_up <= link_next;
-    request_link_up <= link_next;
   end
 
 endmodule

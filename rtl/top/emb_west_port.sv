@@ -3,8 +3,8 @@ module emb_west_port
   import emb_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   link_up,
+  input  logic                   rst_next_n,       // D of the top's reset register
+  input  logic                   link_up_next,     // D of the top's link register
 
   // LOOKUP PINS
   input  logic                   lookup_valid,
@@ -46,6 +46,19 @@ module emb_west_port
   input  logic [TAG_BITS-1:0]    status_addr,
   input  logic [31:0]            status_data
 );
+
+  // LANE RESET AND LINK STATE
+  // The lane keeps its own copies of the top's reset and link registers,
+  // loaded from the same inputs, so that their loads stay inside the lane's
+  // band of the west channel. Synthesis keeps this module whole, so the
+  // copies are not merged with the top's registers.
+  logic rst_n;
+  logic link_up;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_next_n;
+    link_up <= link_up_next;
+  end
 
   // LOOKUP PORT REGISTER
   // Two entries with a registered ready. The head entry drives the slice

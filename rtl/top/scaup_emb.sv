@@ -59,8 +59,10 @@ module scaup_emb
   // RESETS AND LINK STATE
   logic         core_rst_n;
   logic         func_rst_n;
+  logic         func_rst_next_n;
   logic [N-1:0] slice_rst_n;
   logic         link_up;
+  logic         link_next;
   logic [N-1:0] slice_link_up;
   logic [N-1:0] slices_swept;
   logic         bist_running;
@@ -73,11 +75,12 @@ module scaup_emb
     .slice_link_up   (slice_link_up),
     .core_rst_n      (core_rst_n),
     .func_rst_n      (func_rst_n),
+    .func_rst_next_n (func_rst_next_n),
     .slice_rst_n     (slice_rst_n),
     .link_up         (link_up),
+    .link_next       (link_next),
     .lookup_link_up  (lookup_link_up),
     .pooled_link_up  (pooled_link_up),
-    .request_link_up (request_link_up),
     .slices_swept    (slices_swept)
   );
 
@@ -142,8 +145,8 @@ module scaup_emb
   for (genvar k = 0; k < N; k++) begin : g_lane
     emb_west_port u_west_port (
       .clk                (clk),
-      .rst_n              (func_rst_n),
-      .link_up            (link_up),
+      .rst_next_n         (func_rst_next_n),
+      .link_up_next       (link_next),
       .lookup_valid       (lookup_valid[k]),
       .lookup_kind        (lookup_kind[k*2 +: 2]),
       .lookup_row         (lookup_row[k*32 +: 32]),
@@ -203,6 +206,7 @@ module scaup_emb
     .clk             (clk),
     .rst_n           (func_rst_n),
     .link_up         (link_up),
+    .link_next       (link_next),
     .offer_valid     (slice_request_valid),
     .offer_row       (slice_request_row),
     .offer_shard     (slice_request_shard),
@@ -214,6 +218,7 @@ module scaup_emb
     .request_shard   (request_shard),
     .request_slice   (request_slice),
     .request_slot    (request_slot),
+    .request_link_up (request_link_up),
     .request_credit  (request_credit)
   );
 

@@ -1,0 +1,105 @@
+proc um {value} {
+  return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+proc stage_done {name} {
+  global stage_clock
+  set now [clock seconds]
+  puts "STAGE $name [expr {$now - $stage_clock}] s"
+  set stage_clock $now
+}
+
+# ROW AREAS
+# Rows of the same extent in x that follow each other in y make one area:
+# the edge channels, the vertical channels and the island around the
+# keep-out. Cells outside every area have no row to go to.
+proc row_areas {} {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend spans [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+  }
+  set areas {}
+  dict for {span heights} $spans {
+    lassign $span left right
+    set bottom ""
+    foreach height [lsort -integer -index 0 $heights] {
+      lassign $height low high
+      if {$bottom ne "" && $low <= $top} {
+        set top [expr {max($top, $high)}]
+        continue
+      }
+      if {$bottom ne ""} {
+        lappend areas [list $left $bottom $right $top]
+      }
+      set bottom $low
+      set top $high
+    }
+    lappend areas [list $left $bottom $right $top]
+  }
+  return $areas
+}
+
+# STRAY CELLS
+# Repair puts buffers along the estimated route, over slices and blocked
+# channels, where the legalizer finds no row within reach. Each such cell
+# moves first to the nearest point of the nearest row area.
+proc move_strays {areas} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved 0
+  set kinds {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [$box getDX]
+    set inside 0
+    foreach area $areas {
+      lassign $area left bottom right top
+      if {$x >= $left && $x + $width <= $right && $y >= $bottom && $y < $top} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set best ""
+    foreach area $areas {
+      lassign $area left bottom right top
+      set near_x [expr {min(max($x, $left), $right - $width)}]
+      set near_y [expr {min(max($y, $bottom), $top - $row_height)}]
+      set near_x [expr {$left + (($near_x - $left) / $site_width) * $site_width}]
+      set near_y [expr {$bottom + (($near_y - $bottom) / $row_height) * $row_height}]
+      set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $near_x $near_y]
+      }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
+    regsub {[0-9]+$} [regsub {.*/} [$inst getName] {}] {} kind
+    dict incr kinds $kind
+  }
+  puts "moved $moved cells to the nearest row area: [lrange [lsort -stride 2 -index 1 -integer -decreasing $kinds] 0 11]"
+}
+
+proc legalize {areas} {
+  move_strays $areas
+  detailed_placement
+}
+
+# TEST PORTS
+# The flow leaves scan_en and test_mode free, so that one session repairs
+# the functional, capture and shift paths together. Both are static in
+# every mode, so paths from them are not timed here. Sign-off holds them by
+# case analysis.
+proc free_test_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
+}

@@ -1,0 +1,225 @@
+source flow/common/scan.tcl
+
+# TOP SCAN FLOP SWAP
+# As swap_scan_flops, but the TAP's flops stay as they are: they run on tck
+# and are kept out of the chains.
+proc swap_top_scan_flops {enable_port skip} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+      continue
+    }
+    if {[dict exists $skip [$inst getName]]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    $scan_inst setOrient $orient
+    $scan_inst setLocation {*}$location
+    $scan_inst setPlacementStatus $status
+    lappend swapped $scan_inst
+  }
+  return $swapped
+}
+
+# TOP CHAINS
+# Chains first to first + count - 1 hold the top's own flops. Each chain
+# starts in the island, runs through its share of the west lanes' port
+# registers and comes back, so that its ends lie away from the west edge.
+# The scan inputs are timed in every mode, since the scan flop's check on
+# them has no condition. Within each part the flops are taken one clock branch
+# at a time in a snake through bands of rows, and a DLLx1 lockup latch sits
+# where a chain changes branch. A synchronizer's first stage never ends a
+# chain, because the chain's last flop then samples the scan output port
+# asynchronously.
+proc branch_order {flops band} {
+  set branches {}
+  foreach inst $flops {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {clock insts} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set size [llength $insts]
+    lappend centres [list [expr {$sum_y / $size / $band}] [expr {$sum_x / $size}] $clock]
+  }
+  set order {}
+  foreach centre [lsort -integer -index 0 [lsort -integer -index 1 $centres]] {
+    lappend order {*}[snake_order [dict get $branches [lindex $centre 2]] $band]
+  }
+  return $order
+}
+
+# Splits a list into count parts whose lengths differ by one at most
+proc split_even {items count} {
+  set total [llength $items]
+  set parts {}
+  set start 0
+  for {set part 0} {$part < $count} {incr part} {
+    set length [expr {$total / $count + ($part < $total % $count ? 1 : 0)}]
+    lappend parts [lrange $items $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  return $parts
+}
+
+proc stitch_top_chains {flops first count latch_master west_edge east_edge} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set band [expr {8 * [$site getHeight]}]
+
+  set lanes {}
+  set island {}
+  set east {}
+  foreach inst $flops {
+    set x [lindex [$inst getLocation] 0]
+    if {$x < $west_edge} {
+      lappend lanes $inst
+    } elseif {$x > $east_edge} {
+      lappend east $inst
+    } else {
+      lappend island $inst
+    }
+  }
+  # The east port registers go in the middle of the island's order, so that
+  # no chain jumps from the east edge to the west lanes or ends at the east
+  # edge.
+  set island_order [branch_order $island $band]
+  set middle [expr {[llength $island_order] / 2}]
+  set island_order [concat [lrange $island_order 0 [expr {$middle - 1}]] [branch_order $east $band] \
+    [lrange $island_order $middle end]]
+  set lane_parts [split_even [branch_order $lanes $band] $count]
+  set island_parts [split_even $island_order $count]
+  set chains {}
+  foreach lane_part $lane_parts island_part $island_parts {
+    set half [expr {[llength $island_part] / 2}]
+    lappend chains [concat [lrange $island_part 0 [expr {$half - 1}]] $lane_part [lrange $island_part $half end]]
+  }
+
+  set latch_cell [$db findMaster $latch_master]
+  set lengths {}
+  set latches 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set members [lindex $chains $chain]
+    set length [llength $members]
+    if {[string match *sync*meta* [[lindex $members end] getName]]} {
+      set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
+    }
+    lappend lengths $length
+    set index [expr {$first + $chain}]
+
+    set head [lindex $members 0]
+    [$head findITerm SI] connect [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+    set previous $head
+    foreach inst [lrange $members 1 end] {
+      set data [output_net $previous QN]
+      set launch_clock [[$previous findITerm CLK] getNet]
+      if {$launch_clock ne [[$inst findITerm CLK] getNet]} {
+        set name "scan_lockup_${index}_$latches"
+        set latch [odb::dbInst_create $block $latch_cell $name]
+        [$latch findITerm D] connect $data
+        [$latch findITerm CLK] connect $launch_clock
+        set data [odb::dbNet_create $block ${name}_q]
+        [$latch findITerm Q] connect $data
+        $latch setLocation {*}[$inst getLocation]
+        $latch setPlacementStatus PLACED
+        incr latches
+      }
+      [$inst findITerm SI] connect $data
+      set previous $inst
+    }
+
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set old_net [$port getNet]
+    $port disconnect
+    if {$old_net ne "NULL"} {
+      remove_dead_net $old_net
+    }
+    $port connect [output_net $previous QN]
+  }
+  puts "Top chains $first to [expr {$first + $count - 1}]: [join $lengths { }] flops, $latches lockup latches"
+}
+
+# UNIT CHAINS
+# Unit chain i enters the first slice of the ring at its chain i and takes
+# chain (i + k) mod 8 of the k-th slice. Every hop from one slice to the next
+# gets a DLLx1 lockup latch on the launching slice's clock, placed at that
+# slice's scan output pin.
+proc stitch_unit_chains {ring latch_master} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set latch_cell [$db findMaster $latch_master]
+  set slice_count [llength $ring]
+  set dead {}
+  set latches 0
+  for {set chain 0} {$chain < $slice_count} {incr chain} {
+    set data [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    for {set k 0} {$k < $slice_count} {incr k} {
+      set slice [lindex $ring $k]
+      set index [expr {($chain + $k) % $slice_count}]
+      set scan_in [$slice findITerm "scan_in\[$index\]"]
+      set old_net [$scan_in getNet]
+      $scan_in disconnect
+      if {$old_net ne "NULL"} {
+        dict set dead [$old_net getName] $old_net
+      }
+      $scan_in connect $data
+
+      set scan_out [$slice findITerm "scan_out\[$index\]"]
+      set data [output_net $slice "scan_out\[$index\]"]
+      if {$k == $slice_count - 1} {
+        break
+      }
+      set name "scan_hop_lockup_${chain}_$k"
+      set latch [odb::dbInst_create $block $latch_cell $name]
+      [$latch findITerm D] connect $data
+      [$latch findITerm CLK] connect [[$slice findITerm clk] getNet]
+      set data [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm Q] connect $data
+      set box [$scan_out getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      incr latches
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$port getNet]
+    $port disconnect
+    if {$old_net ne "NULL"} {
+      remove_dead_net $old_net
+    }
+    $port connect $data
+  }
+  dict for {name net} $dead {
+    if {[$block findNet $name] ne "NULL"} {
+      remove_dead_net $net
+    }
+  }
+  puts "Unit chains 0 to [expr {$slice_count - 1}] through $slice_count slices, $latches lockup latches"
+}
