@@ -101,6 +101,68 @@ module emb_tap_driver (
     step_quiet(1'b0);
   endtask
 
+  // SCANS THROUGH THE PAUSE STATES
+  // Leave Shift for Exit1 and Pause and come back through Exit2.
+  task automatic pause_and_resume();
+    step_quiet(1'b0);
+    step_quiet(1'b0);
+    step_quiet(1'b0);
+    step_quiet(1'b1);
+    step_quiet(1'b0);
+  endtask
+
+  // Leave Exit1 through Pause and Exit2 to Update, then Run-Test/Idle.
+  task automatic pause_and_update();
+    step_quiet(1'b0);
+    step_quiet(1'b0);
+    step_quiet(1'b1);
+    step_quiet(1'b1);
+    step_quiet(1'b0);
+  endtask
+
+  // Capture-IR goes straight to Exit1-IR, so the captured value is shifted
+  // out after a pause, and the scan ends through Pause-IR and Exit2-IR.
+  task automatic shift_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    bit out;
+    step_quiet(1'b1);
+    step_quiet(1'b1);
+    step_quiet(1'b0);
+    step_quiet(1'b1);
+    pause_and_resume();
+    for (int i = 0; i < 4; i++) begin
+      step(i == 3, code[i], out);
+      captured[i] = out;
+    end
+    pause_and_update();
+  endtask
+
+  // A data scan with a pause after `first` bits
+  task automatic shift_dr_paused(input int length, input int first, input logic [127:0] data_in,
+                                 output logic [127:0] data_out);
+    bit out;
+    data_out = '0;
+    step_quiet(1'b1);
+    step_quiet(1'b0);
+    step_quiet(1'b0);
+    for (int i = 0; i < length; i++) begin
+      step(i == first - 1 || i == length - 1, data_in[i], out);
+      data_out[i] = out;
+      if (i == first - 1 && i != length - 1)
+        pause_and_resume();
+    end
+    pause_and_update();
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR: the register is written
+  // back with what it captured, without a shift
+  task automatic update_without_shift();
+    step_quiet(1'b1);
+    step_quiet(1'b0);
+    step_quiet(1'b1);
+    step_quiet(1'b1);
+    step_quiet(1'b0);
+  endtask
+
   task automatic load_ir(input logic [3:0] code);
     logic [3:0] captured;
     shift_ir(code, captured);

@@ -60,6 +60,7 @@ module scaup_emb_tb;
   logic         tdi;
   logic         tdo;
   logic         trst_n;
+  logic         test_mode = 1'b0;
   logic [11:0]  scan_out;
 
   scaup_emb dut (
@@ -97,7 +98,7 @@ module scaup_emb_tb;
     .tdo             (tdo),
     .trst_n          (trst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (12'h0),
     .scan_out        (scan_out)
   );
@@ -191,6 +192,7 @@ module scaup_emb_tb;
   longint      reset_release_cycle = -1;
   longint      reset_low_cycles = 0;
   longint      link_rise_cycle = -1;
+  longint      link_delay = -1;          // cycles from the rise of rst_n to the links
 
   // FIGURES
   int          max_latency = 0;
@@ -454,7 +456,8 @@ module scaup_emb_tb;
         if (lookup_link_up && !previous_lookup_link) begin
           link_rise_cycle = cycle;
           if (reset_release_cycle >= 0) begin
-            $display("INFO links up %0d cycles after rst_n rose", cycle - reset_release_cycle);
+            link_delay = cycle - reset_release_cycle;
+            $display("INFO links up %0d cycles after rst_n rose", link_delay);
             if (cycle - reset_release_cycle < 256 || cycle - reset_release_cycle > 330)
               fail($sformatf("links rose %0d cycles after rst_n, expected the 256-cycle sweep and about 265 in all",
                              cycle - reset_release_cycle));

@@ -237,8 +237,51 @@
     end
   endtask
 
+  // Sums near the top of the FP32 range, added in a fixed order. Even
+  // elements are positive and odd ones negative, so both infinities show.
+  // 7F7F + 7B7F + 777F is the largest finite FP32 value exactly, and 7300
+  // lies half an ulp above it, so rounding to even carries into infinity.
+  task automatic overflow_sums();
+    logic [15:0] magnitudes[6] = '{16'h7F7F, 16'h7F7F, 16'h7B7F, 16'h777F, 16'h7300, 16'h72FF};
+    logic [31:0] serial_rows[6];
+    logic [31:0] negative_big;
+    logic [511:0] words;
+    int orders[6][4] = '{'{0, 1, -1, -1}, '{0, 1, 6, -1}, '{0, 6, 1, -1},
+                         '{0, 2, 3, -1}, '{0, 2, 3, 4}, '{0, 2, 3, 5}};
+    logic [30:0] results[6] = '{31'h7F80_0000, 31'h7F80_0000, 31'h7F7F_0000,
+                                31'h7F7F_FFFF, 31'h7F80_0000, 31'h7F7F_FFFF};
+
+    set_engine_delay(20, 20);
+    foreach (magnitudes[i]) begin
+      serial_rows[i] = fresh_row();
+      for (int j = 0; j < 32; j++)
+        words[16*j +: 16] = {1'(j % 2), magnitudes[i][14:0]};
+      u_engine.add_directed_row(serial_rows[i], words);
+    end
+    negative_big = fresh_row();
+    for (int j = 0; j < 32; j++)
+      words[16*j +: 16] = {1'(j % 2 == 0), magnitudes[0][14:0]};
+    u_engine.add_directed_row(negative_big, words);
+
+    foreach (orders[order]) begin
+      sample_c sample;
+      sample = new_sample(order % LANES);
+      sample.fixed_order = 1;
+      sample.end_position = 0;
+      sample.gap = 100;
+      foreach (orders[order][i])
+        if (orders[order][i] >= 0)
+          sample.add(0, orders[order][i] == 6 ? negative_big : serial_rows[orders[order][i]]);
+      for (int j = 0; j < 32; j++)
+        sample.expect_sum[j] = {1'(j % 2), results[order]};
+      send_sample(sample);
+      wait_idle();
+    end
+  endtask
+
   task automatic slice_zero_stress();
     cancelling_sums();
     slot_pressure();
     fill_beside_join();
+    overflow_sums();
   endtask

@@ -349,6 +349,29 @@
     for (int gap = 0; gap < 5; gap++)
       row_across_allocation(6, gap, 1000 * gap);
     every_slot_hits();
+    reset_in_test_mode();
+  endtask
+
+  // With test_mode high the two synchronizer flops are bypassed, so the links
+  // rise exactly two cycles sooner after the same reset. Traffic then runs as
+  // in functional mode.
+  task automatic reset_in_test_mode();
+    longint functional_delay;
+
+    core_reset(4);
+    links_settle();
+    functional_delay = link_delay;
+    test_mode = 1'b1;
+    core_reset(4);
+    links_settle();
+    $display("INFO links up %0d cycles after rst_n with test_mode high, %0d with it low", link_delay, functional_delay);
+    if (link_delay != functional_delay - 2)
+      fail($sformatf("links rose %0d cycles after rst_n with test_mode high and %0d with it low, expected two fewer",
+                     link_delay, functional_delay));
+    run_traffic(400);
+    stop_traffic();
+    wait_idle();
+    test_mode = 1'b0;
   endtask
 
   // After a core reset each lane takes 128 rows in 128 buckets, so every slot
@@ -602,6 +625,52 @@
       fail($sformatf("BIST_STATUS after a TAP reset during BIST is %h, expected zero", captured[65:0]));
 
     run_traffic(1000);
+    tap_state_paths();
+  endtask
+
+  // Scans through the pause states and the shorter paths of the TAP
+  // controller, while traffic runs
+  task automatic tap_state_paths();
+    logic [3:0] captured_ir;
+    logic [127:0] out;
+    logic [31:0] id;
+    logic [65:0] status;
+
+    // IDCODE, with a pause in the instruction scan and in the data scan
+    u_tap.shift_ir_paused(4'h1, captured_ir);
+    if (captured_ir != 4'b0001)
+      fail($sformatf("TAP: instruction register captured %b before a pause, expected 0001", captured_ir));
+    u_tap.shift_dr_paused(48, 13, {112'h0, 16'hC5A3}, out);
+    if (out[31:0] != emb_pkg::UNIT_ID || out[32 +: 16] != 16'hC5A3)
+      fail($sformatf("TAP: IDCODE scan with a pause gave %h, then %h", out[31:0], out[32 +: 16]));
+
+    // Capture-DR to Update-DR without a shift changes nothing
+    u_tap.update_without_shift();
+    u_tap.read_idcode(0, id);
+    if (id != emb_pkg::UNIT_ID)
+      fail($sformatf("TAP: IDCODE read %h after an update without a shift", id));
+
+    // BYPASS across a pause
+    u_tap.shift_ir_paused(4'hF, captured_ir);
+    u_tap.shift_dr_paused(33, 20, {96'h0, 32'hB3A5_1C6D}, out);
+    if (out[0] !== 1'b0 || out[32:1] !== 32'hB3A5_1C6D)
+      fail($sformatf("TAP: BYPASS with a pause gave %h for %h", out[32:0], 32'hB3A5_1C6D));
+
+    // Five TMS ones reach Test-Logic-Reset, which selects IDCODE
+    u_tap.reset_by_tms();
+    u_tap.read_idcode(0, id);
+    if (id != emb_pkg::UNIT_ID)
+      fail($sformatf("TAP: IDCODE read %h after a reset by TMS", id));
+
+    // BIST_CTRL written without the start bit starts no run, and the links stay up
+    u_tap.write_bist(32'h0F0F_0F0F, 1'b0);
+    repeat (300) @(posedge clk);
+    u_tap.read_bist_status(status);
+    if (status != 66'h0)
+      fail($sformatf("BIST_STATUS is %h after a BIST_CTRL write without start, expected zero", status));
+    if (!lookup_link_up)
+      fail("the links fell after a BIST_CTRL write without start");
+    run_traffic(300);
   endtask
 
   // BIST WITH AN INJECTED FAULT
