@@ -12,9 +12,11 @@ TOP_COMMON := flow/common/liberty.tcl flow/common/rc.tcl
 # The slice abstract: its LEF and its slow Liberty view
 TOP_SLICE_LEF ?= $(BUILD)/emb_slice/views/emb_slice.lef
 TOP_SLICE_LIB ?= $(BUILD)/emb_slice/views/emb_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(BUILD)/emb_slice/views/emb_slice_fast.lib
+TOP_STAGE_COMMON := flow/scaup_emb/corners.tcl flow/scaup_emb/procs.tcl
 
 TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) EMB_VT="$(TOP_VT)" \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) openroad -exit -no_splash -threads $(TOP_THREADS)
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) openroad -exit -no_splash -threads $(TOP_THREADS)
 
 # A stamp is rewritten only when the md5 sums of its inputs or the settings
 # change, so a stage reruns on a change of content alone.
@@ -73,22 +75,75 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.md5
 top-place: $(TOP_BUILD)/place.odb ## Port buffers, global placement, repair, legalization, SS timing
 
 $(TOP_BUILD)/place.md5: $(TOP_BUILD)/pdn.odb top-stamp-always
-	$(call top_stamp,$(TOP_BUILD)/pdn.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) flow/scaup_emb/place.tcl,$(TOP_VT))
+	$(call top_stamp,$(TOP_BUILD)/pdn.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) flow/common/scan.tcl flow/scaup_emb/scan.tcl flow/scaup_emb/procs.tcl flow/scaup_emb/place.tcl,$(TOP_VT))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.md5
 	$(TOP_OPENROAD) flow/scaup_emb/place.tcl > $(TOP_BUILD)/logs/place.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/place.log; exit 1; }
 
+# CLOCK TREE
+.PHONY: top-cts
+top-cts: $(TOP_BUILD)/cts.odb ## Clock trees against the slices' views, repair at SS and FF
+
+$(TOP_BUILD)/cts.md5: $(TOP_BUILD)/place.odb top-stamp-always
+	$(call top_stamp,$(TOP_BUILD)/place.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_STAGE_COMMON) flow/scaup_emb/cts.tcl,$(TOP_VT))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.md5
+	$(TOP_OPENROAD) flow/scaup_emb/cts.tcl > $(TOP_BUILD)/logs/cts.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/cts.log; exit 1; }
+
 # GLOBAL ROUTE
 .PHONY: top-groute
-top-groute: $(TOP_BUILD)/groute.odb ## Global route and the wires across the west column
+top-groute: $(TOP_BUILD)/groute.odb ## Global route, the wires across the west column, repair
 
-$(TOP_BUILD)/groute.md5: $(TOP_BUILD)/place.odb top-stamp-always
-	$(call top_stamp,$(TOP_BUILD)/place.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) flow/scaup_emb/groute.tcl,$(TOP_VT))
+$(TOP_BUILD)/groute.md5: $(TOP_BUILD)/cts.odb top-stamp-always
+	$(call top_stamp,$(TOP_BUILD)/cts.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_STAGE_COMMON) flow/scaup_emb/groute.tcl,$(TOP_VT))
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.md5
 	$(TOP_OPENROAD) flow/scaup_emb/groute.tcl > $(TOP_BUILD)/logs/groute.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/groute.log; exit 1; }
+
+# DETAILED ROUTE
+# The router's result depends on its thread count, so the stage always runs
+# on the same number.
+TOP_ROUTE_THREADS := 6
+
+.PHONY: top-route
+top-route: $(TOP_BUILD)/route.odb ## Detailed route and antenna check
+
+$(TOP_BUILD)/route.md5: $(TOP_BUILD)/groute.odb top-stamp-always
+	$(call top_stamp,$(TOP_BUILD)/groute.odb flow/scaup_emb/route.tcl,$(TOP_ROUTE_THREADS))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.md5
+	TOP_BUILD=$(TOP_BUILD) openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/scaup_emb/route.tcl \
+	  > $(TOP_BUILD)/logs/route.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/route.log; exit 1; }
+
+# FINISHING
+# The GDS is streamed from the DEF with the platform's KLayout technology and
+# merges the slice's own GDS.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_SLICE_GDS ?= $(BUILD)/emb_slice/final.gds
+TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TOP_VT),$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) $(abspath $(TOP_SLICE_LEF))
+TOP_GDS_IN = $(foreach vt,$(TOP_VT),$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds) $(abspath $(TOP_SLICE_GDS))
+
+.PHONY: top-final
+top-final: $(TOP_BUILD)/final.gds ## Fill, final database, netlist, SPEF and GDS
+
+$(TOP_BUILD)/final.md5: $(TOP_BUILD)/route.odb top-stamp-always
+	$(call top_stamp,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_STAGE_COMMON) flow/scaup_emb/final.tcl,$(TOP_VT))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.md5
+	$(TOP_OPENROAD) flow/scaup_emb/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/final.log; exit 1; }
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_SLICE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/final.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	klayout -zz -rd design_name=scaup_emb -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/final.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
 # PICTURE
 .PHONY: top-image

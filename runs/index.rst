@@ -104,3 +104,15 @@ excluded. A dash marks a figure that the run did not reach.
      - 45,690
      - 9,543
      - `007 <007_top_timing.rst>`_
+   * - 008
+     - see record
+     - ``scaup_emb``
+     - clock tree, stopped in legalization
+     - -724
+     - -150,152
+     - -195
+     - -
+     - -
+     - -
+     - -
+     - `008 <008_top_clock_tree.rst>`_

@@ -12,9 +12,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # ASYNCHRONOUS RESETS
 # rst_n reaches the core only through its two-flop synchronizer (bypassed in test mode), and trst_n
 # clears the TAP. Either may change at any time, so each is bounded to one core cycle without hold.
-# The input delays only tie them to their clocks.
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$tap_outside 0 [get_ports trst_n]
+# The input delays only tie them to their clocks, at the clock pins: the bound counts from the port and
+# ignores the tree, so an input delay that followed the tree's latency would be counted against it.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $crossing_bound
 # rst_n is asynchronous to clk: no hold relation
 set_false_path -hold -from [get_ports rst_n]

@@ -1,10 +1,14 @@
-source flow/common/liberty.tcl
-read_liberty $::env(SLICE_LIB)
+source flow/scaup_emb/corners.tcl
+source flow/scaup_emb/procs.tcl
+set kit_macros {}
 set build $::env(TOP_BUILD)
-read_db $build/place.odb
+read_db $build/cts.odb
+set ::clock_tree_built 1
 read_sdc constraints/scaup_emb/func.sdc
 source flow/common/rc.tcl
 file mkdir $build/reports
+set stage_clock [clock seconds]
+free_test_ports
 
 # LAYERS
 # Top signals use M2 to M7. M8 and M9 carry power only.
@@ -12,6 +16,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL ROUTE
+pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file [file join $build/reports groute_congestion.rpt]
 
@@ -88,11 +93,25 @@ puts "west column crossing at x [expr {$crossing_x / double($dbu)}] um: $total_u
 
 # TIMING AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
+report_corners "Global route, before repair"
+
+# REPAIR
+# Moved and added cells are legalized and their nets routed again.
+global_route -start_incremental
+repair_design -max_wire_length 250
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -skip_buffer_removal
+legalize [row_areas]
+global_connect
+global_route -end_incremental -congestion_report_file [file join $build/reports groute_congestion_repair.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners "Global route, repaired"
+stage_done repair
+
 set timing [file join $build/reports groute_timing.rpt]
-report_wns > $timing
-report_tns >> $timing
-report_checks -path_delay max -group_path_count 10 -digits 1 >> $timing
-report_wns
-report_tns
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $timing
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
 write_db $build/groute.odb

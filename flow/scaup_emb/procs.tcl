@@ -103,3 +103,37 @@ proc free_test_ports {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_false_path -from [get_ports {scan_en test_mode}]
 }
+
+# SLICE RING GEOMETRY
+# The island with its vertical channels lies between the slice columns and
+# rows around the die's centre. The west and east edge channels lie outside
+# the outer columns.
+proc slice_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+
+proc island_rect {} {
+  set die [[ord::get_db_block] getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set boxes [slice_boxes]
+  return [list \
+    [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box xMax] < $centre_x ? [$box xMax] : [continue]}}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box yMax] < $centre_y ? [$box yMax] : [continue]}}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box xMin] > $centre_x ? [$box xMin] : [continue]}}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box yMin] > $centre_y ? [$box yMin] : [continue]}}]]]
+}
+
+proc west_channel_edge {} {
+  return [tcl::mathfunc::min {*}[lmap box [slice_boxes] {$box xMin}]]
+}
+
+proc east_channel_edge {} {
+  return [tcl::mathfunc::max {*}[lmap box [slice_boxes] {$box xMax}]]
+}

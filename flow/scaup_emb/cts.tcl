@@ -1,0 +1,281 @@
+source flow/scaup_emb/corners.tcl
+source flow/scaup_emb/procs.tcl
+set build $::env(TOP_BUILD)
+read_db $build/place.odb
+read_sdc constraints/scaup_emb/func.sdc
+source flow/common/rc.tcl
+file mkdir $build/reports
+set stage_clock [clock seconds]
+free_test_ports
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set areas [row_areas]
+
+# ROUTING LAYERS
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# CLOCK WIRES
+# The tree runs on M4 to M7, where M5's 19 ohm/um is nearer the truth than
+# the platform's 51 ohm/um for clock wires.
+set_wire_rc -clock -layer M5
+
+# CLOCK TRUNK
+# clk enters on the south edge and runs north over the S slice to a buffer
+# at the island's south edge, then to the island's centre. There it splits:
+# one buffer at each island corner clocks the two slices whose port corners
+# meet there, and three branches clock the top's registers in the island,
+# the west lanes and the east edge channel. The tree builder grows only the
+# register branches.
+set clock_buffer BUFx16f_ASAP7_75t_$kit_tag
+set island [island_rect]
+lassign $island island_left island_bottom island_right island_top
+set centre_x [expr {($island_left + $island_right) / 2}]
+set centre_y [expr {($island_bottom + $island_top) / 2}]
+set west_edge [west_channel_edge]
+set east_edge [east_channel_edge]
+set inset [expr {14 * $dbu}]
+
+set root_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [expr {$x < $centre_x ? "w" : "e"}]
+    set level [expr {$y < $centre_y ? "s" : "n"}]
+    dict lappend sinks corner_$level$side $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend sinks gate $iterm
+  } elseif {$x < $west_edge} {
+    dict lappend sinks west $iterm
+  } elseif {$x > $east_edge} {
+    dict lappend sinks east $iterm
+  } else {
+    set side [expr {$x < $centre_x ? "w" : "e"}]
+    set level [expr {$y < $centre_y ? "s" : "n"}]
+    dict lappend sinks island_$level$side $iterm
+  }
+}
+
+# Arrival is measured at the sinks of each branch, and for the clock gates'
+# branch at the registers behind the gates.
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set measured {}
+dict for {branch members} $sinks {
+  if {$branch ne "gate"} {
+    dict set measured $branch [lmap iterm $members {pin_name $iterm}]
+    continue
+  }
+  foreach iterm $members {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    foreach load [$gated getITerms] {
+      if {[$load isInputSignal]} {
+        dict lappend measured gate [pin_name $load]
+      }
+    }
+  }
+}
+dict for {branch members} $sinks {
+  puts "clock branch $branch: [llength $members] sinks"
+}
+
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+set south_net [clock_buffer clk_trunk_south $clock_buffer $centre_x [expr {$island_bottom + $inset}] $root_net]
+set centre_net [clock_buffer clk_trunk_centre $clock_buffer $centre_x $centre_y $south_net]
+set corner_place [dict create \
+  corner_sw [list [expr {$island_left + $inset}] [expr {$island_bottom + $inset}]] \
+  corner_se [list [expr {$island_right - $inset}] [expr {$island_bottom + $inset}]] \
+  corner_ne [list [expr {$island_right - $inset}] [expr {$island_top - $inset}]] \
+  corner_nw [list [expr {$island_left + $inset}] [expr {$island_top - $inset}]]]
+set branch_nets {}
+dict for {branch location} $corner_place {
+  dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer {*}$location $centre_net]
+}
+foreach {quadrant x y} [list \
+    sw [expr {($island_left + $centre_x) / 2}] [expr {($island_bottom + $centre_y) / 2}] \
+    se [expr {($centre_x + $island_right) / 2}] [expr {($island_bottom + $centre_y) / 2}] \
+    ne [expr {($centre_x + $island_right) / 2}] [expr {($centre_y + $island_top) / 2}] \
+    nw [expr {($island_left + $centre_x) / 2}] [expr {($centre_y + $island_top) / 2}]] {
+  dict set branch_nets island_$quadrant [clock_buffer clk_island_$quadrant $clock_buffer $x $y $centre_net]
+}
+set gate_box [[lindex [dict get $sinks gate] 0] getBBox]
+dict set branch_nets gate [clock_buffer clk_gate $clock_buffer [$gate_box xMin] [$gate_box yMin] $centre_net]
+set west_feed [clock_buffer clk_west_feed $clock_buffer [expr {$island_left + $inset}] [expr {$island_bottom + $inset}] $centre_net]
+dict set branch_nets west [clock_buffer clk_west $clock_buffer [expr {$west_edge / 2}] [expr {$island_bottom + $inset}] $west_feed]
+set east_feed [clock_buffer clk_east_feed $clock_buffer [expr {$island_right - $inset}] [expr {$island_bottom + $inset}] $centre_net]
+dict set branch_nets east [clock_buffer clk_east $clock_buffer [expr {($east_edge + [[$block getDieArea] xMax]) / 2}] [expr {$island_bottom + $inset}] $east_feed]
+
+dict for {branch members} $sinks {
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect [dict get $branch_nets $branch]
+  }
+}
+
+# REGISTER BRANCHES
+# The BIST controller's gated clock and the TAP clock get trees of their own.
+set tree_nets [list clk_island_sw clk_island_se clk_island_ne clk_island_nw clk_west clk_east tck]
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend tree_nets [$net getName]
+    }
+  }
+}
+puts "tree nets: $tree_nets"
+clock_tree_synthesis \
+  -clk_nets $tree_nets \
+  -root_buf BUFx12f_ASAP7_75t_$kit_tag \
+  -buf_list BUFx12f_ASAP7_75t_$kit_tag \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 50 \
+  -repair_clock_nets
+stage_done clock_tree
+legalize $areas
+
+# BRANCH BALANCE
+# Each register branch is delayed by a chain of buffers at its root until
+# its mean arrival meets that of the slices' registers, which is the
+# arrival at the slice pin plus the mean of the slice's own insertion
+# delay, taken from its view.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach name $pins {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The slice's insertion delay from its view: the mean of its shortest and
+# longest clock tree path.
+proc slice_insertion {view} {
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text]
+    if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"} $text -> value]} {
+      error "no $kind in $view"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc delay_chain {root count master tag} {
+  set block [ord::get_db_block]
+  set input [$root findITerm A]
+  set net [$input getNet]
+  lassign [$root getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set net [clock_buffer "[$root getName]_delay_${tag}_$k" $master $x $y $net]
+  }
+  $input disconnect
+  $input connect $net
+}
+
+set insertion [slice_insertion $::env(SLICE_LIB)]
+set delay_master BUFx4f_ASAP7_75t_$kit_tag
+set step 18.0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  dict for {branch pins} $measured {
+    dict set means $branch [mean_arrival $pins]
+  }
+  set corner_sum 0.0
+  set corner_count 0
+  dict for {branch mean} $means {
+    if {[string match corner_* $branch]} {
+      set corner_sum [expr {$corner_sum + $mean}]
+      incr corner_count
+    }
+  }
+  set target [expr {$corner_sum / $corner_count + $insertion}]
+  puts [format "balance round %d: slice registers at %.1f ps (pins %.1f + insertion %.1f)" $round $target \
+    [expr {$corner_sum / $corner_count}] $insertion]
+  set early 0.0
+  dict for {branch mean} $means {
+    if {![string match corner_* $branch]} {
+      puts [format "  %-10s mean arrival %.1f ps" $branch $mean]
+      set early [expr {min($early, $target - $mean)}]
+    } else {
+      puts [format "  %-10s pin arrival %.1f ps" $branch $mean]
+    }
+  }
+  dict for {branch mean} $means {
+    if {[string match corner_* $branch]} {
+      set wanted [expr {-$early}]
+    } else {
+      set wanted [expr {$target - $mean - $early}]
+    }
+    set count [expr {int(round($wanted / $step))}]
+    if {$count > 0} {
+      delay_chain [$block findInst clk_$branch] $count $delay_master $round
+      puts "  $branch: $count delay buffers"
+    }
+  }
+  legalize $areas
+}
+estimate_parasitics -placement
+dict for {branch pins} $measured {
+  set values [lsort -real [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]]
+  puts [format "balanced %-10s %5d sinks, mean %7.1f, min %7.1f, max %7.1f ps" $branch [llength $values] \
+    [mean_arrival $pins] [lindex $values 0] [lindex $values end]]
+}
+stage_done balance
+
+# TREE REPORT
+report_clock_latency -clocks clk -scenes slow
+report_clock_latency -clocks clk -scenes fast
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+
+# REPAIR AGAINST THE TREE
+# The SDC is read again with the tree built, so that the port budgets count
+# from the registers' mean clock arrival at each corner.
+set ::clock_tree_built 1
+read_sdc constraints/scaup_emb/func.sdc
+free_test_ports
+estimate_parasitics -placement
+report_corners "Tree built, before repair"
+
+# Port buffers stay. The hold margin covers the step from estimated to
+# extracted parasitics.
+repair_design -max_wire_length 250
+legalize $areas
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -skip_buffer_removal
+stage_done repair
+legalize $areas
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "Tree built, repaired"
+
+write_db $build/cts.odb
