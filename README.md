@@ -6,48 +6,57 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![placed top](runs/img/006_top_placed.png)
+![placed top](runs/img/007_top_placed.png)
 
-The picture is a placement-density map of the placed top from run 006: eight slices in a ring around the island,
-the keep-out at the island's west side, the lanes' pins on the west edge and the collective engine's on the east.
+The picture is a placement-density map of the placed top from run 007: eight slices in a ring around the island,
+the keep-out at the island's west side, the lanes' port logic in the west edge channel and repeaters in the
+vertical channels.
 
 ## Status
 
-This is a trial netlist: full RTL, testbench, models, constraints for every mode, and both levels through
-placement. Nothing is signed off. The slice's figures come from commit `07f5fb2` (run 005), the top's from the
-top flow of commit `e8d86be` (run 006), and the bench's from the bench of commit `cb9122d` on the RTL of `07f5fb2`.
+Both levels are placed within the period, with full scan at both levels. The slice has its clock tree and is being
+routed; the top's clock tree does not complete yet. Nothing is signed off. The slice's figures come from commit
+`07f5fb2` (run 005, reproduced unchanged from a fresh checkout), the top's from commit `d8b0bd3` (run 007), the top's
+clock tree from commit `3d9e1be` (run 008), and the bench's from commit `b577f48`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice placed | 1.176 ns | func WNS +3.3 ps, TNS 0; capture and bist the same; shift +3,633 ps | runs/005 |
-| core clock at SS, top placed | no worse than -59 ps at placement | func WNS -580 ps, TNS -462,905 ps: **missed** | runs/006 |
-| hold at SS, ideal clocks | 8 ps uncertainty | slice +12.4 ps, top +7.0 ps | runs/005, 006 |
+| core clock at SS, top placed | no worse than -59 ps at placement | func WNS +3.8 ps, TNS 0 | runs/007 |
+| hold at SS, ideal clocks | 8 ps uncertainty | slice +12.4 ps, top +12.4 ps | runs/005, 007 |
+| core clock with clock trees | 1.176 ns at SS, hold at SS and FF | top: stage stops in legalization after hold repair (-724 ps setup, -195 ps hold before repair): **open** | runs/008 |
+| skew through the hierarchy | at most 100 ps | not measured on a finished tree; the slice's own tree spreads over 105 ps (258 to 363 ps at SS in its view) | runs/008 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.019 (8.155 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
 | slice size | about 25,000 cells | 76,779 cells, 10,321 um2 of cells: far over the plan | runs/005 |
-| top size | about 15,000 cells of its own | 45,364 cells after synthesis: far over the plan | runs/006 |
+| top size | about 15,000 cells of its own | 45,690 cells after synthesis: far over the plan | runs/007 |
 | slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
-| SLVT share | at most 32% | slice 18.6% of placed cells (one-off count) | runs/005 |
-| scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops, 9 lockup latches; top: not stitched | runs/005 |
+| SLVT share | at most 32% | slice 18.6% of placed cells, top none (one-off counts) | runs/005 |
+| scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 1,872 to 1,873 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices | runs/005, 007 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
+| coverage | 90% of lines and branches | top 99.9% lines, 99.7% branches; slice 99.8%, 99.8% | `signoff --only coverage` |
+| no control output unknown after reset | four-state simulation | passes on the RTL and on the synthesized netlists | `make fourstate` |
 | IR drop | 0.4% slice, 2.0% top | not run | |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, mutants and size pass at both levels; early checks pass on the placed slice and the placed top; nothing else run | |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, coverage, mutants and size pass at both levels; early checks pass on the placed slice and the synthesized top; nothing else run | |
 
-Closed in this state: the RTL of both levels, the bench (twelve runs pass, mutants caught at both levels), the
-Murphi models and the hub model (`make model`), the slice placed within the period in every mode with its scan
-chains, the floorplan and scan target check on both placed levels.
+Closed in this state: the RTL of both levels, the bench (twelve runs pass, coverage above the bar at both levels),
+the Murphi models and the hub model (`make model`), both levels placed within the period in `func` with their scan
+chains, the floorplan and scan target check on both placed levels, the four-state reset simulation.
 
 Open:
 
-- The top misses the placement target by 521 ps. Repair buffers land over the slices and are moved away, equal
-  registers merged by synthesis drive across the die, and the west ports' gates leave their channel (runs/006).
+- The top's clock tree (runs/008): the island's subtrees spread over 110 to 260 ps, the tree sits near 1 ns at SS,
+  and the branches are balanced at SS only, so hold at FF needs more than 10,000 buffers, which overfill the west
+  lane bands.
+- Mutants: the checks pass their bars at both levels (27 of 30, and 18 of 20 in control logic, at each level), but
+  five mutants survive at each level. They get better tests.
 - Both levels are two to three times the planned cell counts: about 660,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
-  (runs/002, 005). The size check of `signoff` passes at both levels (76,779 and 45,356 cells against bars of
-  1.5 times 50,000 and 30,000).
-- Not built yet: clock trees, routing, GDS, the top's scan chains, the hand-off views, IR analysis, the shift, BIST
-  and four-state simulations on netlists, flat timing, coverage, and every layout and timing check of `signoff`.
+  (runs/002, 005). The size check of `signoff` passes at both levels.
+- Not finished yet: routing and GDS of either level, the hand-off views from the routed slice, IR analysis, the shift
+  and BIST simulations on netlists, flat timing, the test-floor descriptions, and every layout and timing check of
+  `signoff`. The RTL is not frozen.
 - `make signoff` fails at the first check that needs a routed database.
 
 ## Building and testing
@@ -73,6 +82,8 @@ Other targets (`make help` lists them all):
 | `make model` | the Murphi models and the hub and pooling model (outside CI, about 3 minutes) |
 | `make slice-synth` ... `slice-place`, `slice-views` | the slice flow, one database a stage |
 | `make top-synth` ... `top-place`, `top-image` | the top flow on the slice's views |
+| `make top-cts`, `top-groute`, `top-route`, `top-final` | the top's clock tree, routing and GDS (the clock tree does not complete yet) |
+| `make fourstate`, `make fourstate-fault` | the four-state reset simulation in Icarus, and its fault case |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make signoff` | every sign-off check at both levels; fails until the routing stages exist |
 
