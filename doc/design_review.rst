@@ -123,9 +123,12 @@ and a miss ratio below 1/4.
      - serious
      - A 256-cycle sweep to zero after every reset and BIST, with the links
        down. A way hits only while the slot table names it as owner.
-     - Partly. Every bench run checks that the first lookup of a row after
-       a reset misses, and ``test=core_reset`` offers packets in the first
-       cycle after link-up. The four-state Icarus run does not exist yet.
+     - Every bench run checks that the first lookup of a row after a reset
+       misses, and ``test=core_reset`` offers packets in the first cycle
+       after link-up. The four-state Icarus run (``make fourstate``) checks
+       that no control output is unknown after reset, through idle cycles
+       and one missed lookup, on the RTL and on the synthesized netlists;
+       the final netlists are not built yet.
    * - R10
      - The floorplan had a 64 um spine between the slice rows, more than five
        times the specification's limit of 12 um for a channel, taking 18% of
