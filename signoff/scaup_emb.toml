@@ -42,6 +42,19 @@ modes = ["shift"]
 input_ns = [0.0, 0.59]
 output_ns = [0.0, 0.64]
 
+# Scan ports: the tester owns 40% of the core period on each side in every mode, 4 ns at the shift period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "emb_slice"
 lef = "build/emb_slice/views/emb_slice.lef"
