@@ -46,6 +46,18 @@ legalizer stops.
      - quadrants 110 to 260, west 51, east 55
      - setup -724, hold -195 before repair; 10,380 hold buffers,
        DPL-0036 in lane 1
+   * - 6
+     - as 5, island in a 3 x 3 grid of branches, each rooted at the centre
+       of its sinks
+     - branch means 899 to 915
+     - island branches 20 to 290, west 51
+     - setup -376, hold -261 before repair (stopped before repair)
+   * - 7
+     - as 6, balanced on the early arrivals at FF with the slice's fast
+       view
+     - branch means 542 to 553 at FF
+     - island branches 18 to 208 at FF
+     - setup -434 (SS), hold -254 (FF) before repair (stopped)
 
 .. code-block:: text
 
@@ -78,6 +90,13 @@ Diagnosis:
   ``trst_n`` had followed the tree's latency with its input delay; it now
   ties them to their clock pins, so that the one-cycle bound counts from
   the port.
+
+The hold misses before repair fall mostly on the west lanes' input ports
+(1,100 endpoints from ``lookup_*``, ``pooled_ready`` and ``row_data``) and
+inside the hub (about 600), where the island branches spread widest. The
+sign-off's clock check wants the registers on port paths within 5% of the
+period of the mean arrival at every corner, so the west and east branches
+must track the island at SS and FF alike.
 
 Next: a shallower tree shared further down, the island branch split so
 that the tree builder sees compact sink groups, and balance judged at both
