@@ -98,6 +98,13 @@ sign-off's clock check wants the registers on port paths within 5% of the
 period of the mean arrival at every corner, so the west and east branches
 must track the island at SS and FF alike.
 
+A global route of the placed top, to count the wires across the west
+column (R11) ahead of a finished tree, was also run (``groute.tcl`` on the
+placed database, 4 threads, the unbuffered ``clk`` net of 7,394 pins routed
+as a signal). After pin access it spent 75 minutes in 21 of its 30 extra
+iterations without clearing the overflow and was stopped, so the
+congestion across the west column is still not measured.
+
 Next: a shallower tree shared further down, the island branch split so
 that the tree builder sees compact sink groups, and balance judged at both
 corners; the slice's own spread of 105 ps already exceeds the 100 ps
