@@ -24,9 +24,10 @@ set_wire_rc -clock -layer M5
 # clk enters on the south edge and runs north over the S slice to a buffer
 # at the island's south edge, then to the island's centre. There it splits:
 # one buffer at each island corner clocks the two slices whose port corners
-# meet there, and three branches clock the top's registers in the island,
-# the west lanes and the east edge channel. The tree builder grows only the
-# register branches.
+# meet there, and register branches clock the island (nine of them, in a
+# 3 x 3 grid, since the tree builder balances small groups better), the west
+# lanes and the east edge channel. The tree builder grows only the register
+# branches.
 set clock_buffer BUFx16f_ASAP7_75t_$kit_tag
 set island [island_rect]
 lassign $island island_left island_bottom island_right island_top
@@ -58,9 +59,9 @@ foreach iterm [$root_net getITerms] {
   } elseif {$x > $east_edge} {
     dict lappend sinks east $iterm
   } else {
-    set side [expr {$x < $centre_x ? "w" : "e"}]
-    set level [expr {$y < $centre_y ? "s" : "n"}]
-    dict lappend sinks island_$level$side $iterm
+    set column [expr {min(2, max(0, 3 * ($x - $island_left) / ($island_right - $island_left)))}]
+    set row [expr {min(2, max(0, 3 * ($y - $island_bottom) / ($island_top - $island_bottom)))}]
+    dict lappend sinks island_$row$column $iterm
   }
 }
 
@@ -111,12 +112,20 @@ set branch_nets {}
 dict for {branch location} $corner_place {
   dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer {*}$location $centre_net]
 }
-foreach {quadrant x y} [list \
-    sw [expr {($island_left + $centre_x) / 2}] [expr {($island_bottom + $centre_y) / 2}] \
-    se [expr {($centre_x + $island_right) / 2}] [expr {($island_bottom + $centre_y) / 2}] \
-    ne [expr {($centre_x + $island_right) / 2}] [expr {($centre_y + $island_top) / 2}] \
-    nw [expr {($island_left + $centre_x) / 2}] [expr {($centre_y + $island_top) / 2}]] {
-  dict set branch_nets island_$quadrant [clock_buffer clk_island_$quadrant $clock_buffer $x $y $centre_net]
+# Each of the island's nine branches starts at the centre of its sinks.
+dict for {branch members} $sinks {
+  if {![string match island_* $branch]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $members]
+  dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] $centre_net]
 }
 set gate_box [[lindex [dict get $sinks gate] 0] getBBox]
 dict set branch_nets gate [clock_buffer clk_gate $clock_buffer [$gate_box xMin] [$gate_box yMin] $centre_net]
@@ -134,7 +143,10 @@ dict for {branch members} $sinks {
 
 # REGISTER BRANCHES
 # The BIST controller's gated clock and the TAP clock get trees of their own.
-set tree_nets [list clk_island_sw clk_island_se clk_island_ne clk_island_nw clk_west clk_east tck]
+set tree_nets [list clk_west clk_east tck]
+foreach branch [dict keys $sinks island_*] {
+  lappend tree_nets clk_$branch
+}
 foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
