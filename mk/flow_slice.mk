@@ -85,6 +85,78 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.md5
 	$(SLICE_OPENROAD) flow/emb_slice/place.tcl > $(SLICE_BUILD)/logs/place.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/place.log; exit 1; }
 
+# CLOCK TREE
+SLICE_CORNERS_TCL := flow/emb_slice/corners.tcl flow/emb_slice/procs.tcl
+
+.PHONY: slice-cts
+slice-cts: $(SLICE_BUILD)/cts.odb ## Clock tree, SRAM clocks on it, setup and hold repair at SS and FF
+
+$(SLICE_BUILD)/cts.md5: $(SLICE_BUILD)/place.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/place.odb $(SLICE_CORNERS_TCL) $(SLICE_COMMON) $(SLICE_SDC) flow/emb_slice/cts.tcl,$(SLICE_VT))
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.md5
+	$(SLICE_OPENROAD) flow/emb_slice/cts.tcl > $(SLICE_BUILD)/logs/cts.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/cts.log; exit 1; }
+
+# GLOBAL ROUTE
+.PHONY: slice-global-route
+slice-global-route: $(SLICE_BUILD)/global_route.odb ## Global route with congestion report, repair on its parasitics
+
+$(SLICE_BUILD)/global_route.md5: $(SLICE_BUILD)/cts.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/cts.odb $(SLICE_CORNERS_TCL) $(SLICE_COMMON) $(SLICE_SDC) flow/emb_slice/global_route.tcl,$(SLICE_VT))
+
+$(SLICE_BUILD)/global_route.odb: $(SLICE_BUILD)/global_route.md5
+	$(SLICE_OPENROAD) flow/emb_slice/global_route.tcl > $(SLICE_BUILD)/logs/global_route.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/global_route.log; exit 1; }
+
+# DETAILED ROUTE
+# The router's result depends on its thread count, so the stage always runs on the same number.
+SLICE_ROUTE_THREADS := 6
+
+.PHONY: slice-route
+slice-route: $(SLICE_BUILD)/route.odb ## Detailed route and antenna check
+
+$(SLICE_BUILD)/route.md5: $(SLICE_BUILD)/global_route.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/global_route.odb flow/emb_slice/route.tcl,$(SLICE_ROUTE_THREADS))
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.md5
+	EMB_BUILD=$(SLICE_BUILD) openroad -exit -no_splash -threads $(SLICE_ROUTE_THREADS) flow/emb_slice/route.tcl \
+	  > $(SLICE_BUILD)/logs/route.log 2>&1 || { tail -30 $(SLICE_BUILD)/logs/route.log; exit 1; }
+
+# FINISHING
+# The GDS is streamed from the DEF with the platform's KLayout technology, whose LEF paths are taken
+# from the DEF's folder. The fakerams have no layout and stay empty cells.
+SLICE_KIT := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS = $(SLICE_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SLICE_VT),$(SLICE_KIT)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
+  $(SLICE_KIT)/lef/fakeram_256x128.lef $(SLICE_KIT)/lef/fakeram7_256x32.lef
+SLICE_GDS = $(foreach vt,$(SLICE_VT),$(SLICE_KIT)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+
+.PHONY: slice-final
+slice-final: $(SLICE_BUILD)/final.gds ## Fill, final database, netlist, SPEF and GDS
+
+$(SLICE_BUILD)/final.md5: $(SLICE_BUILD)/route.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/route.odb $(SLICE_CORNERS_TCL) $(SLICE_SDC) flow/emb_slice/final.tcl,$(SLICE_VT))
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.md5
+	$(SLICE_OPENROAD) flow/emb_slice/final.tcl > $(SLICE_BUILD)/logs/final.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/final.log; exit 1; }
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_KIT)/KLayout/asap7.lyt \
+	  --output $(SLICE_BUILD)/final.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=emb_slice -rd in_def=$(SLICE_BUILD)/final.def \
+	  -rd in_files="$(SLICE_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(SLICE_BUILD)/final.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: slice-final-image
+slice-final-image: $(SLICE_BUILD)/final.png ## Picture of the routed slice
+
+$(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb flow/emb_slice/final_image.tcl
+	QT_QPA_PLATFORM=offscreen EMB_BUILD=$(SLICE_BUILD) openroad -exit -no_splash flow/emb_slice/final_image.tcl \
+	  > $(SLICE_BUILD)/logs/final_image.log 2>&1 || { tail -30 $(SLICE_BUILD)/logs/final_image.log; exit 1; }
+
 # TIMING AT PLACEMENT
 .PHONY: slice-timing
 slice-timing: $(foreach mode,$(SLICE_MODES),$(SLICE_BUILD)/reports/place_$(mode).rpt) ## Slow-corner timing of the placed slice, each mode

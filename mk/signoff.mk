@@ -1,13 +1,19 @@
 # SIGN-OFF
-# Every check of the installed signoff command on each level, slice first. The routed databases and GDS
-# that [files] names come from the routing stages, which the flow does not have yet, so this target
-# fails at those checks until they exist.
+# Every level is rebuilt to GDS, slice first, and the installed signoff command runs on each. The
+# project's own checks then run on the final netlists and databases: the scan shift through every
+# chain, the BIST run through the TAP, the four-state reset run, flat timing and clock skew across the
+# hierarchy, and the SLVT share. The top's clock-tree stage does not complete yet (runs/008), so this
+# target stops there for now.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FINAL := SCAN_SLICE_DB=$(BUILD)/emb_slice/final.odb SCAN_TOP_DB=$(BUILD)/scaup_emb/final.odb \
+  FOURSTATE_TOP_NETLIST=$(BUILD)/scaup_emb/final.v FOURSTATE_SLICE_NETLIST=$(BUILD)/emb_slice/final.v
 
 .PHONY: signoff
-signoff: slice-place slice-views top-place ## every sign-off check at both levels (hours)
+signoff: slice-final slice-views top-final ## every level to GDS, every sign-off check and the project's own checks (hours)
 	signoff run signoff/emb_slice.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/scaup_emb.toml -j $(SIGNOFF_CORES)
+	$(MAKE) $(SIGNOFF_FINAL) scan-report-top scan-shift-slice scan-shift-top bist-netlist fourstate
+	$(MAKE) flat-timing clock-skew slvt-share
 
 .PHONY: signoff-function
 signoff-function: ## bench and mutants at both levels, as CI runs them

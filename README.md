@@ -32,13 +32,14 @@ clock tree from commit `3d9e1be` (run 008), and the bench's from commit `b577f48
 | slice size | about 25,000 cells | 76,779 cells, 10,321 um2 of cells: far over the plan | runs/005 |
 | top size | about 15,000 cells of its own | 45,690 cells after synthesis: far over the plan | runs/007 |
 | slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
-| SLVT share | at most 32% | slice 18.6% of placed cells, top none (one-off counts) | runs/005 |
+| SLVT share | at most 32% | slice 18.2% after its global route, top none, unit 16.6% (`make slvt-share` on netlists written from those databases, not final ones) | runs/005 |
 | scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 1,872 to 1,873 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices | runs/005, 007 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.9% lines, 99.7% branches; slice 99.8%, 99.8% | `signoff --only coverage` |
 | no control output unknown after reset | four-state simulation | passes on the RTL and on the synthesized netlists | `make fourstate` |
 | IR drop | 0.4% slice, 2.0% top | not run | |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, coverage, mutants and size pass at both levels; early checks pass on the placed slice and the synthesized top; nothing else run | |
+| scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 slice chains and the 12 unit chains, BIST reports a faulty macro alone, both on placed netlists (`make scan-shift-slice scan-shift-top bist-netlist`); final netlists not built | |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, coverage, mutants and size pass at both levels; early checks pass on the placed slice and on the synthesized and the placed top; nothing else run | |
 
 Closed in this state: the RTL of both levels, the bench (twelve runs pass, coverage above the bar at both levels),
 the Murphi models and the hub model (`make model`), both levels placed within the period in `func` with their scan
@@ -54,9 +55,13 @@ Open:
 - Both levels are two to three times the planned cell counts: about 660,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
   (runs/002, 005). The size check of `signoff` passes at both levels.
-- Not finished yet: routing and GDS of either level, the hand-off views from the routed slice, IR analysis, the shift
-  and BIST simulations on netlists, flat timing, the test-floor descriptions, and every layout and timing check of
-  `signoff`. The RTL is not frozen.
+- The slice has its clock tree (setup -2.4 ps, hold +23.1 ps at SS and +7.7 ps at FF) and its global route
+  (setup +11.6 ps, hold +28.9 and +9.9 ps, no overflow), but its detailed route has not finished: one attempt was
+  stopped for memory (27 GB) in its first optimization pass.
+- Not finished yet: routing and GDS of either level, the hand-off views from the routed slice, IR analysis, the
+  west-column congestion report (a global route of the placed top did not clear its overflow in 75 minutes), and
+  every layout and timing check of `signoff`. Flat timing, clock skew, the scan shift, the BIST run and the
+  four-state run have scripts and fault cases, but have run only on stand-in netlists. The RTL is not frozen.
 - `make signoff` fails at the first check that needs a routed database.
 
 ## Building and testing
@@ -84,6 +89,8 @@ Other targets (`make help` lists them all):
 | `make top-synth` ... `top-place`, `top-image` | the top flow on the slice's views |
 | `make top-cts`, `top-groute`, `top-route`, `top-final` | the top's clock tree, routing and GDS (the clock tree does not complete yet) |
 | `make fourstate`, `make fourstate-fault` | the four-state reset simulation in Icarus, and its fault case |
+| `make scan-report-top`, `scan-shift-slice`, `scan-shift-top`, `bist-netlist` | test-floor descriptions from the database, shift through every chain, BIST through the TAP on netlists |
+| `make flat-timing`, `clock-skew`, `slvt-share` | flat timing and clock arrival across both levels, SLVT share (on final netlists and SPEF) |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make signoff` | every sign-off check at both levels; fails until the routing stages exist |
 
