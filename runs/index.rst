@@ -116,3 +116,15 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - -
      - `008 <008_top_clock_tree.rst>`_
+   * - 009
+     - see record
+     - ``emb_slice``
+     - global route
+     - +11.6
+     - 0
+     - +9.9 (FF)
+     - 0
+     - -
+     - 77,830
+     - 11,988
+     - `009 <009_slice_clock_tree.rst>`_
