@@ -855,15 +855,15 @@ and runs on Verilator (``make bench``). Every run must end in ``BENCH PASS``.
      - figures
    * - ``workload``
      - sustained workload, 8,000 cycles measured after warm-up
-     - ``slice_cycles_per_lookup`` 8.180 (worst slice), ``pool_lanes`` 4, ``miss_ratio`` 0.0314, so ``pool_rate_ratio`` 1.023
+     - ``slice_cycles_per_lookup`` 8.155 (worst slice), ``pool_lanes`` 4, ``miss_ratio`` 0.0360, so ``pool_rate_ratio`` 1.019
    * - ``latency``
      - isolated misses on every lane, twice
      - ``request_latency_cycles`` 8
    * - ``core_reset``
-     - core reset in mid-traffic, rows offered while the link is down, packets waiting for the first cycle of the links, exact first sample
+     - core reset in mid-traffic, rows offered while the link is down, packets waiting for the first cycle of the links, exact first sample; a reset with ``test_mode`` high, which bypasses the synchronizer and brings the links up two cycles sooner
      -
    * - ``tap_reset``
-     - TAP reset in traffic, and a TAP reset that stops a BIST run
+     - TAP reset in traffic, and a TAP reset that stops a BIST run; TAP state paths through Pause-IR and Pause-DR, and a BIST control write without the start bit, which starts nothing
      -
    * - ``bist``
      - BIST on a subset and on all 32 macros with one faulty macro, then a core reset that keeps the status
@@ -878,7 +878,7 @@ and runs on Verilator (``make bench``). Every run must end in ``BENCH PASS``.
      - one shard without credit while the others flow, miss bursts to one shard
      -
    * - ``directed``
-     - fixed-order sums, full-bucket pairs, a bucket of pending rows, shared rows, an all-miss burst, samples of one lookup, more samples than credits
+     - fixed-order sums, full-bucket pairs, a bucket of pending rows, shared rows, an all-miss burst, samples of one lookup, more samples than credits, FP32 sums that overflow to infinity and round at the edge of the largest finite value
      - ``single_lookup_cycles_per_sample`` 16.00
    * - ``random``, seeds 1 to 3
      - random sizes, miss ratios, back-pressure, engine delays and credits
