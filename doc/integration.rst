@@ -132,10 +132,16 @@ Test floor
 Scan
 ~~~~
 
-* 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chains 0 to 7 run
-  through all eight slices and have equal lengths, about 16,600 flops each
-  from the slice synthesis. Chains are not stitched yet.
-  Chains 8 to 11 are the top's own and are equal within two flops.
+* 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chain ``i`` of 0 to
+  7 enters the SW slice at its chain ``i`` and takes chain ``(i + k) mod 8``
+  of the ``k``-th slice of the ring, so all eight have 15,765 flops (placed
+  database). A DLLx1 lockup latch sits at each of the seven hops between
+  slices. Chains 8 to 11 are the top's own, 1,872 to 1,873 flops.
+* ``make scan-report-top`` writes the chain description
+  (``build/scaup_emb/scan_chains.txt``: each chain's ports and length, every
+  flop in order with its polarity and clock branch, and the lockup latches)
+  and the BIST description (``build/scaup_emb/bist.txt``: TAP codes, register
+  fields, and the mask bit of every macro) from the database.
 * Shift with ``scan_en`` and ``test_mode`` high and ``clk`` at 100 MHz. Capture
   at speed (1.176 ns, launch on capture) with ``scan_en`` low and ``test_mode``
   high. ``test_mode`` bypasses the reset synchronizer.
