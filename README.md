@@ -14,25 +14,26 @@ vertical channels.
 
 ## Status
 
-Both levels are placed within the period, with full scan at both levels. The slice has its clock tree and is being
-routed; the top's clock tree does not complete yet. Nothing is signed off. The slice's figures come from commit
+Both levels are placed within the period, with full scan at both levels. The slice has its clock tree and global route,
+but not its detailed route; the top's clock-tree stage does not complete yet. Nothing is signed off. The slice's figures come from commit
 `07f5fb2` (run 005, reproduced unchanged from a fresh checkout), the top's from commit `d8b0bd3` (run 007), the top's
-clock tree from commit `3d9e1be` (run 008), and the bench's from commit `b577f48`.
+clock tree from commit `0a87af1` (run 008), the slice's clock tree and global route from commit `72b1ad9` (run 009),
+and the bench's from commit `b577f48`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice placed | 1.176 ns | func WNS +3.3 ps, TNS 0; capture and bist the same; shift +3,633 ps | runs/005 |
 | core clock at SS, top placed | no worse than -59 ps at placement | func WNS +3.8 ps, TNS 0 | runs/007 |
 | hold at SS, ideal clocks | 8 ps uncertainty | slice +12.4 ps, top +12.4 ps | runs/005, 007 |
-| core clock with clock trees | 1.176 ns at SS, hold at SS and FF | top: stage stops in legalization after hold repair (-724 ps setup, -195 ps hold before repair): **open** | runs/008 |
-| skew through the hierarchy | at most 100 ps | not measured on a finished tree; the slice's own tree spreads over 105 ps (258 to 363 ps at SS in its view) | runs/008 |
+| core clock with clock trees | 1.176 ns at SS, hold at SS and FF | slice after global route: setup +11.6 ps, hold +28.9 ps SS, +9.9 ps FF; top: stage stops in legalization after hold repair (-376 ps setup, -261 ps hold before repair): **open** | runs/008, 009 |
+| skew through the hierarchy | at most 100 ps | not measured on a finished tree; the slice's own tree spreads over 91 ps at SS (254 to 345 ps), against the 60 ps it is given | runs/009 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.019 (8.155 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
 | slice size | about 25,000 cells | 76,779 cells, 10,321 um2 of cells: far over the plan | runs/005 |
 | top size | about 15,000 cells of its own | 45,690 cells after synthesis: far over the plan | runs/007 |
 | slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
-| SLVT share | at most 32% | slice 18.2% after its global route, top none, unit 16.6% (`make slvt-share` on netlists written from those databases, not final ones) | runs/005 |
+| SLVT share | at most 32% | slice 18.2% after its global route, top none, unit 16.6% (`make slvt-share` on netlists written from those databases, not final ones) | runs/009 |
 | scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 1,872 to 1,873 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices | runs/005, 007 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.9% lines, 99.7% branches; slice 99.8%, 99.8% | `signoff --only coverage` |
@@ -47,9 +48,10 @@ chains, the floorplan and scan target check on both placed levels, the four-stat
 
 Open:
 
-- The top's clock tree (runs/008): the island's subtrees spread over 110 to 260 ps, the tree sits near 1 ns at SS,
-  and the branches are balanced at SS only, so hold at FF needs more than 10,000 buffers, which overfill the west
-  lane bands.
+- The top's clock tree (runs/008): the island's branches spread over 20 to 290 ps each, the tree sits near 1 ns at
+  SS, and the branches can be balanced at one corner only, so hold needs more than 10,000 buffers, which overfill
+  the west lane bands. Sign-off also wants the port registers within 5% of the period of the mean arrival at every
+  corner.
 - Mutants: the checks pass their bars at both levels (27 of 30, and 18 of 20 in control logic, at each level), but
   five mutants survive at each level. They get better tests.
 - Both levels are two to three times the planned cell counts: about 660,000 cells for the unit against about
@@ -62,7 +64,8 @@ Open:
   west-column congestion report (a global route of the placed top did not clear its overflow in 75 minutes), and
   every layout and timing check of `signoff`. Flat timing, clock skew, the scan shift, the BIST run and the
   four-state run have scripts and fault cases, but have run only on stand-in netlists. The RTL is not frozen.
-- `make signoff` fails at the first check that needs a routed database.
+- `make signoff` rebuilds both levels to GDS and then runs the command and the project's own checks; it stops at the
+  top's clock tree for now.
 
 ## Building and testing
 
