@@ -41,7 +41,12 @@ package emb_tb_pkg;
   endfunction
 
   // ROW CONTENTS
-  // Rows hold small integers, so every FP32 sum is exact in any order.
+  // An element is an integer of up to eight significant bits, taken whole or
+  // divided by 128, so BF16 holds it exactly and every bit of the element is
+  // used. Values are counted in units of 1/128. A sum of 255 rows stays below
+  // 2^24 units, so every FP32 sum is exact in any order.
+  localparam int UNIT_SHIFT = 7;
+
   function automatic logic [31:0] mix32(logic [31:0] value);
     logic [31:0] x;
     x = value;
@@ -55,8 +60,10 @@ package emb_tb_pkg;
 
   function automatic int element_value(logic [31:0] row, int element);
     logic [31:0] x;
+    int value;
     x = mix32(row ^ (32'h9E37_79B9 * (element + 1)));
-    return int'(x % 17) - 8;
+    value = int'(x[30:0] % 511) - 255;
+    return x[31] ? value : value * (1 << UNIT_SHIFT);
   endfunction
 
   function automatic logic [31:0] int_to_f32(int value);
@@ -87,16 +94,32 @@ package emb_tb_pkg;
     return bits[31] ? -magnitude : magnitude;
   endfunction
 
-  function automatic logic [15:0] int_to_bf16(int value);
+  function automatic logic [31:0] units_to_f32(int units);
     logic [31:0] bits;
-    bits = int_to_f32(value);
+    bits = int_to_f32(units);
+    if (units != 0)
+      bits[30:23] = bits[30:23] - 8'(UNIT_SHIFT);
+    return bits;
+  endfunction
+
+  function automatic int f32_to_units(logic [31:0] bits);
+    logic [31:0] scaled;
+    scaled = bits;
+    if (bits[30:23] != 8'h0 && bits[30:23] <= 8'hFE - 8'(UNIT_SHIFT))
+      scaled[30:23] = bits[30:23] + 8'(UNIT_SHIFT);
+    return f32_to_int(scaled);
+  endfunction
+
+  function automatic logic [15:0] units_to_bf16(int units);
+    logic [31:0] bits;
+    bits = units_to_f32(units);
     return bits[31:16];
   endfunction
 
   function automatic logic [511:0] row_words(logic [31:0] row);
     logic [511:0] words;
     for (int j = 0; j < 32; j++)
-      words[16*j +: 16] = int_to_bf16(element_value(row, j));
+      words[16*j +: 16] = units_to_bf16(element_value(row, j));
     return words;
   endfunction
 
@@ -183,14 +206,14 @@ package emb_tb_pkg;
       rows.push_back(row);
     endfunction
 
-    // Integer sums of the rows, exact as FP32
+    // Sums of the rows in units, exact as FP32
     function void expect_exact();
       for (int j = 0; j < 32; j++) begin
         int total;
         total = 0;
         foreach (rows[i])
           total += element_value(rows[i], j);
-        expect_sum[j] = int_to_f32(total);
+        expect_sum[j] = units_to_f32(total);
       end
     endfunction
   endclass

@@ -754,7 +754,7 @@ module scaup_emb_tb;
       return;
     end
     for (int j = 0; j < 32; j++)
-      difference[j] = f32_to_int(sample.got_sum[j]) - f32_to_int(sample.expect_sum[j]);
+      difference[j] = f32_to_units(sample.got_sum[j]) - f32_to_units(sample.expect_sum[j]);
     text = "";
     foreach (sample.rows[i]) begin
       bit extra;

@@ -56,6 +56,27 @@
     end
   endtask
 
+  // Two hits on each filled row, eight idle cycles apart, in an otherwise idle
+  // slice. The second hit is then decided in the cycle in which the source
+  // reads beat 3 of the first hit's row, so one pin is added and one removed
+  // in the same cycle.
+  task automatic hit_pairs(int lane, logic [31:0] rows[emb_pkg::SLOTS]);
+    for (int first = 0; first < emb_pkg::SLOTS; first += 8) begin
+      int lanes[$];
+      logic [31:0] list[$];
+      sample_c sample;
+      for (int k = first; k < first + 8; k++)
+        repeat (2) begin
+          lanes.push_back(lane);
+          list.push_back(rows[k]);
+        end
+      sample = directed_sample((first / 8) % LANES, lanes, list);
+      sample.gap = 8;
+      send_sample(sample);
+    end
+    wait_idle();
+  endtask
+
   // Slot pressure. 128 rows of slice 0 are looked up many times with slow
   // pooled lanes, so slots stay pinned while their rows are read. Then 128 new
   // rows must all be pending at once, which needs every pin count back at zero.
@@ -96,6 +117,7 @@
     for (int k = 0; k < emb_pkg::SLOTS; k++)
       hit_run(LANE, old_rows[(k * 37) % emb_pkg::SLOTS], k);
     wait_idle();
+    hit_pairs(LANE, old_rows);
 
     // Every slot pending at once
     set_engine_delay(100000, 100000);
@@ -127,6 +149,101 @@
     if (total_requests[LANE] - requests_before != emb_pkg::SLOTS)
       fail($sformatf("%0d of 128 rows whose slots were taken by other buckets were requested again",
                      total_requests[LANE] - requests_before));
+  endtask
+
+  // A slot moves between two buckets at one way. 127 rows are held pending,
+  // so a miss can only take the one slot left. Buckets A and B each hold
+  // `way` of those rows, so a new row in either goes to the next way. Row X
+  // takes the free slot at that way of A, then row Y takes it at the same way
+  // of B, and A still names the slot for X. X must miss when it comes back.
+  // A row is looked up and returned right after the reset, so the slot left
+  // free in the first round has held a row.
+  task automatic slot_between_buckets();
+    localparam int LANE = 0;
+    int pool_lanes[$] = '{1, 2, 3, 4, 5, 6, 7};
+    logic [31:0] first_row;
+
+    wait_idle();
+    core_reset(4);
+    links_settle();
+    set_engine_delay(20, 60);
+    first_row = bucket_row(8'd2, 20000);
+    send_sample(directed_sample(0, '{LANE}, '{first_row}));
+    wait_idle();
+
+    for (int way = 3; way > 0; way--) begin
+      int base;
+      logic [31:0] held[$];
+      logic [31:0] row_x;
+      logic [31:0] row_y;
+      bit used[emb_pkg::SLOTS];
+      int free_count;
+      logic [6:0] free_slot;
+      longint requests_before;
+
+      base = 64 * (3 - way);
+      for (int i = 0; i < way; i++) begin
+        held.push_back(bucket_row(8'(base), 20100 + 1000 * way + i));
+        held.push_back(bucket_row(8'(base + 1), 20200 + 1000 * way + i));
+      end
+      for (int i = 0; held.size() < emb_pkg::SLOTS - 1; i++)
+        held.push_back(bucket_row(8'(base + 3 + i / 4), 20300 + 1000 * way + i));
+      row_x = bucket_row(8'(base), 20900 + 1000 * way);
+      row_y = bucket_row(8'(base + 1), 20901 + 1000 * way);
+
+      set_engine_delay(100000, 100000);
+      requests_before = total_requests[LANE];
+      send_rows(LANE, held, 16, pool_lanes);
+      wait_requests(LANE, requests_before + emb_pkg::SLOTS - 1, 3000, "one slot left");
+      foreach (held[i])
+        if (last_slot.exists(key_of(LANE, held[i])))
+          used[last_slot[key_of(LANE, held[i])]] = 1;
+      free_count = 0;
+      free_slot = '0;
+      for (int slot = 0; slot < emb_pkg::SLOTS; slot++)
+        if (!used[slot]) begin
+          free_count++;
+          free_slot = 7'(slot);
+        end
+      if (free_count != 1)
+        fail($sformatf("way %0d: %0d slots of slice %0d are not pending, expected one", way, free_count, LANE));
+
+      move_to_free_slot(LANE, row_x, free_slot, way, "X");
+      move_to_free_slot(LANE, row_y, free_slot, way, "Y");
+      requests_before = total_requests[LANE];
+      move_to_free_slot(LANE, row_x, free_slot, way, "X again");
+      if (total_requests[LANE] - requests_before != 1)
+        fail($sformatf("way %0d: row %h missed %0d times after its slot went to the same way of another bucket, expected once",
+                       way, row_x, total_requests[LANE] - requests_before));
+
+      set_engine_delay(20, 60);
+      u_engine.return_now(LANE);
+      wait_idle();
+    end
+  endtask
+
+  // One lookup whose miss must take the free slot. The engine returns the row
+  // as soon as it is asked for.
+  task automatic move_to_free_slot(int lane, logic [31:0] row, logic [6:0] slot, int way, string what);
+    sample_c sample;
+    longint requests_before;
+    int waited;
+
+    requests_before = total_requests[lane];
+    sample = directed_sample(0, '{lane}, '{row});
+    send_sample(sample);
+    waited = 0;
+    while (sample.closed <= 0 && waited < 600) begin
+      if (request_cycle.exists(key_of(lane, row)))
+        release_row(lane, row);
+      @(posedge clk);
+      waited++;
+    end
+    if (sample.closed <= 0)
+      fail($sformatf("way %0d, row %s: its sample did not complete", way, what));
+    else if (total_requests[lane] != requests_before && last_slot[key_of(lane, row)] != slot)
+      fail($sformatf("way %0d, row %s: took slot %0d while slot %0d was the only one not pending",
+                     way, what, last_slot[key_of(lane, row)], slot));
   endtask
 
   // A row fills while lookups join another pending row of the same slice. Each
@@ -282,6 +399,62 @@
   task automatic slice_zero_stress();
     cancelling_sums();
     slot_pressure();
+    slot_between_buckets();
     fill_beside_join();
     overflow_sums();
+  endtask
+
+  // WAITER LISTS ON EVERY LANE
+  function automatic int lookups_taken(int lane, logic [31:0] row);
+    if (!transfer_cycles.exists(key_of(lane, row)))
+      return 0;
+    return transfer_cycles[key_of(lane, row)].size();
+  endfunction
+
+  // Every lane runs forty rounds. In each, the engine holds a row while eight
+  // lookups wait on it and then returns it. The eight entries go back to the
+  // free list every time, so no lookup here ever waits for a waiter entry.
+  task automatic long_waiter_lists();
+    localparam int ROUNDS = 40;
+    localparam int WAITERS = 8;
+    int lanes_done;
+
+    set_engine_delay(100000, 100000);
+    lanes_done = 0;
+    for (int n = 0; n < LANES; n++)
+      fork
+        automatic int lane = n;
+        begin
+          for (int round = 0; round < ROUNDS; round++) begin
+            logic [31:0] row;
+            sample_c sample;
+            int waited;
+            row = fresh_row();
+            sample = new_sample((lane + round) % LANES);
+            repeat (WAITERS)
+              sample.add(lane, row);
+            sample.expect_exact();
+            send_sample(sample);
+            waited = 0;
+            while (!(request_cycle.exists(key_of(lane, row)) && lookups_taken(lane, row) == WAITERS)
+                   && waited < 2000) begin
+              @(posedge clk);
+              waited++;
+            end
+            if (waited >= 2000) begin
+              fail($sformatf("lane %0d round %0d: %0d of %0d lookups of a pending row taken in %0d cycles, with no other row waiting on the lane",
+                             lane, round, lookups_taken(lane, row), WAITERS, waited));
+              break;
+            end
+            repeat (12) @(posedge clk);
+            release_row(lane, row);
+          end
+          lanes_done++;
+        end
+      join_none
+    while (lanes_done < LANES)
+      @(posedge clk);
+    set_engine_delay(20, 60);
+    u_engine.return_now(-1);
+    wait_idle();
   endtask

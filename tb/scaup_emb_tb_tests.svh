@@ -874,6 +874,30 @@
     for (int k = 0; k < LANES; k++)
       fields[k] = 3'h0;
     set_shard_fields(fields);
+    config_turns();
+  endtask
+
+  // Seven lanes send configuration reads back to back while lane 7 sends one.
+  // Every lane gets its turn at the decoder, so the single read is answered
+  // long before the others are done.
+  task automatic config_turns();
+    localparam int READS = 24;
+    int left;
+
+    for (int n = 0; n < LANES - 1; n++)
+      repeat (READS)
+        config_read(n, 8, emb_pkg::REG_UNIT_ID);
+    config_read(LANES - 1, 8, emb_pkg::REG_LINK);
+    while (lane_queue[LANES - 1].size() > 0 || offering[LANES - 1] || read_queue[LANES - 1].size() > 0)
+      @(posedge clk);
+    left = 0;
+    for (int n = 0; n < LANES - 1; n++)
+      left += lane_queue[n].size() + int'(offering[n]) + read_queue[n].size();
+    $display("INFO the read on lane %0d was answered with %0d reads of the other lanes still waiting", LANES - 1, left);
+    if (left < (LANES - 1) * READS / 2)
+      fail($sformatf("the read on lane %0d was answered only when %0d of %0d reads on the other lanes were left",
+                     LANES - 1, left, (LANES - 1) * READS));
+    wait_idle();
   endtask
 
   // SHARD CREDITS
@@ -1212,6 +1236,63 @@
         fail($sformatf("lane %0d: a cached row missed after a repeated row was offered for its slot", n));
   endtask
 
+  // An idle hub grants a row after its fixed matcher delay, so an isolated hit
+  // takes the same time from the west pins to its sum however long the unit
+  // was idle before it. Each pooling lane gets four hits after idle times two
+  // cycles apart, which covers the phases of a destination's eight-cycle busy
+  // window. One cycle of spread is allowed, because the lookup pipeline
+  // decides every other cycle.
+  task automatic isolated_hits();
+    logic [31:0] rows[LANES];
+    int lanes[$];
+    logic [31:0] list[$];
+    int fastest;
+    int slowest;
+
+    set_engine_delay(20, 40);
+    for (int n = 0; n < LANES; n++) begin
+      rows[n] = fresh_row();
+      lanes.push_back(n);
+      list.push_back(rows[n]);
+    end
+    send_sample(directed_sample(0, lanes, list));
+    fastest = 1000;
+    slowest = 0;
+    for (int p = 0; p < LANES; p++) begin
+      int low;
+      int high;
+      low = 1000;
+      high = 0;
+      for (int idle = 0; idle < 8; idle += 2) begin
+        sample_c sample;
+        logic [34:0] key;
+        int latency;
+        wait_idle();
+        repeat (idle) @(posedge clk);
+        sample = new_sample(p);
+        sample.end_position = 0;
+        sample.add((p + 1) % LANES, rows[(p + 1) % LANES]);
+        sample.expect_exact();
+        send_sample(sample);
+        wait_idle();
+        key = key_of((p + 1) % LANES, rows[(p + 1) % LANES]);
+        latency = int'(sample.closed - transfer_cycles[key][$]);
+        if (latency < low)
+          low = latency;
+        if (latency > high)
+          high = latency;
+      end
+      if (high > low + 1)
+        fail($sformatf("pooling lane %0d: isolated hits took %0d to %0d cycles from the lookup to the last beat of the sum",
+                       p, low, high));
+      if (low < fastest)
+        fastest = low;
+      if (high > slowest)
+        slowest = high;
+    end
+    $display("INFO isolated hits: %0d to %0d cycles from the lookup to the last beat of the sum", fastest, slowest);
+  endtask
+
   task automatic single_lookup_rate();
     int per_lane;
     real worst;
@@ -1384,8 +1465,10 @@
     shared_rows();
     all_miss_burst();
     single_lookup_rate();
+    isolated_hits();
     samples_beyond_credits();
     hit_behind_busy_destination();
+    long_waiter_lists();
     slice_zero_stress();
   endtask
 
