@@ -52,8 +52,10 @@ Open:
   SS, and the branches can be balanced at one corner only, so hold needs more than 10,000 buffers, which overfill
   the west lane bands. Sign-off also wants the port registers within 5% of the period of the mean arrival at every
   corner.
-- Mutants: the checks pass their bars at both levels (27 of 30, and 18 of 20 in control logic, at each level), but
-  five mutants survive at each level. They get better tests.
+- Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
+  19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
+  `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
+  `emb_row_buffer.sv:153` (one bit of a fill write buffer entry). They get better tests.
 - Both levels are two to three times the planned cell counts: about 660,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
   (runs/002, 005). The size check of `signoff` passes at both levels.
