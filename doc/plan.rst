@@ -872,13 +872,13 @@ and runs on Verilator (``make bench``). Every run must end in ``BENCH PASS``.
      - BIST started with misses outstanding, their rows returned during the run
      -
    * - ``config``
-     - top and slice registers from all lanes, status reads among traffic, a write between lookups on one lane
+     - top and slice registers from all lanes, status reads among traffic, a write between lookups on one lane, a lane that must be served while seven others keep offering reads
      -
    * - ``credits``
      - one shard without credit while the others flow, miss bursts to one shard
      -
    * - ``directed``
-     - fixed-order sums, full-bucket pairs, a bucket of pending rows, shared rows, an all-miss burst, samples of one lookup, more samples than credits, FP32 sums that overflow to infinity and round at the edge of the largest finite value
+     - fixed-order sums, full-bucket pairs, a bucket of pending rows, shared rows, an all-miss burst, samples of one lookup, more samples than credits, FP32 sums that overflow to infinity and round at the edge of the largest finite value, isolated hits whose delay must not depend on when they arrive, one free slot passed between buckets at every way, hits in pairs eight cycles apart, forty rounds of eight waiters on every lane
      - ``single_lookup_cycles_per_sample`` 16.00
    * - ``random``, seeds 1 to 3
      - random sizes, miss ratios, back-pressure, engine delays and credits

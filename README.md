@@ -55,7 +55,11 @@ Open:
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
   19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
   `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
-  `emb_row_buffer.sv:153` (one bit of a fill write buffer entry). They get better tests.
+  `emb_row_buffer.sv:153` (one bit of a fill write buffer entry). No port can see any of the four: the hub reads a source's valid only in the four cycles after its own grant, the
+  changed TAP subtraction feeds one compare whose result is the same for every instruction length, the hash mutant
+  XORs every hash with one constant so rows still share buckets and tags exactly as before, and no fill and read
+  sequence that the slice's ports allow uses the third write buffer entry of bank 0. These are reasoned, not proved
+  by the tool, whose equivalence step ran out of memory at the top.
 - Both levels are two to three times the planned cell counts: about 660,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
   (runs/002, 005). The size check of `signoff` passes at both levels.
