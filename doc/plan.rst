@@ -251,8 +251,8 @@ Top
      - place
      - job
    * - west ports
-     - west edge channel
-     - port registers of the 8 lookup and 8 pooled lanes, lane credits, link outputs
+     - pooled ports beside the west pins, the rest of each lane in the strip along the island's west edge
+     - lookup input registers and entries, sum and status beats, pooled port queues, lane credits, link outputs
    * - configuration decoder
      - island
      - decodes configuration packets from any lane, reaches top and slice registers over a pipelined bus, returns status on the same lane
@@ -277,6 +277,28 @@ Top
    * - reset and clock control
      - island
      - ``rst_n`` synchronizer with its test bypass, reset pipeline to the slices, link state, clock gates
+
+West ports
+~~~~~~~~~~
+
+Each west lane is built in two parts that meet only through registers and
+credits.
+
+* The pooled port (``emb_pooled_port``) is placed beside the lane's pins. It
+  holds a queue of three beats whose head entry drives the pooled pins from
+  its flops. ``pooled_ready`` reaches no other flop.
+* The rest of the lane (``emb_west_port``) is placed in the strip along the
+  island's west edge, 300 to 450 um from the pins. It registers the lookup
+  pins, holds three lookup entries, the sum stage and the status queue,
+  chooses the next beat and keeps the lane credits.
+
+The strip sends a beat only while it holds a credit for a free entry of the
+queue, and the pooled port writes the beat in the cycle it arrives. A beat
+sent in cycle ``t`` can leave the pins in ``t+1``, the port's registered
+``beat_taken`` reaches the strip in ``t+2``, and the credit can be spent again
+in ``t+3``. Three entries therefore carry one beat every cycle, and a deeper
+queue would gain nothing. The lane credit of a sum packet is counted from the
+port's registered ``sum_done``, one cycle after the last beat leaves the pins.
 
 Crossbar
 ~~~~~~~~
@@ -711,10 +733,14 @@ Ports
      - 40% of 40 ns
      - 23.97 ns
 
-West and east ports are registered in the edge channels next to their pins.
-The next register is in the slice or the island, one cycle away. The clock
-latency to the edge registers counts against the output budgets, so the east
-outputs, with 501 ps, set the latency allowed at the east channel.
+The pooled ports and the east ports are registered in the edge channels next
+to their pins. The next register is in the slice or the island, one cycle
+away. The lookup pins reach only their lane's input registers in the strip
+along the island's west edge, and ``lookup_ready`` and ``lookup_credit`` leave
+from registers there. These paths carry the wire across the west column and
+at most one gate. The clock latency to the edge registers counts against the
+output budgets, so the east outputs, with 501 ps, set the latency allowed at
+the east channel.
 
 Latency
 ~~~~~~~
@@ -732,8 +758,8 @@ at most 9 cycles after it was transferred at the west pins. We plan 8.
      - transfer at the west pins
      - pins
    * - 1
-     - west port register
-     - west edge channel
+     - lane input register
+     - strip along the island's west edge
    * - 2
      - slice input register
      - slice

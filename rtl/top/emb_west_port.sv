@@ -1,4 +1,4 @@
-// One west lane: lookup and pooled port registers, status merge and lane credits.
+// Strip part of one west lane: lookup entries, sum and status beats, lane credits.
 module emb_west_port
   import emb_pkg::*;
 (
@@ -14,13 +14,14 @@ module emb_west_port
   output logic                   lookup_ready,
   output logic                   lookup_credit,
 
-  // POOLED PINS
-  output logic                   pooled_valid,
-  output logic [1:0]             pooled_kind,
-  output logic                   pooled_last,
-  output logic [TAG_BITS-1:0]    pooled_tag,
-  output logic [POOLED_BITS-1:0] pooled_data,
-  input  logic                   pooled_ready,
+  // POOLED PORT BESIDE THE PINS
+  output logic                   beat_valid,
+  output logic                   beat_status,      // a status answer, else a sum beat
+  output logic                   beat_last,
+  output logic [TAG_BITS-1:0]    beat_tag,
+  output logic [POOLED_BITS-1:0] beat_data,
+  input  logic                   beat_taken,       // registered at the pooled port
+  input  logic                   sum_done,         // registered at the pooled port
 
   // SLICE LOOKUP LANE
   output logic                   slice_lookup_valid,
@@ -50,8 +51,8 @@ module emb_west_port
   // LANE RESET AND LINK STATE
   // The lane keeps its own copies of the top's reset and link registers,
   // loaded from the same inputs, so that their loads stay inside the lane's
-  // band of the west channel. Synthesis keeps this module whole, so the
-  // copies are not merged with the top's registers.
+  // band. Synthesis keeps this module whole, so the copies are not merged
+  // with the top's registers.
   logic rst_n;
   logic link_up;
 
@@ -280,17 +281,19 @@ module emb_west_port
   // BEAT CHOICE
   // A status answer may take the port between sum packets, never inside
   // one, because the tensor cluster assembles a sum from consecutive beats.
-  logic in_sum;
-  logic take_status;
-  logic take_sum;
-  logic port_ready_q;
-  logic port_push;
+  logic       in_sum;
+  logic       take_status;
+  logic       take_sum;
+  logic       send_ready;
+  logic [1:0] port_credits;  // free entries of the pooled port queue
 
   assign take_status = !in_sum && (status_count != 2'd0);
   assign take_sum = !take_status && sum_valid;
-  assign status_pop = port_ready_q && link_up && take_status;
-  assign sum_pop = port_ready_q && link_up && take_sum;
-  assign port_push = status_pop || sum_pop;
+  assign send_ready = link_up && (port_credits != 2'd0);
+  assign status_pop = send_ready && take_status;
+  assign sum_pop = send_ready && take_sum;
+  assign beat_valid = status_pop || sum_pop;
+  assign beat_status = take_status;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,81 +303,29 @@ module emb_west_port
     end
   end
 
-  // POOLED PORT REGISTER
-  // Two entries with a registered ready, so that pooled_ready reaches only
-  // this stage and not the sum and status entries behind it.
-  logic                   port_spare_valid;
-  logic [1:0]             port_spare_kind;
-  logic                   port_spare_last;
-  logic [TAG_BITS-1:0]    port_spare_tag;
-  logic [POOLED_BITS-1:0] port_spare_data;
-  logic                   out_load;
-  logic                   port_spare_valid_next;
-  logic [1:0]             beat_kind;
-  logic                   beat_last;
-  logic [TAG_BITS-1:0]    beat_tag;
-  logic [POOLED_BITS-1:0] beat_data;
-
-  assign out_load = !pooled_valid || pooled_ready;
-
   always_comb begin
     if (take_status) begin
-      beat_kind = POOLED_STATUS;
       beat_last = 1'b1;
       beat_tag = status_addr_q[status_read_index];
       beat_data = {32'd0, status_data_q[status_read_index]};
     end else begin
-      beat_kind = POOLED_SUM;
       beat_last = sum_last;
       beat_tag = sum_tag;
       beat_data = sum_data;
     end
   end
 
-  always_comb begin
-    port_spare_valid_next = port_spare_valid;
-    if (out_load) begin
-      port_spare_valid_next = port_spare_valid && port_push;
-    end else if (port_push) begin
-      port_spare_valid_next = 1'b1;
-    end
-  end
-
+  // POOLED PORT CREDITS
+  // One credit for each entry of the queue beside the pins. A credit comes
+  // back on the registered beat_taken and never on pooled_ready itself,
+  // because that path would cross the west column twice in one cycle.
+  // A beat sent in cycle t leaves the pins in t+1 at the earliest, and its
+  // credit can be spent again in t+3, so three entries carry a beat every cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pooled_valid <= 1'b0;
-      port_spare_valid <= 1'b0;
-      port_ready_q <= 1'b0;
+      port_credits <= 2'd3;
     end else begin
-      if (out_load) begin
-        pooled_valid <= port_spare_valid || port_push;
-      end
-      port_spare_valid <= port_spare_valid_next;
-      port_ready_q <= !port_spare_valid_next;
-    end
-  end
-
-  // The spare entry loads on every push, so that pooled_ready stays off its
-  // enable. It is marked valid only when the port register cannot take the beat.
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (port_spare_valid) begin
-        pooled_kind <= port_spare_kind;
-        pooled_last <= port_spare_last;
-        pooled_tag <= port_spare_tag;
-        pooled_data <= port_spare_data;
-      end else begin
-        pooled_kind <= beat_kind;
-        pooled_last <= beat_last;
-        pooled_tag <= beat_tag;
-        pooled_data <= beat_data;
-      end
-    end
-    if (port_push) begin
-      port_spare_kind <= beat_kind;
-      port_spare_last <= beat_last;
-      port_spare_tag <= beat_tag;
-      port_spare_data <= beat_data;
+      port_credits <= port_credits - 2'(beat_valid) + 2'(beat_taken);
     end
   end
 
@@ -385,11 +336,9 @@ module emb_west_port
 
   logic                    link_seen;
   logic [PENDING_BITS-1:0] credit_pending;
-  logic       sum_done;
   logic       link_rise;
   logic       credit_send;
 
-  assign sum_done = pooled_valid && pooled_ready && (pooled_kind == POOLED_SUM) && pooled_last;
   assign link_rise = link_up && !link_seen;
   assign credit_send = (credit_pending != '0);
 

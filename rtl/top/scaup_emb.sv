@@ -142,6 +142,15 @@ module scaup_emb
   logic [TAG_BITS-1:0]   status_addr;
   logic [31:0]           status_data;
 
+  // Strip to pooled port
+  logic [N-1:0]             beat_valid;
+  logic [N-1:0]             beat_status;
+  logic [N-1:0]             beat_last;
+  logic [N*TAG_BITS-1:0]    beat_tag;
+  logic [N*POOLED_BITS-1:0] beat_data;
+  logic [N-1:0]             beat_taken;
+  logic [N-1:0]             sum_done;
+
   for (genvar k = 0; k < N; k++) begin : g_lane
     emb_west_port u_west_port (
       .clk                (clk),
@@ -153,12 +162,13 @@ module scaup_emb
       .lookup_tag         (lookup_tag[k*16 +: 16]),
       .lookup_ready       (lookup_ready[k]),
       .lookup_credit      (lookup_credit[k]),
-      .pooled_valid       (pooled_valid[k]),
-      .pooled_kind        (pooled_kind[k*2 +: 2]),
-      .pooled_last        (pooled_last[k]),
-      .pooled_tag         (pooled_tag[k*16 +: 16]),
-      .pooled_data        (pooled_data[k*64 +: 64]),
-      .pooled_ready       (pooled_ready[k]),
+      .beat_valid         (beat_valid[k]),
+      .beat_status        (beat_status[k]),
+      .beat_last          (beat_last[k]),
+      .beat_tag           (beat_tag[k*TAG_BITS +: TAG_BITS]),
+      .beat_data          (beat_data[k*POOLED_BITS +: POOLED_BITS]),
+      .beat_taken         (beat_taken[k]),
+      .sum_done           (sum_done[k]),
       .slice_lookup_valid (slice_lookup_valid[k]),
       .slice_lookup_kind  (slice_lookup_kind[k*2 +: 2]),
       .slice_lookup_row   (slice_lookup_row[k*ROW_ID_BITS +: ROW_ID_BITS]),
@@ -177,6 +187,24 @@ module scaup_emb
       .status_valid       (status_valid[k]),
       .status_addr        (status_addr),
       .status_data        (status_data)
+    );
+
+    emb_pooled_port u_pooled_port (
+      .clk          (clk),
+      .rst_next_n   (func_rst_next_n),
+      .beat_valid   (beat_valid[k]),
+      .beat_status  (beat_status[k]),
+      .beat_last    (beat_last[k]),
+      .beat_tag     (beat_tag[k*TAG_BITS +: TAG_BITS]),
+      .beat_data    (beat_data[k*POOLED_BITS +: POOLED_BITS]),
+      .beat_taken   (beat_taken[k]),
+      .sum_done     (sum_done[k]),
+      .pooled_valid (pooled_valid[k]),
+      .pooled_kind  (pooled_kind[k*2 +: 2]),
+      .pooled_last  (pooled_last[k]),
+      .pooled_tag   (pooled_tag[k*16 +: 16]),
+      .pooled_data  (pooled_data[k*64 +: 64]),
+      .pooled_ready (pooled_ready[k])
     );
   end
 
