@@ -77,7 +77,7 @@ and a miss ratio below 1/4.
      - No change. The port is fixed by the requirements. The limit is stated
        in the specification, and the sustained workload runs a warm cache with
        at most 10% misses.
-     - ``test=workload`` prints ``miss_ratio`` 0.0360. Covered.
+     - ``test=workload`` prints ``miss_ratio`` 0.0364. Covered.
    * - R5
      - A sum takes 16 beats of 64 bits on its pooled lane, so a sample of
        fewer than 4 lookups cannot be pooled at one lookup in 4 cycles.

@@ -881,7 +881,7 @@ and runs on Verilator (``make bench``). Every run must end in ``BENCH PASS``.
      - figures
    * - ``workload``
      - sustained workload, 8,000 cycles measured after warm-up
-     - ``slice_cycles_per_lookup`` 8.155 (worst slice), ``pool_lanes`` 4, ``miss_ratio`` 0.0360, so ``pool_rate_ratio`` 1.019
+     - ``slice_cycles_per_lookup`` 8.097 (worst slice), ``pool_lanes`` 4, ``miss_ratio`` 0.0364, so ``pool_rate_ratio`` 1.012
    * - ``latency``
      - isolated misses on every lane, twice
      - ``request_latency_cycles`` 8

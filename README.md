@@ -21,7 +21,7 @@ completes (runs/011), but the top misses setup at its west port inputs by about 
 overflows where the west lanes leave the west edge channel (runs/012), so the top is not routed. Nothing is signed
 off. Figures come from these commits: the slice's placement `07f5fb2` (run 005), its clock tree and
 global route `72b1ad9` (run 009), its detailed route, final database and sign-off `ae91755` (run 010); the top's
-placement `d8b0bd3` (run 007), its clock tree and global route `f2e2a8e` (runs 011, 012); the bench `f5e38ea`.
+placement `d8b0bd3` (run 007), its clock tree and global route `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,7 +31,7 @@ placement `d8b0bd3` (run 007), its clock tree and global route `f2e2a8e` (runs 0
 | hold, top | SS and FF | after the clock tree: +7.8 ps SS, +0.9 ps FF (estimated wires) | runs/011 |
 | top routing, west column (R11) | the crossing fits M2, M4 and M6 | 1,215 nets cross, 402 in the channels and 813 over the slices; total overflow 1,003,041: **open** | runs/012 |
 | skew through the hierarchy | at most 100 ps | on the routed slice and the top's clock-tree stand-in (estimated wires): 273.6 ps at SS, 201.2 ps at FF over 134,411 registers: **open** (`make clock-skew`) | runs/013 |
-| pool rate, `pool_rate_ratio` | at most 1.10 | 1.019 (8.155 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
+| pool rate, `pool_rate_ratio` | at most 1.10 | 1.012 (8.097 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
 | slice size | about 25,000 cells | 77,830 cells, 11,988 um2 of cells: far over the plan | runs/010 |
