@@ -159,7 +159,11 @@ and a miss ratio below 1/4.
        slices, because the lane logic in the west edge channel (4,360
        registers) fills M2 and M3 where they leave it. Total overflow about
        one million. The M6 band alone does not cure it; the lane logic has
-       to shrink or move. The change was reviewed (rows L1 to L4).
+       to shrink or move. The change was reviewed (rows L1 to L4). Run
+       record 014, with the lanes split and their pins facing the channels:
+       the crossing takes 268 to 805 of 2,180 tracks, but the overflow
+       (642,090 and 805,177 in two placements) moves to wherever the lanes'
+       logic stands, beside the slices or in the strip. Still failing.
    * - R12
      - The slice's standard-cell estimate of 3,300 um2 was below the area of
        its own storage, about 8,800 flops, so the outline was too small.
@@ -293,10 +297,13 @@ and a miss ratio below 1/4.
        on a west clock branch of their own. The lookup pins are registered
        unconditionally in the strip behind a three-entry skid, bypassed when
        empty, so the isolated miss stays at 8 cycles.
-     - Partly. The lookup pins' input registers and the three entries
-       are in the RTL, and the bench's latency run still measures 8 cycles.
-       The split of the pooled side into an edge part and a strip part, and
-       the placement that moves the lanes, are planned.
+     - Partly. Both sides are in the RTL: the lookup input registers and
+       three entries, and the pooled port (a three-beat queue beside the
+       pins, fed from the strip on credits). The bench's latency run still
+       measures 8 cycles. In run record 014 every west port path meets its
+       budget at placement, but after the clock tree ``pooled_ready`` misses
+       by 47 ps behind two hold buffers, and the top's global route still
+       overflows.
    * - L2
      - Bands of equal height give lanes 3 and 4 half the row area (744 um2,
        split by the keep-out) and 76 to 90% of cells with the island logic
@@ -304,7 +311,10 @@ and a miss ratio below 1/4.
      - serious
      - Cut the bands by equal row area (about 1,277 um2 each) and move the
        island logic that stands in the strip east of x = 306 um.
-     - Planned, with L1.
+     - Partly. The bands are cut by equal row area (run record 014). Held
+       east of the strip, the request arbiter's registers left its gates
+       spread over the island (-285 ps), so the island's registers stay
+       free in the island and the arbiter alone is kept to a 40 um square.
    * - L3
      - The two inner channels give 1,090 usable tracks on M2, M4 and M6, not
        2,180 (that is all four horizontal channels), so at least 125 of the
@@ -312,11 +322,15 @@ and a miss ratio below 1/4.
      - minor
      - Route only nets without a port budget (configuration, test) through
        the edge channels. The plan's track count is corrected.
-     - Planned, with L1.
+     - Changed. The pins stand in four groups, each facing one channel, so
+       lanes 0, 1, 6 and 7 use the edge channels. They met their budgets at
+       placement in run record 014; the crossing takes 268 to 805 of the
+       2,180 tracks there.
    * - L4
      - Moved with the lanes, the pooled outputs miss their budget too: lane
        3's ``pooled_valid`` is about -133 ps from an x1 register driving
        221 um without a repeater.
      - minor
      - Follows from L1: the pooled port register stays beside its pins.
-     - Planned, with L1.
+     - The west outputs meet their budget after the clock tree in run
+       record 014. Covered at that stage; not routed.

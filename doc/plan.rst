@@ -609,7 +609,7 @@ Pins
      - pins
      - layers
    * - west
-     - lookup lanes (425), pooled lanes (681), each lane's pins in its eighth of the edge
+     - lookup lanes (425), pooled lanes (681), in four groups of two lanes, each group facing one of the four horizontal channels across the west column
      - 1,106
      - M4
    * - east
@@ -652,6 +652,14 @@ horizontal channels.
 * The crossing uses about 67% of the usable tracks. The four channels are
   kept free of cells so that their M2 tracks stay usable. Repeaters for the
   long lanes go in the vertical channels and the island.
+* The lanes' pins stand in four groups of two lanes (276 pins), each facing
+  one channel: lanes 0 and 1 the south edge channel, 2 and 3 the southern
+  inner channel, 4 and 5 the northern one, 6 and 7 the north edge channel.
+  A lane's wires then run straight into its channel, about 280 wires against
+  520 usable tracks, and the west edge channel needs vertical tracks only
+  within a group's 27 um. The lanes of the edge channels reach the island
+  through the vertical channels beside the island's west corners, about
+  150 um further.
 * The crossing is judged at global route of the top. If it overflows, the
   slice keeps a band of M6 free of its own wires and power for the top to
   cross.

@@ -26,8 +26,9 @@ set_wire_rc -clock -layer M5
 # one buffer at each island corner clocks the two slices whose port corners
 # meet there, and register branches clock the island (16 of them, in a
 # 4 x 4 grid, since the tree builder balances small groups better), the
-# channel registers by 40 um tiles, the west lanes and the east edge
-# channel. The tree builder grows only the register branches.
+# channel registers by 40 um tiles, the pooled ports in four groups at the
+# west edge and the east edge channel. The tree builder grows only the
+# register branches.
 set clock_buffer BUFx16f_ASAP7_75t_$kit_tag
 set island [island_rect]
 lassign $island island_left island_bottom island_right island_top
@@ -59,7 +60,8 @@ foreach iterm [$root_net getITerms] {
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     dict lappend sinks gate $iterm
   } elseif {$x < $west_edge} {
-    dict lappend sinks west $iterm
+    set quarter [expr {min(3, 4 * $y / [[$block getDieArea] yMax])}]
+    dict lappend sinks west_$quarter $iterm
   } elseif {$x > $east_edge} {
     dict lappend sinks east $iterm
   } elseif {$x < $island_left || $x > $island_right || $y < $island_bottom || $y > $island_top} {
@@ -141,8 +143,26 @@ dict for {branch members} $sinks {
 }
 set gate_box [[lindex [dict get $sinks gate] 0] getBBox]
 dict set branch_nets gate [clock_buffer clk_gate $clock_buffer [$gate_box xMin] [$gate_box yMin] $centre_net]
-set west_feed [clock_buffer clk_west_feed $clock_buffer [expr {$island_left + $inset}] [expr {$island_bottom + $inset}] $centre_net]
-dict set branch_nets west [clock_buffer clk_west $clock_buffer [expr {$west_edge / 2}] [expr {$island_bottom + $inset}] $west_feed]
+# The pooled ports sit in four groups along the west edge, one at the
+# mouth of each horizontal channel. Each group has its own feed from the
+# island's west edge at the group's height and a branch at the centre of its
+# sinks. One branch for all four spread its tree over the die's height and
+# arrived 190 ps after the slices' registers.
+set west_feeds {}
+dict for {branch members} $sinks {
+  if {![string match west_* $branch]} {
+    continue
+  }
+  set sum_y 0
+  foreach iterm $members {
+    incr sum_y [lindex [[$iterm getInst] getLocation] 1]
+  }
+  set group_y [expr {$sum_y / [llength $members]}]
+  set feed_y [expr {min(max($group_y, $island_bottom + $inset), $island_top - $inset)}]
+  set feed [clock_buffer clk_${branch}_feed $clock_buffer [expr {$island_left + $inset}] $feed_y $centre_net]
+  lappend west_feeds $feed
+  dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer [expr {$west_edge / 2}] $group_y $feed]
+}
 set east_feed [clock_buffer clk_east_feed $clock_buffer [expr {$island_right - $inset}] [expr {$island_bottom + $inset}] $centre_net]
 dict set branch_nets east [clock_buffer clk_east $clock_buffer [expr {($east_edge + [[$block getDieArea] xMax]) / 2}] [expr {$island_bottom + $inset}] $east_feed]
 
@@ -158,14 +178,14 @@ dict for {branch members} $sinks {
 # blocked channels and macros, where no repeater can stand. Double width
 # halves their resistance.
 create_ndr -name CLOCK_WIDE -spacing {M4:M7 *2} -width {M4:M7 *2}
-foreach net [list $pin_net $south_net $centre_net $west_feed $east_feed] {
+foreach net [list $pin_net $south_net $centre_net $east_feed {*}$west_feeds] {
   assign_ndr -ndr CLOCK_WIDE -net [$net getName]
 }
 
 # REGISTER BRANCHES
 # The BIST controller's gated clock and the TAP clock get trees of their own.
-set tree_nets [list clk_west clk_east tck]
-foreach branch [concat [dict keys $sinks island_*] [dict keys $sinks channel_*]] {
+set tree_nets [list clk_east tck]
+foreach branch [concat [dict keys $sinks island_*] [dict keys $sinks channel_*] [dict keys $sinks west_*]] {
   lappend tree_nets clk_$branch
 }
 foreach net [$block getNets] {
@@ -244,17 +264,18 @@ for {set round 0} {$round < 2} {incr round} {
   dict for {branch pins} $measured {
     dict set means $branch [mean_arrival $pins]
   }
-  set corner_sum 0.0
-  set corner_count 0
+  # The corners are first brought to the latest of them. With the west
+  # lanes' strip beside them, the two west corners arrived 70 ps after the
+  # east ones, and the slices' registers took that as skew.
+  set corner_latest 0.0
   dict for {branch mean} $means {
     if {[string match corner_* $branch]} {
-      set corner_sum [expr {$corner_sum + $mean}]
-      incr corner_count
+      set corner_latest [expr {max($corner_latest, $mean)}]
     }
   }
-  set target [expr {$corner_sum / $corner_count + $insertion}]
+  set target [expr {$corner_latest + $insertion}]
   puts [format "balance round %d: slice registers at %.1f ps (pins %.1f + insertion %.1f)" $round $target \
-    [expr {$corner_sum / $corner_count}] $insertion]
+    $corner_latest $insertion]
   set early 0.0
   dict for {branch mean} $means {
     if {![string match corner_* $branch]} {
@@ -266,7 +287,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   dict for {branch mean} $means {
     if {[string match corner_* $branch]} {
-      set wanted [expr {-$early}]
+      set wanted [expr {$corner_latest - $mean - $early}]
     } else {
       set wanted [expr {$target - $mean - $early}]
     }

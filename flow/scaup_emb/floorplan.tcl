@@ -360,22 +360,37 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
   lappend lane_groups $lane_names
 }
-set lane_span [expr {$die_height / 8}]
-set pitch [expr {int(0.048 * $dbu)}]
-for {set lane 0} {$lane < 8} {incr lane} {
-  set names [lindex $lane_groups $lane]
-  set step [expr {($lane_span / ([llength $names] + 1) / $pitch) * $pitch}]
-  place_edge_pins $names west [on_track [expr {$lane * $lane_span + $step}]] $step
-}
-
+# Each pair of lanes faces one of the four horizontal channels across the
+# west column, so that its wires run straight into the channel and need no
+# vertical track in the west edge channel beyond the pin group's own height.
+# Lanes 0 and 1 face the south edge channel, 2 and 3 the southern inner
+# channel, 4 and 5 the northern one, 6 and 7 the north edge channel. Pins
+# stand every second M4 track, centred on the channel and kept inside the
+# core's height. The lanes' shared link pins join the southern inner group.
 set west_shared {}
 foreach bterm [concat [port_bits lookup_*] [port_bits pooled_*]] {
-  if {[lsearch -exact $placed_pins [$bterm getName]] < 0} {
+  if {[lsearch -exact [concat {*}$lane_groups] [$bterm getName]] < 0} {
     lappend west_shared [$bterm getName]
   }
 }
-set middle_step [expr {4 * $pitch}]
-place_edge_pins [lsort $west_shared] west [on_track [expr {$die_height / 2 - [llength $west_shared] * $middle_step / 2}]] $middle_step
+
+set pitch [expr {int(0.048 * $dbu)}]
+set pin_step [expr {2 * $pitch}]
+set channel_centres [list \
+  [expr {$south_edge_channel / 2}] \
+  [expr {($row0_top + $row1_bottom) / 2}] \
+  [expr {($row1_top + $row2_bottom) / 2}] \
+  [expr {($ring_top + $die_height) / 2}]]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set names [concat [lindex $lane_groups [expr {2 * $pair}]] [lindex $lane_groups [expr {2 * $pair + 1}]]]
+  if {$pair == 1} {
+    lappend names {*}[lsort $west_shared]
+  }
+  set span [expr {[llength $names] * $pin_step}]
+  set first [expr {[lindex $channel_centres $pair] - $span / 2}]
+  set first [expr {min(max($first, 2 * $row_height), $die_height - 2 * $row_height - $span)}]
+  place_edge_pins $names west [on_track $first] $pin_step
+}
 
 # East edge
 proc ordered_names {pattern} {

@@ -18,19 +18,14 @@ set areas [row_areas]
 puts "[llength $areas] row areas"
 
 # PORT REGISTERS
-# The registers of each west lane sit in the west edge channel beside the
-# lane's pins, the returned-row and shard-credit registers in the east edge
-# channel beside theirs, because the pin budgets leave no time to cross a
-# slice column. They stand a free register width apart for the muxes in
-# front of them, and are held while the rest is placed around them.
-set slice_boxes [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  $inst getBBox
-}]
-set west_channel_right [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
-set east_channel_left [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
+# The pooled port queue of each west lane sits in the west edge channel
+# beside the lane's pins, and the returned-row and shard-credit registers in
+# the east edge channel beside theirs, because the pin budgets leave no time
+# to cross a slice column. They stand a free register width apart for the
+# muxes in front of them, and are held while the rest is placed around them.
+set slice_boxes [slice_boxes]
+set west_channel_right [west_channel_edge]
+set east_channel_left [east_channel_edge]
 
 proc pin_heights {pattern} {
   set heights {}
@@ -43,12 +38,43 @@ proc pin_heights {pattern} {
   return $heights
 }
 
+# Pin heights of one lane's buses: each bus is eight lanes wide.
+proc lane_pin_heights {prefix lane} {
+  set buses {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match $prefix* $name] && [regexp {^(.*)\[([0-9]+)\]$} $name -> bus index]} {
+      dict lappend buses $bus [list $index $bterm]
+    }
+  }
+  set heights {}
+  dict for {bus bits} $buses {
+    set width [expr {[llength $bits] / 8}]
+    foreach bit $bits {
+      lassign $bit index bterm
+      if {$width > 0 && $index / $width == $lane} {
+        set box [$bterm getBBox]
+        lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  return $heights
+}
+
+# Two lanes share each pin group. Their queues take the lower and the upper
+# half of a band 48 um tall around the group, moved inside the core at the
+# die's corners.
 set bands {}
-set lane_span [expr {[$die dy] / 8}]
-for {set lane 0} {$lane < 8} {incr lane} {
-  lappend bands [list "g_lane\[$lane\].u_west_port" \
-    [list [$core xMin] [expr {max($lane * $lane_span, [$core yMin])}] \
-      $west_channel_right [expr {min(($lane + 1) * $lane_span, [$core yMax])}]]]
+set pair_height [expr {48 * $dbu}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set heights [concat [lane_pin_heights lookup_ [expr {2 * $pair}]] [lane_pin_heights pooled_ [expr {2 * $pair + 1}]]]
+  set centre [expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}]
+  set bottom [expr {min(max($centre - $pair_height / 2, [$core yMin]), [$core yMax] - $pair_height)}]
+  foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] half {0 1} {
+    set low [expr {$bottom + $half * $pair_height / 2}]
+    lappend bands [list "g_lane\[$lane\].u_pooled_port" \
+      [list [$core xMin] $low $west_channel_right [expr {$low + $pair_height / 2}]]]
+  }
 }
 set east_margin [expr {10 * $dbu}]
 foreach {prefixes pattern} {{u_row_distributor.port_} row_* {u_request_arbiter/credit_q} request_credit*} {
@@ -174,12 +200,14 @@ dict for {rect entries} $members {
 stage_done port_registers
 
 # AREAS OF THE LANES AND THE ISLAND
-# The gates of each west lane stay in the lane's band with its registers, so
-# that the paths from pooled_ready and the lookup pins into the port
-# registers never leave the west channel. Every other register of the top
-# but the east port registers stays in the island, between the slices'
-# port corners, so that no register is drawn out toward one lane or one
-# slice and leaves the others a crossing there and back.
+# The rest of each west lane stays in a band of a strip along the island's
+# west edge, where the lane's wires come out of the horizontal channels.
+# The bands hold equal row area, since the keep-out takes half the row
+# length from the middle two. Every other register of the top but the port
+# registers stays in the island, between the slices' port corners, so that
+# no register is drawn out toward one lane or one slice and leaves the
+# others a crossing there and back. Held east of the strip, the arbiter's
+# registers left its gates spread over the island, 390 ps over the cycle.
 # The placer's fence regions are not reliable in this version (GPL-0304 with
 # a region per lane), so the cells are placed freely and then each one left
 # outside its area is moved to the nearest point inside it, ahead of
@@ -199,17 +227,66 @@ proc pull_into {rect insts} {
   return $moved
 }
 
-# The island with its vertical channels: between the slice columns and rows
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set island_rect [list \
-  [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box xMax] < $centre_x ? [$box xMax] : [continue]}}]] \
-  [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box yMax] < $centre_y ? [$box yMax] : [continue]}}]] \
-  [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box xMin] > $centre_x ? [$box xMin] : [continue]}}]] \
-  [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box yMin] > $centre_y ? [$box yMin] : [continue]}}]]]
+lassign [island_rect] island_left island_bottom island_right island_top
+set strip_width [expr {80 * $dbu}]
+set strip_right [expr {$island_left + $strip_width}]
+
+# Row length in the strip, by row
+set strip_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set overlap [expr {min([$box xMax], $strip_right) - max([$box xMin], $island_left)}]
+  if {$overlap > 0 && [$box yMin] >= $island_bottom && [$box yMax] <= $island_top} {
+    dict incr strip_rows [$box yMin] $overlap
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strip_total [expr [join [concat 0 [dict values $strip_rows]] +]]
+set lane 0
+set sum 0
+set band_bottom [tcl::mathfunc::min {*}[dict keys $strip_rows]]
+foreach y [lsort -integer [dict keys $strip_rows]] {
+  incr sum [dict get $strip_rows $y]
+  set row_top [expr {$y + $row_height}]
+  if {$lane < 7 && $sum >= ($lane + 1) * $strip_total / 8} {
+    lappend bands [list "g_lane\[$lane\].u_west_port" [list $island_left $band_bottom $strip_right $row_top]]
+    puts "lane $lane strip band [um $band_bottom] to [um $row_top] um"
+    set band_bottom $row_top
+    incr lane
+  }
+}
+lappend bands [list "g_lane\[7\].u_west_port" [list $island_left $band_bottom $strip_right $row_top]]
+puts "lane 7 strip band [um $band_bottom] to [um $row_top] um"
+set island_rect [list $island_left $island_bottom $island_right $island_top]
+
+# The request arbiter picks one of eight offers from the island's four
+# corners and registers it for the east pins. Left to the placer, its pick
+# logic went to the north-east corner and its data muxes to the slices'
+# corners, and one path crossed the island three times (-319 ps). Its cells
+# are kept to a 40 um square three quarters of the way east at mid height.
+set arbiter_x [expr {$island_left + 3 * ($island_right - $island_left) / 4}]
+set arbiter_y [expr {($island_bottom + $island_top) / 2}]
+set arbiter_half [expr {20 * $dbu}]
+lappend bands [list "u_request_arbiter" [list [expr {$arbiter_x - $arbiter_half}] [expr {$arbiter_y - $arbiter_half}] \
+  [expr {$arbiter_x + $arbiter_half}] [expr {$arbiter_y + $arbiter_half}]]]
+
 # Cells kept to an area: each lane's cells to its band, and the island's
 # registers to the island. Taken by name each time, since the scan swap
 # replaces the registers.
+proc feeds_port_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getInst] getPlacementStatus] eq "FIRM" && [[[$load getInst] getMaster] isSequential]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc area_members {bands island_rect} {
   set members {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -218,9 +295,13 @@ proc area_members {bands island_rect} {
       continue
     }
     set name [string map {\\ ""} [$inst getName]]
-    if {[string match g_lane* $name]} {
-      # The lane's own gates only: repair buffers in the lane drive out of it.
+    if {[string match g_lane* $name] || [string match u_request_arbiter* $name]} {
+      # The unit's own gates only: repair buffers in it drive out of it, and
+      # a gate in front of a port register stays beside that register.
       if {![regexp {/_[0-9]+_$} $name] && ![$master isSequential]} {
+        continue
+      }
+      if {![$master isSequential] && [feeds_port_register $inst]} {
         continue
       }
       foreach band $bands {
@@ -250,6 +331,7 @@ proc pull_members {bands island_rect} {
 # times longer.
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -bin_grid_count 512
 pull_members $bands $island_rect
+
 stage_done global_placement
 
 write_db $build/global_place.odb
