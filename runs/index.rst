@@ -176,3 +176,27 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - -
      - `013 <013_west_lanes_moved.rst>`_
+   * - 014
+     - see record
+     - ``scaup_emb``
+     - global route, stopped (and a placement experiment)
+     - -164
+     - -37,007
+     - -10.0 (FF)
+     - 642,090
+     - -
+     - -
+     - -
+     - `014 <014_west_lanes_split.rst>`_
+   * - 015
+     - see record
+     - ``emb_slice``
+     - GDS, sign-off run
+     - +20.3
+     - 0
+     - +5.9
+     - 0
+     - see record
+     - 77,827
+     - 11,987
+     - `015 <015_slice_ir.rst>`_

@@ -6,60 +6,67 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![placed top](runs/img/007_top_placed.png)
+![placed top](runs/img/014_top_placed.png)
 
-The picture is a placement-density map of the placed top from run 007: eight slices in a ring around the island,
-the keep-out at the island's west side, the lanes' port logic in the west edge channel and repeaters in the
-vertical channels.
+The picture is a placement-density map of the placed top from run 014: eight slices in a ring around the island,
+the keep-out at the island's west side, the west lanes in a strip along the island's west edge with their pooled
+ports beside the four pin groups on the west edge, and repeaters in the vertical channels.
 
 ## Status
 
-The slice is routed, extracted and through GDS, and `signoff run` on it passes every check but the static IR drop,
-which misses the slice's share by a few hundredths of a percent, and the gate-level runs, whose bench faults are
-fixed but whose whole run is not repeated (runs/010). The top's clock tree now
-completes (runs/011), but the top misses setup at its west port inputs by about 420 ps, and its global route
-overflows where the west lanes leave the west edge channel (runs/012), so the top is not routed. Nothing is signed
-off. Figures come from these commits: the slice's placement `07f5fb2` (run 005), its clock tree and
-global route `72b1ad9` (run 009), its detailed route, final database and sign-off `ae91755` (run 010); the top's
-placement `d8b0bd3` (run 007), its clock tree and global route `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
+The slice is routed, extracted and through GDS with a denser M5 strap pitch, and its static IR drop now meets the
+slice's share (runs/015). The west lanes of the top are split in the RTL into a pooled port beside the pins and a
+part in a strip along the island's west edge, and the top's pins face the four horizontal channels (runs/014).
+The top is placed and its clock tree built, but setup misses by about 140 to 165 ps at SS after the tree, and its
+global route still overflows, now beside and over the west slices instead of in the west edge channel, so the top
+is not routed. Nothing is signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005),
+its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010),
+its power grid and second route (run 015) and the top's placement, clock tree and global route (run 014) from the
+commit that adds those records; the top's placement before the lanes' change `d8b0bd3` (run 007), its clock tree
+and global route `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 1.176 ns, every mode | routed and extracted: func WNS +27.5 ps, TNS 0 (sign-off timing passes in every mode and corner) | runs/010 |
-| hold, slice | 8 ps uncertainty, SS and FF | +8.7 ps SS, +4.0 ps FF (sign-off) | runs/010 |
-| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -426 ps, TNS -99,925 ps, on the west lanes' inputs: **open** | runs/011 |
-| hold, top | SS and FF | after the clock tree: +7.8 ps SS, +0.9 ps FF (estimated wires) | runs/011 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | 1,215 nets cross, 402 in the channels and 813 over the slices; total overflow 1,003,041: **open** | runs/012 |
+| core clock at SS, slice | 1.176 ns, every mode | routed and extracted: func WNS +20.3 ps, TNS 0 (sign-off timing passes in every mode and corner) | runs/015 |
+| hold, slice | 8 ps uncertainty, SS and FF | +5.9 ps SS, +6.1 ps FF (flow, extracted; sign-off slack passes) | runs/015 |
+| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -164 ps, TNS -37,007 ps (-141 ps with the corners balanced), on the request arbiter and `pooled_ready`: **open** | runs/014 |
+| hold, top | SS and FF | after the clock tree: +9.8 ps SS, -10.0 ps FF (estimated wires): **open** | runs/014 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing takes 268 to 805 of 2,180 tracks, but global route overflows where the lanes' logic stands (642,090 after one iteration): **open** | runs/014 |
 | skew through the hierarchy | at most 100 ps | on the routed slice and the top's clock-tree stand-in (estimated wires): 273.6 ps at SS, 201.2 ps at FF over 134,411 registers: **open** (`make clock-skew`) | runs/013 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.012 (8.097 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
-| slice size | about 25,000 cells | 77,830 cells, 11,988 um2 of cells: far over the plan | runs/010 |
-| top size | about 15,000 cells of its own | 45,690 cells after synthesis: far over the plan | runs/007 |
+| slice size | about 25,000 cells | 77,827 cells, 11,987 um2 of cells: far over the plan | runs/015 |
+| top size | about 15,000 cells of its own | 58,281 cells after synthesis with the lanes split: far over the plan | runs/014 |
 | slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
-| SLVT share | at most 32% | slice 18.2% routed, top none | runs/010 |
-| scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 1,872 to 1,873 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices | runs/005, 007 |
+| SLVT share | at most 32% | slice 18.3% routed, top none | runs/015 |
+| scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 2,418 to 2,419 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices | runs/005, 014 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.9% lines, 99.7% branches; slice 99.8%, 99.8% | `signoff --only coverage` |
 | no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist in every slice (top from RTL); the top's final netlist does not exist yet | `make fourstate` |
-| IR drop | 0.4% slice, 2.0% top | slice 0.406% VDD, 0.466% VSS: **open**; top not run | runs/010 |
+| IR drop | 0.4% slice, 2.0% top | slice 0.388% VDD, 0.185% VSS (sign-off `ir`); top not run | runs/015 |
 | scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists | `make scan-shift-slice`, runs/010 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: a whole run passed every check but `ir`, `gatesim`, `structure` and `record`; `structure` now passes with the unread inputs listed, the two bench faults behind `gatesim` are fixed (15 runs on the synthesized netlist passed again before that run was stopped for memory, the rest not repeated), and a run of every other check with `--record` gives 23 passed, `ir` open (runs/signoff.csv); top: lock, design, bench, coverage, mutants, size and the early checks pass, nothing else run | runs/010 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
-the Murphi models and the hub model (`make model`), the slice to GDS with its views, the top's clock tree, the
-floorplan and scan target check on both placed levels, the four-state reset simulation on the RTL and with the
-final slice netlist.
+the Murphi models and the hub model (`make model`), the slice to GDS with its views and its static IR drop, the
+west lanes' split in the RTL, the floorplan and scan target check on both placed levels, the four-state reset
+simulation on the RTL and with the final slice netlist.
 
 Open:
 
-- The top's timing after its clock tree (runs/011). The tree sits at about 825 ps at SS, set by the west branch,
-  and the port budgets count from the mean clock arrival, so 5% OCV costs each port path about 80 ps on each side.
-  Hold at FF then needs up to 130 ps on every west input, because the west branch also arrives 70 ps after the
-  island at FF. The hold buffers on the `pooled_ready` inputs and the port register's own logic (a chain of four
-  fanout buffers and three mux gates of x1 drive) leave those paths 420 ps short.
-- The slice's static IR drop: 0.406% on VDD and 0.466% on VSS against its 0.4% share. The M2 rails reach the M5
-  straps every 5.4 um; a denser strap pitch needs the slice placed and routed again.
+- The top's timing after its clock tree (runs/014): -164 ps at SS (-141 ps once the balance stage brings the four
+  slice corners together, which is now in the flow) and -10 ps of hold at FF. The worst paths run from a slice's
+  request offer through the request arbiter's pick to the east port register, which uses all of the 60% of the
+  period that the slice leaves outside, and from `pooled_ready` into the pooled port, which hold repair loads with
+  two delay cells for the fast corner.
+- The top's global route (runs/012, runs/014). With the pins facing the channels the crossing of the west column
+  fits (268 to 805 of 2,180 tracks), but the overflow moves to wherever the lanes' logic stands: 642,090 when the
+  pooled ports sit beside their pins and the lanes' repair buffers beside the slices, 805,177 with every part of the
+  lanes in the strip. The router also loops on taking off double-width rules (GRT-0273). A trial that kept rows in
+  the west edge channel only around the four pin groups stopped in its first legalization after 35 minutes and gave
+  no figure. Next: the lanes spread over the island's west half, and the plan's fallback of an M6 band left free in
+  the slices.
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
   19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
   `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
@@ -68,24 +75,14 @@ Open:
   result is the same for every instruction length, the hash mutant XORs every hash with one constant so rows still
   share buckets and tags exactly as before, and no fill and read sequence that the slice's ports allow uses the third
   write buffer entry of bank 0. These are reasoned, not proved by the tool, whose equivalence step ran out of memory
-  at the top.
-- Both levels are two to three times the planned cell counts: about 670,000 cells for the unit against about
+  at the top. The top's mutants were not run again on the split lanes here; CI runs them.
+- Both levels are two to three times the planned cell counts: about 680,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
-  (runs/002, 005). The size check of `signoff` passes at both levels.
-- The top's global route (runs/012). The west edge channel holds all eight lanes' port logic (4,360 registers, their
-  gates and about 2,000 hold buffers) in 12 um, whose own wiring fills M2 and M3, so 813 of the 1,215 nets that
-  cross the west column are routed over the slices, where no horizontal track is free. The plan's fallback (an M6
-  band left free in the slices) covers only that crossing; the lane logic must also shrink or leave the edge channel,
-  which is an architecture change for the design review.
-- The west lanes' new place (runs/013, design review L1 to L4): all of each lane in a strip along the island's west
-  edge shortens the tree by about 200 ps and cuts the setup miss from -426 to -253 ps, but `pooled_ready` cannot
-  cross the west column and fan out in one cycle. The lane must be split in the RTL into an edge part (the pooled port
-  register and its spare) and a strip part joined only through registers, with plain input registers for the lookup
-  pins. The lookup side is in the RTL (commit `f5e38ea`: input registers and three entries, latency still 8 cycles);
-  the pooled side's split and the placement are next. Runs 011 to 013 used the RTL before it.
+  (runs/002, 005), and the lanes' split adds 733 flops a lane. The size check of `signoff` passes at both levels.
+- Clock skew through the hierarchy (runs/013): 273.6 ps at SS on a tree that is not final; not measured again.
 - Not finished yet: the top's detailed route, its GDS and sign-off, and the project's own checks on the final top:
   flat timing, clock skew through the hierarchy, the unit's scan shift and the BIST run on final netlists. The RTL
-  is not frozen, because the west lanes and their port paths still need the change above.
+  is not frozen, because the top's timing may still call for changes in the request arbiter and the west lanes.
 - `make signoff` rebuilds both levels to GDS and then runs the command and the project's own checks; it has not
   been run end to end.
 
