@@ -12,7 +12,10 @@ L4 come from a review of a proposed change to the floorplan after run record
 strip along the island's west edge, with only pin buffers left in the
 channel. The reviewer had the requirements, the plan and the proposal, and
 measured the cases below on the clock-tree database of run record 011 with
-the lanes' cells moved in memory.
+the lanes' cells moved in memory. Rows P1 and P2 come from a review of the
+floorplan of run record 014 (pins in four groups facing the horizontal
+channels, pooled ports beside them, lanes in the strip), by a reviewer with
+the requirements, the plan and that run's scripts and record.
 
 The last column names the bench run, model or flow record that covers each
 case. The bench runs are selected with ``test=NAME`` and all twelve pass
@@ -334,3 +337,37 @@ and a miss ratio below 1/4.
      - Follows from L1: the pooled port register stays beside its pins.
      - The west outputs meet their budget after the clock tree in run
        record 014. Covered at that stage; not routed.
+   * - P1
+     - Each slice has 428 signal pins on the east edge of its R0 outline
+       and 335 on its north edge, all within 50 um of the port corner. The
+       ring puts two slices' pin edges face to face in the 11.88 um gaps at
+       the island's corners: at the south-east corner the S and SE slices
+       send 856 wires north through a gap with 763 vertical tracks on M3, M5
+       and M7, or 572 after the 0.25 adjustment, with no west lane there.
+       At the north-west corner lanes 6 and 7 add about 276 more. Both
+       overflow maps of run record 014 show a cluster at about (440, 140)
+       um. Within 12 um channels a slice can bring out about 560 pins this
+       way, against 763.
+     - serious
+     - The slice leaves the top a routing band on M5 and M6 along its two
+       port edges near the corner, with none of its own wires or straps
+       there, or moves pins to the edge that faces the island across a
+       horizontal channel. Lanes 0, 1, 6 and 7 stay out of the west gaps.
+     - Open. To be covered by a count of the nets through each corner gap
+       against its tracks at placement, and by the top's global-route
+       overflow reported by region.
+   * - P2
+     - The clock tree's balance stage reads only the slow corner. The east
+       edge branch sat about 50 ps above the registers' mean at SS and about
+       150 ps late at FF in one tree (an estimate from one register), since
+       its wire share does not scale with the corner. The pooled ports'
+       feeds cross the west column on about 380 um of unrepeated wire, so
+       ``pooled_ready`` needs hold delay at FF (two delay cells in run record
+       014), which then costs setup at SS (-47 ps).
+     - serious
+     - Balance at both corners: repeaters on the long edge feeds, and part
+       of the island branches' delay as wire. The stage prints each branch's
+       mean at SS and FF and fails on a port-register branch more than 30 ps
+       from the mean.
+     - Open. To be covered by the tree stage's report at both corners and
+       ``signoff run --only clocks`` on the tree database.

@@ -139,12 +139,16 @@ ended after 35 minutes and was stopped. It gave no figure.
 What follows
 ------------
 
-The crossing of the west column fits (at most 805 of 2,180 tracks). What
-overflows is the lanes' own logic, wherever it stands: four times the
-planned size, it cannot sit in the 12 um edge channel (run 012), beside the
-slices (this run) or in an 80 um strip that the slices' ports also use (the
-experiment). The next attempts are to spread the lanes' strip parts over the
-island's whole west half, and the plan's fallback, an M6 band left free in
-the slices, so that the top can cross them.
+The crossing of the west column fits (at most 805 of 2,180 tracks). The
+lanes' own logic overflows wherever it stands: four times the planned size,
+it cannot sit in the 12 um edge channel (run 012), beside the slices (this
+run) or in an 80 um strip that the slices' ports also use (the experiment).
+A review of this floorplan (design review P1) found a second cause in both
+maps, the cluster at about (440, 140) um: the ring puts two slices' port
+edges face to face in each 11.88 um corner gap, 856 wires against 572 usable
+vertical tracks, with or without the lanes. The next attempts are a routing
+band left free in the slices along their port edges, or pins moved to the
+edges that face the island, and then the lanes' strip parts spread over the
+island's west half.
 
 Not run: detailed route, GDS and sign-off of the top.

@@ -21,9 +21,8 @@ The top is placed and its clock tree built, but setup misses by about 140 to 165
 global route still overflows, now beside and over the west slices instead of in the west edge channel, so the top
 is not routed. Nothing is signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005),
 its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010),
-its power grid and second route (run 015) and the top's placement, clock tree and global route (run 014) from the
-commit that adds those records; the top's placement before the lanes' change `d8b0bd3` (run 007), its clock tree
-and global route `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
+its power grid and second route `4eec523` (run 015); the top's placement, clock tree and global route with the
+lanes split `bca80fe` (run 014), before that `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,8 +64,11 @@ Open:
   pooled ports sit beside their pins and the lanes' repair buffers beside the slices, 805,177 with every part of the
   lanes in the strip. The router also loops on taking off double-width rules (GRT-0273). A trial that kept rows in
   the west edge channel only around the four pin groups stopped in its first legalization after 35 minutes and gave
-  no figure. Next: the lanes spread over the island's west half, and the plan's fallback of an M6 band left free in
-  the slices.
+  no figure. A review of this floorplan (design review P1) found a second cause that no lane placement can cure:
+  the ring puts two slices' port edges face to face in each 11.88 um corner gap, 856 wires against 572 usable
+  vertical tracks. Next: a routing band on M5 and M6 along the slices' port edges near the corner (the plan's
+  fallback, moved), or pins moved to the edges that face the island, then the lanes spread over the island's west
+  half. The same review found that the tree is balanced at SS only (P2), which costs `pooled_ready` its hold delay.
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
   19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
   `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
