@@ -47,3 +47,19 @@ detailed routing took longer:
 failed only on the two pending rows, which had nothing left to cover; they are
 removed. The slice's views for the top were written again from this database,
 one corner a session.
+
+A whole ``signoff run signoff/emb_slice.toml --record`` on this slice then
+passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS emb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures (setup +20.3 ps, hold +3.2 ps, 51.08 mW) are in runs/signoff.csv.
+The gate-level runs, which a run for memory had cut short in run 010, all
+passed. The mutant survivors are the two slice survivors already listed in
+the README. ``make scan-shift-slice`` passes on the placed slice (8 chains,
+13,893 shifts) and ``make fourstate`` with the final slice netlist passes.

@@ -1,21 +1,21 @@
 name,figure,value
-emb_slice,bench_cycles,11161
-emb_slice,bench_miss_ratio,0.036
+emb_slice,bench_cycles,11248
+emb_slice,bench_miss_ratio,0.0364
 emb_slice,bench_pool_lanes,4
 emb_slice,bench_request_latency_cycles,8
 emb_slice,bench_single_lookup_cycles_per_sample,16
-emb_slice,bench_slice_cycles_per_lookup,8.155
+emb_slice,bench_slice_cycles_per_lookup,8.097
 emb_slice,bench_window_end_ns,12693.2
 emb_slice,bench_window_start_ns,3285.2
-emb_slice,cell_area_um2,11988
+emb_slice,cell_area_um2,11987.4
 emb_slice,core_area_um2,30446.8
 emb_slice,die_area_um2,31218.5
 emb_slice,excepted_endpoints,0
 emb_slice,exceptions,8
-emb_slice,hold_slack_ns,0.003973
+emb_slice,hold_slack_ns,0.003183
 emb_slice,period_ns,1.176
-emb_slice,power_mw,50.9499
-emb_slice,setup_slack_ns,0.027463
+emb_slice,power_mw,51.0794
+emb_slice,setup_slack_ns,0.020281
 emb_slice,synth_cells,76779
 emb_slice,timed_endpoints,129324
-emb_slice,wire_length_um,553897
+emb_slice,wire_length_um,555117

@@ -14,12 +14,12 @@ ports beside the four pin groups on the west edge, and repeaters in the vertical
 
 ## Status
 
-The slice is routed, extracted and through GDS with a denser M5 strap pitch, and its static IR drop now meets the
-slice's share (runs/015). The west lanes of the top are split in the RTL into a pooled port beside the pins and a
+The slice is routed, extracted and through GDS with a denser M5 strap pitch, its static IR drop now meets the
+slice's share, and a whole `signoff run` on it gives SIGNOFF PASS (runs/015). The west lanes of the top are split in the RTL into a pooled port beside the pins and a
 part in a strip along the island's west edge, and the top's pins face the four horizontal channels (runs/014).
 The top is placed and its clock tree built, but setup misses by about 140 to 165 ps at SS after the tree, and its
 global route still overflows, now beside and over the west slices instead of in the west edge channel, so the top
-is not routed. Nothing is signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005),
+is not routed, and the unit is not signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005),
 its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010),
 its power grid and second route `4eec523` (run 015); the top's placement, clock tree and global route with the
 lanes split `bca80fe` (run 014), before that `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
@@ -27,7 +27,7 @@ lanes split `bca80fe` (run 014), before that `d8b0bd3` (run 007) and `f2e2a8e` (
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns, every mode | routed and extracted: func WNS +20.3 ps, TNS 0 (sign-off timing passes in every mode and corner) | runs/015 |
-| hold, slice | 8 ps uncertainty, SS and FF | +5.9 ps SS, +6.1 ps FF (flow, extracted; sign-off slack passes) | runs/015 |
+| hold, slice | 8 ps uncertainty, SS and FF | +3.2 ps worst (sign-off, every mode and corner) | runs/015 |
 | core clock at SS, top | 1.176 ns | after the clock tree: func WNS -164 ps, TNS -37,007 ps (-141 ps with the corners balanced), on the request arbiter and `pooled_ready`: **open** | runs/014 |
 | hold, top | SS and FF | after the clock tree: +9.8 ps SS, -10.0 ps FF (estimated wires): **open** | runs/014 |
 | top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing takes 268 to 805 of 2,180 tracks, but global route overflows where the lanes' logic stands (642,090 after one iteration): **open** | runs/014 |
@@ -45,7 +45,7 @@ lanes split `bca80fe` (run 014), before that `d8b0bd3` (run 007) and `f2e2a8e` (
 | no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist in every slice (top from RTL); the top's final netlist does not exist yet | `make fourstate` |
 | IR drop | 0.4% slice, 2.0% top | slice 0.388% VDD, 0.185% VSS (sign-off `ir`); top not run | runs/015 |
 | scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists | `make scan-shift-slice`, runs/010 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: a whole run passed every check but `ir`, `gatesim`, `structure` and `record`; `structure` now passes with the unread inputs listed, the two bench faults behind `gatesim` are fixed (15 runs on the synthesized netlist passed again before that run was stopped for memory, the rest not repeated), and a run of every other check with `--record` gives 23 passed, `ir` open (runs/signoff.csv); top: lock, design, bench, coverage, mutants, size and the early checks pass, nothing else run | runs/010 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: **SIGNOFF PASS**, a whole run with `--record` on the routed slice of run 015 (27 checks passed; frozen, antenna, rebuilt, levels, goals, faults and record not applicable; hold +3.2 ps, setup +20.3 ps; runs/signoff.csv); top: lock, design and bench pass on the split lanes, nothing else run on them | runs/015 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
 the Murphi models and the hub model (`make model`), the slice to GDS with its views and its static IR drop, the
