@@ -636,12 +636,16 @@ Routing layers and the west column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Slices route on M1 to M6. The top routes signals on M1 to M7, and M8 and M9
-carry power only. Over a slice only M7 is free, and M7 is vertical, so every
-west-east top wire runs in a channel or in the island.
+carry power only. A slice's own wires use M6 only over its macro corner (the
+south-west 96 x 96 um in R0), where they must cross the fakerams. Elsewhere
+its M6 holds only the supply straps, a VDD and VSS pair every 5.4 um, so the
+top has M6 between them and M7 over every slice. A wire can cross a whole
+slice on M6 in the 51 um beside the macro corner, which gives about 510
+tracks after the 0.25 adjustment.
 
 The west lanes enter at x = 0 and must cross the west column of slices to
-reach the inner corners and the island. They can do so only in the four
-horizontal channels.
+reach the inner corners and the island. They cross it in the four horizontal
+channels and on M6 over the slices.
 
 * We count about 1,400 wires. The eight west lanes give 1,106, counted in
   full, and we add about 200 for returned rows and requests routed along the
@@ -660,9 +664,16 @@ horizontal channels.
   within a group's 27 um. The lanes of the edge channels reach the island
   through the vertical channels beside the island's west corners, about
   150 um further.
-* The crossing is judged at global route of the top. If it overflows, the
-  slice keeps a band of M6 free of its own wires and power for the top to
-  cross.
+* The crossing is judged at global route of the top. The channels alone
+  overflowed (run records 012 to 014), so the slice now leaves M6 outside
+  its macro corner to the top, and the lanes and the ports that meet in the
+  corner gaps cross the slices there (run record 016).
+
+The corner gaps need that M6 too. Each slice has 428 pins on its R0 east
+edge and 335 on its north edge, and the ring puts two slices' pin edges face
+to face in the 11.88 um gap at each island corner. A gap offers about 572
+usable tracks in its direction, so a slice with pins on two edges can bring
+out at most about 560 pins through the channels alone, whatever their split.
 
 The east column carries only the 205 east wires and is not at risk.
 

@@ -214,3 +214,24 @@ $(SLICE_BUILD)/place.png: $(SLICE_BUILD)/place.md5 $(SLICE_BUILD)/place.odb flow
 .PHONY: slice-early
 slice-early: $(SLICE_BUILD)/place.odb ## signoff's early checks on the placed slice
 	signoff run signoff/emb_slice.toml --early $(SLICE_BUILD)/place.odb
+
+# GUARDS OF THE ABSTRACT
+SLICE_VIEWS_FAULT := $(SLICE_BUILD)/views_fault
+
+.PHONY: slice-views-fault
+slice-views-fault: $(SLICE_BUILD)/place.odb ## the abstract must stop on a slice wire on the top's M6 and on a slice without M6 blockage
+	@rm -rf $(SLICE_VIEWS_FAULT)
+	@for kind in wire unblocked; do \
+	  mkdir -p $(SLICE_VIEWS_FAULT)/$$kind; \
+	  FAULT_KIND=$$kind FAULT_SOURCE_DB=$(SLICE_BUILD)/place.odb FAULT_RESULT_DB=$(SLICE_VIEWS_FAULT)/$$kind/place.odb \
+	    openroad -exit -no_splash tests/cases/views_hidden_wire.tcl > $(SLICE_VIEWS_FAULT)/$$kind.log 2>&1 \
+	    || { tail -5 $(SLICE_VIEWS_FAULT)/$$kind.log; exit 1; }; \
+	  if EMB_BUILD=$(SLICE_VIEWS_FAULT)/$$kind EMB_VT="$(SLICE_VT)" EMB_VIEW_SOURCE=place EMB_CORNER=SS \
+	      openroad -exit -no_splash flow/emb_slice/views.tcl >> $(SLICE_VIEWS_FAULT)/$$kind.log 2>&1; then \
+	    echo "FAIL slice-views-fault: the abstract was written for the $$kind case"; exit 1; fi; \
+	done
+	@grep -q 'signal wire shapes on M6 where the top routes' $(SLICE_VIEWS_FAULT)/wire.log \
+	  || { tail -5 $(SLICE_VIEWS_FAULT)/wire.log; echo "FAIL slice-views-fault: the wire case stopped for another reason"; exit 1; }
+	@grep -q 'no M6 blockage in the slice' $(SLICE_VIEWS_FAULT)/unblocked.log \
+	  || { tail -5 $(SLICE_VIEWS_FAULT)/unblocked.log; echo "FAIL slice-views-fault: the unblocked case stopped for another reason"; exit 1; }
+	@echo "PASS slice-views-fault: both cases stop the abstract"

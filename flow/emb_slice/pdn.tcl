@@ -27,11 +27,31 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# TOP ROUTING ON M6
+# Over the slice the top has M7 and, between the slice's supply straps, M6: the slice's own wires use M6
+# only over the macro corner, where they must cross the fakerams, whose blockages reach M4. The rest of
+# M6 is blocked for the slice's router after the grid is built, so the straps stay. The top takes its
+# west lanes and the ports that meet in the corner gaps over the slices on M6 and M7.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set macro_right 0
+set macro_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_right [expr {max($macro_right, [[$inst getBBox] xMax])}]
+    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+  }
+}
+set m6_margin [expr {round(8.64 * $dbu)}]
+set m6 [[$block getTech] findLayer M6]
+odb::dbObstruction_create $block $m6 [expr {$macro_right + $m6_margin}] [$die yMin] [$die xMax] [$die yMax]
+odb::dbObstruction_create $block $m6 [$die xMin] [expr {$macro_top + $m6_margin}] [expr {$macro_right + $m6_margin}] [$die yMax]
+
 # PINS
 # Every port sits within 50 um of the north-east corner, on the two edges that face the top's island,
 # one group an interface. They are placed after the grid, so that the pin placer keeps them off the
 # M5 straps.
-set block [ord::get_db_block]
 set die_width [expr {[[$block getDieArea] xMax] / 1000.0}]
 set die_height [expr {[[$block getDieArea] yMax] / 1000.0}]
 set span 50.0

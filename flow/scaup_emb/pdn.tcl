@@ -52,7 +52,24 @@ define_pdn_grid -name slices -macro -cells emb_slice -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# The slices leave M6 to the top's signals between their own straps, so the
+# top's M5 and M6 straps must stop at their edges as before. The grid
+# generator cuts straps at obstructions, which stand over the slices only
+# while it runs.
+set strap_stops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "emb_slice"} {
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+      lappend strap_stops [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 pdngen
+foreach obstruction $strap_stops {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # BUMPS
 # No bump pad may touch the keep-out. Each bump feeds its net at three points
