@@ -215,13 +215,16 @@ legalize $areas
 # Each register branch is delayed by a chain of buffers at its root until
 # its mean arrival meets that of the slices' registers, which is the
 # arrival at the slice pin plus the mean of the slice's own insertion
-# delay, taken from its view.
+# delay, taken from its view. Both corners are read: the late arrival at SS
+# and the early one at FF. A branch whose delay is mostly wire, such as the
+# pooled ports' feeds across the west column, is relatively later at FF, so
+# its count is the one with the smallest error at either corner.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-proc mean_arrival {pins} {
+proc mean_arrival {pins side} {
   set sum 0.0
   foreach name $pins {
-    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_${side}_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -255,55 +258,86 @@ proc delay_chain {root count master tag} {
   $input connect $net
 }
 
-set insertion [slice_insertion $::env(SLICE_LIB)]
+# Arrival at SS is the late (max) one, at FF the early (min) one.
+set sides {slow max fast min}
+set insertion [dict create slow [slice_insertion $::env(SLICE_LIB)] fast [slice_insertion $::env(SLICE_FAST_LIB)]]
 set delay_master BUFx4f_ASAP7_75t_$kit_tag
-set step 18.0
+set step [dict create slow 18.0 fast [expr {18.0 * [dict get $insertion fast] / [dict get $insertion slow]}]]
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
-  set means {}
-  dict for {branch pins} $measured {
-    dict set means $branch [mean_arrival $pins]
-  }
-  # The corners are first brought to the latest of them. With the west
-  # lanes' strip beside them, the two west corners arrived 70 ps after the
-  # east ones, and the slices' registers took that as skew.
-  set corner_latest 0.0
-  dict for {branch mean} $means {
-    if {[string match corner_* $branch]} {
-      set corner_latest [expr {max($corner_latest, $mean)}]
+  set wanted {}
+  foreach {scene side} $sides {
+    set means {}
+    dict for {branch pins} $measured {
+      dict set means $branch [mean_arrival $pins $side]
+    }
+    # The corners are first brought to the latest of them. With the west
+    # lanes' strip beside them, the two west corners arrived 70 ps after the
+    # east ones, and the slices' registers took that as skew.
+    set corner_latest 0.0
+    dict for {branch mean} $means {
+      if {[string match corner_* $branch]} {
+        set corner_latest [expr {max($corner_latest, $mean)}]
+      }
+    }
+    set target [expr {$corner_latest + [dict get $insertion $scene]}]
+    puts [format "balance round %d %s: slice registers at %.1f ps (pins %.1f + insertion %.1f)" $round $scene \
+      $target $corner_latest [dict get $insertion $scene]]
+    set early 0.0
+    dict for {branch mean} $means {
+      if {![string match corner_* $branch]} {
+        set early [expr {min($early, $target - $mean)}]
+      }
+    }
+    dict for {branch mean} $means {
+      if {[string match corner_* $branch]} {
+        dict set wanted $branch $scene [expr {$corner_latest - $mean - $early}]
+      } else {
+        dict set wanted $branch $scene [expr {$target - $mean - $early}]
+      }
     }
   }
-  set target [expr {$corner_latest + $insertion}]
-  puts [format "balance round %d: slice registers at %.1f ps (pins %.1f + insertion %.1f)" $round $target \
-    $corner_latest $insertion]
-  set early 0.0
-  dict for {branch mean} $means {
-    if {![string match corner_* $branch]} {
-      puts [format "  %-10s mean arrival %.1f ps" $branch $mean]
-      set early [expr {min($early, $target - $mean)}]
-    } else {
-      puts [format "  %-10s pin arrival %.1f ps" $branch $mean]
+  dict for {branch delays} $wanted {
+    set best_count 0
+    set best_error 1e9
+    set most [expr {int(max([dict get $delays slow] / [dict get $step slow], [dict get $delays fast] / [dict get $step fast])) + 1}]
+    for {set count 0} {$count <= $most} {incr count} {
+      set error [expr {max(abs([dict get $delays slow] - $count * [dict get $step slow]), \
+        abs([dict get $delays fast] - $count * [dict get $step fast]))}]
+      if {$error < $best_error} {
+        set best_count $count
+        set best_error $error
+      }
     }
-  }
-  dict for {branch mean} $means {
-    if {[string match corner_* $branch]} {
-      set wanted [expr {$corner_latest - $mean - $early}]
-    } else {
-      set wanted [expr {$target - $mean - $early}]
-    }
-    set count [expr {int(round($wanted / $step))}]
-    if {$count > 0} {
-      delay_chain [$block findInst clk_$branch] $count $delay_master $round
-      puts "  $branch: $count delay buffers"
+    puts [format "  %-12s wants %6.1f ps at SS, %6.1f ps at FF: %d delay buffers" $branch \
+      [dict get $delays slow] [dict get $delays fast] $best_count]
+    if {$best_count > 0} {
+      delay_chain [$block findInst clk_$branch] $best_count $delay_master $round
     }
   }
   legalize $areas
 }
+
+# Each branch against the slices' registers at both corners
 estimate_parasitics -placement
+set corner_pins {}
 dict for {branch pins} $measured {
-  set values [lsort -real [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]]
-  puts [format "balanced %-10s %5d sinks, mean %7.1f, min %7.1f, max %7.1f ps" $branch [llength $values] \
-    [mean_arrival $pins] [lindex $values 0] [lindex $values end]]
+  if {[string match corner_* $branch]} {
+    lappend corner_pins {*}$pins
+  }
+}
+foreach {scene side} $sides {
+  set slices [expr {[mean_arrival $corner_pins $side] + [dict get $insertion $scene]}]
+  puts [format "balanced at %s: slice registers %.1f ps" $scene $slices]
+  dict for {branch pins} $measured {
+    if {[string match corner_* $branch]} {
+      continue
+    }
+    set values [lsort -real [lmap name $pins {get_property [get_pins $name] arrival_${side}_rise}]]
+    set offset [expr {[mean_arrival $pins $side] - $slices}]
+    puts [format "  %-12s %5d sinks, mean %+6.1f, min %7.1f, max %7.1f ps" $branch [llength $values] \
+      $offset [lindex $values 0] [lindex $values end]]
+  }
 }
 stage_done balance
 
