@@ -2,8 +2,7 @@
 # Every level is rebuilt to GDS, slice first, and the installed signoff command runs on each. The
 # project's own checks then run on the final netlists and databases: the scan shift through every
 # chain, the BIST run through the TAP, the four-state reset run, flat timing and clock skew across the
-# hierarchy, and the SLVT share. The top's clock-tree stage does not complete yet (runs/008), so this
-# target stops there for now.
+# hierarchy, and the SLVT share.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FINAL := SCAN_SLICE_DB=$(BUILD)/emb_slice/final.odb SCAN_TOP_DB=$(BUILD)/scaup_emb/final.odb \
   FOURSTATE_TOP_NETLIST=$(BUILD)/scaup_emb/final.v FOURSTATE_SLICE_NETLIST=$(BUILD)/emb_slice/final.v

@@ -47,14 +47,21 @@ if {$corner_name eq "slow"} {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach shape [[$net getWire] getShapes] {
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} {
-        continue
-      }
-      foreach rect $blocked {
-        lassign $rect x1 y1 x2 y2
-        if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
-          incr hidden
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        foreach rect $blocked {
+          lassign $rect x1 y1 x2 y2
+          if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
+            incr hidden
+          }
         }
       }
     }
