@@ -3,14 +3,16 @@ set build $::env(EMB_BUILD)
 set corner_name [dict get {SS slow TT typical FF fast} $kit_corner]
 
 # The views come from the routed slice with its SPEF. Views from the placed slice, with estimated
-# wires, serve the top's early stages in CI, where the slice is not routed.
+# wires, serve the top's early stages in CI, where the slice is not routed. Their clock pin carries
+# every register's clock input, so the top's tree must be built against views of the slice's own tree
+# (EMB_VIEW_SOURCE=cts or final).
 set source [expr {[info exists ::env(EMB_VIEW_SOURCE)] ? $::env(EMB_VIEW_SOURCE) : "final"}]
 set views [expr {$source eq "final" ? "$build/views" : "$build/views_$source"}]
 # The routed slice's arcs include its clock tree. The top's timer does not add the view's
 # clock-tree path to them, so a view written with an ideal clock launches every output and
 # checks every input one insertion delay early.
 read_db $build/$source.odb
-if {$source eq "final"} {
+if {$source ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/emb_slice/abstract.sdc
