@@ -218,7 +218,8 @@ legalize $areas
 # delay, taken from its view. Both corners are read: the late arrival at SS
 # and the early one at FF. A branch whose delay is mostly wire, such as the
 # pooled ports' feeds across the west column, is relatively later at FF, so
-# its count is the one with the smallest error at either corner.
+# its count is the one with the smallest error at either corner. The port
+# branches are balanced last, to the top's own registers.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 proc mean_arrival {pins side} {
@@ -258,18 +259,37 @@ proc delay_chain {root count master tag} {
   $input connect $net
 }
 
+# The number of delay buffers with the smallest error at either corner
+proc chain_length {delays step} {
+  set best_count 0
+  set best_error 1e9
+  set most [expr {int(max([dict get $delays slow] / [dict get $step slow], [dict get $delays fast] / [dict get $step fast])) + 1}]
+  for {set count 0} {$count <= $most} {incr count} {
+    set error [expr {max(abs([dict get $delays slow] - $count * [dict get $step slow]), \
+      abs([dict get $delays fast] - $count * [dict get $step fast]))}]
+    if {$error < $best_error} {
+      set best_count $count
+      set best_error $error
+    }
+  }
+  return $best_count
+}
+
 # Arrival at SS is the late (max) one, at FF the early (min) one.
 set sides {slow max fast min}
 set insertion [dict create slow [slice_insertion $::env(SLICE_LIB)] fast [slice_insertion $::env(SLICE_FAST_LIB)]]
 set delay_master BUFx4f_ASAP7_75t_$kit_tag
 set step [dict create slow 18.0 fast [expr {18.0 * [dict get $insertion fast] / [dict get $insertion slow]}]]
+set counts {}
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set wanted {}
   foreach {scene side} $sides {
     set means {}
     dict for {branch pins} $measured {
-      dict set means $branch [mean_arrival $pins $side]
+      if {![string match west_* $branch] && $branch ne "east"} {
+        dict set means $branch [mean_arrival $pins $side]
+      }
     }
     # The corners are first brought to the latest of them. With the west
     # lanes' strip beside them, the two west corners arrived 70 ps after the
@@ -298,25 +318,61 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   dict for {branch delays} $wanted {
-    set best_count 0
-    set best_error 1e9
-    set most [expr {int(max([dict get $delays slow] / [dict get $step slow], [dict get $delays fast] / [dict get $step fast])) + 1}]
-    for {set count 0} {$count <= $most} {incr count} {
-      set error [expr {max(abs([dict get $delays slow] - $count * [dict get $step slow]), \
-        abs([dict get $delays fast] - $count * [dict get $step fast]))}]
-      if {$error < $best_error} {
-        set best_count $count
-        set best_error $error
-      }
-    }
+    set best_count [chain_length $delays $step]
     puts [format "  %-12s wants %6.1f ps at SS, %6.1f ps at FF: %d delay buffers" $branch \
       [dict get $delays slow] [dict get $delays fast] $best_count]
     if {$best_count > 0} {
       delay_chain [$block findInst clk_$branch] $best_count $delay_master $round
     }
+    dict set counts $branch $best_count
   }
   legalize $areas
+
+  # The buffer's delay at each corner is then read from the longest chain.
+  # Its FF delay is about half its SS delay, where the slices' insertion
+  # delay, much of it wire, keeps about two thirds.
+  if {$round == 0} {
+    estimate_parasitics -placement
+    set longest [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    set count [dict get $counts $longest]
+    foreach {scene side} $sides {
+      set chain_in [get_property [get_pins clk_${longest}_delay_0_0/A] arrival_${side}_rise]
+      set chain_out [get_property [get_pins clk_$longest/A] arrival_${side}_rise]
+      dict set step $scene [expr {($chain_out - $chain_in) / $count}]
+    }
+    puts [format "delay buffer from %s (%d): %.1f ps at SS, %.1f ps at FF" $longest $count \
+      [dict get $step slow] [dict get $step fast]]
+  }
 }
+
+# PORT BRANCHES
+# The port budgets count from the mean clock arrival of the top's own
+# registers, so the port branches are balanced to that mean, last. Their
+# delay, like the island's, is mostly buffers and scales alike at SS and FF.
+estimate_parasitics -placement
+set own_pins {}
+dict for {branch pins} $measured {
+  if {![string match corner_* $branch]} {
+    lappend own_pins {*}$pins
+  }
+}
+set wanted {}
+foreach {scene side} $sides {
+  set own_mean [mean_arrival $own_pins $side]
+  puts [format "port balance %s: top registers at %.1f ps" $scene $own_mean]
+  foreach branch [concat [dict keys $measured west_*] east] {
+    dict set wanted $branch $scene [expr {$own_mean - [mean_arrival [dict get $measured $branch] $side]}]
+  }
+}
+dict for {branch delays} $wanted {
+  set best_count [chain_length $delays $step]
+  puts [format "  %-12s wants %6.1f ps at SS, %6.1f ps at FF: %d delay buffers" $branch \
+    [dict get $delays slow] [dict get $delays fast] $best_count]
+  if {$best_count > 0} {
+    delay_chain [$block findInst clk_$branch] $best_count $delay_master port
+  }
+}
+legalize $areas
 
 # Each branch against the slices' registers at both corners
 estimate_parasitics -placement
@@ -328,7 +384,8 @@ dict for {branch pins} $measured {
 }
 foreach {scene side} $sides {
   set slices [expr {[mean_arrival $corner_pins $side] + [dict get $insertion $scene]}]
-  puts [format "balanced at %s: slice registers %.1f ps" $scene $slices]
+  puts [format "balanced at %s: slice registers %.1f ps, top registers %.1f ps" $scene $slices \
+    [mean_arrival $own_pins $side]]
   dict for {branch pins} $measured {
     if {[string match corner_* $branch]} {
       continue
