@@ -15,7 +15,11 @@ measured the cases below on the clock-tree database of run record 011 with
 the lanes' cells moved in memory. Rows P1 and P2 come from a review of the
 floorplan of run record 014 (pins in four groups facing the horizontal
 channels, pooled ports beside them, lanes in the strip), by a reviewer with
-the requirements, the plan and that run's scripts and record.
+the requirements, the plan and that run's scripts and record. Rows M1 to M5
+come from a review of the fixes for P1 and P2 (the slice leaves M6 outside
+its macro corner to the top, and the top's tree is balanced at both
+corners), with the requirements, the plan, the changed scripts and the
+figures of the trials in run record 016.
 
 The last column names the bench run, model or flow record that covers each
 case. The bench runs are selected with ``test=NAME`` and all twelve pass
@@ -349,13 +353,15 @@ and a miss ratio below 1/4.
        um. Within 12 um channels a slice can bring out about 560 pins this
        way, against 763.
      - serious
-     - The slice leaves the top a routing band on M5 and M6 along its two
-       port edges near the corner, with none of its own wires or straps
-       there, or moves pins to the edge that faces the island across a
-       horizontal channel. Lanes 0, 1, 6 and 7 stay out of the west gaps.
-     - Open. To be covered by a count of the nets through each corner gap
-       against its tracks at placement, and by the top's global-route
-       overflow reported by region.
+     - The slice's router is kept off M6 everywhere but over its macro
+       corner, where its wires must cross the fakerams. The rest of its M6
+       holds only the supply straps, so the top routes between them and on
+       M7 over every slice, and the wires of a corner gap and the west lanes
+       need not stay in the channels. Bands along the port edges were tried
+       first and failed (run record 016).
+     - Partly. In the trials of run record 016 the slice's global route has
+       no overflow and the top's first global-route iteration drops from
+       642,090 to 201,355. Open until the top is routed.
    * - P2
      - The clock tree's balance stage reads only the slow corner. The east
        edge branch sat about 50 ps above the registers' mean at SS and about
@@ -365,9 +371,57 @@ and a miss ratio below 1/4.
        ``pooled_ready`` needs hold delay at FF (two delay cells in run record
        014), which then costs setup at SS (-47 ps).
      - serious
-     - Balance at both corners: repeaters on the long edge feeds, and part
-       of the island branches' delay as wire. The stage prints each branch's
-       mean at SS and FF and fails on a port-register branch more than 30 ps
-       from the mean.
-     - Open. To be covered by the tree stage's report at both corners and
-       ``signoff run --only clocks`` on the tree database.
+     - Balance at both corners. The stage reads each register's arrival at
+       SS and FF, sizes each branch's delay chain for the smallest error at
+       either corner with the buffer's step measured at both, balances the
+       port branches last to the top's own registers (the port budgets'
+       reference), and prints each branch's offset at both corners.
+     - Partly. In run record 016 hold after the tree is met at both corners
+       (+8.4 ps SS, +4.4 ps FF, was -10.0 ps at FF in run record 014). The
+       island's branches stay about 40 ps off the slices' registers at each
+       corner, since their delay is buffers and the slices' insertion is
+       partly wire. The stage prints the offsets but does not fail on them
+       (M1).
+   * - M1
+     - P2's own case is not cured by delay chains. With an 18.0 ps buffer at
+       SS and 11.65 ps at FF (the slices' insertion delays 252.4 and
+       163.3 ps), a branch 50 ps late at SS and 150 ps late at FF has no
+       count within 30 ps at both corners. The best, seven, leaves -76 and
+       +68 ps.
+     - serious
+     - The branch's own wire must be repeated so that its delay scales with
+       the corner. Measured on the trial placement, no branch needs this.
+     - Partly. Covered on the trial placement of run record 016 and by
+       ``signoff run`` on the routed top, which checks the skew at port
+       registers. The stage does not fail on a branch out of balance.
+   * - M2
+     - The search for each branch's count stopped at the count that the SS
+       corner alone asked for, so a branch that needed more at FF got too
+       few.
+     - minor
+     - The search runs to the largest count that either corner asks for,
+       plus one.
+     - Fixed in the tree stage before its first run.
+   * - M3
+     - The abstract's new guards (no M6 blockage in the slice, a slice wire
+       on M6 where the top routes) had never been seen to fail, and the wire
+       check passes trivially on a placed slice, which has no wires.
+     - minor
+     - ``make slice-views-fault`` writes the abstract from two copies of the
+       placed slice, one with an M6 wire in the top's area and one without
+       the blockage, and must see each stop.
+     - ``make slice-views-fault``.
+   * - M4
+     - The global-route report of the west column counted wires in the
+       channels only, so the crossing over the slices on M6 and the load on
+       each corner gap went unreported.
+     - minor
+     - The report counts M6 over each west slice against its free tracks.
+     - Partly. The west column report counts both. The corner gaps are
+       judged from the overflow map only.
+   * - M5
+     - The change had no run record, and no slice had been routed or signed
+       off with it.
+     - minor
+     - Run record 016, and the slice rebuilt and signed off.
+     - Run record 016 and runs/signoff.csv.

@@ -200,3 +200,15 @@ excluded. A dash marks a figure that the run did not reach.
      - 77,827
      - 11,987
      - `015 <015_slice_ir.rst>`_
+   * - 016
+     - see record
+     - ``scaup_emb``, ``emb_slice``
+     - top: global route, stopped; slice: detailed route
+     - -193 (top, tree)
+     - -21,692 (top, tree)
+     - +4.4 (top, FF)
+     - 271,365 (top); 0 (slice)
+     - -
+     - -
+     - -
+     - `016 <016_m6_over_slices.rst>`_

@@ -6,31 +6,35 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![placed top](runs/img/014_top_placed.png)
+![placed top](runs/img/016_top_placed.png)
 
-The picture is a placement-density map of the placed top from run 014: eight slices in a ring around the island,
-the keep-out at the island's west side, the west lanes in a strip along the island's west edge with their pooled
-ports beside the four pin groups on the west edge, and repeaters in the vertical channels.
+The picture is a placement-density map of the placed top from run 016: eight slices in a ring around the island,
+each with its macro corner shaded, the keep-out at the island's west side, the west lanes in a strip along the
+island's west edge with their pooled ports beside the four pin groups on the west edge, and repeaters in the vertical
+channels.
 
 ## Status
 
-The slice is routed, extracted and through GDS with a denser M5 strap pitch, its static IR drop now meets the
-slice's share, and a whole `signoff run` on it gives SIGNOFF PASS (runs/015). The west lanes of the top are split in the RTL into a pooled port beside the pins and a
-part in a strip along the island's west edge, and the top's pins face the four horizontal channels (runs/014).
-The top is placed and its clock tree built, but setup misses by about 140 to 165 ps at SS after the tree, and its
-global route still overflows, now beside and over the west slices instead of in the west edge channel, so the top
-is not routed, and the unit is not signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005),
-its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010),
-its power grid and second route `4eec523` (run 015); the top's placement, clock tree and global route with the
-lanes split `bca80fe` (run 014), before that `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
+The slice of run 015 is routed, extracted and through GDS, and a whole `signoff run` on it gives SIGNOFF PASS
+(runs/015, commit `4eec523`). Since then the slice leaves M6 outside its macro corner to the top (design review P1,
+runs/016): its own router is blocked there and its abstract covers M6 over the macro corner only. The slice was
+placed, its tree built and globally routed with no overflow in this flow, but its detailed route and sign-off with
+the change were not finished (runs/016). The top is placed, its tree built and balanced at both corners (hold met at
+SS and FF after the tree), and globally routed. Its global route still overflows, now beside the west slices' macro
+corners and in the island's north-west part (271,365 after one iteration, was 642,090), so the top is not detailed
+routed, and the unit is not signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005),
+its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010), its
+power grid and second route `4eec523` (run 015); the top's placement, tree and global route with M6 over the slices
+`1a293f6` (run 016), before that `bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench
+`3eeb43d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns, every mode | routed and extracted: func WNS +20.3 ps, TNS 0 (sign-off timing passes in every mode and corner) | runs/015 |
 | hold, slice | 8 ps uncertainty, SS and FF | +3.2 ps worst (sign-off, every mode and corner) | runs/015 |
-| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -164 ps, TNS -37,007 ps (-141 ps with the corners balanced), on the request arbiter and `pooled_ready`: **open** | runs/014 |
-| hold, top | SS and FF | after the clock tree: +9.8 ps SS, -10.0 ps FF (estimated wires): **open** | runs/014 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing takes 268 to 805 of 2,180 tracks, but global route overflows where the lanes' logic stands (642,090 after one iteration): **open** | runs/014 |
+| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -193.4 ps, TNS -21,692 ps (estimated wires), on the pooled ports' reset and `pooled_ready`: **open** | runs/016 |
+| hold, top | SS and FF | after the clock tree: +8.4 ps SS, +4.4 ps FF (estimated wires); not routed: **open** | runs/016 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing takes 282 of 2,180 channel tracks and 838 of 1,608 M6 tracks over the west slices, but global route overflows beside the west slices' macro corners (271,365 after one iteration): **open** | runs/016 |
 | skew through the hierarchy | at most 100 ps | on the routed slice and the top's clock-tree stand-in (estimated wires): 273.6 ps at SS, 201.2 ps at FF over 134,411 registers: **open** (`make clock-skew`) | runs/013 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.012 (8.097 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
@@ -48,27 +52,26 @@ lanes split `bca80fe` (run 014), before that `d8b0bd3` (run 007) and `f2e2a8e` (
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: **SIGNOFF PASS**, a whole run with `--record` on the routed slice of run 015 (27 checks passed; frozen, antenna, rebuilt, levels, goals, faults and record not applicable; hold +3.2 ps, setup +20.3 ps; runs/signoff.csv); top: lock, design and bench pass on the split lanes, nothing else run on them | runs/015 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
-the Murphi models and the hub model (`make model`), the slice to GDS with its views and its static IR drop, the
+the Murphi models and the hub model (`make model`), the slice of run 015 to GDS with its views and its static IR drop, the
 west lanes' split in the RTL, the floorplan and scan target check on both placed levels, the four-state reset
 simulation on the RTL and with the final slice netlist.
 
 Open:
 
-- The top's timing after its clock tree (runs/014): -164 ps at SS (-141 ps once the balance stage brings the four
-  slice corners together, which is now in the flow) and -10 ps of hold at FF. The worst paths run from a slice's
-  request offer through the request arbiter's pick to the east port register, which uses all of the 60% of the
-  period that the slice leaves outside, and from `pooled_ready` into the pooled port, which hold repair loads with
-  two delay cells for the fast corner.
-- The top's global route (runs/012, runs/014). With the pins facing the channels the crossing of the west column
-  fits (268 to 805 of 2,180 tracks), but the overflow moves to wherever the lanes' logic stands: 642,090 when the
-  pooled ports sit beside their pins and the lanes' repair buffers beside the slices, 805,177 with every part of the
-  lanes in the strip. The router also loops on taking off double-width rules (GRT-0273). A trial that kept rows in
-  the west edge channel only around the four pin groups stopped in its first legalization after 35 minutes and gave
-  no figure. A review of this floorplan (design review P1) found a second cause that no lane placement can cure:
-  the ring puts two slices' port edges face to face in each 11.88 um corner gap, 856 wires against 572 usable
-  vertical tracks. Next: a routing band on M5 and M6 along the slices' port edges near the corner (the plan's
-  fallback, moved), or pins moved to the edges that face the island, then the lanes spread over the island's west
-  half. The same review found that the tree is balanced at SS only (P2), which costs `pooled_ready` its hold delay.
+- The slice with M6 left to the top (runs/016): placed, tree, global route without overflow (setup -3.3 ps before
+  the threshold swaps that follow routing), but its detailed route was still in its optimization iterations when
+  this state was recorded, and its views, sign-off run, scan shift and four-state run were not repeated.
+- The top's timing after its clock tree (runs/016): -193 ps at SS. The worst paths are the pooled ports' reset from
+  the reset synchronizer across the island and the west column, and `pooled_ready` into the pooled port behind a
+  hold buffer, then the request arbiter's paths. The tree is balanced at both corners and hold after the tree is met,
+  but the island's branches stay about 40 ps off the slices' registers at each corner, because their delay is
+  buffers and the slices' insertion partly wire (design review M1, P2).
+- The top's global route (runs/012, 014, 016). With the slices' M6 free outside their macro corners, the corner gaps
+  no longer overflow and the west column's crossing fits (282 of 2,180 channel tracks and 838 of 1,608 M6 tracks over
+  the slices). What overflows is the west edge beside the west slices' macro corners, where the pin groups of lanes
+  0, 1, 6 and 7 and their pooled ports stand, and the island's north-west part. The router still loops on taking off
+  double-width rules (GRT-0273) after its 12 iterations. Next: the edge pin groups moved to the M6 bands that the SW
+  and NW slices leave free (a trial is in runs/016).
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
   19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
   `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
@@ -117,6 +120,7 @@ Other targets (`make help` lists them all):
 | `make scan-report-top`, `scan-shift-slice`, `scan-shift-top`, `bist-netlist` | test-floor descriptions from the database, shift through every chain, BIST through the TAP on netlists |
 | `make flat-timing`, `clock-skew`, `slvt-share` | flat timing and clock arrival across both levels, SLVT share (on final netlists and SPEF) |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
+| `make slice-views-fault` | the slice's abstract must stop on a slice wire on the top's M6 and on a slice without its M6 blockage |
 | `make signoff` | both levels to GDS, every sign-off check at both levels and the project's own checks (hours) |
 
 `build/` holds every generated file. Each stage reruns when the content of its inputs changes.
