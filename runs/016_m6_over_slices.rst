@@ -117,7 +117,7 @@ The top was placed and its tree built with the changes above (4 threads for
 placement, 3 for the tree), then globally routed by ``groute.tcl`` (6
 threads). After pin access (19 minutes) the router ran its 12 congestion
 iterations in about 100 minutes, still overflowed, and began taking the
-double-width rule off clock nets for a second round (GRT-0273), as in runs
+double-width rule off clock nets for another round (GRT-0273), as in runs
 012 and 014:
 
 .. code-block:: text
@@ -125,8 +125,10 @@ double-width rule off clock nets for a second round (GRT-0273), as in runs
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: net16818
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_island_30
 
-A copy of the stage with one iteration and no pin access gives the figures
-that earlier runs were judged by:
+The stage was stopped in its third round (12, 12 and 6 iterations, seven
+clock nets' double-width rule taken off, 3 h 20 min with pin access), since
+it did not converge. A copy of the stage with one iteration and no pin access
+gives the figures that earlier runs were judged by:
 
 .. code-block:: text
 
@@ -194,6 +196,51 @@ the repair on global-route parasitics setup was -3.3 ps at SS and hold
      slow setup WNS     -3.3  TNS      -13.8  hold WNS     29.0  TNS        0.0
      fast setup WNS    191.6  TNS        0.0  hold WNS      9.0  TNS        0.0
 
-Detailed routing is harder with M6 blocked over two thirds of the slice:
-37,241 violations after the first pass (57 minutes), 6,960 and 5,227 after
-the next two. Run 015's route took 1 h 46 min in all.
+Detailed routing is harder with M6 blocked over two thirds of the slice.
+It ended clean after about 4 hours (run 015's took 1 h 46 min), with the same
+peak memory:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37241.    (first pass, 58 min)
+   [INFO DRT-0199]   Number of violations = 6960.
+   [INFO DRT-0199]   Number of violations = 5227.
+   [INFO DRT-0199]   Number of violations = 295.
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 0.
+   Detailed route: 0 violations left
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table:: Slice after routing, flow's own report (ps)
+   :header-rows: 1
+
+   * - 
+     - run 015
+     - this run
+   * - detailed route
+     - 0 violations, 1 h 46 min, 27.8 GB
+     - 0 violations, about 4 h, 27.7 GB
+   * - setup, SS ``func``, after threshold swaps
+     - +20.3
+     - +10.1 (119 swaps)
+   * - hold, SS and FF
+     - +5.9, +6.1
+     - +12.7, +4.4
+   * - SLVT share
+     - 18.3%
+     - 18.3%
+
+.. image:: img/016_slice_routed.png
+   :width: 500
+
+The slice's own M6 wires stay over the macro corner. The abstract written
+from this database has the same pin section as the placed slice's, and its M6
+cover is the rectangle 0 0 96.320 95.904. Its views serve the next top run;
+this pass's top used the views of the slice's tree database.
+
+On this slice's final netlist ``make scan-shift-slice`` passes (8 chains,
+13,893 shifts, 0 errors) and ``make fourstate`` with the slice netlist in
+every slice passes (links up 264 cycles after the reset).
+
+Not run in this pass: the top's detailed route, GDS and sign-off; the
+project's own checks on a final top.
