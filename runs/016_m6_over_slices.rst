@@ -242,5 +242,11 @@ On this slice's final netlist ``make scan-shift-slice`` passes (8 chains,
 13,893 shifts, 0 errors) and ``make fourstate`` with the slice netlist in
 every slice passes (links up 264 cycles after the reset).
 
+A whole ``signoff run signoff/emb_slice.toml --record`` was started on this
+slice (6 jobs). When this record was written it had passed lock, placement,
+size, structure, design, grid, equiv, lvs, macros, coverage and crossings;
+timing, DRC, IR, bench, mutants and the gate-level runs had not finished, and
+runs/signoff.csv still holds run 015's figures.
+
 Not run in this pass: the top's detailed route, GDS and sign-off; the
 project's own checks on a final top.

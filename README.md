@@ -20,7 +20,7 @@ The slice of run 015 is routed, extracted and through GDS, and a whole `signoff 
 runs/016): its own router is blocked there and its abstract covers M6 over the macro corner only. Rebuilt with
 that change, the slice routes clean (about 4 hours against 1 h 46 min), meets setup by 10.1 ps and hold by 4.4 ps
 in the flow's own report, passes the scan shift through its 8 chains and the four-state run on its final netlist;
-its `signoff run` result is given below. The top is placed, its tree built and balanced at both corners (hold met at
+a whole `signoff run` on it had passed lock, placement, size, structure, design, grid, equiv, lvs, macros, coverage and crossings when this state was recorded, and its timing, DRC, IR, bench, mutant and gate-level checks had not finished, so this slice is not signed off. The top is placed, its tree built and balanced at both corners (hold met at
 SS and FF after the tree), and globally routed. Its global route still overflows, now beside the west slices' macro
 corners and in the island's north-west part (271,365 after one iteration, was 642,090), so the top is not detailed
 routed, and the unit is not signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005),
@@ -59,9 +59,9 @@ simulation on the RTL and with the final slice netlist.
 
 Open:
 
-- The slice with M6 left to the top (runs/016): placed, tree, global route without overflow (setup -3.3 ps before
-  the threshold swaps that follow routing), but its detailed route was still in its optimization iterations when
-  this state was recorded, and its views, sign-off run, scan shift and four-state run were not repeated.
+- The slice with M6 left to the top (runs/016): routed clean and through GDS with its views, but its whole `signoff
+  run` did not finish in this pass (timing, DRC, IR, bench, mutants and gate-level runs not reached), so the
+  sign-off of run 015 does not carry over to it yet.
 - The top's timing after its clock tree (runs/016): -193 ps at SS. The worst paths are the pooled ports' reset from
   the reset synchronizer across the island and the west column, and `pooled_ready` into the pooled port behind a
   hold buffer, then the request arbiter's paths. The tree is balanced at both corners and hold after the tree is met,
