@@ -19,7 +19,11 @@ the requirements, the plan and that run's scripts and record. Rows M1 to M5
 come from a review of the fixes for P1 and P2 (the slice leaves M6 outside
 its macro corner to the top, and the top's tree is balanced at both
 corners), with the requirements, the plan, the changed scripts and the
-figures of the trials in run record 016.
+figures of the trials in run record 016. Rows Q1 to Q6 come from a review
+of the floorplan change in run record 017 (west pins paired in ring order,
+pooled-port bands of 96 um, the reset synchronizer moved, the west clock
+groups found by gaps, route adjustments by layer), with the requirements,
+the plan, the changed scripts and the trial databases of that record.
 
 The last column names the bench run, model or flow record that covers each
 case. The bench runs are selected with ``test=NAME`` and all twelve pass
@@ -425,3 +429,53 @@ and a miss ratio below 1/4.
      - minor
      - Run record 016, and the slice rebuilt and signed off.
      - Run record 016 and runs/signoff.csv.
+   * - Q1
+     - The first version moved the reset synchronizer and its bypass gates
+       to the middle of the island's west edge, but not the gate that drives
+       the lanes' copies. With ``test_mode`` high the path from ``rst_n``
+       then ran 242 um north and 55 um back, and its slack against the
+       1,176 ps bound fell from 218.2 to 16.5 ps in capture and shift mode.
+     - serious
+     - The synchronizer and the bypass gates stand beside the driver of the
+       lanes' reset copies, found as the load with the largest fan-out
+       behind them.
+     - Partly. Placement of run record 017; ``signoff run`` on the routed
+       top, which times the ``rst_n`` bound in every mode, has not run.
+   * - Q2
+     - With one clock branch for each lane, the scan chains, which are
+       stitched before the tree and run through both lanes of a pair, hop
+       between branches without a lockup latch (lane 5 to lane 6, 15.5 ps
+       at FF).
+     - minor
+     - The west groups are split at gaps above 20 um, so each pair has one
+       branch again.
+     - Partly. Clock-tree stage of run record 017; the unit's scan shift on
+       the final netlist has not run.
+   * - Q3
+     - At the die's corners the pair's band cannot be centred on its pins,
+       so lane 0's registers lie above its pins and lane 5's below them,
+       15 to 55 um on average.
+     - minor
+     - Kept. The port budgets meet at placement. The plan says so.
+     - Placement timing of run record 017.
+   * - Q4
+     - The lower route adjustments on M5 to M7 had not been measured, and
+       much of the overflow after one iteration has zero capacity (over the
+       macro corners and in the keep-out), which no adjustment changes.
+     - minor
+     - The global route of run record 017 reports both. The adjustments stay
+       only if the detailed route is clean.
+     - Partly. Global route of run record 017; detailed route pending.
+   * - Q5
+     - The edge channels carry none of the edge lanes. Lanes 7, 0, 5 and 6
+       cross the SW and NW slices on M6 after running up to 100 um along
+       the west edge channel.
+     - minor
+     - The plan describes the measured crossing.
+     - Global route of run record 017.
+   * - Q6
+     - The tree stage's comments, the plan and this table did not follow
+       the change.
+     - minor
+     - Comments and plan corrected, run record 017 and these rows added.
+     - This table and run record 017.

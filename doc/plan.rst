@@ -657,13 +657,25 @@ channels and on M6 over the slices.
   kept free of cells so that their M2 tracks stay usable. Repeaters for the
   long lanes go in the vertical channels and the island.
 * The lanes' pins stand in four groups of two lanes (276 pins), each facing
-  one channel: lanes 0 and 1 the south edge channel, 2 and 3 the southern
-  inner channel, 4 and 5 the northern one, 6 and 7 the north edge channel.
-  A lane's wires then run straight into its channel, about 280 wires against
-  520 usable tracks, and the west edge channel needs vertical tracks only
-  within a group's 27 um. The lanes of the edge channels reach the island
-  through the vertical channels beside the island's west corners, about
-  150 um further.
+  one channel, in ring order from the W slice: lanes 7 and 0 the south edge
+  channel, 1 and 2 the southern inner channel, 3 and 4 the northern one,
+  5 and 6 the north edge channel. The W and SW slices take their lanes at
+  the island's south-west corner and the N and NW slices at its north-west
+  corner, so each pair enters the island on the side where its slices'
+  lane pins are, and the strip holds the lanes in the same order from
+  south to north. The inner pairs' wires run straight into their channel
+  and over the free M6 of the slices beside it. The edge pairs' wires rise
+  or fall up to 100 um along the west edge channel, past the macro corners
+  of the SW and NW slices, and cross those slices on their free M6, about
+  270 wires each. The edge channels themselves carry none of them.
+* Each pair's pooled ports take a band of 96 um of the west edge channel
+  around its pin group, 48 um a lane, moved inside the core at the die's
+  corners. A queue and the gates in front of it come to about 1,270 cells,
+  and in a band of 24 um a lane the rows were 97% full and could not be
+  routed (run record 017). The registers stand in the order of their pins,
+  with the three entries of one bit side by side. At the die's corners a
+  lane's registers lie up to 55 um from its pins on average, since the
+  pair's band cannot be centred on its pins there.
 * The crossing is judged at global route of the top. The channels alone
   overflowed (run records 012 to 014), so the slice now leaves M6 outside
   its macro corner to the top, and the lanes and the ports that meet in the

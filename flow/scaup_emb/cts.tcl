@@ -44,6 +44,7 @@ set inset [expr {14 * $dbu}]
 set channel_tile [expr {40 * $dbu}]
 set root_net [[$block findBTerm clk] getNet]
 set sinks {}
+set west_sinks {}
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -60,8 +61,7 @@ foreach iterm [$root_net getITerms] {
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     dict lappend sinks gate $iterm
   } elseif {$x < $west_edge} {
-    set quarter [expr {min(3, 4 * $y / [[$block getDieArea] yMax])}]
-    dict lappend sinks west_$quarter $iterm
+    lappend west_sinks [list $y $iterm]
   } elseif {$x > $east_edge} {
     dict lappend sinks east $iterm
   } elseif {$x < $island_left || $x > $island_right || $y < $island_bottom || $y > $island_top} {
@@ -74,6 +74,22 @@ foreach iterm [$root_net getITerms] {
     dict lappend sinks island_$row$column $iterm
   }
 }
+
+# The west edge channel's registers form one group per pin group, split
+# where the registers leave a gap of more than 20 um. The two lanes of a
+# pair stand 13 to 16 um apart and share a branch, since a scan chain runs
+# through both without a lockup latch. Pairs stand 33 um or more apart.
+set group 0
+set previous_y {}
+foreach entry [lsort -integer -index 0 $west_sinks] {
+  lassign $entry y iterm
+  if {$previous_y ne {} && $y - $previous_y > 20 * $dbu} {
+    incr group
+  }
+  dict lappend sinks west_$group $iterm
+  set previous_y $y
+}
+puts "west edge channel: [expr {$group + 1}] register groups"
 
 # Arrival is measured at the sinks of each branch, and for the clock gates'
 # branch at the registers behind the gates.
@@ -143,8 +159,8 @@ dict for {branch members} $sinks {
 }
 set gate_box [[lindex [dict get $sinks gate] 0] getBBox]
 dict set branch_nets gate [clock_buffer clk_gate $clock_buffer [$gate_box xMin] [$gate_box yMin] $centre_net]
-# The pooled ports sit in four groups along the west edge, one at the
-# mouth of each horizontal channel. Each group has its own feed from the
+# The pooled ports sit in four groups along the west edge, one around each
+# pin group. Each group has its own feed from the
 # island's west edge at the group's height and a branch at the centre of its
 # sinks. One branch for all four spread its tree over the die's height and
 # arrived 190 ps after the slices' registers.

@@ -363,10 +363,14 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # Each pair of lanes faces one of the four horizontal channels across the
 # west column, so that its wires run straight into the channel and need no
 # vertical track in the west edge channel beyond the pin group's own height.
-# Lanes 0 and 1 face the south edge channel, 2 and 3 the southern inner
-# channel, 4 and 5 the northern one, 6 and 7 the north edge channel. Pins
-# stand every second M4 track, centred on the channel and kept inside the
-# core's height. The lanes' shared link pins join the southern inner group.
+# Lanes stand in ring order from the W slice, south to north: 7 and 0 face
+# the south edge channel, 1 and 2 the southern inner channel, 3 and 4 the
+# northern one, 5 and 6 the north edge channel. The slices of lanes 7 and 0
+# take their lanes at the island's south-west corner and those of 5 and 6 at
+# its north-west corner, so each pair enters the island on the side where
+# its strip bands and slice pins are. Pins stand every second M4 track,
+# centred on the channel and kept inside the core's height. The lanes'
+# shared link pins join the southern inner group.
 set west_shared {}
 foreach bterm [concat [port_bits lookup_*] [port_bits pooled_*]] {
   if {[lsearch -exact [concat {*}$lane_groups] [$bterm getName]] < 0} {
@@ -381,8 +385,12 @@ set channel_centres [list \
   [expr {($row0_top + $row1_bottom) / 2}] \
   [expr {($row1_top + $row2_bottom) / 2}] \
   [expr {($ring_top + $die_height) / 2}]]
+set pin_pairs {{7 0} {1 2} {3 4} {5 6}}
 for {set pair 0} {$pair < 4} {incr pair} {
-  set names [concat [lindex $lane_groups [expr {2 * $pair}]] [lindex $lane_groups [expr {2 * $pair + 1}]]]
+  set names {}
+  foreach lane [lindex $pin_pairs $pair] {
+    lappend names {*}[lindex $lane_groups $lane]
+  }
   if {$pair == 1} {
     lappend names {*}[lsort $west_shared]
   }

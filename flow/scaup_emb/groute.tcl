@@ -13,7 +13,13 @@ free_test_ports
 # LAYERS
 # Top signals use M2 to M7. M8 and M9 carry power only.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Layers above M4 carry no cell pins, so the detailed router needs fewer
+# of their tracks held back. With 0.25 on every layer, M6 held 54% of the
+# overflow after the first iteration.
+set adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+dict for {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 pin_access
@@ -23,7 +29,7 @@ global_route -congestion_iterations 12 -allow_congestion -verbose \
 # WEST COLUMN CROSSING
 # Wires that cross the middle of the west column, counted from the route
 # guides by channel and layer, and on M6 over each west slice, against the
-# tracks left after the 0.25 adjustment. Over a slice only the M6 outside
+# tracks left after the adjustment. Over a slice only the M6 outside
 # its abstract's M6 blockage is counted, less its supply straps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,7 +54,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b get
   set box [$inst getBBox]
   set tracks {}
   foreach layer {M2 M4 M6} {
-    lappend tracks [expr {int(0.75 * ([$box yMin] - $previous) / [[$tech findLayer $layer] getPitchY])}]
+    lappend tracks [expr {int((1 - [dict get $adjustments $layer]) * ([$box yMin] - $previous) / [[$tech findLayer $layer] getPitchY])}]
   }
   lappend spans [list $previous [$box yMin] {M2 M4 M6} $tracks]
 
@@ -93,12 +99,12 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b get
     }
   }
   set free [expr {max(0, [$box yMax] - [$box yMin] - $covered)}]
-  lappend spans [list [$box yMin] [$box yMax] {M6} [list [expr {int(0.75 * $free / [[$tech findLayer M6] getPitchY])}]]]
+  lappend spans [list [$box yMin] [$box yMax] {M6} [list [expr {int((1 - [dict get $adjustments M6]) * $free / [[$tech findLayer M6] getPitchY])}]]]
   set previous [$box yMax]
 }
 set tracks {}
 foreach layer {M2 M4 M6} {
-  lappend tracks [expr {int(0.75 * ([[$block getDieArea] yMax] - $previous) / [[$tech findLayer $layer] getPitchY])}]
+  lappend tracks [expr {int((1 - [dict get $adjustments $layer]) * ([[$block getDieArea] yMax] - $previous) / [[$tech findLayer $layer] getPitchY])}]
 }
 lappend spans [list $previous [[$block getDieArea] yMax] {M2 M4 M6} $tracks]
 

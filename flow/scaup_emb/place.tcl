@@ -61,16 +61,35 @@ proc lane_pin_heights {prefix lane} {
   return $heights
 }
 
+# Lanes in their pin order along the west edge, south to north
+proc mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+set lane_order {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend lane_order [list $lane [mean [concat [lane_pin_heights lookup_ $lane] [lane_pin_heights pooled_ $lane]]]]
+}
+set lane_order [lmap entry [lsort -real -index 1 $lane_order] {lindex $entry 0}]
+puts "west lanes south to north: $lane_order"
+
 # Two lanes share each pin group. Their queues take the lower and the upper
-# half of a band 48 um tall around the group, moved inside the core at the
-# die's corners.
+# half of a band 96 um tall around the group, moved inside the core at the
+# die's corners. The bands of neighbouring groups stay about 20 um apart.
 set bands {}
-set pair_height [expr {48 * $dbu}]
+set pair_height [expr {96 * $dbu}]
 for {set pair 0} {$pair < 4} {incr pair} {
-  set heights [concat [lane_pin_heights lookup_ [expr {2 * $pair}]] [lane_pin_heights pooled_ [expr {2 * $pair + 1}]]]
+  set pair_lanes [lrange $lane_order [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+  set heights {}
+  foreach lane $pair_lanes {
+    lappend heights {*}[lane_pin_heights lookup_ $lane] {*}[lane_pin_heights pooled_ $lane]
+  }
   set centre [expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}]
   set bottom [expr {min(max($centre - $pair_height / 2, [$core yMin]), [$core yMax] - $pair_height)}]
-  foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] half {0 1} {
+  foreach lane $pair_lanes half {0 1} {
     set low [expr {$bottom + $half * $pair_height / 2}]
     lappend bands [list "g_lane\[$lane\].u_pooled_port" \
       [list [$core xMin] $low $west_channel_right [expr {$low + $pair_height / 2}]]]
@@ -138,6 +157,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Height of the pin that a port register's bit leaves by. Registers of no
+# pin bit sort by the lane's ready pin.
+proc register_pin_height {name} {
+  set block [ord::get_db_block]
+  if {![regexp {g_lane\[([0-9]+)\]\.u_pooled_port/(.*)$} $name -> lane register]} {
+    return 0.0
+  }
+  set pin pooled_ready\[$lane\]
+  if {[regexp {^(pooled_|second_|third_)?(data|tag)\[([0-9]+)\]} $register -> - field bit]} {
+    set width [expr {$field eq "data" ? 64 : 16}]
+    set pin pooled_$field\[[expr {$lane * $width + $bit}]\]
+  } elseif {[regexp {^(pooled_|second_|third_|head_)(last|status)} $register -> - field]} {
+    set pin [expr {$field eq "last" ? "pooled_last\[$lane\]" : "pooled_kind\[[expr {2 * $lane}]\]"}]
+  } elseif {[regexp {^pooled_valid} $register]} {
+    set pin pooled_valid\[$lane\]
+  }
+  set box [[$block findBTerm $pin] getBBox]
+  return [expr {double([$box yMin] + [$box yMax]) / 2}]
+}
+
 set taps {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
@@ -161,16 +200,22 @@ dict for {rect entries} $members {
       lappend slots [list $row $left $right]
     }
   }
-  set entries [lsort -index 0 $entries]
+  # A queue's three entries of one bit stand side by side, in the order of
+  # their pins, so that the wires between them stay short. In name order the
+  # head, second and third entries took thirds of the band, and every bit's
+  # wires ran the band's height in the 12 um channel.
+  set entries [lsort -real -index 2 [lmap entry $entries {list {*}$entry [register_pin_height [lindex $entry 0]]}]]
   set width [tcl::mathfunc::max {*}[lmap entry $entries {[[lindex $entry 1] getMaster] getWidth}]]
   set per_slot [lmap slot $slots {expr {([lindex $slot 2] - [lindex $slot 1] + $width) / (2 * $width)}}]
   set capacity [expr [join [concat 0 $per_slot] +]]
   if {$capacity < [llength $entries]} {
     error "[llength $entries] port registers need more than the $capacity places in band [lmap v $rect {um $v}]"
   }
-  # The registers fill consecutive rows in the middle of the band, so that
-  # the enable trees of a lane stay short. Spread over the whole band, repair
-  # strung the enable buffers into a chain of eight.
+  # The registers take every second or third slot in the middle of the
+  # band, so that the gates in front of them find room beside them. Packed
+  # into 48 um for two lanes, the queues and their gates filled 97% of the
+  # rows and the band could not be routed. Spread over the whole band,
+  # repair strung the enable buffers into a chain of eight.
   set total [llength $entries]
   set needed 0
   set filled 0
@@ -181,10 +226,23 @@ dict for {rect entries} $members {
     incr filled $count
     incr needed
   }
-  set first [expr {([llength $slots] - $needed) / 2}]
+  set stride [expr {max(1, min(3, [llength $slots] / $needed))}]
+  for {} {$stride >= 1} {incr stride -1} {
+    set first [expr {max(0, ([llength $slots] - ($needed - 1) * $stride - 1) / 2)}]
+    set chosen {}
+    set room 0
+    for {set index $first} {$index < [llength $slots]} {incr index $stride} {
+      lappend chosen $index
+      incr room [lindex $per_slot $index]
+    }
+    if {$room >= $total} {
+      break
+    }
+  }
   set placed 0
-  foreach slot [lrange $slots $first end] count [lrange $per_slot $first end] {
-    lassign $slot row left right
+  foreach index $chosen {
+    lassign [lindex $slots $index] row left right
+    set count [lindex $per_slot $index]
     set y [[$row getBBox] yMin]
     for {set k 0} {$k < $count && $placed < $total} {incr k} {
       set inst [lindex $entries $placed 1]
@@ -202,7 +260,8 @@ stage_done port_registers
 # AREAS OF THE LANES AND THE ISLAND
 # The rest of each west lane stays in a band of a strip along the island's
 # west edge, where the lane's wires come out of the horizontal channels.
-# The bands hold equal row area, since the keep-out takes half the row
+# The bands follow the lanes' pin order from south to north and hold equal
+# row area, since the keep-out takes half the row
 # length from the middle two. Every other register of the top but the port
 # registers stays in the island, between the slices' port corners, so that
 # no register is drawn out toward one lane or one slice and leaves the
@@ -242,21 +301,23 @@ foreach row [$block getRows] {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set strip_total [expr [join [concat 0 [dict values $strip_rows]] +]]
-set lane 0
+set position 0
 set sum 0
 set band_bottom [tcl::mathfunc::min {*}[dict keys $strip_rows]]
 foreach y [lsort -integer [dict keys $strip_rows]] {
   incr sum [dict get $strip_rows $y]
   set row_top [expr {$y + $row_height}]
-  if {$lane < 7 && $sum >= ($lane + 1) * $strip_total / 8} {
+  if {$position < 7 && $sum >= ($position + 1) * $strip_total / 8} {
+    set lane [lindex $lane_order $position]
     lappend bands [list "g_lane\[$lane\].u_west_port" [list $island_left $band_bottom $strip_right $row_top]]
     puts "lane $lane strip band [um $band_bottom] to [um $row_top] um"
     set band_bottom $row_top
-    incr lane
+    incr position
   }
 }
-lappend bands [list "g_lane\[7\].u_west_port" [list $island_left $band_bottom $strip_right $row_top]]
-puts "lane 7 strip band [um $band_bottom] to [um $row_top] um"
+set lane [lindex $lane_order 7]
+lappend bands [list "g_lane\[$lane\].u_west_port" [list $island_left $band_bottom $strip_right $row_top]]
+puts "lane $lane strip band [um $band_bottom] to [um $row_top] um"
 set island_rect [list $island_left $island_bottom $island_right $island_top]
 
 # The request arbiter picks one of eight offers from the island's four
@@ -331,6 +392,64 @@ proc pull_members {bands island_rect} {
 # times longer.
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -bin_grid_count 512
 pull_members $bands $island_rect
+
+# RESET SYNCHRONIZER
+# The core reset's synchronizer and the test bypass gates behind it stand
+# beside the gate that drives the lanes' reset copies, so that the rst_n
+# pin, the synchronizer and that gate lie on one way to the copies in the
+# strip and at the west edge. The placer put the bypass gates beside the
+# rst_n pin, 160 um south of the synchronizer, and the far pooled ports'
+# copies missed setup by 193 ps. The gates are followed from the
+# synchronizer's output while each net has one load. The driver of the
+# copies is the load of the last one whose own net has the most loads.
+set reset_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_reset_ctrl.u_rst_sync.* [$inst getName]]} {
+    lappend reset_cells $inst
+  }
+}
+set reset_output [lsearch -inline -glob [lmap inst $reset_cells {$inst getName}] *.q*]
+set driver [$block findInst $reset_output]
+set fanout_loads {}
+while {$driver ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 1 && ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      set next [[lindex $loads 0] getInst]
+      lappend reset_cells $next
+    } else {
+      set fanout_loads $loads
+    }
+  }
+  set driver $next
+}
+set copies_driver "NULL"
+set most 0
+foreach load $fanout_loads {
+  foreach iterm [[$load getInst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > $most} {
+      set most [llength [[$iterm getNet] getITerms]]
+      set copies_driver [$load getInst]
+    }
+  }
+}
+if {$copies_driver eq "NULL"} {
+  error "no driver of the lanes' reset copies behind the reset synchronizer"
+}
+lassign [$copies_driver getLocation] reset_x reset_y
+foreach inst $reset_cells {
+  $inst setLocation $reset_x $reset_y
+}
+puts "reset synchronizer and [expr {[llength $reset_cells] - 2}] gates moved beside [$copies_driver getName] ($most pins) at [um $reset_x] [um $reset_y] um"
 
 stage_done global_placement
 
