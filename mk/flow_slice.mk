@@ -143,6 +143,29 @@ $(SLICE_BUILD)/route_swaps.txt: $(SLICE_BUILD)/post_route.md5
 	$(SLICE_OPENROAD) flow/emb_slice/post_route.tcl > $(SLICE_BUILD)/logs/post_route.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/post_route.log; exit 1; }
 
+# SLEW ECO
+# Drivers left near the slew limit are resized on the routed database, and their nets routed again.
+# The router can stop on a pin without an access point that the ECO did not touch (DRT-1231). Such
+# pins are taken from the log, and up to three more tries route their nets and their neighbours'
+# again. The stage does not finish yet (run record 017), so the finishing stage still reads route.odb.
+.PHONY: slice-eco
+slice-eco: $(SLICE_BUILD)/route_eco.odb ## Slew ECO on the routed slice (does not finish yet)
+
+$(SLICE_BUILD)/eco.md5: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route_swaps.txt FORCE
+	$(call content_stamp,$(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route_resizes.txt $(SLICE_CORNERS_TCL) flow/emb_slice/eco.tcl,$(SLICE_VT) $(SLICE_ROUTE_THREADS))
+
+SLICE_ECO = EMB_BUILD=$(SLICE_BUILD) EMB_VT="$(SLICE_VT)" openroad -exit -no_splash -threads $(SLICE_ROUTE_THREADS) flow/emb_slice/eco.tcl
+
+$(SLICE_BUILD)/route_eco.odb: $(SLICE_BUILD)/eco.md5
+	rm -f $(SLICE_BUILD)/route_access.txt $@
+	@for try in 1 2 3 4; do \
+	  echo "ECO try $$try, log in $(SLICE_BUILD)/logs/eco_$$try.log"; \
+	  $(SLICE_ECO) > $(SLICE_BUILD)/logs/eco_$$try.log 2>&1 && exit 0; \
+	  found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(SLICE_BUILD)/logs/eco_$$try.log | sed 's/\\//g'); \
+	  [ -n "$$found" ] || { tail -30 $(SLICE_BUILD)/logs/eco_$$try.log; exit 1; }; \
+	  echo "$$found" >> $(SLICE_BUILD)/route_access.txt; \
+	done; echo "ECO: still a pin without an access point after 4 tries"; exit 1
+
 $(SLICE_BUILD)/final.md5: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route_swaps.txt FORCE
 	$(call content_stamp,$(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route_swaps.txt $(SLICE_CORNERS_TCL) $(SLICE_SDC) flow/emb_slice/final.tcl,$(SLICE_VT))
 

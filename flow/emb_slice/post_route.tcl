@@ -57,20 +57,28 @@ proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# Pins over their slew limit, as the report lists them.
-proc slew_violators {} {
+# Pins over their slew limit, with their slew, as the report lists them
+proc slew_violations {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set pins {}
+  set found {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+      dict set found $pin $slew
     }
   }
-  return $pins
+  return $found
 }
 
+proc slew_violators {} {
+  return [dict keys [slew_violations]]
+}
+
+# Sign-off found pins up to 330 ps against the library's 320 ps limit, at
+# SS and at FF, and one of them read 313 ps here, so the drivers are mended
+# against a limit 20 ps lower.
+set_max_transition 300 [current_design]
 set drivers {}
 foreach name [slew_violators] {
   set net [get_nets -of_objects [get_pins [escaped $name]]]
@@ -85,6 +93,66 @@ foreach inst $drivers {
   }
 }
 puts "Slew drivers: [llength $drivers], swapped [dict size $swapped]"
+
+# SLEW RESIZES AND SPLITS
+# A driver that is already SLVT, or still over the lower limit, takes the
+# smallest larger buffer or inverter that clears it. Where no size clears a
+# pin over 310 ps, since its slew comes from the wire, a buffer is put
+# halfway along the wire in front of that pin. Both change the layout, so
+# the ECO stage makes them on the routed database.
+set drive_steps {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
+set resized {}
+set splits {}
+foreach name [slew_violators] {
+  set net [get_nets -of_objects [get_pins [escaped $name]]]
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$pin instance]
+    set db_name [[sta::sta_to_db_inst $inst] getName]
+    set master [get_property $inst ref_name]
+    if {[dict exists $resized $db_name] || ![regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_\S+)$} $master -> kind drive suffix]} {
+      continue
+    }
+    set steps [dict get $drive_steps $kind]
+    set position [lsearch -exact $steps $drive]
+    if {$position < 0} {
+      continue
+    }
+    set cleared 0
+    foreach step [lrange $steps [expr {$position + 1}] end] {
+      set larger ${kind}x${step}_$suffix
+      if {[$db findMaster $larger] eq "NULL"} {
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+      if {[lsearch -exact [slew_violators] $name] < 0} {
+        set cleared 1
+        break
+      }
+    }
+    if {$cleared} {
+      dict set resized $db_name $larger
+      dict unset swapped $db_name
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    }
+  }
+}
+dict for {name slew} [slew_violations] {
+  if {$slew > 310.0} {
+    lappend splits $name
+  }
+}
+puts "Slew resizes: [dict size $resized], splits: [llength $splits]"
+set resizes [open $build/route_resizes.txt w]
+dict for {name master} $resized {
+  puts $resizes [list resize $name $master]
+}
+foreach name $splits {
+  puts $resizes [list split $name]
+}
+close $resizes
+report_check_types -max_slew -violators
+set_max_transition 320 [current_design]
 report_check_types -max_slew -max_capacitance -violators
 
 for {set round 1} {$round <= 8} {incr round} {
