@@ -212,3 +212,15 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - -
      - `016 <016_m6_over_slices.rst>`_
+   * - 017
+     - see record
+     - ``scaup_emb``, ``emb_slice``
+     - top: global route, stopped; slice: sign-off (fails on slew), ECO stopped
+     - -63.1 (top, tree); +10.1 (slice)
+     - -6,593 (top, tree); 0 (slice)
+     - +4.7 (top, FF); +4.4 (slice)
+     - 144,063 (top, one iteration)
+     - 0 (slice)
+     - 76,779 (slice, synthesis)
+     - 11,998 (slice)
+     - `017 <017_west_bands.rst>`_

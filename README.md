@@ -6,41 +6,46 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![placed top](runs/img/016_top_placed.png)
+![placed top](runs/img/017_top_placed.png)
 
-The picture is a placement-density map of the placed top from run 016: eight slices in a ring around the island,
+The picture is a placement-density map of the placed top from run 017: eight slices in a ring around the island,
 each with its macro corner shaded, the keep-out at the island's west side, the west lanes in a strip along the
-island's west edge with their pooled ports beside the four pin groups on the west edge, and repeaters in the vertical
-channels.
+island's west edge with their pooled ports in four bands beside the pin groups on the west edge, and repeaters in the
+vertical channels.
 
 ## Status
 
 The slice of run 015 is routed, extracted and through GDS, and a whole `signoff run` on it gives SIGNOFF PASS
 (runs/015, commit `4eec523`). Since then the slice leaves M6 outside its macro corner to the top (design review P1,
 runs/016): its own router is blocked there and its abstract covers M6 over the macro corner only. Rebuilt with
-that change, the slice routes clean (about 4 hours against 1 h 46 min), meets setup by 10.1 ps and hold by 4.4 ps
-in the flow's own report, passes the scan shift through its 8 chains and the four-state run on its final netlist;
-a whole `signoff run` on it had passed lock, placement, size, structure, design, grid, equiv, lvs, macros, coverage and crossings when this state was recorded, and its timing, DRC, IR, bench, mutant and gate-level checks had not finished, so this slice is not signed off. The top is placed, its tree built and balanced at both corners (hold met at
-SS and FF after the tree), and globally routed. Its global route still overflows, now beside the west slices' macro
-corners and in the island's north-west part (271,365 after one iteration, was 642,090), so the top is not detailed
-routed, and the unit is not signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005),
-its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010), its
-power grid and second route `4eec523` (run 015); the top's placement, tree and global route with M6 over the slices
-`1a293f6` (run 016), before that `bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench
-`3eeb43d`.
+that change, the slice routes clean (about 4 hours against 1 h 46 min), passes the scan shift through its 8 chains
+and the four-state run on its final netlist, and its whole `signoff run` passes 26 checks and fails one: slew at
+three pins, up to 330.5 ps against the library's 320 ps (runs/017). So this slice is not signed off. A slew ECO on
+the routed slice is written (`make slice-eco`) but its detailed route stops on scan-enable pins without access
+points (DRT-1231), so the finishing stage does not use it yet.
+
+The top is placed with its west pins paired in ring order and its pooled ports in bands twice as tall as before, its
+tree is built, and setup after the tree is -63.1 ps at SS (was -193.4), with hold met at SS and FF. Its global route overflows about a third less than before (182,697 against 271,365 after one iteration,
+144,063 with the new layer settings) but still does not converge: what is left is in the island's north-west corner,
+where the N and NW slices' crossbar pins face each other in one 11.9 um gap. So the top is not detailed routed, and
+the unit is not signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005), its clock
+tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010), its power grid
+and second route `4eec523` (run 015), its route with M6 left to the top and that route's sign-off run `e990d0f`
+(runs 016, 017); the top's placement, tree and global route `4480102` (run 017), before that `1a293f6` (run 016),
+`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 1.176 ns, every mode | routed and extracted: func WNS +20.3 ps, TNS 0 (sign-off timing passes in every mode and corner) | runs/015 |
-| hold, slice | 8 ps uncertainty, SS and FF | +3.2 ps worst (sign-off, every mode and corner) | runs/015 |
-| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -193.4 ps, TNS -21,692 ps (estimated wires), on the pooled ports' reset and `pooled_ready`: **open** | runs/016 |
-| hold, top | SS and FF | after the clock tree: +8.4 ps SS, +4.4 ps FF (estimated wires); not routed: **open** | runs/016 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing takes 282 of 2,180 channel tracks and 838 of 1,608 M6 tracks over the west slices, but global route overflows beside the west slices' macro corners (271,365 after one iteration): **open** | runs/016 |
-| skew through the hierarchy | at most 100 ps | on the routed slice and the top's clock-tree stand-in (estimated wires): 273.6 ps at SS, 201.2 ps at FF over 134,411 registers: **open** (`make clock-skew`) | runs/013 |
+| core clock at SS, slice | 1.176 ns, every mode | routed and extracted: func WNS +10.1 ps, TNS 0 (sign-off timing passes in every mode and corner) | runs/017 |
+| hold, slice | 8 ps uncertainty, SS and FF | +4.4 ps worst (sign-off, every mode and corner) | runs/017 |
+| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -63.1 ps, TNS -6,593 ps (estimated wires), on the request arbiter and the pooled ports' entries: **open** | runs/017 |
+| hold, top | SS and FF | after the clock tree: +10.8 ps SS, +4.7 ps FF (estimated wires); not routed: **open** | runs/017 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,121 of 4,265 usable tracks) and the west edge channel's overflow is down to a few hundred, but global route does not converge in the island's north-west corner (144,063 after one iteration, run 016: 271,365): **open** | runs/017 |
+| skew through the hierarchy | at most 100 ps | on the routed slice and the top's tree database (estimated wires): 362.2 ps at SS, 319.4 ps at FF over 135,923 registers: **open** (`make clock-skew`) | runs/017 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.012 (8.097 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
-| slice size | about 25,000 cells | 77,827 cells, 11,987 um2 of cells: far over the plan | runs/015 |
+| slice size | about 25,000 cells | 76,779 cells after synthesis, 11,998 um2 of cells: far over the plan | runs/017 |
 | top size | about 15,000 cells of its own | 58,281 cells after synthesis with the lanes split: far over the plan | runs/014 |
 | slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
 | SLVT share | at most 32% | slice 18.3% routed, top none | runs/015 |
@@ -50,7 +55,7 @@ power grid and second route `4eec523` (run 015); the top's placement, tree and g
 | no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 016 in every slice (top from RTL); the top's final netlist does not exist yet | `make fourstate`, runs/016 |
 | IR drop | 0.4% slice, 2.0% top | slice 0.388% VDD, 0.185% VSS (sign-off `ir`); top not run | runs/015 |
 | scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist of run 016 (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists | `make scan-shift-slice`, runs/010, 016 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: **SIGNOFF PASS**, a whole run with `--record` on the routed slice of run 015 (27 checks passed; frozen, antenna, rebuilt, levels, goals, faults and record not applicable; hold +3.2 ps, setup +20.3 ps; runs/signoff.csv); top: lock, design and bench pass on the split lanes, nothing else run on them | runs/015 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, a whole run with `--record` on the routed slice of run 016 (26 checks passed, electrical failed on slew at three pins, up to 330.5 ps against 320 ps; hold +4.4 ps, setup +10.1 ps; runs/signoff.csv). The slice of run 015 had SIGNOFF PASS. Top: lock, design and bench pass, nothing else run: **open** | runs/017 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
 the Murphi models and the hub model (`make model`), the slice of run 015 to GDS with its views and its static IR drop, the
@@ -59,20 +64,24 @@ simulation on the RTL and with the final slice netlist.
 
 Open:
 
-- The slice with M6 left to the top (runs/016): routed clean and through GDS with its views, but its whole `signoff
-  run` did not finish in this pass (timing, DRC, IR, bench, mutants and gate-level runs not reached), so the
-  sign-off of run 015 does not carry over to it yet.
-- The top's timing after its clock tree (runs/016): -193 ps at SS. The worst paths are the pooled ports' reset from
-  the reset synchronizer across the island and the west column, and `pooled_ready` into the pooled port behind a
-  hold buffer, then the request arbiter's paths. The tree is balanced at both corners and hold after the tree is met,
-  but the island's branches stay about 40 ps off the slices' registers at each corner, because their delay is
-  buffers and the slices' insertion partly wire (design review M1, P2).
-- The top's global route (runs/012, 014, 016). With the slices' M6 free outside their macro corners, the corner gaps
-  no longer overflow and the west column's crossing fits (282 of 2,180 channel tracks and 838 of 1,608 M6 tracks over
-  the slices). What overflows is the west edge beside the west slices' macro corners, where the pin groups of lanes
-  0, 1, 6 and 7 and their pooled ports stand, and the island's north-west part. The router still loops on taking off
-  double-width rules (GRT-0273) after its 12 iterations. Next: the edge pin groups moved to the M6 bands that the SW
-  and NW slices leave free (a trial is in runs/016).
+- The slice with M6 left to the top (runs/016, 017): its whole `signoff run` fails on slew at three pins (330.5 ps at
+  SS on `u_cache/u_miss_queue/_10428_/A`, 320.1 ps at FF on two pins of one slot-table net). The drivers are already
+  SLVT and no size clears the first pin, since its 145 um wire sets the slew. The slew ECO (`make slice-eco`) puts a
+  buffer halfway along such wires, but its detailed route stopped in three tries on scan-enable pins of the
+  pooling flops without access points (DRT-1231). Next: let the ECO's retries run to the end, or mend the slew before the
+  slice's detailed route with a margin, which costs a 4-hour route.
+- The top's timing after its tree (runs/017): -63.1 ps at SS. The worst paths are the request arbiter's, from a
+  slice's `request_shard` through ten levels of pick logic, and the pooled ports' entries. The `rst_n` bound in
+  capture and shift mode keeps 50.8 ps.
+- The top's global route (runs/012 to 017). The west column and the west edge now route, and one iteration
+  overflows 144,063 (was 271,365), but the stage does not converge in 12 iterations and then takes the double-width
+  rule off clock nets (GRT-0273). Most of what is left is at the island's north-west corner, where the N and NW
+  slices' crossbar, BIST, scan and configuration pins (428 each) face each other in one 11.9 um gap, beside the
+  arrivals of lanes 3 to 6; then the keep-out's surroundings and the south-east corner, where the S and SE slices
+  face each other. Next: move those pin fields apart in the slice (a slice rebuild) or give the hub's wires a way
+  over the N slice's free M6.
+- Clock skew through the hierarchy (runs/017): 362.2 ps at SS on stand-ins. The slices' registers lie within 132 ps
+  of each other, the top's own span 417 to 779 ps.
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
   19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
   `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
@@ -85,7 +94,6 @@ Open:
 - Both levels are two to three times the planned cell counts: about 680,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
   (runs/002, 005), and the lanes' split adds 733 flops a lane. The size check of `signoff` passes at both levels.
-- Clock skew through the hierarchy (runs/013): 273.6 ps at SS on a tree that is not final; not measured again.
 - Not finished yet: the top's detailed route, its GDS and sign-off, and the project's own checks on the final top:
   flat timing, clock skew through the hierarchy, the unit's scan shift and the BIST run on final netlists. The RTL
   is not frozen, because the top's timing may still call for changes in the request arbiter and the west lanes.
