@@ -110,7 +110,8 @@ run 016 took 87 minutes with 6 jobs. It failed on slew alone:
    SIGNOFF FAIL emb_slice (not signed off): 26 passed; failed: electrical; ...
 
 Timing, DRC, LVS, IR, bench, mutants, gate-level runs and the rest passed.
-The flow's own extraction reads 330.49 ps at ``_10428_/A`` as well. Its
+The finishing stage's own report lists the same three pins (330.49, 320.11
+and 320.09 ps), but the stage does not stop on them. Its
 driver is already an SLVT BUFx5, and no size of it clears the pin, since the
 slew comes from the wire. The post-route stage now mends drivers against a
 limit of 300 ps: a threshold swap first, then the smallest larger buffer that
@@ -138,7 +139,11 @@ with the other cells.) The stage is kept as
 finishing stage still reads the routed database without the ECO, so the
 slice stays at SIGNOFF FAIL on slew. The post-route stage's threshold swaps
 against the lower limit (8 more SLVT drivers) are in the slice's final
-database.
+database, whose report gives setup +10.1 ps at SS and hold +4.4 ps at FF as
+before. The post-route stage first chose its setup swaps with the resized
+drivers in place, which the finishing stage does not have, and a fourth pin
+(``u_cache/u_fill/fill_data[102]$_DFF_P_/D``, 326.8 ps) went over the limit. The
+resized drivers now go back before the setup swaps are chosen.
 
 Top rebuilt
 -----------
@@ -204,6 +209,16 @@ configuration pins (428 each) to the two faces of one 11.9 um gap, x 224 to
 them. The keep-out's surroundings follow (7,708), then the south-east corner,
 where the S and SE slices face each other the same way (2,014), and the
 south-west corner (1,776). The north-east corner shows none.
+
+Counted from the route guides of that iteration, 2,306 nets cross the
+northern inner channel (y 322 um) between x 150 and 300 um, and 714 of them
+belong to lane 6's strip band, the northernmost, which sits against that
+channel. A lane needs about 135 wires to its slice, so most of the rest are
+the band's own nets, which the router sent over the N and NW slices on M7 to
+get round the corner. Candidates for the next pass: keep the strip's bands
+off the island's north edge, bring lanes 3 and 4 in over the W slice's free
+M6 instead of past the corner, or move the N and NW slices' crossbar pins
+apart, which needs a slice rebuild.
 
 Clock skew through the hierarchy was measured on stand-ins (the routed
 slice, the top's tree database with estimated wires), ``make clock-skew``:

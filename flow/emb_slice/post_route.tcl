@@ -130,8 +130,7 @@ foreach name [slew_violators] {
       }
     }
     if {$cleared} {
-      dict set resized $db_name $larger
-      dict unset swapped $db_name
+      dict set resized $db_name [list $master $larger]
     } else {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
     }
@@ -144,8 +143,8 @@ dict for {name slew} [slew_violations] {
 }
 puts "Slew resizes: [dict size $resized], splits: [llength $splits]"
 set resizes [open $build/route_resizes.txt w]
-dict for {name master} $resized {
-  puts $resizes [list resize $name $master]
+dict for {name masters} $resized {
+  puts $resizes [list resize $name [lindex $masters 1]]
 }
 foreach name $splits {
   puts $resizes [list split $name]
@@ -153,6 +152,12 @@ foreach name $splits {
 close $resizes
 report_check_types -max_slew -violators
 set_max_transition 320 [current_design]
+
+# The finishing stage reads the routed database without the ECO, so the
+# resized drivers go back before the setup swaps are chosen.
+dict for {name masters} $resized {
+  replace_cell [get_cells [escaped $name]] [lindex [get_lib_cells */[lindex $masters 0]] 0]
+}
 report_check_types -max_slew -max_capacitance -violators
 
 for {set round 1} {$round <= 8} {incr round} {
