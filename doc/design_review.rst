@@ -439,8 +439,9 @@ and a miss ratio below 1/4.
      - The synchronizer and the bypass gates stand beside the driver of the
        lanes' reset copies, found as the load with the largest fan-out
        behind them.
-     - Partly. Placement of run record 017; ``signoff run`` on the routed
-       top, which times the ``rst_n`` bound in every mode, has not run.
+     - Partly. After the tree of run record 017 the bound keeps 50.8 ps
+       (estimated wires); ``signoff run`` on the routed top, which times it
+       in every mode, has not run.
    * - Q2
      - With one clock branch for each lane, the scan chains, which are
        stitched before the tree and run through both lanes of a pair, hop
@@ -465,7 +466,9 @@ and a miss ratio below 1/4.
      - minor
      - The global route of run record 017 reports both. The adjustments stay
        only if the detailed route is clean.
-     - Partly. Global route of run record 017; detailed route pending.
+     - Partly. One iteration after the tree gives 144,063 against 182,697
+       with 0.25 on every layer (run record 017), but the stage does not
+       converge with either, and no detailed route has run.
    * - Q5
      - The edge channels carry none of the edge lanes. Lanes 7, 0, 5 and 6
        cross the SW and NW slices on M6 after running up to 100 um along

@@ -132,7 +132,10 @@ the router found without an access point:
 The tries went from 3 resizes and 16 splits to 2 resizes and 3 splits, with
 nets of more than 40 pins and scan-enable nets left alone, and the last one
 routed the first pin's net and its neighbours' again. It passed that pin and
-stopped on the second, 40% into the first pass. (An earlier try stopped on
+stopped on the second, 40% into the first pass. A fourth try, with both
+pins' neighbourhoods routed again, passed both and stopped on a third
+(``u_cache/u_slot_table/pin[0][282]$_SDFFCE_PN0P_/SE``) late in its first
+pass, with 1,043 violations open. (An earlier try stopped on
 a legalization check, since the inserted buffers had been held in place
 with the other cells.) The stage is kept as
 ``make slice-eco`` with one retry that takes such pins from the log, but the
@@ -160,7 +163,10 @@ global route):
      slow setup WNS    -63.1  TNS    -6593.0  hold WNS     10.8  TNS        0.0
      fast setup WNS    161.1  TNS        0.0  hold WNS      4.7  TNS        0.0
 
-The ``rst_n`` bound in capture and shift mode keeps 50.8 ps. The worst
+The ``rst_n`` bound in capture and shift mode keeps 50.8 ps. The floorplan
+and scan target check (``make check-floorplan``) passes on both placed
+levels, and ``signoff run --early`` on the placed top passes lock,
+placement, exceptions, constrained and sdc. The worst
 setup paths are the request arbiter's (``request_row`` -63.1 ps, ``used_q``
 -62.4 ps), from a slice's ``request_shard`` through ten levels of pick logic,
 and the pooled ports' entries (``second_data`` -47.3 ps).
@@ -219,6 +225,32 @@ get round the corner. Candidates for the next pass: keep the strip's bands
 off the island's north edge, bring lanes 3 and 4 in over the W slice's free
 M6 instead of past the corner, or move the N and NW slices' crossbar pins
 apart, which needs a slice rebuild.
+
+A trial kept the strip's bands 16 um off the island's north edge (one band's
+height, not in the flow). Against the rebuilt top's placement, one iteration
+on the placed database (0.25 on every layer) gave:
+
+.. list-table:: One iteration on the placed top, overflow listed in the report by tile
+   :header-rows: 1
+
+   * - 
+     - rebuilt top
+     - bands kept off the north edge
+   * - total overflow
+     - 149,061
+     - 144,213
+   * - north-west corner (y 324 to 378 um)
+     - 12,308
+     - 6,297
+   * - strip's north part below it (y 270 to 324 um)
+     - 1,424
+     - 3,200
+   * - keep-out's surroundings
+     - 11,065
+     - 11,258
+
+It halves the corner but moves part of it south, so the two rows of tiles
+together lose about a third.
 
 Clock skew through the hierarchy was measured on stand-ins (the routed
 slice, the top's tree database with estimated wires), ``make clock-skew``:

@@ -10,7 +10,7 @@ read_db $build/route.odb
 # rows are legalized, and their nets are routed again. A net of more than 40
 # pins or with a scan enable among its loads is left as it is: routed again,
 # a scan flop's enable pin found no access point among the wires around it
-# (DRT-1231), in three tries.
+# (DRT-1231), in every try.
 set largest_net 40
 
 proc kept_net {net} {

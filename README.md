@@ -67,9 +67,9 @@ Open:
 - The slice with M6 left to the top (runs/016, 017): its whole `signoff run` fails on slew at three pins (330.5 ps at
   SS on `u_cache/u_miss_queue/_10428_/A`, 320.1 ps at FF on two pins of one slot-table net). The drivers are already
   SLVT and no size clears the first pin, since its 145 um wire sets the slew. The slew ECO (`make slice-eco`) puts a
-  buffer halfway along such wires, but its detailed route stopped in three tries on scan-enable pins of the
-  pooling flops without access points (DRT-1231). Next: let the ECO's retries run to the end, or mend the slew before the
-  slice's detailed route with a margin, which costs a 4-hour route.
+  buffer halfway along such wires, but its detailed route stopped in four tries on three different scan-enable pins
+  without access points (DRT-1231), a new one each time the last was routed around. Next: mend the slew before the
+  slice's detailed route, with a margin, which costs a 4-hour route.
 - The top's timing after its tree (runs/017): -63.1 ps at SS. The worst paths are the request arbiter's, from a
   slice's `request_shard` through ten levels of pick logic, and the pooled ports' entries. The `rst_n` bound in
   capture and shift mode keeps 50.8 ps.
