@@ -11,8 +11,8 @@ and the ECO that it called for.
 What overflowed
 ---------------
 
-The congestion report of run 016's first global-route iteration was binned
-by gcell. Most of its overflow was vertical, in two places:
+The congestion report of run 016's first global-route iteration was summed
+over tiles of 12 and 57 um. Most of its overflow was vertical, in two places:
 
 * the pooled-port bands at the inner pin groups, where up to 572 nets of one
   queue crossed a single row of the 11.66 um west edge channel;
@@ -111,9 +111,9 @@ run 016 took 87 minutes with 6 jobs. It failed on slew alone:
 
 Timing, DRC, LVS, IR, bench, mutants, gate-level runs and the rest passed.
 The finishing stage's own report lists the same three pins (330.49, 320.11
-and 320.09 ps), but the stage does not stop on them. Its
-driver is already an SLVT BUFx5, and no size of it clears the pin, since the
-slew comes from the wire. The post-route stage now mends drivers against a
+and 320.09 ps), but the stage does not stop on them. The first pin's driver
+is already an SLVT BUFx5, 145 um away, and no size of it clears the pin,
+since the slew comes from the wire. The post-route stage now mends drivers against a
 limit of 300 ps: a threshold swap first, then the smallest larger buffer that
 clears the pin, and where no size clears a pin over 310 ps, a buffer halfway
 along the wire. The new ECO stage (``flow/emb_slice/eco.tcl``) makes the
@@ -135,18 +135,18 @@ routed the first pin's net and its neighbours' again. It passed that pin and
 stopped on the second, 40% into the first pass. A fourth try, with both
 pins' neighbourhoods routed again, passed both and stopped on a third
 (``u_cache/u_slot_table/pin[0][282]$_SDFFCE_PN0P_/SE``) late in its first
-pass, with 1,043 violations open. (An earlier try stopped on
-a legalization check, since the inserted buffers had been held in place
-with the other cells.) The stage is kept as
-``make slice-eco`` with one retry that takes such pins from the log, but the
+pass, with 1,043 violations open. (An earlier try stopped on a legalization
+check, since the inserted buffers had been held in place with the other
+cells.) The stage is kept as ``make slice-eco``, with up to four tries that
+each add the pins found without access to the nets routed again, but the
 finishing stage still reads the routed database without the ECO, so the
 slice stays at SIGNOFF FAIL on slew. The post-route stage's threshold swaps
 against the lower limit (8 more SLVT drivers) are in the slice's final
 database, whose report gives setup +10.1 ps at SS and hold +4.4 ps at FF as
 before. The post-route stage first chose its setup swaps with the resized
 drivers in place, which the finishing stage does not have, and a fourth pin
-(``u_cache/u_fill/fill_data[102]$_DFF_P_/D``, 326.8 ps) went over the limit. The
-resized drivers now go back before the setup swaps are chosen.
+(``u_cache/u_fill/fill_data[102]$_DFF_P_/D``, 326.8 ps) went over the
+limit. The resized drivers now go back before the setup swaps are chosen.
 
 Top rebuilt
 -----------
@@ -166,8 +166,8 @@ global route):
 The ``rst_n`` bound in capture and shift mode keeps 50.8 ps. The floorplan
 and scan target check (``make check-floorplan``) passes on both placed
 levels, and ``signoff run --early`` on the placed top passes lock,
-placement, exceptions, constrained and sdc. The worst
-setup paths are the request arbiter's (``request_row`` -63.1 ps, ``used_q``
+placement, exceptions, constrained and sdc. The worst setup paths are the
+request arbiter's (``request_row`` -63.1 ps, ``used_q``
 -62.4 ps), from a slice's ``request_shard`` through ten levels of pick logic,
 and the pooled ports' entries (``second_data`` -47.3 ps).
 
@@ -189,7 +189,8 @@ and the pooled ports' entries (``second_data`` -47.3 ps).
 
 The stage itself (pin access, then up to 12 iterations) still did not
 converge. After its twelfth iteration the router began to take the
-double-width rule off clock nets, as in runs 014 and 016:
+double-width rule off clock nets, as in runs 014 and 016, and the stage was
+stopped in its third round, about 2 h 30 min after it began:
 
 .. code-block:: text
 
