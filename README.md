@@ -25,14 +25,16 @@ the routed slice is written (`make slice-eco`) but its detailed route stops on s
 points (DRT-1231), so the finishing stage does not use it yet.
 
 The top is placed with its west pins paired in ring order and its pooled ports in bands twice as tall as before, its
-tree is built, and setup after the tree is -63.1 ps at SS (was -193.4), with hold met at SS and FF. Its global route overflows about a third less than before (182,697 against 271,365 after one iteration,
-144,063 with the new layer settings) but still does not converge: what is left is in the island's north-west corner,
-where the N and NW slices' crossbar pins face each other in one 11.9 um gap. So the top is not detailed routed, and
-the unit is not signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005), its clock
-tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010), its power grid
-and second route `4eec523` (run 015), its route with M6 left to the top and that route's sign-off run `e990d0f`
-(runs 016, 017); the top's placement, tree and global route `4480102` (run 017), before that `1a293f6` (run 016),
-`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
+tree is built, and setup after the tree is -63.1 ps at SS (was -193.4), with hold met at SS and FF. Its global route
+overflows about a third less than before (182,697 against 271,365 after one iteration, 144,063 with the new layer
+settings) but still does not converge: what is left is mostly in the island's north-west corner, where the N and NW
+slices' crossbar pins face each other in one 11.9 um gap. So the top is not detailed routed, and the unit is not
+signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005), its clock tree and global
+route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010), its power grid and second route
+`4eec523` (run 015), its route with M6 left to the top and that route's sign-off run `e990d0f` (runs 016, 017), its
+final database with the post-route stage's slew swaps `24d7034` (run 017, not signed off again); the top's
+placement, tree and global route `4480102` (run 017), before that `1a293f6` (run 016), `bca80fe` (run 014), `d8b0bd3`
+(run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
