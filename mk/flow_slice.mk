@@ -111,7 +111,7 @@ $(SLICE_BUILD)/global_route.odb: $(SLICE_BUILD)/global_route.md5
 
 # DETAILED ROUTE
 # The router's result depends on its thread count, so the stage always runs on the same number.
-SLICE_ROUTE_THREADS := 6
+SLICE_ROUTE_THREADS := 8
 
 .PHONY: slice-route
 slice-route: $(SLICE_BUILD)/route.odb ## Detailed route and antenna check

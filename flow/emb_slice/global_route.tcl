@@ -21,10 +21,14 @@ estimate_parasitics -global_routing
 report_corners "Global route, before repair"
 
 # REPAIR
-# The setup margin is for legalization, which cost 11 ps of a repair without one.
-repair_design
+# The setup margin is for legalization, which cost 11 ps of a repair without one. Slew and
+# capacitance are repaired to 80% of their limits because the detailed route lengthens wires
+# beyond the global route's estimate (run 016 left three pins up to 3% over after routing), and
+# the routed database can't take a buffer without losing access to neighbouring pins.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
+repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
 # Moved and added cells are legalized and their nets routed again.

@@ -49,18 +49,41 @@ odb::dbObstruction_create $block $m6 [expr {$macro_right + $m6_margin}] [$die yM
 odb::dbObstruction_create $block $m6 [$die xMin] [expr {$macro_top + $m6_margin}] [expr {$macro_right + $m6_margin}] [$die yMax]
 
 # PINS
-# Every port sits within 50 um of the north-east corner, on the two edges that face the top's island,
-# one group an interface. They are placed after the grid, so that the pin placer keeps them off the
-# M5 straps.
+# Ports sit on the two edges that face the top's island, one group an interface, spread from the
+# north-east corner over most of each edge with a pin every sixth track. Two slices meet at each
+# corner of the island, and at two of the corners their crossbar fields face each other across one
+# channel, so fields packed within 50 um of the corner (six pins a micron) overflowed the top's global
+# route there. Each group gets its own stretch, the crossbar nearest the corner. The pins are placed
+# after the grid, so that the pin placer keeps them off the M5 straps.
 set die_width [expr {[[$block getDieArea] xMax] / 1000.0}]
 set die_height [expr {[[$block getDieArea] yMax] / 1000.0}]
-set span 50.0
 set_io_pin_constraint -pin_names [get_ports clk] -region "right:[expr {$die_height - 2.5}]-[expr {$die_height - 1.5}]"
-set_io_pin_constraint -pin_names [get_ports {lookup_* pooled_* request_* row_*}] \
-  -region "top:[expr {$die_width - $span}]-[expr {$die_width - 1.5}]"
-set_io_pin_constraint -pin_names [get_ports {xbar_* cfg_* bist_* scan_* test_mode rst_n slice_id*}] \
-  -region "right:[expr {$die_height - $span}]-[expr {$die_height - 3.0}]"
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+
+# Stretches in microns from the corner: group, first, last
+set east_stretches {
+  {xbar_out_*                               3.0  53.0}
+  {xbar_in_*                               53.0 100.0}
+  {cfg_*                                  100.0 125.0}
+  {bist_*                                 125.0 133.0}
+  {{scan_* test_mode rst_n slice_id*}     133.0 143.0}
+}
+foreach stretch $east_stretches {
+  lassign $stretch ports first last
+  set_io_pin_constraint -pin_names [get_ports $ports] \
+    -region "right:[expr {$die_height - $last}]-[expr {$die_height - $first}]"
+}
+set north_stretches {
+  {lookup_*     1.5  24.0}
+  {pooled_*    24.0  60.0}
+  {request_*   60.0  87.0}
+  {row_*       87.0 145.0}
+}
+foreach stretch $north_stretches {
+  lassign $stretch ports first last
+  set_io_pin_constraint -pin_names [get_ports $ports] \
+    -region "top:[expr {$die_width - $last}]-[expr {$die_width - $first}]"
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 6 -min_distance_in_tracks \
   -group_pins [get_ports lookup_*] \
   -group_pins [get_ports pooled_*] \
   -group_pins [get_ports request_*] \
