@@ -26,13 +26,15 @@ check-floorplan-slice: ## the placed slice and its flow settings against the flo
 	@mkdir -p $(CHECK_DIR)
 	@set -o pipefail; $(call check_slice,$(CHECK_SLICE_PLACE)) 2>&1 | tee $(CHECK_DIR)/floorplan_emb_slice.log
 
-# FAULT CASE
-# One fakeram of a copy of the placed slice is mirrored in place. The check
-# must pass the orientation item on the original and fail it on the copy.
+# FAULT CASES
+# One fakeram of a copy of the placed slice is mirrored in place, and in a
+# second copy one north-edge port moves to the east edge. The check must pass
+# each item on the original and fail it on its copy.
 CHECK_FAULT_DB := $(CHECK_DIR)/fault_macro_turned.odb
+CHECK_PIN_FAULT_DB := $(CHECK_DIR)/fault_pin_moved.odb
 
 .PHONY: check-floorplan-fault
-check-floorplan-fault: ## the floorplan check must fail on a slice with one macro turned away from the logic
+check-floorplan-fault: ## the floorplan check must fail on a slice with a turned macro or a port on the wrong edge
 	@mkdir -p $(CHECK_DIR)
 	FAULT_SOURCE_DB=$(CHECK_SLICE_PLACE) FAULT_RESULT_DB=$(CHECK_FAULT_DB) \
 	  openroad -exit -no_init -no_splash -threads 1 tests/cases/floorplan_macro_turned.tcl
@@ -45,3 +47,13 @@ check-floorplan-fault: ## the floorplan check must fail on a slice with one macr
 	@grep '^FAIL slice_macro_orientation:' $(CHECK_DIR)/fault_turned.log \
 	  || { tail -n 5 $(CHECK_DIR)/fault_turned.log; echo "FAIL the check failed, but not on slice_macro_orientation"; exit 1; }
 	@echo "PASS check-floorplan-fault: the turned macro fails slice_macro_orientation"
+	FAULT_SOURCE_DB=$(CHECK_SLICE_PLACE) FAULT_RESULT_DB=$(CHECK_PIN_FAULT_DB) \
+	  openroad -exit -no_init -no_splash -threads 1 tests/cases/floorplan_pin_moved.tcl
+	@grep -q '^PASS slice_pins_inner_edges:' $(CHECK_DIR)/fault_original.log \
+	  || { grep 'pins_inner_edges\|^Error' $(CHECK_DIR)/fault_original.log; \
+	       echo "FAIL the original slice does not pass slice_pins_inner_edges"; exit 1; }
+	@if $(call check_slice,$(CHECK_PIN_FAULT_DB)) > $(CHECK_DIR)/fault_pin_moved.log 2>&1; then \
+	  echo "FAIL the check passed a slice with a port on the wrong edge"; exit 1; fi
+	@grep '^FAIL slice_pins_inner_edges:' $(CHECK_DIR)/fault_pin_moved.log \
+	  || { tail -n 5 $(CHECK_DIR)/fault_pin_moved.log; echo "FAIL the check failed, but not on slice_pins_inner_edges"; exit 1; }
+	@echo "PASS check-floorplan-fault: the moved port fails slice_pins_inner_edges"

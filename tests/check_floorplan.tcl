@@ -658,39 +658,41 @@ if {$level eq "emb_slice"} {
   }
 
   # SLICE PINS
-  # Ports lie on the top and right edges within this distance of the
-  # north-east corner, which the top turns to face its island.
-  set corner_span 50.0
+  # Ports lie on the top and right edges, which the top turns to face its
+  # island: the west lanes, requests and returned rows on the top edge and
+  # the crossbar, configuration, BIST and test ports on the right one.
+  set north_patterns {lookup_* pooled_* request_* row_*}
   set misplaced {}
   set farthest 0.0
   set ports [signal_ports]
   foreach bterm $ports {
+    set name [$bterm getName]
     set edge [pin_edge $bterm]
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    switch $edge {
-      north {
-        set distance [um [expr {[$die xMax] - ([$box xMin] + [$box xMax]) / 2}]]
+    set wanted east
+    foreach pattern $north_patterns {
+      if {[string match $pattern $name]} {
+        set wanted north
       }
-      east {
-        set distance [um [expr {[$die yMax] - ([$box yMin] + [$box yMax]) / 2}]]
-      }
-      default {
-        lappend misplaced "[$bterm getName] [expr {$edge eq {} ? {unplaced} : "on the $edge edge"}]"
-        continue
-      }
+    }
+    if {$edge ne $wanted} {
+      lappend misplaced "$name [expr {$edge eq {} ? {unplaced} : "on the $edge edge"}], $wanted expected"
+      continue
+    }
+    if {$edge eq "north"} {
+      set distance [um [expr {[$die xMax] - ([$box xMin] + [$box xMax]) / 2}]]
+    } else {
+      set distance [um [expr {[$die yMax] - ([$box yMin] + [$box yMax]) / 2}]]
     }
     set farthest [expr {max($farthest, $distance)}]
-    if {$distance > $corner_span} {
-      lappend misplaced [format "%s %.1f um from the corner" [$bterm getName] $distance]
-    }
   }
   if {![llength $ports]} {
-    item FAIL pins_corner "no signal ports"
+    item FAIL pins_inner_edges "no signal ports"
   } elseif {[llength $misplaced]} {
-    item FAIL pins_corner "[llength $misplaced] of [llength $ports] ports off the top and right edges within $corner_span um of the north-east corner: [join [lrange $misplaced 0 4] {, }]"
+    item FAIL pins_inner_edges "[llength $misplaced] of [llength $ports] ports off their inner edge: [join [lrange $misplaced 0 4] {, }]"
   } else {
-    item PASS pins_corner [format "%d ports on the top and right edges, farthest %.1f um from the north-east corner (limit %.0f um)" \
-      [llength $ports] $farthest $corner_span]
+    item PASS pins_inner_edges [format "%d ports on the top and right edges by interface, farthest %.1f um from the north-east corner" \
+      [llength $ports] $farthest]
   }
 
   set supply_layers {}

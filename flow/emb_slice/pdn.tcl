@@ -52,9 +52,10 @@ odb::dbObstruction_create $block $m6 [$die xMin] [expr {$macro_top + $m6_margin}
 # Ports sit on the two edges that face the top's island, one group an interface, spread from the
 # north-east corner over most of each edge with a pin every sixth track. Two slices meet at each
 # corner of the island, and at two of the corners their crossbar fields face each other across one
-# channel, so fields packed within 50 um of the corner (six pins a micron) overflowed the top's global
-# route there. Each group gets its own stretch, the crossbar nearest the corner. The pins are placed
-# after the grid, so that the pin placer keeps them off the M5 straps.
+# channel, so fields packed within 50 um of the corner (about ten pins a micron) overflowed the top's
+# global route there. Each group gets its own stretch. The crossbar and the request offers, which
+# feed the top's longest paths, are nearest the corner. The pins are placed after the grid, so that
+# the pin placer keeps them off the M5 straps.
 set die_width [expr {[[$block getDieArea] xMax] / 1000.0}]
 set die_height [expr {[[$block getDieArea] yMax] / 1000.0}]
 set_io_pin_constraint -pin_names [get_ports clk] -region "right:[expr {$die_height - 2.5}]-[expr {$die_height - 1.5}]"
@@ -73,9 +74,9 @@ foreach stretch $east_stretches {
     -region "right:[expr {$die_height - $last}]-[expr {$die_height - $first}]"
 }
 set north_stretches {
-  {lookup_*     1.5  24.0}
-  {pooled_*    24.0  60.0}
-  {request_*   60.0  87.0}
+  {request_*    1.5  28.0}
+  {lookup_*    28.0  51.0}
+  {pooled_*    51.0  87.0}
   {row_*       87.0 145.0}
 }
 foreach stretch $north_stretches {
