@@ -23,7 +23,10 @@ figures of the trials in run record 016. Rows Q1 to Q6 come from a review
 of the floorplan change in run record 017 (west pins paired in ring order,
 pooled-port bands of 96 um, the reset synchronizer moved, the west clock
 groups found by gaps, route adjustments by layer), with the requirements,
-the plan, the changed scripts and the trial databases of that record.
+the plan, the changed scripts and the trial databases of that record. Rows
+Q7 to Q12 come from a review of the slice's first spread pin layout in run
+record 018, with the requirements, the plan, the changed pin script and the
+trial of that record, and row Q13 from the top's placement with that layout.
 
 The last column names the bench run, model or flow record that covers each
 case. The bench runs are selected with ``test=NAME`` and all twelve pass
@@ -482,3 +485,58 @@ and a miss ratio below 1/4.
      - minor
      - Comments and plan corrected, run record 017 and these rows added.
      - This table and run record 017.
+   * - Q7
+     - The floorplan check still required every slice port within 50 um of
+       the north-east corner, so the check in CI would fail on the spread
+       pins (up to 143 um out).
+     - serious
+     - The check holds each interface to its inner edge, and a fault case
+       moves ``lookup_valid`` to the east edge.
+     - ``make check-floorplan-slice`` and ``make check-floorplan-fault`` on
+       the placed slice of run record 018.
+   * - Q8
+     - The trial's gain (149,061 to 101,703) compared a route with 0.25 on
+       every layer against one with the flow's adjustments, and kept the old
+       group order, so it did not measure the layout that was built.
+     - serious
+     - The top with the rebuilt slice's views is routed with the flow's
+       adjustments and compared with run record 017's tree database, which
+       used the same settings.
+     - Global route of run record 018.
+   * - Q9
+     - The first layout put the request offers 60 to 77 um from the corner,
+       which lengthened the top's worst path (offer to arbiter) by 39 to
+       51 um for six slices, about 25 ps.
+     - serious
+     - The request offers are next to the corner (1.5 to 7.3 um out).
+     - Top placement and tree timing of run record 018.
+   * - Q10
+     - On the W slice the ``xbar_in_`` stretch faces the keep-out, so its
+       wires from the hub must pass north or south of it, 22 um longer on
+       average.
+     - minor
+     - Kept. No other order is clearly better. The top's global route shows
+       the cost.
+     - Global route of run record 018.
+   * - Q11
+     - Slice wires whose pins reach into the west column's channels are
+       counted by the crossing report as lane crossings.
+     - minor
+     - None yet. The record reads the report with this in mind.
+     - Global route of run record 018.
+   * - Q12
+     - The plan, the pin script's comment and the records did not follow the
+       change, and one commit also changed the slice's repair margins and
+       route threads.
+     - minor
+     - Plan and comment corrected. The run record names each change.
+     - Run record 018.
+   * - Q13
+     - With the north edge spread too (``row_`` 87 to 145 um out), the top's
+       placement missed setup by 286 ps on ``row_data`` into the NW slice:
+       on the W, SW and NW slices the north edge leads away from the island
+       into the west column's channels, which hold no repeaters.
+     - serious
+     - Only the east edge is spread. The north edge stays packed within
+       64 um of the corner, the request offers first.
+     - Top placement of run record 018.
