@@ -24,9 +24,10 @@ of the floorplan change in run record 017 (west pins paired in ring order,
 pooled-port bands of 96 um, the reset synchronizer moved, the west clock
 groups found by gaps, route adjustments by layer), with the requirements,
 the plan, the changed scripts and the trial databases of that record. Rows
-Q7 to Q12 come from a review of the slice's first spread pin layout in run
-record 018, with the requirements, the plan, the changed pin script and the
-trial of that record, and row Q13 from the top's placement with that layout.
+Q7 to Q12 come from a review of a layout that spread the slice's pins over its
+inner edges (run record 018), with the requirements, the plan, the changed pin
+script and the trial of that record, and row Q13 from the top's placement with
+that layout. The layout was taken back.
 
 The last column names the bench run, model or flow record that covers each
 case. The bench runs are selected with ``test=NAME`` and all twelve pass
@@ -486,50 +487,53 @@ and a miss ratio below 1/4.
      - Comments and plan corrected, run record 017 and these rows added.
      - This table and run record 017.
    * - Q7
-     - The floorplan check still required every slice port within 50 um of
-       the north-east corner, so the check in CI would fail on the spread
-       pins (up to 143 um out).
+     - The floorplan check required every slice port within 50 um of the
+       north-east corner, so it would fail in CI on the spread pins (up to
+       143 um out).
      - serious
-     - The check holds each interface to its inner edge, and a fault case
-       moves ``lookup_valid`` to the east edge.
-     - ``make check-floorplan-slice`` and ``make check-floorplan-fault`` on
-       the placed slice of run record 018.
+     - The check holds each interface to its inner edge, whatever its
+       distance from the corner, and a fault case moves ``lookup_valid`` to
+       the east edge.
+     - ``make check-floorplan-slice`` and ``make check-floorplan-fault``
+       (run record 018).
    * - Q8
      - The trial's gain (149,061 to 101,703) compared a route with 0.25 on
        every layer against one with the flow's adjustments, and kept the old
        group order, so it did not measure the layout that was built.
      - serious
-     - The top with the rebuilt slice's views is routed with the flow's
-       adjustments and compared with run record 017's tree database, which
-       used the same settings.
-     - Global route of run record 018.
+     - Measured at equal settings after the tree, the built layout
+       overflowed 168,976 against 144,063 with the old pins. The spread was
+       taken back.
+     - Run record 018.
    * - Q9
      - The first layout put the request offers 60 to 77 um from the corner,
        which lengthened the top's worst path (offer to arbiter) by 39 to
        51 um for six slices, about 25 ps.
      - serious
-     - The request offers are next to the corner (1.5 to 7.3 um out).
-     - Top placement and tree timing of run record 018.
+     - Request offers next to the corner, in the layout that was then taken
+       back. There the arbiter's worst slack after the tree was -28.3 ps
+       against -63.1 ps.
+     - Run record 018.
    * - Q10
-     - On the W slice the ``xbar_in_`` stretch faces the keep-out, so its
-       wires from the hub must pass north or south of it, 22 um longer on
-       average.
+     - On the W slice the ``xbar_in_`` stretch faced the keep-out, so its
+       wires from the hub had to pass north or south of it.
      - minor
-     - Kept. No other order is clearly better. The top's global route shows
-       the cost.
-     - Global route of run record 018.
+     - Taken back with the spread. The route around the keep-out overflowed
+       2,276 against 557 in one tile.
+     - Run record 018.
    * - Q11
      - Slice wires whose pins reach into the west column's channels are
        counted by the crossing report as lane crossings.
      - minor
-     - None yet. The record reads the report with this in mind.
-     - Global route of run record 018.
+     - Moot with the pins back within 50 um of the corner.
+     - Run record 018.
    * - Q12
      - The plan, the pin script's comment and the records did not follow the
        change, and one commit also changed the slice's repair margins and
        route threads.
      - minor
-     - Plan and comment corrected. The run record names each change.
+     - The plan was corrected and then restored with the old pins. The run
+       record names each change.
      - Run record 018.
    * - Q13
      - With the north edge spread too (``row_`` 87 to 145 um out), the top's
@@ -537,6 +541,5 @@ and a miss ratio below 1/4.
        on the W, SW and NW slices the north edge leads away from the island
        into the west column's channels, which hold no repeaters.
      - serious
-     - Only the east edge is spread. The north edge stays packed within
-       64 um of the corner, the request offers first.
-     - Top placement of run record 018.
+     - Taken back with the spread.
+     - Run record 018.

@@ -530,9 +530,9 @@ top-level floorplan.
    +--------------------------------------------------+
      clk, rst_n, TAP and scan pins at the middle of the south edge
 
-Slice ``k`` is placed at ring position ``k``. Each slice has its ports on the
-two inner edges that meet at its inner corner (north-east in R0). The
-orientations put the inner corners of two slices at each corner of the island.
+Slice ``k`` is placed at ring position ``k``. Each slice has its ports on its
+two inner edges near its inner corner (north-east in R0). The orientations
+put the inner corners of two slices at each corner of the island.
 
 .. list-table:: Slice placement
    :header-rows: 1
@@ -625,48 +625,8 @@ Pins
      - 0
      -
 
-The slice has 763 pins besides power (436 in, 327 out), all on its two inner
-edges, M4 on the vertical edge and M5 on the horizontal one, a pin every sixth
-track. Each interface has its own stretch of an edge, counted from the inner
-corner. The crossbar and the request offers, which feed the top's longest
-paths, are nearest the corner.
-
-.. list-table:: Slice pin stretches (R0, um from the north-east corner)
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - stretch
-   * - east (M4)
-     - ``xbar_out_``
-     - 3 to 53
-   * - east (M4)
-     - ``xbar_in_``
-     - 53 to 100
-   * - east (M4)
-     - ``cfg_``
-     - 100 to 125
-   * - east (M4)
-     - ``bist_``
-     - 125 to 133
-   * - east (M4)
-     - scan ports, ``test_mode``, ``rst_n``, ``slice_id``
-     - 133 to 143
-   * - east (M4)
-     - ``clk``
-     - 1.5 to 2.5
-   * - north (M5)
-     - ``request_``
-     - 1.5 to 28
-   * - north (M5)
-     - ``lookup_``
-     - 28 to 51
-   * - north (M5)
-     - ``pooled_``
-     - 51 to 87
-   * - north (M5)
-     - ``row_``
-     - 87 to 145
+The slice has 763 pins besides power (436 in, 327 out), all on its two inner edges
+near the inner corner, M4 on the vertical edge and M5 on the horizontal one.
 The slice's port names follow the prefixes of the top (``lookup_``,
 ``pooled_``, ``request_``, ``row_``) plus ``xbar_out_``, ``xbar_in_``, ``cfg_``,
 ``bist_`` and the scan ports, as listed in the Scaup-EMB interface, section
@@ -722,14 +682,10 @@ channels and on M6 over the slices.
   corner gaps cross the slices there (run record 016).
 
 The corner gaps need that M6 too. Each slice has 428 pins on its R0 east
-edge and 335 on its north edge, and at the island's north-west and south-east
-corners the ring puts two slices' east edges face to face across one 11.88 um
-gap. A gap offers about 572 usable tracks in its direction. With the pins
-packed within 50 um of the corner (about ten a micron) the two crossbar
-fields could not leave the gap, and the top's global route overflowed there
-(run record 017). Spread over the edges, a field of 310 crossbar pins covers
-about 94 um, and its wires leave both along the gap and over the two slices'
-free M6 (run record 018).
+edge and 335 on its north edge, and the ring puts two slices' pin edges face
+to face in the 11.88 um gap at each island corner. A gap offers about 572
+usable tracks in its direction, so a slice with pins on two edges can bring
+out at most about 560 pins through the channels alone, whatever their split.
 
 The east column carries only the 205 east wires and is not at risk.
 

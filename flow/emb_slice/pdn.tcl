@@ -49,60 +49,26 @@ odb::dbObstruction_create $block $m6 [expr {$macro_right + $m6_margin}] [$die yM
 odb::dbObstruction_create $block $m6 [$die xMin] [expr {$macro_top + $m6_margin}] [expr {$macro_right + $m6_margin}] [$die yMax]
 
 # PINS
-# Ports sit on the two edges that face the top's island, one group an interface. Two slices meet at
-# each corner of the island, and at two of the corners their east edges face each other across one
-# channel, so the east edge's 428 pins, packed within 50 um of the corner (about ten a micron),
-# overflowed the top's global route there. They now stand every sixth M4 track, each group in its own
-# stretch counted from the corner, the crossbar nearest it. The north edge stays packed near the
-# corner, since most slices' north edges lead away from the island into the channels.
+# Every port sits within 50 um of the north-east corner, on the two edges that face the top's island,
+# one group an interface. They are placed after the grid, so that the pin placer keeps them off the
+# M5 straps.
 set die_width [expr {[[$block getDieArea] xMax] / 1000.0}]
 set die_height [expr {[[$block getDieArea] yMax] / 1000.0}]
-set m4_offset 0.012
-set m4_pitch 0.048
-
-# East stretches in um from the corner: ports, first, last
-set east_stretches {
-  {xbar_out_*                               3.0  53.0}
-  {xbar_in_*                               53.0 100.0}
-  {cfg_*                                  100.0 125.0}
-  {bist_*                                 125.0 133.0}
-  {{scan_* test_mode rst_n slice_id*}     133.0 143.0}
-}
-foreach stretch $east_stretches {
-  lassign $stretch patterns first last
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  set track [expr {int(floor(($die_height - $first - $m4_offset) / $m4_pitch))}]
-  foreach name [lsort -dictionary $names] {
-    set y [expr {$m4_offset + $track * $m4_pitch}]
-    if {$y < $die_height - $last} {
-      error "the ports $patterns do not fit between $first and $last um from the corner"
-    }
-    place_pin -pin_name $name -layer M4 -location [list [expr {$die_width - 0.042}] $y] -pin_size {0.084 0.024}
-    incr track -6
-  }
-}
-
-# North stretches in um from the corner, placed by the pin placer every second M5 track off the
-# M5 straps. The request offers, which feed the top's request arbiter, come first.
-set north_stretches {
-  {request_*    1.5  13.0}
-  {pooled_*    13.0  28.0}
-  {row_*       28.0  52.0}
-  {lookup_*    52.0  64.0}
-}
-foreach stretch $north_stretches {
-  lassign $stretch ports first last
-  set_io_pin_constraint -pin_names [get_ports $ports] \
-    -region "top:[expr {$die_width - $last}]-[expr {$die_width - $first}]"
-}
+set span 50.0
 set_io_pin_constraint -pin_names [get_ports clk] -region "right:[expr {$die_height - 2.5}]-[expr {$die_height - 1.5}]"
+set_io_pin_constraint -pin_names [get_ports {lookup_* pooled_* request_* row_*}] \
+  -region "top:[expr {$die_width - $span}]-[expr {$die_width - 1.5}]"
+set_io_pin_constraint -pin_names [get_ports {xbar_* cfg_* bist_* scan_* test_mode rst_n slice_id*}] \
+  -region "right:[expr {$die_height - $span}]-[expr {$die_height - 3.0}]"
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -group_pins [get_ports lookup_*] \
   -group_pins [get_ports pooled_*] \
   -group_pins [get_ports request_*] \
-  -group_pins [get_ports row_*]
+  -group_pins [get_ports row_*] \
+  -group_pins [get_ports xbar_out_*] \
+  -group_pins [get_ports xbar_in_*] \
+  -group_pins [get_ports cfg_*] \
+  -group_pins [get_ports bist_*] \
+  -group_pins [get_ports {scan_* test_mode rst_n slice_id*}]
 
 write_db $build/pdn.odb
