@@ -225,6 +225,20 @@ $(SLICE_BUILD)/views_place/emb_slice.lef: $(SLICE_BUILD)/views_place/views.md5
 	    || { tail -30 $(SLICE_BUILD)/logs/views_place_$$corner.log; exit 1; }; \
 	done
 
+# Views of the slice's tree database. The top's tree must be built against these or the final
+# views: a placed slice's clock pin carries every register's clock input (4,387 fF, run 018).
+.PHONY: slice-cts-views
+slice-cts-views: $(SLICE_BUILD)/views_cts/emb_slice.lef ## LEF and Liberty views of the slice's tree database (estimated wires)
+
+$(SLICE_BUILD)/views_cts/views.md5: $(SLICE_BUILD)/cts.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/cts.odb $(SLICE_COMMON) $(SLICE_SDC) flow/emb_slice/views.tcl,$(SLICE_VT))
+
+$(SLICE_BUILD)/views_cts/emb_slice.lef: $(SLICE_BUILD)/views_cts/views.md5
+	for corner in $(SLICE_CORNERS); do \
+	  EMB_VIEW_SOURCE=cts EMB_CORNER=$$corner $(SLICE_OPENROAD) flow/emb_slice/views.tcl > $(SLICE_BUILD)/logs/views_cts_$$corner.log 2>&1 \
+	    || { tail -30 $(SLICE_BUILD)/logs/views_cts_$$corner.log; exit 1; }; \
+	done
+
 # PICTURE
 .PHONY: slice-image
 slice-image: $(SLICE_BUILD)/place.png ## Picture of the placed slice

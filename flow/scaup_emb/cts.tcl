@@ -260,6 +260,11 @@ proc slice_insertion {view} {
     }
     lappend values $value
   }
+  # A view of the placed slice has no tree: its shortest path is zero and its longest is the
+  # unbuffered clock net (3,033 ps in run 018), which would delay every branch by microseconds.
+  if {[lindex $values 0] <= 0.0} {
+    error "$view has no clock tree (min_clock_tree_path [lindex $values 0]), so it cannot serve the top's tree"
+  }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
