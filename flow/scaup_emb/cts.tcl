@@ -189,15 +189,6 @@ dict for {branch members} $sinks {
   }
 }
 
-# WIDE TRUNK WIRES
-# The run over the S slice and the feeds across the W and E slices cross
-# blocked channels and macros, where no repeater can stand. Double width
-# halves their resistance.
-create_ndr -name CLOCK_WIDE -spacing {M4:M7 *2} -width {M4:M7 *2}
-foreach net [list $pin_net $south_net $centre_net $east_feed {*}$west_feeds] {
-  assign_ndr -ndr CLOCK_WIDE -net [$net getName]
-}
-
 # REGISTER BRANCHES
 # The BIST controller's gated clock and the TAP clock get trees of their own.
 set tree_nets [list clk_east tck]
@@ -225,6 +216,21 @@ clock_tree_synthesis \
   -no_obstruction_aware \
   -repair_clock_nets
 stage_done clock_tree
+
+# CLOCK ROUTING RULES
+# The tree builder gives every clock net a wider-spacing rule. Under
+# congestion the global router drops such a rule one net at a time and
+# starts its overflow iterations again after each (GRT-0273), so the global
+# route ran for hours without finishing (run records 016 to 018). Every
+# clock net, the trunk included, is routed with the default rule.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "clock routing rules taken off $ruled nets"
 legalize $areas
 
 # BRANCH BALANCE

@@ -290,12 +290,16 @@ lassign [island_rect] island_left island_bottom island_right island_top
 set strip_width [expr {80 * $dbu}]
 set strip_right [expr {$island_left + $strip_width}]
 
-# Row length in the strip, by row
+# Row length in the strip, by row. The strip stops 16 um below the island's
+# north edge, where the N and NW slices' wires enter the island: after 12
+# global-route iterations the north-west corner overflowed 7,328 instead of
+# 13,253 (run record 018).
+set strip_top [expr {$island_top - 16 * $dbu}]
 set strip_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set overlap [expr {min([$box xMax], $strip_right) - max([$box xMin], $island_left)}]
-  if {$overlap > 0 && [$box yMin] >= $island_bottom && [$box yMax] <= $island_top} {
+  if {$overlap > 0 && [$box yMin] >= $island_bottom && [$box yMax] <= $strip_top} {
     dict incr strip_rows [$box yMin] $overlap
   }
 }
