@@ -224,3 +224,16 @@ excluded. A dash marks a figure that the run did not reach.
      - 76,779 (slice, synthesis)
      - 11,998 (slice)
      - `017 <017_west_bands.rst>`_
+   * - 018
+     - see record
+     - ``scaup_emb``, ``emb_slice``
+     - slice: global route with the slew margin; top: tree, 12 global-route iterations on trial databases
+     - +4.9 (slice, global route); -36.3 (top, tree)
+     - 0 (slice); -1,486 (top, tree)
+     - +7.2 (slice, FF); +5.0 (top, FF)
+     - 0 (slice); 29,344 (top, 12 iterations, trial)
+     - -
+     - -
+     - -
+     - `018 <018_slice_pins.rst>`_
+

@@ -6,9 +6,9 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![placed top](runs/img/017_top_placed.png)
+![placed top](runs/img/018_top_placed.png)
 
-The picture is a placement-density map of the placed top from run 017: eight slices in a ring around the island,
+The picture is a placement-density map of the placed top from run 018: eight slices in a ring around the island,
 each with its macro corner shaded, the keep-out at the island's west side, the west lanes in a strip along the
 island's west edge with their pooled ports in four bands beside the pin groups on the west edge, and repeaters in the
 vertical channels.
@@ -17,32 +17,39 @@ vertical channels.
 
 The slice of run 015 is routed, extracted and through GDS, and a whole `signoff run` on it gives SIGNOFF PASS
 (runs/015, commit `4eec523`). Since then the slice leaves M6 outside its macro corner to the top (design review P1,
-runs/016): its own router is blocked there and its abstract covers M6 over the macro corner only. Rebuilt with
-that change, the slice routes clean (about 4 hours against 1 h 46 min), passes the scan shift through its 8 chains
-and the four-state run on its final netlist, and its whole `signoff run` passes 26 checks and fails one: slew at
-three pins, up to 330.5 ps against the library's 320 ps (runs/017). So this slice is not signed off. A slew ECO on
-the routed slice is written (`make slice-eco`) but its detailed route stops on scan-enable pins without access
-points (DRT-1231), so the finishing stage does not use it yet.
+runs/016). Rebuilt with that change, the slice routes clean in about 4 hours, passes the scan shift through its 8
+chains and the four-state run on its final netlist, and its whole `signoff run` passes 26 checks and fails one: slew
+at three pins, up to 330.5 ps against the library's 320 ps (runs/017). So this slice is not signed off. The slice's
+global route now repairs slew and capacitance to 80% of their limits (43 nets, 75 buffers, setup +4.9 ps and hold
++7.2 ps after the repair, runs/018); the slice is rebuilt to that stage but not yet detail-routed with it.
 
-The top is placed with its west pins paired in ring order and its pooled ports in bands twice as tall as before, its
-tree is built, and setup after the tree is -63.1 ps at SS (was -193.4), with hold met at SS and FF. Its global route
-overflows about a third less than before (182,697 against 271,365 after one iteration, 144,063 with the new layer
-settings) but still does not converge: what is left is mostly in the island's north-west corner, where the N and NW
-slices' crossbar pins face each other in one 11.9 um gap. So the top is not detailed routed, and the unit is not
-signed off. Figures come from these commits: the slice's placement `07f5fb2` (run 005), its clock tree and global
-route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run 010), its power grid and second route
-`4eec523` (run 015), its route with M6 left to the top and that route's sign-off run `e990d0f` (runs 016, 017), its
-final database with the post-route stage's slew swaps `24d7034` (run 017, not signed off again); the top's
-placement, tree and global route `4480102` (run 017), before that `1a293f6` (run 016), `bca80fe` (run 014), `d8b0bd3`
-(run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
+A layout that spread the slice's pins over its inner edges, meant to relieve the top's north-west corner, was built
+and measured and then taken back: the top overflowed more (168,976 against 144,063 after one iteration) and setup
+after the tree fell to -160.3 ps (runs/018, design review Q7 to Q13).
+
+The top's global route had never finished because the global router drops the clock nets' routing rules one net at
+a time and restarts its iterations after each (GRT-0273). The tree stage now takes those rules off. On trial
+databases, 12 iterations then finish in about 67 minutes at 33,670 overflow, and at 29,344 with the strip kept
+16 um below the island's north edge, which the placement now does. What is left lies at the island's two west
+corners, where each corner's two slices, their lanes and the way past the keep-out to the hub meet; the east
+corners overflow about 1,000 each. The top rebuilt with these changes on views of the slice's tree database has
+setup -36.3 ps at SS after its tree (TNS -1,486 ps, estimated wires), with hold met at SS and FF. It is not globally routed in the flow yet, so it has no detailed route, GDS or
+sign-off, and the unit is not signed off. Figures come from these commits: the slice's placement `07f5fb2` (run
+005), its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run
+010), its power grid and second route `4eec523` (run 015), its route with M6 left to the top and that route's
+sign-off run `e990d0f` (runs 016, 017), its final database with the post-route stage's slew swaps `24d7034` (run
+017, not signed off again), its global route with the repair margin `cb086bc` (run 018); the top's tree without
+clock routing rules and its strip below the island's north edge `5dc8057` (run 018), its placement, tree and one
+global-route iteration `4480102` (run 017), before that `1a293f6` (run 016), `bca80fe` (run 014), `d8b0bd3` (run
+007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns, every mode | routed and extracted: func WNS +10.1 ps, TNS 0 (sign-off timing passes in every mode and corner) | runs/017 |
 | hold, slice | 8 ps uncertainty, SS and FF | +4.4 ps worst (sign-off, every mode and corner) | runs/017 |
-| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -63.1 ps, TNS -6,593 ps (estimated wires), on the request arbiter and the pooled ports' entries: **open** | runs/017 |
-| hold, top | SS and FF | after the clock tree: +10.8 ps SS, +4.7 ps FF (estimated wires); not routed: **open** | runs/017 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,121 of 4,265 usable tracks) and the west edge channel's overflow is down to a few hundred, but global route does not converge in the island's north-west corner (144,063 after one iteration, run 016: 271,365): **open** | runs/017 |
+| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -36.3 ps, TNS -1,486 ps (estimated wires, views of the slice's tree database), on the request arbiter and the pooled ports' entries: **open** | runs/018 |
+| hold, top | SS and FF | after the clock tree: +7.7 ps SS, +5.0 ps FF (estimated wires); not routed: **open** | runs/018 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,124 of 4,265 usable tracks) and after 12 iterations the west column overflows 510, but 29,344 remain at the island's west corners (trial database, clock routing rules off): **open** | runs/018 |
 | skew through the hierarchy | at most 100 ps | on the routed slice and the top's tree database (estimated wires): 362.2 ps at SS, 319.4 ps at FF over 135,923 registers: **open** (`make clock-skew`) | runs/017 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.012 (8.097 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
@@ -67,21 +74,19 @@ simulation on the RTL and with the final slice netlist.
 Open:
 
 - The slice with M6 left to the top (runs/016, 017): its whole `signoff run` fails on slew at three pins (330.5 ps at
-  SS on `u_cache/u_miss_queue/_10428_/A`, 320.1 ps at FF on two pins of one slot-table net). The drivers are already
-  SLVT and no size clears the first pin, since its 145 um wire sets the slew. The slew ECO (`make slice-eco`) puts a
-  buffer halfway along such wires, but its detailed route stopped in four tries on three different scan-enable pins
-  without access points (DRT-1231), a new one each time the last was routed around. Next: mend the slew before the
-  slice's detailed route, with a margin, which costs a 4-hour route.
-- The top's timing after its tree (runs/017): -63.1 ps at SS. The worst paths are the request arbiter's, from a
-  slice's `request_shard` through ten levels of pick logic, and the pooled ports' entries. The `rst_n` bound in
-  capture and shift mode keeps 50.8 ps.
-- The top's global route (runs/012 to 017). The west column and the west edge now route, and one iteration
-  overflows 144,063 (was 271,365), but the stage does not converge in 12 iterations and then takes the double-width
-  rule off clock nets (GRT-0273). Most of what is left is at the island's north-west corner, where the N and NW
-  slices' crossbar, BIST, scan and configuration pins (428 each) face each other in one 11.9 um gap, beside the
-  arrivals of lanes 3 to 6; then the keep-out's surroundings and the south-east corner, where the S and SE slices
-  face each other. Next: move those pin fields apart in the slice (a slice rebuild) or give the hub's wires a way
-  over the N slice's free M6.
+  SS on `u_cache/u_miss_queue/_10428_/A`, 320.1 ps at FF on two pins of one slot-table net). The slew ECO on the
+  routed slice (`make slice-eco`) stopped in four tries on scan-enable pins without access points (DRT-1231). The
+  slice's global route now repairs slew to 80% of the limit (runs/018); next is its detailed route (about 4 hours),
+  the finishing stages and a whole `signoff run`.
+- The top's timing after its tree (runs/018): -36.3 ps at SS, on the request arbiter (a slice's `request_shard`
+  through ten levels of pick logic) and the pooled ports' second entries. The `rst_n` bound in capture and shift
+  mode keeps 5.2 ps (50.8 ps in run 017).
+- The top's global route (runs/012 to 018). With the clock routing rules off, 12 iterations finish and the west
+  column clears, but 29,344 overflow remains at the island's two west corners (trial database of run 018). There
+  each corner's two slices, the strip's lanes and the way past the keep-out to the hub meet; the east corners, with
+  the same slice pairs, overflow about 1,000 each. Spreading the slice's pins did not help (runs/018). Next: give
+  the west corners room in the island's west part, where the strip and the keep-out stand, then run the flow's own
+  stage, which has not run with the new tree stage.
 - Clock skew through the hierarchy (runs/017): 362.2 ps at SS on stand-ins. The slices' registers lie within 132 ps
   of each other, the top's own span 417 to 779 ps.
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
