@@ -288,7 +288,9 @@ credits.
   holds a queue of three beats whose head entry drives the pooled pins from
   its flops. ``pooled_ready`` reaches no other flop.
 * The rest of the lane (``emb_west_port``) is placed in the strip along the
-  island's west edge, 300 to 450 um from the pins. It registers the lookup
+  island's west edge, 300 to 450 um from the pins. The strip stops 16 um
+  below the island's north edge, which the N and NW slices' wires cross
+  (run record 018). It registers the lookup
   pins, holds three lookup entries, the sum stage and the status queue,
   chooses the next beat and keeps the lane credits.
 
@@ -699,7 +701,9 @@ Clock
 slice, whose centre line is close to the die's, to the island centre, splits
 to the island's four corners, and reaches the two slice clock pins at each corner.
 The port registers in the edge channels are fed from the island through the
-horizontal channels.
+horizontal channels. Clock nets are routed with the default rule, since the
+global router restarts its iterations each time it drops a net's rule under
+congestion (run record 018).
 
 Skew between any two registers of the unit, across both levels, is at most
 100 ps, measured by our own script over every register. We give 60 ps to the
