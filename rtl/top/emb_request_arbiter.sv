@@ -41,40 +41,64 @@ module emb_request_arbiter
     end
   end
 
+  // OFFERED SHARDS
+  // Each offer's shard is decoded once. The decode serves the credit check
+  // and the used flags, so that neither waits for a mux of the shard field.
+  logic [SLICES-1:0] shard_offered [SHARDS];   // [s][k]: slice k offers for shard s
+
+  always_comb begin
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        shard_offered[s][k] = (offer_shard[k*4 +: 4] == 4'(s));
+      end
+    end
+  end
+
   // ELIGIBLE OFFERS
   // The credit check here is the authoritative one. A slice may still offer
   // for a shard whose last credit was taken in the previous cycle.
+  logic [SLICES-1:0] credit_held;
   logic [SLICES-1:0] eligible;
-  logic [SLICES-1:0] pick;
   logic              take;
 
   always_comb begin
-    for (int k = 0; k < SLICES; k++) begin
-      eligible[k] = link_up && offer_valid[k] && !taken[k] && credit_nonzero[offer_shard[k*4 +: 4]];
+    credit_held = '0;
+    for (int s = 0; s < SHARDS; s++) begin
+      credit_held |= shard_offered[s] & {SLICES{credit_nonzero[s]}};
     end
   end
+
+  assign eligible = {SLICES{link_up}} & offer_valid & ~taken & credit_held;
+  assign take = |eligible;
+
+  // PRIORITY ORDER
+  // Slices whose priority_mask bit is set go first, the lower slice first
+  // within each group. The order comes from registers alone, so it is ready
+  // before the offers arrive, and the pick needs no second search.
+  logic [SLICES-1:0] ahead [SLICES];   // [k][j]: slice j goes before slice k
 
   always_comb begin
-    logic [SLICES-1:0] masked;
-    logic              found;
-    masked = eligible & priority_mask;
-    pick = '0;
-    found = 1'b0;
     for (int k = 0; k < SLICES; k++) begin
-      if (masked[k] && !found) begin
-        pick[k] = 1'b1;
-        found = 1'b1;
-      end
-    end
-    for (int k = 0; k < SLICES; k++) begin
-      if (eligible[k] && !found) begin
-        pick[k] = 1'b1;
-        found = 1'b1;
+      for (int j = 0; j < SLICES; j++) begin
+        if (j < k) begin
+          ahead[k][j] = priority_mask[j] || !priority_mask[k];
+        end else if (j > k) begin
+          ahead[k][j] = priority_mask[j] && !priority_mask[k];
+        end else begin
+          ahead[k][j] = 1'b0;
+        end
       end
     end
   end
 
-  assign take = |eligible;
+  // PICK
+  logic [SLICES-1:0] pick;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      pick[k] = eligible[k] && !(|(eligible & ahead[k]));
+    end
+  end
 
   // SELECTED OFFER
   logic [ROW_ID_BITS-1:0] pick_row;
@@ -152,7 +176,7 @@ module emb_request_arbiter
         count_two[s] <= 1'b0;
         count_one[s] <= 1'b0;
       end else begin
-        used_q[s] <= take && (pick_shard == 4'(s));
+        used_q[s] <= |(pick & shard_offered[s]);
         credit_count[s] <= next_count;
         count_two[s] <= (next_count >= 2);
         count_one[s] <= (next_count == 1);
