@@ -133,6 +133,7 @@ Other targets (`make help` lists them all):
 | `make top-synth` ... `top-place`, `top-image` | the top flow on the slice's views |
 | `make top-cts`, `top-groute`, `top-route`, `top-final` | the top's clock tree, routing and GDS |
 | `make fourstate`, `make fourstate-fault` | the four-state reset simulation in Icarus, and its fault case |
+| `make arbiter-equiv`, `make arbiter-equiv-fault` | the request arbiter proved equal to its two-pass reference (Yosys), and its fault case |
 | `make scan-report-top`, `scan-shift-slice`, `scan-shift-top`, `bist-netlist` | test-floor descriptions from the database, shift through every chain, BIST through the TAP on netlists |
 | `make flat-timing`, `clock-skew`, `slvt-share` | flat timing and clock arrival across both levels, SLVT share (on final netlists and SPEF) |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
