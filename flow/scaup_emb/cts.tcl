@@ -22,12 +22,12 @@ set_wire_rc -clock -layer M5
 
 # CLOCK TRUNK
 # clk enters on the south edge and runs north over the S slice to a buffer
-# at the island's south edge, then to the island's centre. There it splits:
+# in the island, then to the island's centre. There it splits:
 # one buffer at each island corner clocks the two slices whose port corners
 # meet there, and register branches clock the island (16 of them, in a
 # 4 x 4 grid, since the tree builder balances small groups better), the
-# channel registers by 40 um tiles, the pooled ports in four groups at the
-# west edge and the east edge channel. The tree builder grows only the
+# channel registers by 40 um tiles. The edge channels are fed along the
+# south edge from the buffer beside the pin. The tree builder grows only the
 # register branches.
 set clock_buffer BUFx16f_ASAP7_75t_$kit_tag
 set island [island_rect]
@@ -115,9 +115,13 @@ dict for {branch members} $sinks {
   puts "clock branch $branch: [llength $members] sinks"
 }
 
+# The buffer is named apart from its output net. With one name for both, a
+# reader of the SPEF takes the net's inner nodes (clk_trunk_centre:3) for pins
+# of the buffer and drops them. The unit's skew check lost the wires of 413
+# clock nets that way.
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   [$inst findITerm A] connect $input_net
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -127,12 +131,48 @@ proc clock_buffer {name master x y input_net} {
   return $output
 }
 
+# Repeated run from a net to a point, north or south first and then east or
+# west, with a buffer every 50 um at most; the caller puts the buffer at the
+# end.
+proc clock_run {name net from to} {
+  global clock_buffer dbu
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {int(ceil(double($length) / (50 * $dbu))) - 1}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set distance [expr {$k * $length / ($count + 1)}]
+    if {$distance <= $rise} {
+      set x $x0
+      set y [expr {$y1 > $y0 ? $y0 + $distance : $y0 - $distance}]
+    } else {
+      set x [expr {$x1 > $x0 ? $x0 + ($distance - $rise) : $x0 - ($distance - $rise)}]
+      set y $y1
+    }
+    set net [clock_buffer ${name}_run_$k $clock_buffer $x $y $net]
+  }
+  return $net
+}
+
 # The port drives only a buffer beside the pin. Driving the run north over
 # the S slice itself, it took 119 ps at SS under the port's driver model.
 set pin_box [[$block findBTerm clk] getBBox]
-set pin_net [clock_buffer clk_trunk_pin $clock_buffer [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}] $root_net]
-set south_net [clock_buffer clk_trunk_south $clock_buffer $centre_x [expr {$island_bottom + $inset}] $pin_net]
+set strip_y [expr {[$pin_box yMax] + 2 * $dbu}]
+set pin_net [clock_buffer clk_trunk_pin $clock_buffer [$pin_box xMin] $strip_y $root_net]
+
+# Matched runs
+# No row lies between the island or the south edge strip and the west edge
+# channel, so the west groups' feed crosses 220 um of slice in one wire. The
+# trunk into the island and the east groups' feed along the strip get one
+# unrepeated wire of the same length, and every other run is repeated. Fed
+# from the island with no match, the west groups moved 110 to 125 ps against
+# the slices at SS between the platform's clock wire estimate and M5's. With
+# the match, the first west group and the east group move 5 ps.
+set jump [expr {$island_left + 2 * $dbu - $west_edge / 2}]
+set south_net [clock_buffer clk_trunk_south $clock_buffer $centre_x [expr {$strip_y + $jump}] $pin_net]
 set centre_net [clock_buffer clk_trunk_centre $clock_buffer $centre_x $centre_y $south_net]
+set centre [list $centre_x $centre_y]
 set corner_place [dict create \
   corner_sw [list [expr {$island_left + $inset}] [expr {$island_bottom + $inset}]] \
   corner_se [list [expr {$island_right - $inset}] [expr {$island_bottom + $inset}]] \
@@ -140,9 +180,12 @@ set corner_place [dict create \
   corner_nw [list [expr {$island_left + $inset}] [expr {$island_top - $inset}]]]
 set branch_nets {}
 dict for {branch location} $corner_place {
-  dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer {*}$location $centre_net]
+  set feed [clock_run clk_$branch $centre_net $centre $location]
+  dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer {*}$location $feed]
 }
-# Each island and channel branch starts at the centre of its sinks.
+
+# Island and channel branches
+# Each starts at the centre of its sinks.
 dict for {branch members} $sinks {
   if {![string match island_* $branch] && ![string match channel_* $branch]} {
     continue
@@ -155,38 +198,61 @@ dict for {branch members} $sinks {
     incr sum_y $y
   }
   set count [llength $members]
-  dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] $centre_net]
+  set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set feed [clock_run clk_$branch $centre_net $centre $location]
+  dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer {*}$location $feed]
 }
 set gate_box [[lindex [dict get $sinks gate] 0] getBBox]
-dict set branch_nets gate [clock_buffer clk_gate $clock_buffer [$gate_box xMin] [$gate_box yMin] $centre_net]
+set location [list [$gate_box xMin] [$gate_box yMin]]
+dict set branch_nets gate [clock_buffer clk_gate $clock_buffer {*}$location [clock_run clk_gate $centre_net $centre $location]]
+
+# Edge channel branches
 # The pooled ports sit in four groups along the west edge, one around each
-# pin group. Each group has its own feed from the
-# island's west edge at the group's height and a branch at the centre of its
-# sinks. One branch for all four spread its tree over the die's height and
-# arrived 190 ps after the slices' registers.
-set west_feeds {}
+# pin group, and the east edge holds one group. Each group has a branch at
+# the centre of its sinks. The west groups hang on one spine that runs north
+# through the west edge channel from the end of its feed. One branch for all
+# four west groups spread its tree over the die's height and arrived 190 ps
+# after the slices' registers.
+set group_y {}
 dict for {branch members} $sinks {
-  if {![string match west_* $branch]} {
-    continue
+  if {[string match west_* $branch] || $branch eq "east"} {
+    set sum_y 0
+    foreach iterm $members {
+      incr sum_y [lindex [[$iterm getInst] getLocation] 1]
+    }
+    dict set group_y $branch [expr {$sum_y / [llength $members]}]
   }
-  set sum_y 0
-  foreach iterm $members {
-    incr sum_y [lindex [[$iterm getInst] getLocation] 1]
-  }
-  set group_y [expr {$sum_y / [llength $members]}]
-  set feed_y [expr {min(max($group_y, $island_bottom + $inset), $island_top - $inset)}]
-  set feed [clock_buffer clk_${branch}_feed $clock_buffer [expr {$island_left + $inset}] $feed_y $centre_net]
-  lappend west_feeds $feed
-  dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer [expr {$west_edge / 2}] $group_y $feed]
 }
-set east_feed [clock_buffer clk_east_feed $clock_buffer [expr {$island_right - $inset}] [expr {$island_bottom + $inset}] $centre_net]
-dict set branch_nets east [clock_buffer clk_east $clock_buffer [expr {($east_edge + [[$block getDieArea] xMax]) / 2}] [expr {$island_bottom + $inset}] $east_feed]
+set pin_point [list [$pin_box xMin] $strip_y]
+
+set east_x [expr {([[$block getDieArea] xMax] + $east_edge) / 2}]
+set point [list [expr {[$pin_box xMin] + $jump}] $strip_y]
+set net [clock_buffer clk_east_feed $clock_buffer {*}$point $pin_net]
+set turn [list $east_x $strip_y]
+set net [clock_buffer clk_east_turn $clock_buffer {*}$turn [clock_run clk_east_feed $net $point $turn]]
+set location [list $east_x [dict get $group_y east]]
+dict set branch_nets east [clock_buffer clk_east $clock_buffer {*}$location [clock_run clk_east_turn $net $turn $location]]
+
+set point [list [expr {$island_left + 2 * $dbu}] $strip_y]
+set net [clock_buffer clk_west_feed $clock_buffer {*}$point [clock_run clk_west_feed $pin_net $pin_point $point]]
+set point [list [expr {$west_edge / 2}] $strip_y]
+set net [clock_buffer clk_west_landing $clock_buffer {*}$point $net]
+foreach {branch y} [lsort -stride 2 -index 1 -integer [dict filter $group_y key west_*]] {
+  set location [list [expr {$west_edge / 2}] $y]
+  set net [clock_run clk_${branch}_spine $net $point $location]
+  dict set branch_nets $branch [clock_buffer clk_$branch $clock_buffer {*}$location $net]
+  set point $location
+}
 
 dict for {branch members} $sinks {
   foreach iterm $members {
     $iterm disconnect
     $iterm connect [dict get $branch_nets $branch]
   }
+}
+set branch_feeds {}
+dict for {branch net} $branch_nets {
+  dict set branch_feeds $branch [[[$block findInst clk_${branch}_buffer] findITerm A] getNet]
 }
 
 # REGISTER BRANCHES
@@ -234,26 +300,62 @@ puts "clock routing rules taken off $ruled nets"
 legalize $areas
 
 # BRANCH BALANCE
-# Each register branch is delayed by a chain of buffers at its root until
-# its mean arrival meets that of the slices' registers, which is the
-# arrival at the slice pin plus the mean of the slice's own insertion
-# delay, taken from its view. Both corners are read: the late arrival at SS
-# and the early one at FF. A branch whose delay is mostly wire, such as the
-# pooled ports' feeds across the west column, is relatively later at FF, so
-# its count is the one with the smallest error at either corner. The port
-# branches are balanced last, to the top's own registers.
+# Each branch gets a chain of inverter pairs at its root. The corners' chains
+# bring the slice pins to the latest of them, and every other branch meets
+# the middle of the slices' register window: the arrival at the slice pins
+# plus the middle of the slice's own insertion delay, taken from its view.
+# Arrivals are the nominal ones, midway between early and late, as in the
+# unit's skew check. With the late SS and early FF arrival, the derates put
+# the top 15 ps early at SS and 11 ps late at FF against the slices.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-proc mean_arrival {pins side} {
-  set sum 0.0
+
+# Nominal arrival in ps at each corner, averaged over the pins, of their
+# active edge or of the one given
+proc mean_arrival {pins {edge ""}} {
+  sta::worst_slack_cmd max
+  set sums {}
+  set given $edge
   foreach name $pins {
-    set sum [expr {$sum + [get_property [get_pins $name] arrival_${side}_rise]}]
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set edge [expr {$given eq "" ? [::clock_arrival::active_edge $vertex] : $given}]
+    if {$edge eq ""} {
+      set edge rise
+    }
+    dict for {scene seconds} [dict get [::clock_arrival::at_vertex $vertex $edge] clk] {
+      if {![dict exists $sums $scene]} {
+        dict set sums $scene 0.0
+      }
+      dict set sums $scene [expr {[dict get $sums $scene] + [sta::time_sta_ui $seconds]}]
+    }
   }
-  return [expr {$sum / [llength $pins]}]
+  return [dict map {scene sum} $sums {expr {$sum / [llength $pins]}}]
 }
 
-# The slice's insertion delay from its view: the mean of its shortest and
-# longest clock tree path.
+# Extremes of the nominal arrival in ps at each corner
+proc arrival_range {pins} {
+  sta::worst_slack_cmd max
+  set range {}
+  foreach name $pins {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      set edge rise
+    }
+    dict for {scene seconds} [dict get [::clock_arrival::at_vertex $vertex $edge] clk] {
+      set value [sta::time_sta_ui $seconds]
+      if {![dict exists $range $scene]} {
+        dict set range $scene [list $value $value]
+      }
+      lassign [dict get $range $scene] low high
+      dict set range $scene [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+    }
+  }
+  return $range
+}
+
+# The slice's insertion delay from its view: its shortest and longest clock
+# tree path.
 proc slice_insertion {view} {
   set handle [open $view]
   set text [read $handle]
@@ -271,22 +373,47 @@ proc slice_insertion {view} {
   if {[lindex $values 0] <= 0.0} {
     error "$view has no clock tree (min_clock_tree_path [lindex $values 0]), so it cannot serve the top's tree"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $values
 }
 
-proc delay_chain {root count master tag} {
+# Delay chain ahead of a branch root
+# The chain runs from the branch's feed through inverters 0 to 2 count - 1
+# into the root, spread along the line from the feed's driver to the root. A
+# shorter chain drops inverters from its end. Stacked at the root near the
+# island's centre, 38 inverters were spread by the legalizer until their
+# chain took 25 ps a pair at SS, against 15 ps elsewhere.
+proc set_chain {branch count master} {
   set block [ord::get_db_block]
+  set root [$block findInst clk_${branch}_buffer]
   set input [$root findITerm A]
-  set net [$input getNet]
-  lassign [$root getLocation] x y
-  for {set k 0} {$k < $count} {incr k} {
-    set net [clock_buffer "[$root getName]_delay_${tag}_$k" $master $x $y $net]
+  lassign [$root getLocation] x1 y1
+  lassign [[[[dict get $::branch_feeds $branch] getFirstOutput] getInst] getLocation] x0 y0
+  set present 0
+  while {[$block findInst clk_${branch}_delay_${present}_buffer] ne "NULL"} {
+    incr present
   }
+  set count [expr {2 * $count}]
   $input disconnect
+  for {set k $present} {$k > $count} {incr k -1} {
+    set inst [$block findInst clk_${branch}_delay_[expr {$k - 1}]_buffer]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  if {$present == 0 || $count == 0} {
+    set net [dict get $::branch_feeds $branch]
+  } else {
+    set net [$block findNet clk_${branch}_delay_[expr {min($present, $count) - 1}]]
+  }
+  for {set k $present} {$k < $count} {incr k} {
+    set x [expr {$x0 + ($x1 - $x0) * ($k + 1) / ($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * ($k + 1) / ($count + 1)}]
+    set net [clock_buffer clk_${branch}_delay_$k $master $x $y $net]
+  }
   $input connect $net
 }
 
-# The number of delay buffers with the smallest error at either corner
+# The number of inverter pairs with the smallest error at either corner
 proc chain_length {delays step} {
   set best_count 0
   set best_error 1e9
@@ -302,125 +429,112 @@ proc chain_length {delays step} {
   return $best_count
 }
 
-# Arrival at SS is the late (max) one, at FF the early (min) one.
-set sides {slow max fast min}
-set insertion [dict create slow [slice_insertion $::env(SLICE_LIB)] fast [slice_insertion $::env(SLICE_FAST_LIB)]]
-set delay_master BUFx4f_ASAP7_75t_$kit_tag
-set step [dict create slow 18.0 fast [expr {18.0 * [dict get $insertion fast] / [dict get $insertion slow]}]]
-set counts {}
-for {set round 0} {$round < 2} {incr round} {
+set insertion {}
+foreach {scene view} [list slow $::env(SLICE_LIB) fast $::env(SLICE_FAST_LIB)] {
+  lassign [slice_insertion $view] shortest longest
+  dict set insertion $scene [expr {($shortest + $longest) / 2.0}]
+  dict set slice_window $scene [list $shortest $longest]
+}
+# Delay by inverter pairs
+# A buffer's fall takes 2 ps longer than its rise at SS, so after some 20
+# delay buffers the scan lockup latches, which open on the falling edge, came
+# out up to 60 ps after the flops of their branch.
+set delay_master INVx2_ASAP7_75t_$kit_tag
+set counts [dict map {branch pins} $measured {expr 0}]
+set steps [dict map {branch pins} $measured {dict create slow 14.4 fast 7.9}]
+
+# The goal is set once, in the first round: the slices' registers, or the
+# latest branch that has no chain yet if that comes later. Raised again in
+# later rounds, it chased the branches without a chain, which stay late at
+# one corner as long as the chains' FF delay lags theirs, and every chain
+# grew by a step each round. A chain that came out too long loses pairs in
+# the next round, so that one late branch does not hold every other branch
+# and the corners back. On a trial placement, island_11 came out 68 ps late at
+# SS after the first round, and every other branch and corner then got three
+# to five buffers more.
+for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
+  set means [dict map {branch pins} $measured {mean_arrival $pins}]
   set wanted {}
-  foreach {scene side} $sides {
-    set means {}
-    dict for {branch pins} $measured {
-      if {![string match west_* $branch] && $branch ne "east"} {
-        dict set means $branch [mean_arrival $pins $side]
+  foreach scene {slow fast} {
+    if {$round == 0} {
+      set corner_latest 0.0
+      dict for {branch mean} $means {
+        if {[string match corner_* $branch]} {
+          set corner_latest [expr {max($corner_latest, [dict get $mean $scene])}]
+        }
       }
+      set target [expr {$corner_latest + [dict get $insertion $scene]}]
+      set late 0.0
+      dict for {branch mean} $means {
+        if {![string match corner_* $branch]} {
+          set late [expr {max($late, [dict get $mean $scene] - $target)}]
+        }
+      }
+      dict set goal $scene [expr {$target + $late}]
+      puts [format "balance %s: slice registers at %.1f ps (pins %.1f + insertion %.1f), goal %.1f ps" \
+        $scene $target $corner_latest [dict get $insertion $scene] [dict get $goal $scene]]
     }
-    # The corners are first brought to the latest of them. With the west
-    # lanes' strip beside them, the two west corners arrived 70 ps after the
-    # east ones, and the slices' registers took that as skew.
-    set corner_latest 0.0
     dict for {branch mean} $means {
+      set chained [expr {[dict get $counts $branch] * [dict get $steps $branch $scene]}]
+      set aim [dict get $goal $scene]
       if {[string match corner_* $branch]} {
-        set corner_latest [expr {max($corner_latest, $mean)}]
+        set aim [expr {$aim - [dict get $insertion $scene]}]
       }
-    }
-    set target [expr {$corner_latest + [dict get $insertion $scene]}]
-    puts [format "balance round %d %s: slice registers at %.1f ps (pins %.1f + insertion %.1f)" $round $scene \
-      $target $corner_latest [dict get $insertion $scene]]
-    set early 0.0
-    dict for {branch mean} $means {
-      if {![string match corner_* $branch]} {
-        set early [expr {min($early, $target - $mean)}]
-      }
-    }
-    dict for {branch mean} $means {
-      if {[string match corner_* $branch]} {
-        dict set wanted $branch $scene [expr {$corner_latest - $mean - $early}]
-      } else {
-        dict set wanted $branch $scene [expr {$target - $mean - $early}]
-      }
+      dict set wanted $branch $scene [expr {$chained + $aim - [dict get $mean $scene]}]
     }
   }
+  puts "balance round $round"
   dict for {branch delays} $wanted {
-    set best_count [chain_length $delays $step]
-    puts [format "  %-12s wants %6.1f ps at SS, %6.1f ps at FF: %d delay buffers" $branch \
-      [dict get $delays slow] [dict get $delays fast] $best_count]
-    if {$best_count > 0} {
-      delay_chain [$block findInst clk_$branch] $best_count $delay_master $round
+    set count [chain_length $delays [dict get $steps $branch]]
+    puts [format "  %-12s wants %6.1f ps at SS, %6.1f ps at FF: %2d inverter pairs (%+d)" $branch \
+      [dict get $delays slow] [dict get $delays fast] $count [expr {$count - [dict get $counts $branch]}]]
+    if {$count != [dict get $counts $branch]} {
+      set_chain $branch $count $delay_master
+      dict set counts $branch $count
     }
-    dict set counts $branch $best_count
   }
   legalize $areas
 
-  # The buffer's delay at each corner is then read from the longest chain.
-  # Its FF delay is about half its SS delay, where the slices' insertion
-  # delay, much of it wire, keeps about two thirds.
-  if {$round == 0} {
-    estimate_parasitics -placement
-    set longest [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-    set count [dict get $counts $longest]
-    foreach {scene side} $sides {
-      set chain_in [get_property [get_pins clk_${longest}_delay_0_0/A] arrival_${side}_rise]
-      set chain_out [get_property [get_pins clk_$longest/A] arrival_${side}_rise]
-      dict set step $scene [expr {($chain_out - $chain_in) / $count}]
+  # Each chain's delay a pair at each corner is then read from the chain
+  # itself. Wire between its inverters makes it differ from branch to branch.
+  estimate_parasitics -placement
+  dict for {branch count} $counts {
+    if {$count > 0} {
+      set chain_in [mean_arrival [list clk_${branch}_delay_0_buffer/A] rise]
+      set chain_out [mean_arrival [list clk_${branch}_buffer/A] rise]
+      dict set steps $branch [dict map {scene value} $chain_out {expr {($value - [dict get $chain_in $scene]) / $count}}]
     }
-    puts [format "delay buffer from %s (%d): %.1f ps at SS, %.1f ps at FF" $longest $count \
-      [dict get $step slow] [dict get $step fast]]
   }
+  puts [format "inverter pair: %s" [dict map {branch step} $steps {format "%.1f/%.1f" [dict get $step slow] [dict get $step fast]}]]
 }
-
-# PORT BRANCHES
-# The port budgets count from the mean clock arrival of the top's own
-# registers, so the port branches are balanced to that mean, last. Their
-# delay, like the island's, is mostly buffers and scales alike at SS and FF.
-estimate_parasitics -placement
-set own_pins {}
-dict for {branch pins} $measured {
-  if {![string match corner_* $branch]} {
-    lappend own_pins {*}$pins
-  }
-}
-set wanted {}
-foreach {scene side} $sides {
-  set own_mean [mean_arrival $own_pins $side]
-  puts [format "port balance %s: top registers at %.1f ps" $scene $own_mean]
-  foreach branch [concat [dict keys $measured west_*] east] {
-    dict set wanted $branch $scene [expr {$own_mean - [mean_arrival [dict get $measured $branch] $side]}]
-  }
-}
-dict for {branch delays} $wanted {
-  set best_count [chain_length $delays $step]
-  puts [format "  %-12s wants %6.1f ps at SS, %6.1f ps at FF: %d delay buffers" $branch \
-    [dict get $delays slow] [dict get $delays fast] $best_count]
-  if {$best_count > 0} {
-    delay_chain [$block findInst clk_$branch] $best_count $delay_master port
-  }
-}
-legalize $areas
 
 # Each branch against the slices' registers at both corners
 estimate_parasitics -placement
 set corner_pins {}
+set own_pins {}
 dict for {branch pins} $measured {
   if {[string match corner_* $branch]} {
     lappend corner_pins {*}$pins
+  } else {
+    lappend own_pins {*}$pins
   }
 }
-foreach {scene side} $sides {
-  set slices [expr {[mean_arrival $corner_pins $side] + [dict get $insertion $scene]}]
-  puts [format "balanced at %s: slice registers %.1f ps, top registers %.1f ps" $scene $slices \
-    [mean_arrival $own_pins $side]]
+set pin_range [arrival_range $corner_pins]
+set own_mean [mean_arrival $own_pins]
+foreach scene {slow fast} {
+  lassign [dict get $pin_range $scene] first_pin last_pin
+  lassign [dict get $slice_window $scene] shortest longest
+  set slices [expr {($first_pin + $last_pin) / 2 + [dict get $insertion $scene]}]
+  puts [format "balanced at %s: slice pins %.1f to %.1f ps, slice registers %.1f to %.1f ps by the view, top registers mean %.1f ps" \
+    $scene $first_pin $last_pin [expr {$first_pin + $shortest}] [expr {$last_pin + $longest}] [dict get $own_mean $scene]]
   dict for {branch pins} $measured {
     if {[string match corner_* $branch]} {
       continue
     }
-    set values [lsort -real [lmap name $pins {get_property [get_pins $name] arrival_${side}_rise}]]
-    set offset [expr {[mean_arrival $pins $side] - $slices}]
-    puts [format "  %-12s %5d sinks, mean %+6.1f, min %7.1f, max %7.1f ps" $branch [llength $values] \
-      $offset [lindex $values 0] [lindex $values end]]
+    lassign [dict get [arrival_range $pins] $scene] low high
+    puts [format "  %-12s %5d sinks, mean %+6.1f, min %7.1f, max %7.1f ps" $branch [llength $pins] \
+      [expr {[dict get [mean_arrival $pins] $scene] - $slices}] $low $high]
   }
 }
 stage_done balance
