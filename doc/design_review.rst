@@ -27,7 +27,11 @@ the plan, the changed scripts and the trial databases of that record. Rows
 Q7 to Q12 come from a review of a layout that spread the slice's pins over its
 inner edges (run record 018), with the requirements, the plan, the changed pin
 script and the trial of that record, and row Q13 from the top's placement with
-that layout. The layout was taken back.
+that layout. The layout was taken back. Rows Q14 to Q18 come from a review of
+the floorplan change in run record 019 (both vertical channels blocked, the
+strip moved off the island's corners, cells pulled into their areas by
+depth, and the reworked top tree), with the requirements and the plan, and
+the scripts read afterwards to confirm each case.
 
 The last column names the bench run, model or flow record that covers each
 case. The bench runs are selected with ``test=NAME`` and all twelve pass
@@ -543,3 +547,50 @@ and a miss ratio below 1/4.
      - serious
      - Taken back with the spread.
      - Run record 018.
+   * - Q14
+     - Cells pulled into the strip by a quarter of their distance, up to
+       16 um, all land on one line 16 um inside the strip's east edge once
+       they come from more than 64 um away, which most cells of lanes 1 to 4
+       do, since their slices are at the east corners. The wall only moves
+       from x 315.9 to 299.9 um.
+     - serious
+     - Pulled cells go in by their rank in distance, the farthest to the
+       middle of the part they enter. The placed top of the trial had 89%
+       to 102% cell area in the 12 um bins at x 296 to 308 um before this.
+     - Run record 019.
+   * - Q15
+     - The bands of lanes 2 and 3 contain the keep-out, so a cell of lane 3
+       pulled from the north at x 275 um lands inside it and is legalized
+       to the row along its north face, and lane 2's to its south face.
+     - minor
+     - Cells are pulled into the nearest part of the band's rows, which the
+       keep-out splits, and parts under 4 um tall are left out.
+     - Run record 019.
+   * - Q16
+     - The plan puts the east port registers in the east edge channel, but
+       the request outputs are registered in the arbiter's square in the
+       island, 263 um from the pins, of which 224 um cross the E slice with
+       no row. With the vertical channel blocked no repeater can stand
+       between them.
+     - serious until measured
+     - Measured after the tree on the first trial: the request outputs keep
+       -7.7 ps at worst (``request_shard``), and -54.1 ps when stray buffers
+       were pushed into the island. Open: a register band for the request
+       outputs beside their pins, or the plan's latency table rewritten.
+     - Run record 019; open.
+   * - Q17
+     - The tree stage balances every clock wire with M5's resistance, but
+       the trunk over the S slice can only route on M7 and the jumps to the
+       edge channels on M4 or M6. On M4 the 220 um jump is about 40 ps
+       later than estimated, the whole 40 ps that the top is given.
+     - minor
+     - Open: balance again after global route, or route the trunk and the
+       jumps on fixed layers.
+     - Planned: skew on extracted parasitics (``make clock-skew``).
+   * - Q18
+     - The plan said the edge channels are fed through the horizontal
+       channels, the vertical channels are blocked over the die's full
+       height, and quoted the keep-out and gap figures of the 721 um die.
+     - minor
+     - The plan's clock, west port and die sections follow the scripts.
+     - This document.

@@ -288,9 +288,10 @@ credits.
   holds a queue of three beats whose head entry drives the pooled pins from
   its flops. ``pooled_ready`` reaches no other flop.
 * The rest of the lane (``emb_west_port``) is placed in the strip along the
-  island's west edge, 300 to 450 um from the pins. The strip stops 16 um
-  below the island's north edge, which the N and NW slices' wires cross
-  (run record 018). It registers the lookup
+  island's west edge, 300 to 450 um from the pins. The strip is 80 um wide
+  and leaves the first and last 16 um of the island's rows to the wires of
+  the slices whose port corners meet there (run records 018 and 019). It
+  registers the lookup
   pins, holds three lookup entries, the sum stage and the status queue,
   chooses the next beat and keeps the lane credits.
 
@@ -516,9 +517,8 @@ The top's floorplan stage places each slice at the first position, west and
 south of its 12 um channel, at which the slice's pins fall on the top's
 tracks in its orientation, so a channel comes out between 10.8 and 12 um. The
 die is therefore at most 3 ``w`` + 48 by 3 ``h`` + 48 um, 685.6 x 488.6 um
-for the current slice, and about 1.4:1. On the 224.64 x 155.52 um slice the
-stage derived 721.116 x 511.92 um (1.41:1), and that is the die of the last
-top-level floorplan.
+for the current slice, and about 1.4:1. The stage derives 684.828 x 486.0 um
+(1.409:1), with channels of 10.8 to 11.99 um (run record 019).
 
 ::
 
@@ -586,11 +586,11 @@ Island and keep-out
 
 The island is the centre cell of the grid. The keep-out for the thermal diode
 and droop monitor is 40 x 40 um centred 40% in from the west edge at mid
-height, widened to the site and row grid. On the 721.116 x 511.92 um die it
-is centred at (288.4, 256.0) and spans x 268.4 to 308.4 and y 235.7 to
-276.2, inside the island (x 248.0 to 472.8, y 177.1 to 333.7). On a die of
-696 um the island starts at about x 240, so the keep-out stays inside its
-west part. It holds no cells, no signal routing on M1 to M7 and no bumps.
+height, widened to the site and row grid. On the 684.828 x 486.0 um die it
+spans x 253.9 to 294.0 and y 222.75 to 263.25, inside the island's rows (x
+235.872 to 448.632, y 168.48 to 316.44) and inside the strip of the west
+lanes, which is 80 um wide from the island's west edge. It holds no cells,
+no signal routing on M1 to M7 and no bumps.
 
 The hub is east of the keep-out. The two slices at each west corner of the
 island reach it through the bands north and south of the keep-out, each
@@ -656,8 +656,13 @@ channels and on M6 over the slices.
   10.8/0.036 + 10.8/0.048 + 10.8/0.064 = 694 tracks on M2, M4 and M6. Four
   such channels give 2,775 tracks, or 2,080 after the 0.25 layer adjustment.
 * The crossing uses about 67% of the usable tracks. The four channels are
-  kept free of cells so that their M2 tracks stay usable. Repeaters for the
-  long lanes go in the vertical channels and the island.
+  kept free of cells so that their M2 tracks stay usable. The two vertical
+  channels between the slice columns are kept free of cells as well, from
+  the ring's south edge to its north edge, because at every island corner a
+  slice's vertical port edge faces one of them. Repeaters for the long lanes
+  go in the edge channels and the island. The south and north edge channels
+  keep their rows east of the west column, for the clock feeds and
+  repeaters.
 * The lanes' pins stand in four groups of two lanes (276 pins), each facing
   one channel, in ring order from the W slice: lanes 7 and 0 the south edge
   channel, 1 and 2 the southern inner channel, 3 and 4 the northern one,
@@ -685,9 +690,16 @@ channels and on M6 over the slices.
 
 The corner gaps need that M6 too. Each slice has 428 pins on its R0 east
 edge and 335 on its north edge, and the ring puts two slices' pin edges face
-to face in the 11.88 um gap at each island corner. A gap offers about 572
+to face in the 11.66 to 11.99 um gap at each island corner. A gap offers about 572
 usable tracks in its direction, so a slice with pins on two edges can bring
 out at most about 560 pins through the channels alone, whatever their split.
+
+With rows in the vertical channels, lane and hub cells and repeaters filled
+the west channel beside the south-west corner's pins, and that corner
+overflowed about 16,700 times after 12 global-route iterations against about
+1,050 at the south-east corner (run record 019). With both vertical channels
+blocked and the strip moved off the corners, the two west corners overflowed
+514 and 895 times.
 
 The east column carries only the 205 east wires and is not at risk.
 
@@ -700,10 +712,20 @@ Clock
 ``clk`` enters at the middle of the south edge. It runs north on M7 over the S
 slice, whose centre line is close to the die's, to the island centre, splits
 to the island's four corners, and reaches the two slice clock pins at each corner.
-The port registers in the edge channels are fed from the island through the
-horizontal channels. Clock nets are routed with the default rule, since the
-global router restarts its iterations each time it drops a net's rule under
-congestion (run record 018).
+The corner and island feeds have a buffer every 50 um. The port registers in
+the edge channels are fed along the south edge from the buffer beside the
+pin: the west groups hang on one spine up the west edge channel, and the
+jump from the south edge strip to each edge channel is one wire of about
+220 um, matched by a wire of the same length in the trunk. Clock nets are
+routed with the default rule, since the global router restarts its
+iterations each time it drops a net's rule under congestion (run record
+018).
+
+The branches are balanced to the middle of the slices' register window on
+nominal arrivals at SS and FF, with chains of inverter pairs that the stage
+can also shorten (run record 019). The balance uses M5's resistance for
+every clock wire, while the trunk can only route on M7 over the S slice and
+the jumps on M4 or M6 (design review Q17).
 
 Skew between any two registers of the unit, across both levels, is at most
 100 ps, measured by our own script over every register. We give 60 ps to the
@@ -720,8 +742,8 @@ Power grid
   for power only.
 * VDD bumps are on a 50 um grid at (25 + 50i, 25 + 50j), and VSS bumps on the
   same grid moved by 25 um in x and y. A bump whose 16 um pad would leave the
-  die or touch the keep-out is left out. On the 721.116 x 511.92 um die that
-  leaves 139 of each.
+  die or touch the keep-out is left out. On the 684.828 x 486.0 um die that
+  leaves 139 VDD and 115 VSS bumps.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -57,3 +57,22 @@ check-floorplan-fault: ## the floorplan check must fail on a slice with a turned
 	@grep '^FAIL slice_pins_inner_edges:' $(CHECK_DIR)/fault_pin_moved.log \
 	  || { tail -n 5 $(CHECK_DIR)/fault_pin_moved.log; echo "FAIL the check failed, but not on slice_pins_inner_edges"; exit 1; }
 	@echo "PASS check-floorplan-fault: the moved port fails slice_pins_inner_edges"
+
+# One cell of a copy of the placed top moves into the west vertical channel.
+# The check must pass channel_cells on the original and fail it on the copy.
+CHECK_CHANNEL_FAULT_DB := $(CHECK_DIR)/fault_channel_cell.odb
+
+.PHONY: check-floorplan-fault-top
+check-floorplan-fault-top: ## the floorplan check must fail on a placed top with a cell in a channel that stays free
+	@mkdir -p $(CHECK_DIR)
+	FAULT_SOURCE_DB=$(CHECK_TOP_PLACE) FAULT_RESULT_DB=$(CHECK_CHANNEL_FAULT_DB) \
+	  openroad -exit -no_init -no_splash -threads 1 tests/cases/floorplan_channel_cell.tcl
+	@$(check_top) > $(CHECK_DIR)/fault_top_original.log 2>&1 || true
+	@grep -q '^PASS top_channel_cells:' $(CHECK_DIR)/fault_top_original.log \
+	  || { grep 'channel_cells\|^Error' $(CHECK_DIR)/fault_top_original.log; \
+	       echo "FAIL the original top does not pass top_channel_cells"; exit 1; }
+	@if $(subst $(CHECK_TOP_PLACE),$(CHECK_CHANNEL_FAULT_DB),$(check_top)) > $(CHECK_DIR)/fault_channel_cell.log 2>&1; then \
+	  echo "FAIL the check passed a top with a cell in a channel"; exit 1; fi
+	@grep '^FAIL top_channel_cells:' $(CHECK_DIR)/fault_channel_cell.log \
+	  || { tail -n 5 $(CHECK_DIR)/fault_channel_cell.log; echo "FAIL the check failed, but not on top_channel_cells"; exit 1; }
+	@echo "PASS check-floorplan-fault-top: the cell in the channel fails top_channel_cells"

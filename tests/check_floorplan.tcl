@@ -840,6 +840,53 @@ if {$level eq "scaup_emb"} {
     item PASS channels [format "20 channels, widest %.3f um" [um $widest]]
   }
 
+  # CELL-FREE CHANNELS
+  # The two horizontal channels between the slice rows, over the ring's
+  # width, and the two vertical channels between the slice columns, over the
+  # ring's height
+  set column_edges {}
+  set row_edges {}
+  dict for {index inst} $slices {
+    lassign [dict get $ring $index] column row
+    set box [$inst getBBox]
+    dict lappend column_edges $column [$box xMin] [$box xMax]
+    dict lappend row_edges $row [$box yMin] [$box yMax]
+  }
+  set free_channels {}
+  if {[dict size $column_edges] == 3 && [dict size $row_edges] == 3} {
+    set ring_left [tcl::mathfunc::min {*}[dict get $column_edges 0]]
+    set ring_right [tcl::mathfunc::max {*}[dict get $column_edges 2]]
+    set ring_bottom [tcl::mathfunc::min {*}[dict get $row_edges 0]]
+    set ring_top [tcl::mathfunc::max {*}[dict get $row_edges 2]]
+    foreach lower {0 1} {
+      set upper [expr {$lower + 1}]
+      lappend free_channels [list "columns $lower and $upper" \
+        [tcl::mathfunc::max {*}[dict get $column_edges $lower]] $ring_bottom \
+        [tcl::mathfunc::min {*}[dict get $column_edges $upper]] $ring_top]
+      lappend free_channels [list "rows $lower and $upper" \
+        $ring_left [tcl::mathfunc::max {*}[dict get $row_edges $lower]] \
+        $ring_right [tcl::mathfunc::min {*}[dict get $row_edges $upper]]]
+    }
+  }
+  if {[llength $free_channels] != 4} {
+    item FAIL channel_cells "the ring's columns and rows were not found"
+  } else {
+    set intruders {}
+    foreach channel $free_channels {
+      lassign $channel name left bottom right top
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [overlaps [$inst getBBox] $left $bottom $right $top]} {
+          lappend intruders "[$inst getName] [box_um [$inst getBBox]] in the channel between $name"
+        }
+      }
+    }
+    if {[llength $intruders]} {
+      item FAIL channel_cells "[llength $intruders] cells in channels that stay free: [join [lrange $intruders 0 4] {, }]"
+    } else {
+      item PASS channel_cells "no cell in the channels between the slice columns and rows"
+    }
+  }
+
   # KEEP-OUT
   set keepout_half [expr {20 * $dbu}]
   set keepout_x [expr {[$die xMin] + [$die dx] * 0.4}]

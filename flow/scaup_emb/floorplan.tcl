@@ -195,9 +195,13 @@ puts "channels in y: [lmap v $channel_edges_y {um $v}]"
 # BLOCKED AREAS
 # The four horizontal channels across the west column carry the west lanes
 # to the island, so they hold no cells and keep their M2 tracks. The two
-# inner ones are blocked over the full ring width. Repeaters and port
-# registers go to the vertical channels, the west and east edge channels and
-# the island.
+# inner ones are blocked over the full ring width. The two vertical channels
+# between the slice columns are blocked over the full die height, because the
+# slices' vertical port edges face them at every island corner. With rows
+# there, lane and hub cells filled them beside the south-west corner's pins,
+# which overflowed 15,895 times after 12 global-route iterations against
+# about 1,000 at the south-east corner (run record 019). Repeaters and port
+# registers go to the west and east edge channels and the island.
 lassign $channel_edges_x - west_edge_channel column0_right column1_left column1_right column2_left ring_right
 lassign $channel_edges_y - south_edge_channel row0_top row1_bottom row1_top row2_bottom ring_top
 set ring_left $west_edge_channel
@@ -206,7 +210,9 @@ set blocked [list \
   [list $ring_left $row0_top $ring_right $row1_bottom] \
   [list $ring_left $row1_top $ring_right $row2_bottom] \
   [list $ring_left 0 $column0_right $ring_bottom] \
-  [list $ring_left $ring_top $column0_right $die_height]]
+  [list $ring_left $ring_top $column0_right $die_height] \
+  [list $column0_right $ring_bottom $column1_left $ring_top] \
+  [list $column1_right $ring_bottom $column2_left $ring_top]]
 
 # Keep-out for the thermal diode and droop monitor, 40 x 40 um centred 40%
 # in from the west edge at mid height, widened to the site grid.

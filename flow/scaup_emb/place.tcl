@@ -269,37 +269,143 @@ stage_done port_registers
 # registers left its gates spread over the island, 390 ps over the cycle.
 # The placer's fence regions are not reliable in this version (GPL-0304 with
 # a region per lane), so the cells are placed freely and then each one left
-# outside its area is moved to the nearest point inside it, ahead of
-# legalization.
-proc pull_into {rect insts} {
+# outside its area is moved into the nearest part of the area's rows,
+# which the keep-out splits beside it. The cells pulled across one side of
+# a part go in by their rank in distance, the farthest to the part's middle,
+# so that they fill the part evenly. Moved to the edge alone, they filled
+# the strip's east edge to 99%. Moved in by a quarter of the distance, up to
+# 16 um, they stood in one wall 16 um inside it, and the cells of lanes 2
+# and 3 bound for the keep-out piled along its north and south faces
+# (run record 019, design review Q14 and Q15).
+proc area_parts {rect} {
   lassign $rect left bottom right top
-  set moved 0
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x [expr {min(max([$box xMin], $left), $right - [$box getDX])}]
-    set y [expr {min(max([$box yMin], $bottom), $top - [$box getDY])}]
-    if {$x != [$box xMin] || $y != [$box yMin]} {
-      $inst setLocation $x $y
-      incr moved
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_left [expr {max([$box xMin], $left)}]
+    set row_right [expr {min([$box xMax], $right)}]
+    if {$row_right > $row_left && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+      dict lappend spans [list $row_left $row_right] [list [$box yMin] [$box yMax]]
     }
   }
-  return $moved
+  set parts {}
+  dict for {span heights} $spans {
+    lassign $span part_left part_right
+    set part_bottom ""
+    foreach height [lsort -integer -index 0 $heights] {
+      lassign $height low high
+      if {$part_bottom ne "" && $low <= $part_top} {
+        set part_top [expr {max($part_top, $high)}]
+        continue
+      }
+      if {$part_bottom ne ""} {
+        lappend parts [list $part_left $part_bottom $part_right $part_top]
+      }
+      set part_bottom $low
+      set part_top $high
+    }
+    lappend parts [list $part_left $part_bottom $part_right $part_top]
+  }
+
+  # A part under 4 um tall, where a band ends a few rows past the keep-out,
+  # would take every cell from its side into those rows.
+  set tall {}
+  foreach part $parts {
+    if {[lindex $part 3] - [lindex $part 1] >= 4 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      lappend tall $part
+    }
+  }
+  return [expr {[llength $tall] ? $tall : $parts}]
+}
+
+proc pull_into {rect insts} {
+  set parts [area_parts $rect]
+  # Each move is: instance, part, axis, side, distance
+  set moves {}
+  set targets {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set best ""
+    foreach part $parts {
+      lassign $part left bottom right top
+      set near_x [expr {min(max($x, $left), $right - [$box getDX])}]
+      set near_y [expr {min(max($y, $bottom), $top - [$box getDY])}]
+      set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $part $near_x $near_y]
+      }
+    }
+    lassign $best distance part near_x near_y
+    if {$distance == 0} {
+      continue
+    }
+    dict set targets $inst [list $near_x $near_y]
+    if {$near_x != $x} {
+      lappend moves [list $inst $part x [expr {$near_x > $x ? 1 : -1}] [expr {abs($near_x - $x)}]]
+    }
+    if {$near_y != $y} {
+      lappend moves [list $inst $part y [expr {$near_y > $y ? 1 : -1}] [expr {abs($near_y - $y)}]]
+    }
+  }
+
+  # Depth by rank, for each part, axis and side
+  set groups {}
+  foreach move $moves {
+    lassign $move inst part axis side distance
+    dict lappend groups [list $part $axis $side] [list $inst $distance]
+  }
+  dict for {key entries} $groups {
+    lassign $key part axis side
+    lassign $part left bottom right top
+    set half [expr {$axis eq "x" ? ($right - $left) / 2 : ($top - $bottom) / 2}]
+    set count [llength $entries]
+    set rank 0
+    foreach entry [lsort -integer -index 1 $entries] {
+      set inst [lindex $entry 0]
+      incr rank
+      set depth [expr {$half * $rank / $count}]
+      lassign [dict get $targets $inst] near_x near_y
+      if {$axis eq "x"} {
+        set near_x [expr {$near_x + $side * $depth}]
+      } else {
+        set near_y [expr {$near_y + $side * $depth}]
+      }
+      dict set targets $inst [list $near_x $near_y]
+    }
+  }
+  dict for {inst target} $targets {
+    $inst setLocation {*}$target
+  }
+  return [dict size $targets]
 }
 
 lassign [island_rect] island_left island_bottom island_right island_top
-set strip_width [expr {80 * $dbu}]
-set strip_right [expr {$island_left + $strip_width}]
 
-# Row length in the strip, by row. The strip stops 16 um below the island's
-# north edge, where the N and NW slices' wires enter the island: after 12
-# global-route iterations the north-west corner overflowed 7,328 instead of
-# 13,253 (run record 018).
-set strip_top [expr {$island_top - 16 * $dbu}]
-set strip_rows {}
+# The strip starts at the island's rows, east of the blocked channel, and
+# leaves their first and last 16 um to the wires of the slices whose port
+# corners meet there. Stopped 5 um short of the north edge, the north-west
+# corner overflowed 7,328 instead of 13,253 after 12 global-route
+# iterations, and the south-west corner rose to 15,895 as the bands moved
+# south (run record 018).
+set island_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set overlap [expr {min([$box xMax], $strip_right) - max([$box xMin], $island_left)}]
-  if {$overlap > 0 && [$box yMin] >= $island_bottom && [$box yMax] <= $strip_top} {
+  if {[$box xMin] >= $island_left && [$box xMax] <= $island_right && [$box yMin] >= $island_bottom && [$box yMax] <= $island_top} {
+    lappend island_rows $box
+  }
+}
+set strip_left [tcl::mathfunc::min {*}[lmap box $island_rows {$box xMin}]]
+set strip_right [expr {$strip_left + 80 * $dbu}]
+set strip_bottom [expr {[tcl::mathfunc::min {*}[lmap box $island_rows {$box yMin}]] + 16 * $dbu}]
+set strip_top [expr {[tcl::mathfunc::max {*}[lmap box $island_rows {$box yMax}]] - 16 * $dbu}]
+
+# Row length in the strip, by row
+set strip_rows {}
+foreach box $island_rows {
+  set overlap [expr {min([$box xMax], $strip_right) - max([$box xMin], $strip_left)}]
+  if {$overlap > 0 && [$box yMin] >= $strip_bottom && [$box yMax] <= $strip_top} {
     dict incr strip_rows [$box yMin] $overlap
   }
 }
@@ -313,14 +419,14 @@ foreach y [lsort -integer [dict keys $strip_rows]] {
   set row_top [expr {$y + $row_height}]
   if {$position < 7 && $sum >= ($position + 1) * $strip_total / 8} {
     set lane [lindex $lane_order $position]
-    lappend bands [list "g_lane\[$lane\].u_west_port" [list $island_left $band_bottom $strip_right $row_top]]
+    lappend bands [list "g_lane\[$lane\].u_west_port" [list $strip_left $band_bottom $strip_right $row_top]]
     puts "lane $lane strip band [um $band_bottom] to [um $row_top] um"
     set band_bottom $row_top
     incr position
   }
 }
 set lane [lindex $lane_order 7]
-lappend bands [list "g_lane\[$lane\].u_west_port" [list $island_left $band_bottom $strip_right $row_top]]
+lappend bands [list "g_lane\[$lane\].u_west_port" [list $strip_left $band_bottom $strip_right $row_top]]
 puts "lane $lane strip band [um $band_bottom] to [um $row_top] um"
 set island_rect [list $island_left $island_bottom $island_right $island_top]
 
