@@ -320,27 +320,53 @@ proc area_parts {rect} {
 
 proc pull_into {rect insts} {
   set parts [area_parts $rect]
+
+  # Each part takes the area's cells up to half its row area. The cells of
+  # lanes 2 and 3 come from the east corners, and all into the nearest
+  # part they filled the rows east of the keep-out and left those west of
+  # it nearly empty (run record 019).
+  set room {}
+  foreach part $parts {
+    lassign $part left bottom right top
+    dict set room $part [expr {double($right - $left) * ($top - $bottom) / 2}]
+  }
+  set outside {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set choices {}
+    foreach part $parts {
+      lassign $part left bottom right top
+      set near_x [expr {min(max([$box xMin], $left), $right - [$box getDX])}]
+      set near_y [expr {min(max([$box yMin], $bottom), $top - [$box getDY])}]
+      lappend choices [list [expr {abs($near_x - [$box xMin]) + abs($near_y - [$box yMin])}] $part $near_x $near_y]
+    }
+    set choices [lsort -integer -index 0 $choices]
+    if {[lindex $choices 0 0] == 0} {
+      set part [lindex $choices 0 1]
+      dict set room $part [expr {[dict get $room $part] - double([$box getDX]) * [$box getDY]}]
+    } else {
+      lappend outside [list [lindex $choices 0 0] $inst $choices]
+    }
+  }
+
   # Each move is: instance, part, axis, side, distance
   set moves {}
   set targets {}
-  foreach inst $insts {
+  foreach entry [lsort -integer -index 0 $outside] {
+    lassign $entry - inst choices
     set box [$inst getBBox]
     set x [$box xMin]
     set y [$box yMin]
-    set best ""
-    foreach part $parts {
-      lassign $part left bottom right top
-      set near_x [expr {min(max($x, $left), $right - [$box getDX])}]
-      set near_y [expr {min(max($y, $bottom), $top - [$box getDY])}]
-      set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $part $near_x $near_y]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set best [lindex $choices 0]
+    foreach choice $choices {
+      if {[dict get $room [lindex $choice 1]] >= $area} {
+        set best $choice
+        break
       }
     }
     lassign $best distance part near_x near_y
-    if {$distance == 0} {
-      continue
-    }
+    dict set room $part [expr {[dict get $room $part] - $area}]
     dict set targets $inst [list $near_x $near_y]
     if {$near_x != $x} {
       lappend moves [list $inst $part x [expr {$near_x > $x ? 1 : -1}] [expr {abs($near_x - $x)}]]
@@ -434,8 +460,10 @@ set island_rect [list $island_left $island_bottom $island_right $island_top]
 # corners and registers it for the east pins. Left to the placer, its pick
 # logic went to the north-east corner and its data muxes to the slices'
 # corners, and one path crossed the island three times (-319 ps). Its cells
-# are kept to a 40 um square three quarters of the way east at mid height.
-set arbiter_x [expr {$island_left + 3 * ($island_right - $island_left) / 4}]
+# are kept to a 40 um square at mid height whose east side is the east end
+# of the island's rows. From there the request outputs cross the E slice to
+# their pins, where no repeater can stand (design review Q16).
+set arbiter_x [expr {[tcl::mathfunc::max {*}[lmap box $island_rows {$box xMax}]] - 20 * $dbu}]
 set arbiter_y [expr {($island_bottom + $island_top) / 2}]
 set arbiter_half [expr {20 * $dbu}]
 lappend bands [list "u_request_arbiter" [list [expr {$arbiter_x - $arbiter_half}] [expr {$arbiter_y - $arbiter_half}] \
