@@ -575,9 +575,12 @@ and a miss ratio below 1/4.
      - serious until measured
      - Measured after the tree on the first trial: the request outputs keep
        -7.7 ps at worst (``request_shard``), and -54.1 ps when stray buffers
-       were pushed into the island. Open: a register band for the request
-       outputs beside their pins, or the plan's latency table rewritten.
-     - Run record 019; open.
+       were pushed into the island. The arbiter's square now ends at the
+       east end of the island's rows, 27 um nearer the pins, and after the
+       tree the request outputs meet setup (-10.0 ps before the move). The
+       plan's latency table still names an east port register that the
+       RTL does not have: the arbiter's output registers drive the pins.
+     - Run record 019; timing after routing not measured.
    * - Q17
      - The tree stage balances every clock wire with M5's resistance, but
        the trunk over the S slice can only route on M7 and the jumps to the

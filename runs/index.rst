@@ -237,3 +237,15 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - `018 <018_slice_pins.rst>`_
 
+   * - 019
+     - ``5c06083``
+     - ``scaup_emb``, ``emb_slice``
+     - top: the flow's global route (12 iterations, repair stopped); slice: detailed route lost to the out-of-memory killer
+     - -8.6 (top, tree); -344.3 (top, global route, before repair)
+     - -150 (top, tree); -69,845 (top, global route)
+     - +3.7 (top, FF, tree)
+     - 3,610 (top, 12 iterations; 29,344 in 018)
+     - -
+     - -
+     - -
+     - `019 <019_channels_blocked.rst>`_

@@ -6,51 +6,56 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![placed top](runs/img/018_top_placed.png)
+![placed top](runs/img/019_top_placed.png)
 
-The picture is a placement-density map of the placed top from run 018: eight slices in a ring around the island,
+The picture is a placement-density map of the placed top from run 019: eight slices in a ring around the island,
 each with its macro corner shaded, the keep-out at the island's west side, the west lanes in a strip along the
-island's west edge with their pooled ports in four bands beside the pin groups on the west edge, and repeaters in the
-vertical channels.
+island's west edge with their pooled ports in four bands beside the pin groups on the west edge, and no cells in the
+channels between the slices.
 
 ## Status
 
-The slice of run 015 is routed, extracted and through GDS, and a whole `signoff run` on it gives SIGNOFF PASS
-(runs/015, commit `4eec523`). Since then the slice leaves M6 outside its macro corner to the top (design review P1,
-runs/016). Rebuilt with that change, the slice routes clean in about 4 hours, passes the scan shift through its 8
-chains and the four-state run on its final netlist, and its whole `signoff run` passes 26 checks and fails one: slew
-at three pins, up to 330.5 ps against the library's 320 ps (runs/017). So this slice is not signed off. The slice's
-global route now repairs slew and capacitance to 80% of their limits (43 nets, 75 buffers, setup +4.9 ps and hold
-+7.2 ps after the repair, runs/018); the slice is rebuilt to that stage but not yet detail-routed with it.
+The unit is not signed off. The slice of run 015 had SIGNOFF PASS (runs/015, commit `4eec523`). The slice that
+leaves M6 outside its macro corner to the top (design review P1) routes clean, passes the scan shift through its 8
+chains and the four-state run on its final netlist, and its whole `signoff run` passes 26 checks and fails one:
+slew at three pins, up to 330.5 ps against the library's 320 ps (runs/017). Its global route now repairs slew and
+capacitance to 80% of their limits (runs/018). The detailed route with that margin was started in run 019 and lost
+after 2 h 17 min to the kernel's out-of-memory killer, when a mutant run's equivalence step grew past 21 GB beside
+it (runs/019), so no slice with the margin has been routed yet.
 
-A layout that spread the slice's pins over its inner edges, meant to relieve the top's north-west corner, was built
-and measured and then taken back: the top overflowed more (168,976 against 144,063 after one iteration) and setup
-after the tree fell to -160.3 ps (runs/018, design review Q7 to Q13).
+The top's overflow sat at the island's two west corners (29,344 after 12 global-route iterations, runs/018). The
+placer had filled the vertical channel between the SW and S slices, which the SW slice's pin edge faces, with lane
+cells and repeaters, and the strip's bands started at the corners. Both vertical channels between the slice
+columns are now blocked like the horizontal ones, the strip leaves the first and last 16 um of the island's rows to
+the corners, and cells pulled into their areas are spread over them: 4,011 after 12 iterations on a trial (runs/019).
+Through the flow's own global-route stage (run K), 12 iterations end at 3,610 overflow, at the west edge channel's
+port bands, the two west corners and over the W slice's free M6. On the global route's parasitics setup falls to
+-344.3 ps at SS, at the port registers in the edge channels, because the top's tree was balanced on estimated clock
+wires (design review Q17); the stage's repair did not finish in 40 minutes and was stopped.
 
-The top's global route had never finished because the global router drops the clock nets' routing rules one net at
-a time and restarts its iterations after each (GRT-0273). The tree stage now takes those rules off. On trial
-databases, 12 iterations then finish in about 67 minutes at 33,670 overflow, and at 29,344 with the strip kept
-16 um below the island's north edge, which the placement now does. What is left lies at the island's two west
-corners, where each corner's two slices, their lanes and the way past the keep-out to the hub meet; the east
-corners overflow about 1,000 each. The top rebuilt with these changes on views of the slice's tree database has
-setup -36.3 ps at SS after its tree (TNS -1,486 ps, estimated wires), with hold met at SS and FF. It is not globally routed in the flow yet, so it has no detailed route, GDS or
-sign-off, and the unit is not signed off. Figures come from these commits: the slice's placement `07f5fb2` (run
-005), its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off `ae91755` (run
-010), its power grid and second route `4eec523` (run 015), its route with M6 left to the top and that route's
-sign-off run `e990d0f` (runs 016, 017), its final database with the post-route stage's slew swaps `24d7034` (run
-017, not signed off again), its global route with the repair margin `cb086bc` (run 018); the top's tree without
-clock routing rules and its strip below the island's north edge `5dc8057` (run 018), its placement, tree and one
-global-route iteration `4480102` (run 017), before that `1a293f6` (run 016), `bca80fe` (run 014), `d8b0bd3` (run
-007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
+The request arbiter's pick is one level of decode and one pass shallower, proved equal to the old module in Yosys
+(`make arbiter-equiv`), and the RTL is frozen at that commit, `6e3cb2e`. From there on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit, and CI measures coverage at both levels. The top's
+tree was reworked to balance the top's registers into the slices' window; skew through the hierarchy on stand-ins
+fell from 362.2 to 130.4 ps at SS and from 319.4 to 166.8 ps at FF, still over the 100 ps target.
+
+The top has no detailed route, GDS or sign-off run. Figures come from these commits: the slice's placement
+`07f5fb2` (run 005), its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off
+`ae91755` (run 010), its power grid and second route `4eec523` (run 015), its route with M6 left to the top and that
+route's sign-off run `e990d0f` (runs 016, 017), its final database with the post-route stage's slew swaps `24d7034`
+(run 017, not signed off again), its global route with the repair margin `cb086bc` (run 018); the top's floorplan,
+placement and tree `5c06083` with the tree of `d992de6` and the RTL of `6e3cb2e` (run 019), its tree without clock
+routing rules `5dc8057` (run 018), before that `4480102` (run 017), `1a293f6` (run 016), `bca80fe` (run 014),
+`d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns, every mode | routed and extracted: func WNS +10.1 ps, TNS 0 (sign-off timing passes in every mode and corner) | runs/017 |
 | hold, slice | 8 ps uncertainty, SS and FF | +4.4 ps worst (sign-off, every mode and corner) | runs/017 |
-| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -36.3 ps, TNS -1,486 ps (estimated wires, views of the slice's tree database), on the request arbiter and the pooled ports' entries: **open** | runs/018 |
-| hold, top | SS and FF | after the clock tree: +7.7 ps SS, +5.0 ps FF (estimated wires); not routed: **open** | runs/018 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,124 of 4,265 usable tracks) and after 12 iterations the west column overflows 510, but 29,344 remain at the island's west corners (trial database, clock routing rules off): **open** | runs/018 |
-| skew through the hierarchy | at most 100 ps | on the routed slice and the top's tree database (estimated wires): 362.2 ps at SS, 319.4 ps at FF over 135,923 registers: **open** (`make clock-skew`) | runs/017 |
+| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -8.6 ps, TNS -150 ps (estimated wires, run 017's slice views), on the pooled ports' entries; on the global route's parasitics before repair -344.3 ps (TNS -69,845), at the edge channels' port registers: **open** | runs/019 |
+| hold, top | SS and FF | after the clock tree: +5.0 ps SS, +3.7 ps FF (estimated wires); not routed: **open** | runs/019 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,151 wires on 4,265 usable tracks); after 12 iterations of the flow's stage 3,610 overflow remain (M6 2,318), at the west edge channel, the island's west corners and over the W slice: **open** | runs/019 |
+| skew through the hierarchy | at most 100 ps | on stand-ins (run 016's routed slice, the top's tree database on a trial placement, estimated wires): 130.4 ps at SS, 166.8 ps at FF: **open** (`make clock-skew`) | runs/019 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.012 (8.097 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
@@ -60,11 +65,11 @@ global-route iteration `4480102` (run 017), before that `1a293f6` (run 016), `bc
 | SLVT share | at most 32% | slice 18.3% routed, top none | runs/015 |
 | scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 2,418 to 2,419 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices | runs/005, 014 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
-| coverage | 90% of lines and branches | top 99.9% lines, 99.7% branches; slice 99.8%, 99.8% | `signoff --only coverage` |
+| coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
 | no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 016 in every slice (top from RTL); the top's final netlist does not exist yet | `make fourstate`, runs/016 |
 | IR drop | 0.4% slice, 2.0% top | slice 0.388% VDD, 0.185% VSS (sign-off `ir`); top not run | runs/015 |
 | scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist of run 016 (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists | `make scan-shift-slice`, runs/010, 016 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, a whole run with `--record` on the routed slice of run 016 (26 checks passed, electrical failed on slew at three pins, up to 330.5 ps against 320 ps; hold +4.4 ps, setup +10.1 ps; runs/signoff.csv). The slice of run 015 had SIGNOFF PASS. Top: lock, design and bench pass, nothing else run: **open** | runs/017 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, a whole run with `--record` on the routed slice of run 016 (26 checks passed, electrical failed on slew at three pins, up to 330.5 ps against 320 ps; hold +4.4 ps, setup +10.1 ps; runs/signoff.csv). The slice of run 015 had SIGNOFF PASS. Top: lock, design, bench, mutants and coverage pass, nothing else run: **open** | runs/017, 019 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
 the Murphi models and the hub model (`make model`), the slice of run 015 to GDS with its views and its static IR drop, the
@@ -74,21 +79,22 @@ simulation on the RTL and with the final slice netlist.
 Open:
 
 - The slice with M6 left to the top (runs/016, 017): its whole `signoff run` fails on slew at three pins (330.5 ps at
-  SS on `u_cache/u_miss_queue/_10428_/A`, 320.1 ps at FF on two pins of one slot-table net). The slew ECO on the
-  routed slice (`make slice-eco`) stopped in four tries on scan-enable pins without access points (DRT-1231). The
-  slice's global route now repairs slew to 80% of the limit (runs/018); next is its detailed route (about 4 hours),
-  the finishing stages and a whole `signoff run`.
-- The top's timing after its tree (runs/018): -36.3 ps at SS, on the request arbiter (a slice's `request_shard`
-  through ten levels of pick logic) and the pooled ports' second entries. The `rst_n` bound in capture and shift
-  mode keeps 5.2 ps (50.8 ps in run 017).
-- The top's global route (runs/012 to 018). With the clock routing rules off, 12 iterations finish and the west
-  column clears, but 29,344 overflow remains at the island's two west corners (trial database of run 018). There
-  each corner's two slices, the strip's lanes and the way past the keep-out to the hub meet; the east corners, with
-  the same slice pairs, overflow about 1,000 each. Spreading the slice's pins did not help (runs/018). Next: give
-  the west corners room in the island's west part, where the strip and the keep-out stand, then run the flow's own
-  stage, which has not run with the new tree stage.
-- Clock skew through the hierarchy (runs/017): 362.2 ps at SS on stand-ins. The slices' registers lie within 132 ps
-  of each other, the top's own span 417 to 779 ps.
+  SS on `u_cache/u_miss_queue/_10428_/A`, 320.1 ps at FF on two pins of one slot-table net). The slice's global
+  route repairs slew to 80% of the limit (runs/018); its detailed route (about 4 hours at 8 threads, 28 GB) was lost
+  to the out-of-memory killer in run 019 and must run again alone on the machine's memory, then the finishing stages
+  and a whole `signoff run`.
+- The top's global route (runs/019): 3,610 overflow after 12 iterations of the flow's stage (29,344 in run 018),
+  and setup -344.3 ps at SS on its parasitics, in the clock: the island's branches run through delay chains to about
+  780 ps while the edge channels' port registers hang on one 220 um jump balanced with M5's resistance. Next: balance
+  the tree again on the global route's parasitics, then the repair (which did not finish in 40 minutes), then the
+  detailed route.
+- The top's timing after its tree (runs/019): -8.6 ps at SS on the pooled ports' second entries, whose input path
+  from `pooled_ready` carries two hold buffers against an early clock at the west edge. The plan's latency table
+  names an east port register that the RTL does not have (design review Q16).
+- Clock skew through the hierarchy (runs/019): 130.4 ps at SS and 166.8 ps at FF on stand-ins. The stand-in estimates
+  the top's clock wires at the platform's 51 ohm/um and the tree stage at M5's 19 ohm/um, which puts the west groups
+  50 to 80 ps late; the tree stage also balances the trunk and the edge jumps with M5 where they can only route on
+  M7, M6 or M4 (design review Q17).
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
   19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
   `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
@@ -97,13 +103,12 @@ Open:
   result is the same for every instruction length, the hash mutant XORs every hash with one constant so rows still
   share buckets and tags exactly as before, and no fill and read sequence that the slice's ports allow uses the third
   write buffer entry of bank 0. These are reasoned, not proved by the tool, whose equivalence step ran out of memory
-  at the top. The top's mutants were not run again on the split lanes here; CI runs them.
+  at the top. On the frozen RTL the top's mutants give the same figures and survivors (runs/019).
 - Both levels are two to three times the planned cell counts: about 680,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
   (runs/002, 005), and the lanes' split adds 733 flops a lane. The size check of `signoff` passes at both levels.
 - Not finished yet: the top's detailed route, its GDS and sign-off, and the project's own checks on the final top:
-  flat timing, clock skew through the hierarchy, the unit's scan shift and the BIST run on final netlists. The RTL
-  is not frozen, because the top's timing may still call for changes in the request arbiter and the west lanes.
+  flat timing, clock skew through the hierarchy, the unit's scan shift and the BIST run on final netlists.
 - `make signoff` rebuilds both levels to GDS and then runs the command and the project's own checks; it has not
   been run end to end.
 
@@ -117,10 +122,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the steps in `tests/ci_steps.txt` and closes with a line `N passed, N failed`: the bench and mutants at both
-levels (`signoff run ... --only lock,design,bench,mutants`), the slice flow to placement and the placed slice's
-views, the early checks of both levels on the placed slice and the synthesized top, the floorplan and scan target
-check and its fault case, and the top's synthesis on those views. The bench steps run beside the flow steps; a run
+It runs the steps in `tests/ci_steps.txt` and closes with a line `N passed, N failed`: the bench, mutants and
+coverage at both levels (`signoff run ... --only lock,design,bench,mutants,coverage`), the slice flow to placement
+and the placed slice's views, the early checks of both levels on the placed slice and the synthesized top, the
+floorplan and scan target check and its fault case, the request arbiter's equivalence proof and its fault case, and
+the top's synthesis on those views. The bench steps run beside the flow steps; a run
 from a clean checkout took 32 minutes on the shared 15-core machine.
 
 Other targets (`make help` lists them all):
@@ -136,7 +142,7 @@ Other targets (`make help` lists them all):
 | `make arbiter-equiv`, `make arbiter-equiv-fault` | the request arbiter proved equal to its two-pass reference (Yosys), and its fault case |
 | `make scan-report-top`, `scan-shift-slice`, `scan-shift-top`, `bist-netlist` | test-floor descriptions from the database, shift through every chain, BIST through the TAP on netlists |
 | `make flat-timing`, `clock-skew`, `slvt-share` | flat timing and clock arrival across both levels, SLVT share (on final netlists and SPEF) |
-| `make check-floorplan` | floorplan and scan targets of both placed levels |
+| `make check-floorplan`, `make check-floorplan-fault-top` | floorplan and scan targets of both placed levels, and the top's fault case (a cell in a channel that stays free) |
 | `make slice-views-fault` | the slice's abstract must stop on a slice wire on the top's M6 and on a slice without its M6 blockage |
 | `make signoff` | both levels to GDS, every sign-off check at both levels and the project's own checks (hours) |
 
