@@ -29,6 +29,30 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 repair_design -slew_margin 20 -cap_margin 20
+
+# SCAN ENABLE
+# Scan-enable wires grew up to 27% from this estimate to the extracted route, where the slew ECO
+# can't buffer them because their flops' SE pins then lose access (run record 020). Their nets
+# alone are repaired again here to 65% of the limits, while every other net is held.
+proc scan_enable_report {title} {
+  set worst 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */SE] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 240.0} {
+      incr count
+    }
+  }
+  puts [format "%s: scan-enable pins [llength [get_pins -hierarchical */SE]], worst slew %.1f ps, over 240 ps %d" $title $worst $count]
+}
+scan_enable_report "Scan enable, before its repair"
+set enable_nets [get_nets -of_objects [get_pins -hierarchical */SE]]
+set_dont_touch [get_nets *]
+unset_dont_touch $enable_nets
+repair_design -slew_margin 35 -cap_margin 35
+unset_dont_touch [get_nets *]
+scan_enable_report "Scan enable, after its repair"
 global_connect
 
 # Moved and added cells are legalized and their nets routed again.
