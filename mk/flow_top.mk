@@ -94,14 +94,24 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.md5
 
 # GLOBAL ROUTE
 .PHONY: top-groute
-top-groute: $(TOP_BUILD)/groute.odb ## Global route, the wires across the west column, repair
+top-groute: $(TOP_BUILD)/groute_routed.odb ## Global route and the wires across the west column
 
-$(TOP_BUILD)/groute.md5: $(TOP_BUILD)/cts.odb top-stamp-always
+$(TOP_BUILD)/groute_routed.md5: $(TOP_BUILD)/cts.odb top-stamp-always
 	$(call top_stamp,$(TOP_BUILD)/cts.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_STAGE_COMMON) flow/scaup_emb/groute.tcl,$(TOP_VT))
 
-$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.md5
+$(TOP_BUILD)/groute_routed.odb: $(TOP_BUILD)/groute_routed.md5
 	$(TOP_OPENROAD) flow/scaup_emb/groute.tcl > $(TOP_BUILD)/logs/groute.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/groute.log; exit 1; }
+
+.PHONY: top-grepair
+top-grepair: $(TOP_BUILD)/groute.odb ## Slew, capacitance and hold repair on the global route
+
+$(TOP_BUILD)/groute.md5: $(TOP_BUILD)/groute_routed.odb top-stamp-always
+	$(call top_stamp,$(TOP_BUILD)/groute_routed.odb $(TOP_BUILD)/groute_routed.segs $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_STAGE_COMMON) flow/scaup_emb/grepair.tcl,$(TOP_VT))
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.md5
+	$(TOP_OPENROAD) flow/scaup_emb/grepair.tcl > $(TOP_BUILD)/logs/grepair.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/grepair.log; exit 1; }
 
 # DETAILED ROUTE
 # The router's result depends on its thread count, so the stage always runs

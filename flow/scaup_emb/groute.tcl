@@ -10,16 +10,7 @@ file mkdir $build/reports
 set stage_clock [clock seconds]
 free_test_ports
 
-# LAYERS
-# Top signals use M2 to M7. M8 and M9 carry power only.
-set_routing_layers -signal M2-M7 -clock M4-M7
-# Layers above M4 carry no cell pins, so the detailed router needs fewer
-# of their tracks held back. With 0.25 on every layer, M6 held 54% of the
-# overflow after the first iteration.
-set adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
-dict for {layer adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set adjustments [routing_layers]
 
 # GLOBAL ROUTE
 # A wire that crosses a slice column runs about 230 um with no row for a
@@ -157,29 +148,7 @@ puts "west column crossing at x [expr {$crossing_x / double($dbu)}] um: $total_u
 estimate_parasitics -global_routing
 report_corners "Global route, before repair"
 
-# REPAIR
-# Moved and added cells are legalized and their nets routed again.
-global_route -start_incremental
-repair_design -max_wire_length 250
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -skip_buffer_removal
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
-# Hold buffers on the port inputs lengthen their setup paths, which a
-# second setup pass sizes up again.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-legalize [row_areas]
-global_connect
-global_route -end_incremental -congestion_report_file [file join $build/reports groute_congestion_repair.rpt]
-check_placement -verbose
-estimate_parasitics -global_routing
-report_corners "Global route, repaired"
-stage_done repair
-
-set timing [file join $build/reports groute_timing.rpt]
-report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $timing
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-
-write_db $build/groute.odb
+# The router's state is saved with the database, so that the repair can
+# start again without routing the whole top.
+write_global_route_segments $build/groute_routed.segs
+write_db $build/groute_routed.odb

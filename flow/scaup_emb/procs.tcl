@@ -153,3 +153,17 @@ proc west_channel_edge {} {
 proc east_channel_edge {} {
   return [tcl::mathfunc::max {*}[lmap box [slice_boxes] {$box xMax}]]
 }
+
+# ROUTING LAYERS
+# Top signals use M2 to M7. M8 and M9 carry power only. Layers above M4
+# carry no cell pins, so the detailed router needs fewer of their tracks
+# held back. With 0.25 on every layer, M6 held 54% of the overflow after the
+# first global-route iteration.
+proc routing_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+  dict for {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  return $adjustments
+}

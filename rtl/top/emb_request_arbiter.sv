@@ -33,11 +33,18 @@ module emb_request_arbiter
   logic [SLICES-1:0]     priority_mask;
 
   // CREDIT PULSES
+  // The port register stands at the east pins and the counters in the
+  // island, so a second register takes the pulses across the east column
+  // and the counters see them one cycle later.
+  logic [SHARDS-1:0] credit_arrived;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= '0;
+      credit_arrived <= '0;
     end else begin
       credit_q <= request_credit;
+      credit_arrived <= credit_q;
     end
   end
 
@@ -167,7 +174,7 @@ module emb_request_arbiter
       logic [COUNT_BITS:0] left;
       left = credit_count[s] - (COUNT_BITS + 1)'(used_q[s]);
       next_count = left;
-      if (credit_q[s] && (left != (COUNT_BITS + 1)'(MAX_SHARD_CREDITS))) begin
+      if (credit_arrived[s] && (left != (COUNT_BITS + 1)'(MAX_SHARD_CREDITS))) begin
         next_count = left + 1'b1;
       end
       if (!rst_n || !link_up) begin

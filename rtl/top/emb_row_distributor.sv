@@ -21,22 +21,24 @@ module emb_row_distributor
 );
 
   // EAST PORT REGISTER
-  logic                 port_valid;
-  logic [2:0]           port_slice;
+  // The slice is decoded at the pins, so that the path across the east
+  // column to the distribution register is wire alone.
+  logic [SLICES-1:0]    port_valid;
   logic [SLOT_BITS-1:0] port_slot;
   logic [1:0]           port_beat;
   logic [BEAT_BITS-1:0] port_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
+      port_valid <= '0;
     end else begin
-      port_valid <= row_valid && link_up;
+      for (int k = 0; k < SLICES; k++) begin
+        port_valid[k] <= row_valid && link_up && (row_slice == 3'(k));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    port_slice <= row_slice;
     port_slot <= row_slot;
     port_beat <= row_beat;
     port_data <= row_data;
@@ -49,9 +51,7 @@ module emb_row_distributor
     if (!rst_n) begin
       slice_row_valid <= '0;
     end else begin
-      for (int k = 0; k < SLICES; k++) begin
-        slice_row_valid[k] <= port_valid && link_up && (port_slice == 3'(k));
-      end
+      slice_row_valid <= port_valid & {SLICES{link_up}};
     end
   end
 

@@ -1,0 +1,54 @@
+source flow/scaup_emb/corners.tcl
+source flow/scaup_emb/procs.tcl
+set kit_macros {}
+set build $::env(TOP_BUILD)
+read_db $build/groute_routed.odb
+set ::clock_tree_built 1
+read_sdc constraints/scaup_emb/func.sdc
+source flow/common/rc.tcl
+file mkdir $build/reports
+set stage_clock [clock seconds]
+free_test_ports
+
+routing_layers
+read_global_route_segments $build/groute_routed.segs
+estimate_parasitics -global_routing
+report_corners "Global route, before repair"
+stage_done read
+
+# SLEW AND CAPACITANCE
+# On the global route's parasitics each repeater that repair_design made
+# routed the whole congested top again before the next (GlobalRouter's
+# updateDirtyRoutes under resizeToTargetSlew), and the first pass had not
+# ended after 15 minutes here or 40 minutes in run 019. Slew and capacitance
+# are therefore repaired on placement estimates, and the new nets are routed
+# once, together, when the global-route parasitics are taken again.
+estimate_parasitics -placement
+repair_design -max_wire_length 250
+estimate_parasitics -global_routing
+stage_done repair_design
+
+# HOLD
+# Setup is not repaired here. Its misses are on the column crossings, which
+# sizing can't shorten, and each move would route the top again.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -skip_buffer_removal
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+stage_done repair_hold
+
+# Moved and added cells are legalized and their nets routed again.
+global_route -start_incremental
+legalize [row_areas]
+global_connect
+global_route -end_incremental -congestion_report_file [file join $build/reports groute_congestion_repair.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners "Global route, repaired"
+stage_done legalize
+
+set timing [file join $build/reports groute_timing.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $timing
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+write_db $build/groute.odb
