@@ -578,9 +578,10 @@ and a miss ratio below 1/4.
        were pushed into the island. The arbiter's square now ends at the
        east end of the island's rows, 27 um nearer the pins, and after the
        tree the request outputs meet setup (-10.0 ps before the move). The
-       plan's latency table still names an east port register that the
-       RTL does not have: the arbiter's output registers drive the pins.
-     - Run record 019; timing after routing not measured.
+       plan's latency table now follows the RTL, with the arbiter's output
+       registers driving the pins in cycle 8.
+     - Run record 019, with timing after routing not measured.
+       ``test=latency``: ``request_latency_cycles`` 8 for the plan's table.
    * - Q17
      - The tree stage balances every clock wire with M5's resistance, but
        the trunk over the S slice can only route on M7 and the jumps to the

@@ -267,7 +267,7 @@ Top
      - sends each returned beat to the slice named in ``row_slice``
    * - east ports
      - east edge channel
-     - port registers of requests and returned rows
+     - port registers of returned rows and shard credits
    * - BIST controller
      - island
      - March C- on the core clock over any subset of the 32 macros, pipelined to the slices
@@ -790,14 +790,18 @@ Ports
      - 40% of 40 ns
      - 23.97 ns
 
-The pooled ports and the east ports are registered in the edge channels next
+The pooled ports and the east inputs are registered in the edge channels next
 to their pins. The next register is in the slice or the island, one cycle
-away. The lookup pins reach only their lane's input registers in the strip
-along the island's west edge, and ``lookup_ready`` and ``lookup_credit`` leave
-from registers there. These paths carry the wire across the west column and
-at most one gate. The clock latency to the edge registers counts against the
-output budgets, so the east outputs, with 501 ps, set the latency allowed at
-the east channel.
+away. The request outputs have no register in the east edge channel. They
+leave from the arbiter's output registers at the east end of the island's
+rows and cross the E slice to their pins, with no repeater between (design
+review Q16). The lookup pins reach only their lane's input registers in the
+strip along the island's west edge, and ``lookup_ready`` and ``lookup_credit``
+leave from registers there. These paths carry the wire across the west column
+and at most one gate. The clock latency to the registers that drive output
+pins counts against the output budgets. The request outputs have 501 ps for
+the clock latency to the arbiter, its clock to output and the wire across the
+E slice.
 
 Latency
 ~~~~~~~
@@ -815,29 +819,29 @@ at most 9 cycles after it was transferred at the west pins. We plan 8.
      - transfer at the west pins
      - pins
    * - 1
-     - lane input register
+     - lane input register, passed straight to the slice while the lane's entries are empty
      - strip along the island's west edge
    * - 2
-     - slice input register
+     - slice input register, row ID hashed and bucket address sent to the SRAM (read stage)
      - slice
    * - 3
-     - hash, bucket address taken by the SRAM
+     - match stage registers, read data 240 ps after the clock (estimate), tags compared and slot table read
      - slice
    * - 4
-     - bucket read data registered (240 ps clock to output, estimate)
+     - decision stage registers, insert decided
      - slice
    * - 5
-     - compare, bypass and allocate registered, request staged
+     - insert registers, merged bucket written and request staged
      - slice
    * - 6
-     - slice request register (offer)
+     - staging entry in the owner shard's queue, offer chosen
      - slice
    * - 7
-     - arbiter register
-     - island
+     - slice offer register, ``request_valid`` to the top
+     - slice
    * - 8
-     - east port register, ``request_valid`` at the pin
-     - east edge channel
+     - arbiter output register, ``request_valid`` at the pin
+     - island, at the east end of its rows
 
 The latency run of the bench measures 8 cycles (``request_latency_cycles``).
 
