@@ -28,6 +28,7 @@ module emb_request_arbiter
   localparam int COUNT_BITS = $clog2(MAX_SHARD_CREDITS + 1);
 
   logic [SHARDS-1:0]     credit_q;
+  logic [SHARDS-1:0]     credit_arrived;
   logic [COUNT_BITS:0]   credit_count [SHARDS];   // one request ahead of what is left
   logic [SHARDS-1:0]     credit_nonzero;
   logic [SLICES-1:0]     priority_mask;
@@ -36,8 +37,10 @@ module emb_request_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= '0;
+      credit_arrived <= '0;
     end else begin
       credit_q <= request_credit;
+      credit_arrived <= credit_q;
     end
   end
 
@@ -143,7 +146,7 @@ module emb_request_arbiter
       logic [COUNT_BITS:0] left;
       left = credit_count[s] - (COUNT_BITS + 1)'(used_q[s]);
       next_count = left;
-      if (credit_q[s] && (left != (COUNT_BITS + 1)'(MAX_SHARD_CREDITS))) begin
+      if (credit_arrived[s] && (left != (COUNT_BITS + 1)'(MAX_SHARD_CREDITS))) begin
         next_count = left + 1'b1;
       end
       if (!rst_n || !link_up) begin
