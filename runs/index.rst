@@ -261,3 +261,15 @@ excluded. A dash marks a figure that the run did not reach.
      - 78,006 (slice)
      - 12,009 (slice)
      - `020 <020_slice_signoff_crossings.rst>`_
+   * - 021
+     - ``3a0a09c``, ``671f30e``
+     - ``emb_slice``, ``scaup_emb``
+     - slice: scan-enable repair at global route, detailed route, final, whole sign-off run (SIGNOFF PASS); top: rebuilt with the east crossings, global route, repair stage stopped in its incremental route, one detailed-route iteration on the unrepaired global route (stopped)
+     - +5.1 (slice, sign-off); -272.1 (top, global route, before repair)
+     - 0 (slice); -62,509 (top, global route)
+     - +5.5 (slice, sign-off); -31.8 (top, FF, global route)
+     - 0 (slice); 4,479 (top, 12 iterations)
+     - 0 (slice); 54,998 (top, after the first detailed-route iteration)
+     - 78,074 (slice)
+     - 12,036 (slice)
+     - `021 <021_scan_enable_east_crossings.rst>`_

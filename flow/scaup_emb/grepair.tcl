@@ -40,7 +40,12 @@ stage_done repair_hold
 global_route -start_incremental
 legalize [row_areas]
 global_connect
-global_route -end_incremental -congestion_report_file [file join $build/reports groute_congestion_repair.rpt]
+# The router's settings are not saved with its segments, so the iteration
+# limit, -allow_congestion and the resistance-aware mode are given again.
+# Without them the incremental route ran its maze router for 50 iterations,
+# over 30 minutes on one thread.
+global_route -end_incremental -congestion_iterations 12 -allow_congestion -resistance_aware -critical_nets_percentage 10 \
+  -congestion_report_file [file join $build/reports groute_congestion_repair.rpt]
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corners "Global route, repaired"

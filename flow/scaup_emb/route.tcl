@@ -4,7 +4,11 @@ read_db $build/groute.odb
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $build/reports
+# A trial can stop the router early with TOP_ROUTE_END_ITER, to see the
+# rest of the flow on a route that is not clean yet.
+set end_iteration [expr {[info exists ::env(TOP_ROUTE_END_ITER)] ? $::env(TOP_ROUTE_END_ITER) : 64}]
 detailed_route \
+  -droute_end_iter $end_iteration \
   -output_drc $build/reports/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1

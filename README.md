@@ -15,49 +15,43 @@ channels between the slices.
 
 ## Status
 
-The unit is not signed off. The slice of run 015 had SIGNOFF PASS (runs/015, commit `4eec523`). The slice that
-leaves M6 outside its macro corner to the top (design review P1), with its global route repairing slew and
-capacitance to 80% of their limits (runs/018), routes clean in 2 h 19 min, and its whole `signoff run` gives SIGNOFF
-OPEN: 26 checks pass, and electrical fails on slew at nine scan-enable pins, up to 325.8 ps against the library's
-320 ps at FF (runs/020). Every functional pin now meets the limit.
+The unit is not signed off. The slice of run 021 repairs its scan-enable nets to a tighter limit at global route,
+routes clean in 65 minutes, and its whole `signoff run --record` gives SIGNOFF PASS (runs/021). Its worst slew is
+295.4 ps against the library's 320 ps, setup +5.1 ps and hold +5.5 ps in every mode and corner, and static IR 0.385%.
+Scan shift through its 8 chains and the four-state run pass on its final netlist.
 
-The top's overflow sat at the island's two west corners (29,344 after 12 global-route iterations, runs/018). The
-placer had filled the vertical channel between the SW and S slices, which the SW slice's pin edge faces, with lane
-cells and repeaters, and the strip's bands started at the corners. Both vertical channels between the slice
-columns are now blocked like the horizontal ones, the strip leaves the first and last 16 um of the island's rows to
-the corners, and cells pulled into their areas are spread over them: 4,011 after 12 iterations on a trial (runs/019).
-Through the flow's own global-route stage (run K), 12 iterations end at 3,610 overflow, at the west edge channel's
-port bands, the two west corners and over the W slice's free M6. On the global route's parasitics setup falls to
--344.3 ps at SS. The loss is in the wires that cross a slice column, about 230 um with no row for a repeater, which
-the router had put on M2 in the columns' channels (420 to 580 ps each). The stage now routes with the router's
-resistance-aware mode for the tenth of the nets with the least slack, which moves them to M6 and M7: -209.9 ps at
-SS and +137.3 ps at FF before repair, at the same overflow (runs/020). The top's tree lands its branches within
-17 to 64 ps of the slices' register window on the same parasitics. The stage's repair did not finish in 40 minutes
-in run 019 and has not been run again.
+The top was rebuilt on views of the slice's tree database. Two RTL changes at the east pins make both column
+crossings from there wire alone: the returned-row port register decodes the slice at the pins, and the shard credits
+pass a second register in the island (runs/021). On the global route's parasitics setup is -272.1 ps at SS before
+repair, at 4,479 overflow after 12 iterations, and the failing paths are now a lane's pass-through from the strip to
+a slice on the island's far side, the configuration decoder spread over the island, the pooled ports' entries behind
+the west column crossing, and the shared row distribution register. The repair at global route is a stage of its own;
+it repairs in about a minute, but the incremental route of the 1,500 changed nets had not ended after 30 minutes.
+A detailed route of the unrepaired global route left 54,998 violations after its first iteration (43 minutes, mostly on
+M2) and was stopped in its second, so the top still has no clean route, GDS or sign-off run.
 
 The request arbiter's pick is one level of decode and one pass shallower, proved equal to the old module in Yosys
 (`make arbiter-equiv`), and the RTL is frozen at that commit, `6e3cb2e`. From there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit, and CI measures coverage at both levels. The top's
-tree was reworked to balance the top's registers into the slices' window; skew through the hierarchy on stand-ins
-fell from 362.2 to 130.4 ps at SS and from 319.4 to 166.8 ps at FF, still over the 100 ps target.
+from a report, a review or a failing test, named in its commit: the two east crossings of run 021 (`671f30e`) are the
+only ones so far. CI measures coverage at both levels. Skew through the hierarchy on stand-ins is 130.4 ps at SS and
+166.8 ps at FF, over the 100 ps target, and was not measured again.
 
-The top has no detailed route, GDS or sign-off run. Figures come from these commits: the slice's placement
-`07f5fb2` (run 005), its clock tree and global route `72b1ad9` (run 009), its first detailed route and sign-off
-`ae91755` (run 010), its power grid and second route `4eec523` (run 015), its route with M6 left to the top and that
-route's sign-off run `e990d0f` (runs 016, 017), its final database with the post-route stage's slew swaps `24d7034`
-(run 017, not signed off again), its global route with the repair margin `cb086bc` (run 018), its detailed route
-and whole sign-off run with that margin `942e8fd` (run 020); the top's floorplan,
-placement and tree `5c06083` with the tree of `d992de6` and the RTL of `6e3cb2e` (run 019), its tree without clock
-routing rules `5dc8057` (run 018), before that `4480102` (run 017), `1a293f6` (run 016), `bca80fe` (run 014),
-`d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`.
+Figures come from these commits: the slice's placement `07f5fb2` (run 005), its clock tree and global route `72b1ad9`
+(run 009), its first detailed route and sign-off `ae91755` (run 010), its power grid and second route `4eec523` (run
+015), its route with M6 left to the top `e990d0f` (runs 016, 017), its global route with the repair margin `cb086bc`
+(run 018), its detailed route and sign-off with that margin `942e8fd` (run 020), its scan-enable repair, route and
+sign-off `3a0a09c` (run 021); the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
+`5c06083` with the tree of `d992de6` (run 019), `5dc8057` (run 018), `4480102` (run 017), `1a293f6` (run 016),
+`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`, with the RTL of
+`671f30e` for its twelve runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 1.176 ns, every mode | routed and extracted: +6.3 ps worst, TNS 0 (sign-off timing passes in every mode and corner) | runs/020 |
-| hold, slice | 8 ps uncertainty, SS and FF | +5.5 ps worst (sign-off, every mode and corner) | runs/020 |
-| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -8.6 ps, TNS -150 ps (estimated wires, run 017's slice views), on the pooled ports' entries; on the global route's parasitics before repair -209.9 ps (TNS -54,405) with resistance-aware routing (-344.3 ps without), on wires that cross a slice column: **open** | runs/019, 020 |
-| hold, top | SS and FF | after the clock tree: +5.0 ps SS, +3.7 ps FF (estimated wires); not routed: **open** | runs/019 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,151 wires on 4,265 usable tracks); after 12 iterations 3,610 overflow remain (M6 2,318; 3,607 with resistance-aware routing), at the west edge channel, the island's west corners and over the W slice: **open** | runs/019, 020 |
+| core clock at SS, slice | 1.176 ns, every mode | routed and extracted: +5.1 ps worst, TNS 0 (sign-off timing passes in every mode and corner) | runs/021 |
+| hold, slice | 8 ps uncertainty, SS and FF | +5.5 ps worst (sign-off, every mode and corner) | runs/021 |
+| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -12.9 ps, TNS -190 ps (estimated wires, views of the slice's tree database); on the global route's parasitics before repair -272.1 ps (TNS -62,509), on a lane's pass-through to the far slices, the configuration decoder, the pooled ports' entries and the row distribution register: **open** | runs/021 |
+| hold, top | SS and FF | after the clock tree: +6.3 ps SS, +3.0 ps FF (estimated wires); on the global route before repair -27.0 ps SS, -31.8 ps FF: **open** | runs/021 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,126 wires on 4,265 usable tracks); after 12 iterations 4,479 overflow remain (M6 2,613), at the west edge channel, the island's west corners and over the W slice: **open** | runs/021 |
 | skew through the hierarchy | at most 100 ps | on stand-ins (run 016's routed slice, the top's tree database on a trial placement, estimated wires): 130.4 ps at SS, 166.8 ps at FF: **open** (`make clock-skew`) | runs/019 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.012 (8.097 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
@@ -65,35 +59,33 @@ routing rules `5dc8057` (run 018), before that `4480102` (run 017), `1a293f6` (r
 | slice size | about 25,000 cells | 76,779 cells after synthesis, 11,998 um2 of cells: far over the plan | runs/017 |
 | top size | about 15,000 cells of its own | 58,281 cells after synthesis with the lanes split: far over the plan | runs/014 |
 | slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
-| SLVT share | at most 32% | slice 18.3% routed, top none | runs/015 |
+| SLVT share | at most 32% | slice 18.1% after its global route (14,146 of 78,074 cells), top none | runs/021 |
 | scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 2,418 to 2,419 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices | runs/005, 014 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
-| no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 020 in every slice (top from RTL); the top's final netlist does not exist yet | `make fourstate`, runs/020 |
-| IR drop | 0.4% slice, 2.0% top | slice 0.385% (sign-off `ir`, worst rail); top not run | runs/020 |
-| scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist of run 020 (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists | `make scan-shift-slice`, runs/010, 020 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, a whole run with `--record` on the routed slice of run 020 (26 checks passed, electrical open on slew at nine scan-enable pins, up to 325.8 ps against 320 ps at FF; setup +6.3 ps, hold +5.5 ps; runs/signoff.csv). The slice of run 015 had SIGNOFF PASS. Top: lock, design, bench, mutants and coverage pass, nothing else run: **open** | runs/020, 019 |
+| no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 021 in every slice (top from RTL); the top's final netlist does not exist yet | `make fourstate`, runs/021 |
+| IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS (sign-off `ir`); top not run | runs/021 |
+| scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist of run 021 (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists | `make scan-shift-slice`, runs/010, 021 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv) Top: lock, design, bench, mutants and coverage pass, nothing else run: **open** | runs/021, 019 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
-the Murphi models and the hub model (`make model`), the slice of run 015 to GDS with its views and its static IR drop, the
+the Murphi models and the hub model (`make model`), the slice of run 021 to GDS with its views, its static IR drop and SIGNOFF PASS, the
 west lanes' split in the RTL, the floorplan and scan target check on both placed levels, the four-state reset
-simulation on the RTL and with the final slice netlist.
+simulation on the RTL and with the final slice netlist, the slice's slew (runs/021), the plan's latency table
+against the RTL (design review Q16).
 
 Open:
 
-- The slice (runs/020): slew at nine scan-enable pins of the fill buffer and the pooled output, up to 325.8 ps
-  against 320 ps at FF. The global route judged them at 80% of the limit and extraction made them up to 27% slower.
-  The slew ECO stage leaves scan-enable nets alone, because routing them again stopped on a pin without an access
-  point (DRT-1231, runs/017). The scan-enable tree needs its own tighter limit before the detailed route (about
-  2 h 20 min at 8 threads, 28 GB, which must run alone on the machine's memory).
-- The top's global route (runs/019, 020): 3,607 overflow after 12 iterations with resistance-aware routing, and
-  setup -209.9 ps at SS before repair, on paths with a 230 um column crossing (about 230 ps on M6) plus logic: the
-  shard credits and the returned-row valid into the arbiter, and the pooled ports' entries whose status bits come
-  from the island. Next: place the registers on either side of each crossing at the column's edges, then the repair
-  (which did not finish in 40 minutes in run 019), then the detailed route.
-- The top's timing after its tree (runs/019): -8.6 ps at SS on the pooled ports' second entries, whose input path
-  from `pooled_ready` carries two hold buffers against an early clock at the west edge. The plan's latency table
-  names an east port register that the RTL does not have (design review Q16).
+- The top's setup on its global route (runs/021): -272.1 ps at SS before repair. A lane's input register in the strip
+  passes its lookup straight to its slice through a mux, and lanes whose slice stands on the island's far side (lane
+  2 to the SE slice) cross the island behind that mux. The configuration decoder's cells are spread over the island's
+  height. The pooled ports' entries are fed by the strip's beat mux across the west column and then by the queue's
+  own mux, and a register stage there would lengthen the lane's credit loop past its three entries. The shared row
+  distribution register stands at the island's east end and reaches the west slices over 440 um.
+- The top's global route (runs/021): 4,479 overflow after 12 iterations (M6 2,613). The repair stage repairs in a
+  minute, but legalization moves its long-wire repeaters, which have no row over a slice, to the column edges, and
+  the incremental route of the changed nets had not ended after 30 minutes. Long wires need their repeaters before
+  the global route.
 - Clock skew through the hierarchy (runs/019): 130.4 ps at SS and 166.8 ps at FF on stand-ins. The stand-in estimates
   the top's clock wires at the platform's 51 ohm/um and the tree stage at M5's 19 ohm/um, which puts the west groups
   50 to 80 ps late; the tree stage also balances the trunk and the edge jumps with M5 where they can only route on
@@ -110,8 +102,9 @@ Open:
 - Both levels are two to three times the planned cell counts: about 680,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
   (runs/002, 005), and the lanes' split adds 733 flops a lane. The size check of `signoff` passes at both levels.
-- Not finished yet: the top's detailed route, its GDS and sign-off, and the project's own checks on the final top:
-  flat timing, clock skew through the hierarchy, the unit's scan shift and the BIST run on final netlists.
+- Not finished yet: the top's repaired global route, its clean detailed route, GDS and sign-off, and the project's own
+  checks on the final top: flat timing, clock skew through the hierarchy, the unit's scan shift and the BIST run on
+  final netlists. The top of run 021 was built on views of the slice's tree database, not of the routed slice.
 - `make signoff` rebuilds both levels to GDS and then runs the command and the project's own checks; it has not
   been run end to end.
 
