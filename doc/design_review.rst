@@ -600,3 +600,33 @@ and a miss ratio below 1/4.
      - minor
      - The plan's clock, west port and die sections follow the scripts.
      - This document.
+   * - Q19
+     - Registers at the east pins fed logic in the island across the E
+       slice: the shard credit counters and the returned-row slice decode
+       each had a 230 um crossing plus gates in one cycle (-209.9 ps at
+       global route).
+     - serious
+     - The returned-row port register decodes the slice at the pins, and
+       the credits pass a second register in the island, one cycle later.
+       No path from the east pins fails on the next global route.
+     - Run record 021; bench runs ``credits`` and ``random``.
+   * - Q20
+     - On the top's global route, setup still fails on four kinds of path:
+       a lane's pass-through mux to a slice on the island's far side, the
+       configuration decoder spread over the island's height, the pooled
+       ports' entries behind the strip's beat mux and the west column
+       crossing, and the shared row distribution register at the island's
+       east end (-272.1 ps at SS). A register stage before the pooled
+       ports' crossing would lengthen the lane's credit loop past the
+       queue's three entries.
+     - serious
+     - Open.
+     - Run record 021.
+   * - Q21
+     - Long-wire repeaters for the top's crossings have no row over a
+       slice, so the repair at global route put them at the column edges,
+       and the incremental route of the 1,500 changed nets on the
+       congested top did not end in 30 minutes.
+     - serious
+     - Open. The repeaters must be placed before the global route.
+     - Run record 021.

@@ -193,6 +193,14 @@ The route needs the global route's overflow cleared first, as the flow's
 rule for starting a detailed route says. No route database, final
 database or GDS of the top was written in this run.
 
+As a dry run of the hand-off path, the top's final script was run on the
+unrepaired global route, which has no signal wires. It placed the fillers
+and wrote the database, DEF and netlist, then stopped at the SPEF because
+there was nothing to extract (RCX-0107). The finishing stage's GDS
+command, run by hand on that DEF with the routed slice's GDS, took 18
+seconds (166 MB) and found no orphan cell, so the merge of the eight slices
+works. The top's routing in that GDS is empty.
+
 Not run
 -------
 
