@@ -83,3 +83,50 @@ reason = "scan flops are swapped in and stitched after placement"
 what = "latch"
 names = ["scan_lockup_*", "scan_hop_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock branch to another, and at every hop between slices"
+
+[[allow]]
+what = "constant_output"
+names = ["pooled_kind[1]", "pooled_kind[3]", "pooled_kind[5]", "pooled_kind[7]", "pooled_kind[9]", "pooled_kind[11]", "pooled_kind[13]", "pooled_kind[15]"]
+reason = "the upper bit of each lane's two-bit pooled_kind is always low: the pooled stream carries sum beats (0) and status answers (1) only, as the interface specifies"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_controller.done", "u_bist_controller.running", "u_tap.bist_start_toggle"]
+reason = "BIST handshake between clk and tck: the start toggle into clk and the done and running levels into tck, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_mask"]
+to = ["u_tap_bist_sync.run_mask"]
+reason = "the macro mask is written in tck before the start toggle and is taken in clk only together with the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_controller.fail", "u_bist_controller.fail_mask"]
+to = ["u_tap_bist_sync.status_fail", "u_tap_bist_sync.status_mask"]
+reason = "the fail bits and their mask change only at the end of a run and are taken in tck only while the synchronized done is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_rst_sync.meta"]
+modes = ["func", "bist"]
+reason = "the core reset enters clk through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizer is bypassed, so that the tester drives the core reset of every register directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_bist_sync.u_trst_sync.meta"]
+reason = "the TAP reset enters clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n is the TAP's asynchronous reset (IEEE 1149.1): it clears the TAP controller, its registers and the BIST status flops at once, and is released with tck stopped"

@@ -16,6 +16,22 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
+# PORT NAMES
+# Synthesis names a constant net after the first port that it drives. The
+# scan stage moves that port (scan_out[0]) to its chain and leaves the net,
+# still under the port's name, on the slices' slice_id pins. In Verilog the
+# net and the port would then be one wire with two drivers, so the net is
+# renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    set name [string map {[ _ ] {}} [$net getName]]_internal
+    puts "net [$net getName] does not reach its namesake port: renamed $name"
+    $net rename $name
+  }
+}
+
 # DATABASE, DEF AND NETLIST
 write_db $build/final.odb
 write_def $build/final.def

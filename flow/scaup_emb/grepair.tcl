@@ -16,34 +16,23 @@ estimate_parasitics -global_routing
 report_corners "Global route, before repair"
 stage_done read
 
-# SLEW AND CAPACITANCE
-# On the global route's parasitics each repeater that repair_design made
-# routed the whole congested top again before the next (GlobalRouter's
-# updateDirtyRoutes under resizeToTargetSlew), and the first pass had not
-# ended after 15 minutes here or 40 minutes in run 019. Slew and capacitance
-# are therefore repaired on placement estimates, and the new nets are routed
-# once, together, when the global-route parasitics are taken again.
-estimate_parasitics -placement
-repair_design -max_wire_length 250
-estimate_parasitics -global_routing
-stage_done repair_design
-
 # HOLD
-# Setup is not repaired here. Its misses are on the column crossings, which
-# sizing can't shorten, and each move would route the top again.
+# Only hold is repaired on the global route. Slew and long-wire repair here
+# put 1,333 repeaters over the slices, which the legalizer moved to the column
+# edges, and the full route that followed overflowed 34,030 times against
+# 3,963 before it (run record 022). Setup is not repaired either: its misses
+# are on the column crossings, which sizing can't shorten.
+global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 stage_done repair_hold
 
-# Moved and added cells are legalized and their nets routed again.
-global_route -start_incremental
+# The hold buffers are legalized and their nets routed. The router's settings
+# are not saved with its segments, so the iteration limit, -allow_congestion
+# and the resistance-aware mode are given again.
 legalize [row_areas]
 global_connect
-# The router's settings are not saved with its segments, so the iteration
-# limit, -allow_congestion and the resistance-aware mode are given again.
-# Without them the incremental route ran its maze router for 50 iterations,
-# over 30 minutes on one thread.
 global_route -end_incremental -congestion_iterations 12 -allow_congestion -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file [file join $build/reports groute_congestion_repair.rpt]
 check_placement -verbose

@@ -627,6 +627,15 @@ foreach port {scan_en test_mode} {
 }
 global_connect
 
+# TIE CELLS
+# Synthesis leaves one tie cell for all the constants of a module. The TAP's
+# 190 asynchronous set pins hung on one TIEHI, with 4.8 ns of slew on the
+# routed top. Every load gets a tie cell of its own beside it.
+foreach {cell port} [list TIEHIx1_ASAP7_75t_$kit_tag H TIELOx1_ASAP7_75t_$kit_tag L] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # DESIGN REPAIR
 # No top wire of one net crosses more than a slice or a blocked channel,
 # about 220 um, where no buffer can stand. Repair's wire-length limit sits
