@@ -64,11 +64,17 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.md5
 top-pdn: $(TOP_BUILD)/pdn.odb ## M1 to M9 grid, slice supply joins and the bump list for signoff
 
 $(TOP_BUILD)/pdn.md5: $(TOP_BUILD)/floorplan.odb top-stamp-always
-	$(call top_stamp,$(TOP_BUILD)/floorplan.odb flow/scaup_emb/pdn.tcl,$(TOP_VT))
+	$(call top_stamp,$(TOP_BUILD)/floorplan.odb flow/scaup_emb/pdn.tcl $(TOP_POWER_SOURCES),$(TOP_VT))
+
+# The sign-off configuration takes the bumps' feed points from a committed copy of the list that
+# this stage writes, below its two comment lines. The stage fails when the two differ.
+TOP_POWER_SOURCES := signoff/scaup_emb_power.toml
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.md5
 	$(TOP_OPENROAD) flow/scaup_emb/pdn.tcl > $(TOP_BUILD)/logs/pdn.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/pdn.log; exit 1; }
+	@tail -n +3 $(TOP_POWER_SOURCES) | cmp -s - $(TOP_BUILD)/power_sources.toml \
+	  || { echo "FAIL $(TOP_POWER_SOURCES) differs from $(TOP_BUILD)/power_sources.toml"; rm -f $@; exit 1; }
 
 # PLACEMENT
 .PHONY: top-place
@@ -155,7 +161,15 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_SLICE_GDS)
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
-# PICTURE
+# PICTURES
+.PHONY: top-final-image
+top-final-image: $(TOP_BUILD)/final.png ## Picture of the routed top
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/scaup_emb/final_image.tcl
+	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) openroad -exit -no_splash \
+	  flow/scaup_emb/final_image.tcl > $(TOP_BUILD)/logs/final_image.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/final_image.log; exit 1; }
+
 .PHONY: top-image
 top-image: $(TOP_BUILD)/place.png ## Picture of the placed top
 

@@ -1,4 +1,4 @@
-include = "signoff/scaup_emb.limits.toml"
+include = ["signoff/scaup_emb.limits.toml", "signoff/scaup_emb_power.toml"]
 design = "designs/scaup_emb.json"
 patience = 4
 
