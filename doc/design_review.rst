@@ -618,15 +618,32 @@ and a miss ratio below 1/4.
        crossing, and the shared row distribution register at the island's
        east end (-272.1 ps at SS). A register stage before the pooled
        ports' crossing would lengthen the lane's credit loop past the
-       queue's three entries.
+       queue's three entries. On the global route a crossing of 240 to
+       270 um costs 210 to 240 ps at SS, and up to 537 ps where the
+       congested island corners lengthen it by 45%, and no buffer can stand
+       over a slice.
      - serious
-     - Open.
-     - Run record 021.
+     - Open. Each crossing must become a cycle of its own, register to
+       register with no logic at either end, which changes the lanes' and
+       the distribution's RTL.
+     - Run records 021, 022.
    * - Q21
      - Long-wire repeaters for the top's crossings have no row over a
        slice, so the repair at global route put them at the column edges,
        and the incremental route of the 1,500 changed nets on the
        congested top did not end in 30 minutes.
      - serious
-     - Open. The repeaters must be placed before the global route.
-     - Run record 021.
+     - Partly fixed. The repair at global route is hold only, with an
+       incremental route of its 138 buffers in under a minute. A full route
+       after the slew and long-wire repair ended, but overflowed 34,030
+       times against 3,963. Slew on the crossings stays open with Q20.
+     - Run records 021, 022.
+   * - Q22
+     - The top's static drop, with every slice at the power of its own
+       run and the supplies fed at the bumps, is 2.94% on VSS and 2.27% on
+       VDD against the top's 2.0% share. The worst points lie in the SW
+       and NE slices, away from the keep-out.
+     - serious
+     - Open. The grid above the slices (M7 to M9 and the bumps' feed)
+       must carry more; the plan's split of 0.4% and 2.0% stays.
+     - Run record 022.

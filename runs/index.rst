@@ -273,3 +273,15 @@ excluded. A dash marks a figure that the run did not reach.
      - 78,074 (slice)
      - 12,036 (slice)
      - `021 <021_scan_enable_east_crossings.rst>`_
+   * - 022
+     - ``b5a404a``, ``d07cd40``
+     - ``scaup_emb``
+     - trial A: run 021's top routed (three detailed-route iterations), finished to GDS, sign-off without drc; build B: the top on the routed slice's views to global route, two repair variants; build P: the committed flow from placement, three detailed-route iterations, GDS, sign-off without drc, mutants and coverage
+     - -330.1 (A, extracted); -368.6 (P, extracted)
+     - -140,392 (A); -129,521 (P)
+     - -96.0 (A, SS); +0.3 (P, FF)
+     - 4,479 (A); 3,963 (B); 4,121 (P)
+     - 22,531 (A); 22,004 (P)
+     - 53,224 (top, synthesis, buffers and ties aside)
+     - 12,185 (P)
+     - `022 <022_first_top_route_signoff.rst>`_

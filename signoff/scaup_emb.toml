@@ -74,10 +74,10 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "emb_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after placement"
+reason = "scan flops are swapped in and stitched after placement, and the unit chains run through the slices' scan inputs, which a slice reads only while scan_en is high"
 
 [[allow]]
 what = "latch"

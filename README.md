@@ -6,12 +6,11 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![placed top](runs/img/019_top_placed.png)
+![routed top](runs/img/022_top_routed.png)
 
-The picture is a placement-density map of the placed top from run 019: eight slices in a ring around the island,
-each with its macro corner shaded, the keep-out at the island's west side, the west lanes in a strip along the
-island's west edge with their pooled ports in four bands beside the pin groups on the west edge, and no cells in the
-channels between the slices.
+The picture is the routed top of run 022 (build P, a trial route stopped after three iterations), supply grid and
+fill hidden: eight slices, drawn as their abstracts, in a ring around the island, the keep-out as the dark square at
+the island's west side, and the top's wires, densest where the west lanes cross the W column and enter the island.
 
 ## Status
 
@@ -20,27 +19,30 @@ routes clean in 65 minutes, and its whole `signoff run --record` gives SIGNOFF P
 295.4 ps against the library's 320 ps, setup +5.1 ps and hold +5.5 ps in every mode and corner, and static IR 0.385%.
 Scan shift through its 8 chains and the four-state run pass on its final netlist.
 
-The top was rebuilt on views of the slice's tree database. Two RTL changes at the east pins make both column
-crossings from there wire alone: the returned-row port register decodes the slice at the pins, and the shard credits
-pass a second register in the island (runs/021). On the global route's parasitics setup is -272.1 ps at SS before
-repair, at 4,479 overflow after 12 iterations, and the failing paths are now a lane's pass-through from the strip to
-a slice on the island's far side, the configuration decoder spread over the island, the pooled ports' entries behind
-the west column crossing, and the shared row distribution register. The repair at global route is a stage of its own;
-it repairs in about a minute, but the incremental route of the 1,500 changed nets had not ended after 30 minutes.
-A detailed route of the unrepaired global route left 54,998 violations after its first iteration (43 minutes, mostly on
-M2) and was stopped in its second, so the top still has no clean route, GDS or sign-off run.
+The top has its first detailed route, GDS and sign-off run (runs/022). Its global route still overflows (4,121 after
+12 iterations, mostly M6 at the island's west corners and over the W slice), so the router is stopped after three
+iterations for a trial, which leaves 22,004 violations. The repair at global route is hold only, with an incremental
+route in under a minute. On the extracted top, balanced against the routed slice's views, hold is met in the flow's
+own report (+0.9 ps SS, +0.3 ps FF) and setup misses by 368.6 ps at SS. Every large miss is a crossing of the west
+column or the island: 240 to 270 um of wire over a slice, where no buffer can stand, costs 210 to 240 ps at SS, and
+more where the congested island corners lengthen it. Each crossing has to become a cycle of its own, register to
+register, which is an RTL change (design review Q20). The sign-off run of that build (every check but drc, mutants and
+coverage) is in runs/022 and signoff/pending; the bench fails at once on the gate-level netlists because a slice
+assertion is live before the first reset reaches the slice.
 
 The request arbiter's pick is one level of decode and one pass shallower, proved equal to the old module in Yosys
 (`make arbiter-equiv`), and the RTL is frozen at that commit, `6e3cb2e`. From there on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit: the two east crossings of run 021 (`671f30e`) are the
-only ones so far. CI measures coverage at both levels. Skew through the hierarchy on stand-ins is 130.4 ps at SS and
-166.8 ps at FF, over the 100 ps target, and was not measured again.
+only ones so far. CI measures coverage at both levels. Skew through the hierarchy on the final netlists of run 022 is 115.3 ps at SS
+and 77.4 ps at FF, over the 100 ps target at SS.
 
 Figures come from these commits: the slice's placement `07f5fb2` (run 005), its clock tree and global route `72b1ad9`
 (run 009), its first detailed route and sign-off `ae91755` (run 010), its power grid and second route `4eec523` (run
 015), its route with M6 left to the top `e990d0f` (runs 016, 017), its global route with the repair margin `cb086bc`
 (run 018), its detailed route and sign-off with that margin `942e8fd` (run 020), its scan-enable repair, route and
-sign-off `3a0a09c` (run 021); the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
+sign-off `3a0a09c` (run 021); the top's build P of run 022, its route, GDS and own checks, from
+placement on at `b5a404a` on the synthesis of `ebc6c2a`, with the sign-off configuration of `d07cd40`, and trial A
+on run 021's top; the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
 `5c06083` with the tree of `d992de6` (run 019), `5dc8057` (run 018), `4480102` (run 017), `1a293f6` (run 016),
 `bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`, with the RTL of
 `671f30e` for its twelve runs.
@@ -49,43 +51,53 @@ sign-off `3a0a09c` (run 021); the top's build of run 021 `671f30e` (its repair s
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns, every mode | routed and extracted: +5.1 ps worst, TNS 0 (sign-off timing passes in every mode and corner) | runs/021 |
 | hold, slice | 8 ps uncertainty, SS and FF | +5.5 ps worst (sign-off, every mode and corner) | runs/021 |
-| core clock at SS, top | 1.176 ns | after the clock tree: func WNS -12.9 ps, TNS -190 ps (estimated wires, views of the slice's tree database); on the global route's parasitics before repair -272.1 ps (TNS -62,509), on a lane's pass-through to the far slices, the configuration decoder, the pooled ports' entries and the row distribution register: **open** | runs/021 |
-| hold, top | SS and FF | after the clock tree: +6.3 ps SS, +3.0 ps FF (estimated wires); on the global route before repair -27.0 ps SS, -31.8 ps FF: **open** | runs/021 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,126 wires on 4,265 usable tracks); after 12 iterations 4,479 overflow remain (M6 2,613), at the west edge channel, the island's west corners and over the W slice: **open** | runs/021 |
-| skew through the hierarchy | at most 100 ps | on stand-ins (run 016's routed slice, the top's tree database on a trial placement, estimated wires): 130.4 ps at SS, 166.8 ps at FF: **open** (`make clock-skew`) | runs/019 |
+| core clock at SS, top | 1.176 ns | routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20): **open** | runs/022 |
+| hold, top | SS and FF | sign-off on the trial route: passes at SS and FF, -0.2 ps at TT on one scan input: **open** | runs/022 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations: **open** | runs/022 |
+| skew through the hierarchy | at most 100 ps | final netlists and SPEF of build P: 115.3 ps at SS, 77.4 ps at FF; each slice 74 ps, the top's own registers set the spread: **open** (`make clock-skew`) | runs/022 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.012 (8.097 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
 | slice size | about 25,000 cells | 76,779 cells after synthesis, 11,998 um2 of cells: far over the plan | runs/017 |
-| top size | about 15,000 cells of its own | 58,281 cells after synthesis with the lanes split: far over the plan | runs/014 |
+| top size | about 15,000 cells of its own; sign-off size at most 45,000 | 53,224 cells of the synthesized top, buffers and ties aside (58,281 with them): **open** | runs/022 |
 | slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
 | SLVT share | at most 32% | slice 18.1% after its global route (14,146 of 78,074 cells), top none | runs/021 |
 | scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 2,418 to 2,419 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices | runs/005, 014 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
-| no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 021 in every slice (top from RTL); the top's final netlist does not exist yet | `make fourstate`, runs/021 |
-| IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS (sign-off `ir`); top not run | runs/021 |
+| no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 021; with the final top netlist the links come up, but the one lookup's sum does not leave (gate-level unknowns, not traced): **open** | `make fourstate`, runs/021, 022 |
+| IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`): **open** | runs/021, 022 |
 | scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist of run 021 (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists | `make scan-shift-slice`, runs/010, 021 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv) Top: lock, design, bench, mutants and coverage pass, nothing else run: **open** | runs/021, 019 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv). Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
 the Murphi models and the hub model (`make model`), the slice of run 021 to GDS with its views, its static IR drop and SIGNOFF PASS, the
 west lanes' split in the RTL, the floorplan and scan target check on both placed levels, the four-state reset
 simulation on the RTL and with the final slice netlist, the slice's slew (runs/021), the plan's latency table
-against the RTL (design review Q16).
+against the RTL (design review Q16). On the top's trial route of run 022 these sign-off checks pass: structure,
+crossings, placement, grid, power, macros, parasitics, corners, bench, sdc, constrained, exceptions, levels and goals,
+hold at SS and FF, and the port registers' skew; equiv passes on the same database with the slices' scan inputs held.
 
 Open:
 
-- The top's setup on its global route (runs/021): -272.1 ps at SS before repair. A lane's input register in the strip
-  passes its lookup straight to its slice through a mux, and lanes whose slice stands on the island's far side (lane
-  2 to the SE slice) cross the island behind that mux. The configuration decoder's cells are spread over the island's
-  height. The pooled ports' entries are fed by the strip's beat mux across the west column and then by the queue's
-  own mux, and a register stage there would lengthen the lane's credit loop past its three entries. The shared row
-  distribution register stands at the island's east end and reaches the west slices over 440 um.
-- The top's global route (runs/021): 4,479 overflow after 12 iterations (M6 2,613). The repair stage repairs in a
-  minute, but legalization moves its long-wire repeaters, which have no row over a slice, to the column edges, and
-  the incremental route of the changed nets had not ended after 30 minutes. Long wires need their repeaters before
-  the global route.
+- The top's setup (runs/022): -368.6 ps at SS on the extracted trial route, TNS -129,521 ps. The misses are the
+  crossings of the west column and of the island (design review Q20): a lane's pass-through mux to a slice on the
+  island's far side, the configuration decoder spread over the island, the pooled ports' entries behind the west
+  column crossing, and the shared row distribution register reaching the west slices. A crossing of 240 to 270 um
+  costs 210 to 240 ps at SS on the global route and can't be buffered, so each must become a register-to-register
+  cycle in the RTL; the pooled ports then need a fourth queue entry to keep their credit loop at full rate.
+- The top's routing (runs/022): 4,121 overflow after 12 global-route iterations (M6 2,601), and 22,004 violations
+  after the trial's three detailed-route iterations, with 1,001 shorts in trial A's traced layout. Slew on the
+  crossings is not repaired (worst 1,052.6 ps at SS): repair at global route put the repeaters at the column edges
+  and overflowed 34,030 times, so it is hold only now (design review Q21).
+- The gate-level bench (runs/022): every run fails at the first clock edge on the slice's `one_hot_grant` assertion,
+  which is live as soon as the slice's `rst_n` is high, and from a random start the top's reset pipeline can release
+  the slices before any reset has reached them. The slice's assertions must wait for a first reset: a slice RTL change
+  that needs a new slice sign-off run.
+- The `rtl` check fails on 1,372 registers and both link outputs (runs/022): 1,340 registers of the RTL find no
+  partner in the netlist, where synthesis named some registers itself, and 32 that read them differ. `equiv` passes,
+  and the two-state gate-level bench passes on the synthesized top from a zero start. The top's synthesis should keep
+  register names, and the check be run again.
 - Clock skew through the hierarchy (runs/019): 130.4 ps at SS and 166.8 ps at FF on stand-ins. The stand-in estimates
   the top's clock wires at the platform's 51 ohm/um and the tree stage at M5's 19 ohm/um, which puts the west groups
   50 to 80 ps late; the tree stage also balances the trunk and the edge jumps with M5 where they can only route on
@@ -101,10 +113,9 @@ Open:
   at the top. On the frozen RTL the top's mutants give the same figures and survivors (runs/019).
 - Both levels are two to three times the planned cell counts: about 680,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
-  (runs/002, 005), and the lanes' split adds 733 flops a lane. The size check of `signoff` passes at both levels.
-- Not finished yet: the top's repaired global route, its clean detailed route, GDS and sign-off, and the project's own
-  checks on the final top: flat timing, clock skew through the hierarchy, the unit's scan shift and the BIST run on
-  final netlists. The top of run 021 was built on views of the slice's tree database, not of the routed slice.
+  (runs/002, 005), and the lanes' split adds 733 flops a lane. The size check of `signoff` passes at the slice and fails at the top (53,224 cells against at most 45,000, runs/022).
+- Not finished yet: a clean detailed route of the top, its drc run, a whole sign-off run with mutants and coverage
+  on the final top, and the skew through the hierarchy on final netlists (see runs/022 for what ran on build P).
 - `make signoff` rebuilds both levels to GDS and then runs the command and the project's own checks; it has not
   been run end to end.
 
@@ -122,8 +133,9 @@ It runs the steps in `tests/ci_steps.txt` and closes with a line `N passed, N fa
 coverage at both levels (`signoff run ... --only lock,design,bench,mutants,coverage`), the slice flow to placement
 and the placed slice's views, the early checks of both levels on the placed slice and the synthesized top, the
 floorplan and scan target check and its fault case, the request arbiter's equivalence proof and its fault case, and
-the top's synthesis on those views. The bench steps run beside the flow steps; a run
-from a clean checkout took 32 minutes on the shared 15-core machine.
+the top's synthesis on those views. The bench steps run beside the flow steps. A run from a clean checkout took 31
+minutes on the shared 15-core machine, most of it in the top's mutants at 3 jobs; the top's function checks now get 5
+jobs, which has not been timed yet.
 
 Other targets (`make help` lists them all):
 
@@ -133,7 +145,7 @@ Other targets (`make help` lists them all):
 | `make model` | the Murphi models and the hub and pooling model (outside CI, about 3 minutes) |
 | `make slice-synth` ... `slice-place`, `slice-cts`, `slice-global-route`, `slice-route`, `slice-final`, `slice-views` | the slice flow to GDS, one database a stage, and its views for the top |
 | `make top-synth` ... `top-place`, `top-image` | the top flow on the slice's views |
-| `make top-cts`, `top-groute`, `top-grepair`, `top-route`, `top-final` | the top's clock tree, global route and its repair, detailed route and GDS |
+| `make top-cts`, `top-groute`, `top-grepair`, `top-route`, `top-final`, `top-final-image` | the top's clock tree, global route and its hold repair, detailed route (`TOP_ROUTE_END_ITER` stops it early for a trial), GDS and a picture of the routed top; the power-grid stage checks that `signoff/scaup_emb_power.toml`, the bumps' feed points for sign-off, equals the list it writes |
 | `make fourstate`, `make fourstate-fault` | the four-state reset simulation in Icarus, and its fault case |
 | `make arbiter-equiv`, `make arbiter-equiv-fault` | the request arbiter proved equal to its two-pass reference (Yosys), and its fault case |
 | `make scan-report-top`, `scan-shift-slice`, `scan-shift-top`, `bist-netlist` | test-floor descriptions from the database, shift through every chain, BIST through the TAP on netlists |
