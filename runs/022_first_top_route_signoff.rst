@@ -316,7 +316,11 @@ error is the lookup:
 The same happens with the top's synthesized netlist (cycle 1219), and it
 passed with the top's RTL and the final slice netlist in run 021. An
 unknown that the gate-level cells carry where the RTL resolves it is the
-likely cause, since the two-state runs above pass, but it was not traced.
+likely cause, since the two-state runs above pass. A dump of the top's
+nets at the moment of the stop shows the hub's ``in_valid`` outputs
+known, while 42 of the 48 ``select_source`` bits and 14 of the 16
+``in_beat`` bits, which have no reset, are unknown; the slices' insides
+were not dumped, and the stall was not found.
 
 The project's own checks on build P
 ------------------------------------
