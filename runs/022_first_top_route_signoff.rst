@@ -363,4 +363,8 @@ Not run
 - An ECO on the routed top, and a repair of the crossings' slew.
 - The slice was not built again: its final database, views and sign-off
   run are those of run 021.
-OWN_NOT_RUN
+- The unit's scan shift and the project's BIST run through the TAP on
+  the final netlists of both levels (``make scan-shift-top``,
+  ``make bist-netlist``) were started after the sign-off run and had not
+  ended when this record was written; the bench's BIST run passed on the
+  final top netlist with the slices as RTL (above).

@@ -67,7 +67,7 @@ on run 021's top; the top's build of run 021 `671f30e` (its repair stage and rou
 | coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
 | no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 021; with the final top netlist the links come up, but the one lookup's sum does not leave (gate-level unknowns, not traced): **open** | `make fourstate`, runs/021, 022 |
 | IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`): **open** | runs/021, 022 |
-| scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist of run 021 (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists | `make scan-shift-slice`, runs/010, 021 |
+| scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist of run 021 (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists, and the bench's BIST run passes on the final top netlist of run 022 with the slices as RTL; the unit's shift and BIST on both final netlists are not finished: **open** | `make scan-shift-slice`, runs/010, 021, 022 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv). Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
