@@ -351,6 +351,16 @@ against 130.4 and 166.8 ps on run 019's stand-ins. Each slice spreads
 74 ps; the top's own registers set the spread, the east port registers
 earliest and the west pooled ports latest.
 
+The unit's scan shift on the final netlists of both levels
+(``make scan-shift-top`` on build P's and run 021's final databases)
+passes through all twelve chains:
+
+.. code-block:: text
+
+   chain 0: length 15765 (walking one 15765, walking zero 15765), output inverted 1, 31546 random bits, 0 of them wrong, 0 flop mismatches
+   chain 8: length 2424 (walking one 2424, walking zero 2424), output inverted 0, 31546 random bits, 0 of them wrong, 0 flop mismatches
+   SCAN SHIFT PASS: 12 chains, 110451 shifts, 0 errors
+
 Not run
 -------
 
@@ -363,8 +373,7 @@ Not run
 - An ECO on the routed top, and a repair of the crossings' slew.
 - The slice was not built again: its final database, views and sign-off
   run are those of run 021.
-- The unit's scan shift and the project's BIST run through the TAP on
-  the final netlists of both levels (``make scan-shift-top``,
-  ``make bist-netlist``) were started after the sign-off run and had not
-  ended when this record was written; the bench's BIST run passed on the
-  final top netlist with the slices as RTL (above).
+- The project's BIST run through the TAP on the final netlists of both
+  levels (``make bist-netlist``) was started after the scan shift and had
+  not ended when this record was written; the bench's BIST run passed on
+  the final top netlist with the slices as RTL (above).

@@ -62,12 +62,12 @@ on run 021's top; the top's build of run 021 `671f30e` (its repair stage and rou
 | top size | about 15,000 cells of its own; sign-off size at most 45,000 | 53,224 cells of the synthesized top, buffers and ties aside (58,281 with them): **open** | runs/022 |
 | slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
 | SLVT share | at most 32% | slice 18.1% after its global route (14,146 of 78,074 cells), top none | runs/021 |
-| scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 2,418 to 2,419 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices | runs/005, 014 |
+| scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 2,423 to 2,424 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices (final database of run 022) | runs/005, 022 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
 | no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 021; with the final top netlist the links come up, but the one lookup's sum does not leave (gate-level unknowns, not traced): **open** | `make fourstate`, runs/021, 022 |
 | IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`): **open** | runs/021, 022 |
-| scan shift, BIST through the TAP | every chain, every macro | shift passes through the 8 chains of the final slice netlist of run 021 (13,893 shifts) and, on placed netlists, through the 12 unit chains; BIST reports a faulty macro alone on placed netlists, and the bench's BIST run passes on the final top netlist of run 022 with the slices as RTL; the unit's shift and BIST on both final netlists are not finished: **open** | `make scan-shift-slice`, runs/010, 021, 022 |
+| scan shift, BIST through the TAP | every chain, every macro | shift passes through the 12 unit chains on the final netlists of both levels (110,451 shifts, run 022) and through the 8 chains of the final slice netlist (13,893 shifts, run 021); BIST reports a faulty macro alone on placed netlists, and the bench's BIST run passes on the final top netlist of run 022 with the slices as RTL; BIST on both final netlists not finished: **open** | `make scan-shift-top`, runs/021, 022 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv). Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
