@@ -361,6 +361,15 @@ passes through all twelve chains:
    chain 8: length 2424 (walking one 2424, walking zero 2424), output inverted 0, 31546 random bits, 0 of them wrong, 0 flop mismatches
    SCAN SHIFT PASS: 12 chains, 110451 shifts, 0 errors
 
+The bench's BIST run through the TAP on the same final netlists
+(``make bist-netlist``), once for each of two faulty macros, reports each
+macro alone:
+
+.. code-block:: text
+
+   PASS g_slice[5].u_slice.u_bank1_ram: fails 00800000, mask bit 23 alone, which build/scaup_emb/bist.txt gives to scaup_emb_tb.dut.g_slice[5].u_slice.u_bank1_ram/u_macro.unnamedblk2
+   PASS g_slice[2].u_slice.u_waiter_ram: fails 00000200, mask bit 9 alone, which build/scaup_emb/bist.txt gives to scaup_emb_tb.dut.g_slice[2].u_slice.u_waiter_ram/u_macro.unnamedblk2
+
 Not run
 -------
 
@@ -373,7 +382,3 @@ Not run
 - An ECO on the routed top, and a repair of the crossings' slew.
 - The slice was not built again: its final database, views and sign-off
   run are those of run 021.
-- The project's BIST run through the TAP on the final netlists of both
-  levels (``make bist-netlist``) was started after the scan shift and had
-  not ended when this record was written; the bench's BIST run passed on
-  the final top netlist with the slices as RTL (above).

@@ -67,7 +67,7 @@ on run 021's top; the top's build of run 021 `671f30e` (its repair stage and rou
 | coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
 | no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 021; with the final top netlist the links come up, but the one lookup's sum does not leave (gate-level unknowns, not traced): **open** | `make fourstate`, runs/021, 022 |
 | IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`): **open** | runs/021, 022 |
-| scan shift, BIST through the TAP | every chain, every macro | shift passes through the 12 unit chains on the final netlists of both levels (110,451 shifts, run 022) and through the 8 chains of the final slice netlist (13,893 shifts, run 021); BIST reports a faulty macro alone on placed netlists, and the bench's BIST run passes on the final top netlist of run 022 with the slices as RTL; BIST on both final netlists not finished: **open** | `make scan-shift-top`, runs/021, 022 |
+| scan shift, BIST through the TAP | every chain, every macro | on the final netlists of both levels (run 022): shift passes through the 12 unit chains (110,451 shifts, 0 errors), and BIST reports each of two faulty macros alone | `make scan-shift-top`, `make bist-netlist`, runs/022 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv). Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
@@ -77,6 +77,7 @@ simulation on the RTL and with the final slice netlist, the slice's slew (runs/0
 against the RTL (design review Q16). On the top's trial route of run 022 these sign-off checks pass: structure,
 crossings, placement, grid, power, macros, parasitics, corners, bench, sdc, constrained, exceptions, levels and goals,
 hold at SS and FF, and the port registers' skew; equiv passes on the same database with the slices' scan inputs held.
+The unit's scan shift through its 12 chains and the BIST run through the TAP pass on the final netlists of both levels.
 
 Open:
 
@@ -98,10 +99,10 @@ Open:
   partner in the netlist, where synthesis named some registers itself, and 32 that read them differ. `equiv` passes,
   and the two-state gate-level bench passes on the synthesized top from a zero start. The top's synthesis should keep
   register names, and the check be run again.
-- Clock skew through the hierarchy (runs/019): 130.4 ps at SS and 166.8 ps at FF on stand-ins. The stand-in estimates
-  the top's clock wires at the platform's 51 ohm/um and the tree stage at M5's 19 ohm/um, which puts the west groups
-  50 to 80 ps late; the tree stage also balances the trunk and the edge jumps with M5 where they can only route on
-  M7, M6 or M4 (design review Q17).
+- Clock skew through the hierarchy (runs/022): 115.3 ps at SS and 77.4 ps at FF on the final netlists. Each slice
+  spreads 74 ps at SS, and the top's own registers set the spread, from the east port registers (577.8 ps) to the
+  west pooled ports (693.1 ps). The tree stage balances the trunk and the edge jumps with M5's resistance where they
+  can only route on M7, M6 or M4 (design review Q17).
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
   19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
   `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
@@ -114,8 +115,9 @@ Open:
 - Both levels are two to three times the planned cell counts: about 680,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
   (runs/002, 005), and the lanes' split adds 733 flops a lane. The size check of `signoff` passes at the slice and fails at the top (53,224 cells against at most 45,000, runs/022).
-- Not finished yet: a clean detailed route of the top, its drc run, a whole sign-off run with mutants and coverage
-  on the final top, and the skew through the hierarchy on final netlists (see runs/022 for what ran on build P).
+- Not finished yet: a clean detailed route of the top, its drc run, and a whole sign-off run with mutants and
+  coverage on the final top (see runs/022 for what ran on build P). The skew through the hierarchy is 115.3 ps at SS
+  on the final netlists, over the 100 ps target.
 - `make signoff` rebuilds both levels to GDS and then runs the command and the project's own checks; it has not
   been run end to end.
 
