@@ -85,8 +85,9 @@ and a miss ratio below 1/4.
        cycles.
      - serious
      - The latency is counted from the transfer at the west pins to
-       ``request_valid`` at the east pin, with 8 stages planned.
-     - ``test=latency``: ``request_latency_cycles`` 8, goal at most 9. The
+       ``request_valid`` at the east pin, with 8 stages planned, 9 since the
+       lookup port moved to the pins (Q20).
+     - ``test=latency``: ``request_latency_cycles`` 9, goal at most 9. The
        top asserts that every offer it takes reaches the east pins. Covered.
    * - R4
      - The single 128-bit returned-row port takes four cycles a row, so it
@@ -616,17 +617,26 @@ and a miss ratio below 1/4.
        configuration decoder spread over the island's height, the pooled
        ports' entries behind the strip's beat mux and the west column
        crossing, and the shared row distribution register at the island's
-       east end (-272.1 ps at SS). A register stage before the pooled
-       ports' crossing would lengthen the lane's credit loop past the
-       queue's three entries. On the global route a crossing of 240 to
-       270 um costs 210 to 240 ps at SS, and up to 537 ps where the
-       congested island corners lengthen it by 45%, and no buffer can stand
-       over a slice.
+       east end (-272.1 ps at SS). On the extracted trial route of run 022
+       the lookup pins' path into the strip (-236.2 ps), the strip's ready
+       and credit outputs (-93.2 ps) and the unit's scan hops between slices
+       in ``func`` (-181.0 ps) fail too. A crossing of 240 to 270 um costs
+       210 to 240 ps at SS, up to 537 ps where the congested island corners
+       lengthen it by 45%, and no buffer can stand over a slice.
      - serious
-     - Open. Each crossing must become a cycle of its own, register to
-       register with no logic at either end, which changes the lanes' and
-       the distribution's RTL.
-     - Run records 021, 022.
+     - Each crossing is now a cycle of its own, from a flop to a flop with
+       at most a multiplexer at its far end. A lookup port at the pins
+       registers the lookup pins and drives ready and credit, and the slice
+       lane leaves from the head entry alone, which makes the isolated miss
+       9 cycles. The strip registers its beat and the pooled port's
+       returns, and the pooled queue grows to four entries to keep a beat
+       every cycle. The taken configuration packet is registered in its lane
+       and gathered by an OR. The returned rows pass a register for each
+       side of the island. The lockup latch of a hop between slices stands
+       at the next slice's scan input.
+     - Bench runs ``latency`` (9 cycles), ``workload`` and
+       ``single_lookup_cycles_per_sample`` (16.00). Timing after routing not
+       measured yet.
    * - Q21
      - Long-wire repeaters for the top's crossings have no row over a
        slice, so the repair at global route put them at the column edges,

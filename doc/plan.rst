@@ -251,8 +251,8 @@ Top
      - place
      - job
    * - west ports
-     - pooled ports beside the west pins, the rest of each lane in the strip along the island's west edge
-     - lookup input registers and entries, sum and status beats, pooled port queues, lane credits, link outputs
+     - lookup and pooled ports beside the west pins, the rest of each lane in the strip along the island's west edge
+     - lookup port registers and entries, sum and status beats, pooled port queues, lane credits, link outputs
    * - configuration decoder
      - island
      - decodes configuration packets from any lane, reaches top and slice registers over a pipelined bus, returns status on the same lane
@@ -281,27 +281,42 @@ Top
 West ports
 ~~~~~~~~~~
 
-Each west lane is built in two parts that meet only through registers and
-credits.
+Each west lane is built in three parts that meet only through registers and
+credits. Every wire across the west column or the island runs from a flop to
+a flop, with at most a multiplexer at its far end (design review Q20).
 
+* The lookup port (``emb_lookup_port``) is placed beside the lane's pins. It
+  registers the lookup pins and drives ``lookup_ready`` and
+  ``lookup_credit`` from flops that the strip loads one cycle earlier.
 * The pooled port (``emb_pooled_port``) is placed beside the lane's pins. It
-  holds a queue of three beats whose head entry drives the pooled pins from
+  holds a queue of four beats whose head entry drives the pooled pins from
   its flops. ``pooled_ready`` reaches no other flop.
 * The rest of the lane (``emb_west_port``) is placed in the strip along the
   island's west edge, 300 to 450 um from the pins. The strip is 80 um wide
   and leaves the first and last 16 um of the island's rows to the wires of
   the slices whose port corners meet there (run records 018 and 019). It
-  registers the lookup
-  pins, holds three lookup entries, the sum stage and the status queue,
-  chooses the next beat and keeps the lane credits.
+  holds three lookup entries whose head drives the slice lane from its flops,
+  the sum stage and the status queue, chooses the next beat into a beat
+  register and keeps the lane credits.
+
+Every packet taken at the pins enters a lookup entry in the next cycle, and
+the slice sees only the head entry, so a lookup reaches the slice input
+register two cycles after its transfer. ``lookup_ready`` at the pins is the
+strip's ready register one cycle late. The strip raises it only with room for
+the packets that the two readies already sent may bring and one more, so the
+three entries take a packet about every second cycle, against at most one
+lookup every second cycle in a slice. Ready and credit are cleared in the
+cycle after the reset request, so neither is seen at the pins after the links
+have fallen.
 
 The strip sends a beat only while it holds a credit for a free entry of the
-queue, and the pooled port writes the beat in the cycle it arrives. A beat
-sent in cycle ``t`` can leave the pins in ``t+1``, the port's registered
-``beat_taken`` reaches the strip in ``t+2``, and the credit can be spent again
-in ``t+3``. Three entries therefore carry one beat every cycle, and a deeper
-queue would gain nothing. The lane credit of a sum packet is counted from the
-port's registered ``sum_done``, one cycle after the last beat leaves the pins.
+queue, and the pooled port writes the beat in the cycle after it leaves the
+beat register. A beat chosen in cycle ``t`` can leave the pins in ``t+2``,
+the port's registered ``beat_taken`` crosses back to a register in the strip
+in ``t+4``, and the credit can be spent again in that cycle. Four entries
+therefore carry one beat every cycle. The lane credit of a sum packet is
+counted from the port's registered ``sum_done``, which the strip registers
+again, so its pulse leaves the pins four cycles after the last beat.
 
 Crossbar
 ~~~~~~~~
@@ -675,12 +690,12 @@ channels and on M6 over the slices.
   or fall up to 100 um along the west edge channel, past the macro corners
   of the SW and NW slices, and cross those slices on their free M6, about
   270 wires each. The edge channels themselves carry none of them.
-* Each pair's pooled ports take a band of 96 um of the west edge channel
-  around its pin group, 48 um a lane, moved inside the core at the die's
+* Each pair's lookup and pooled ports take a band of 96 um of the west edge
+  channel around its pin group, 48 um a lane, moved inside the core at the die's
   corners. A queue and the gates in front of it come to about 1,270 cells,
   and in a band of 24 um a lane the rows were 97% full and could not be
   routed (run record 017). The registers stand in the order of their pins,
-  with the three entries of one bit side by side. At the die's corners a
+  with the entries of one bit side by side. At the die's corners a
   lane's registers lie up to 55 um from its pins on average, since the
   pair's band cannot be centred on its pins there.
 * The crossing is judged at global route of the top. The channels alone
@@ -795,10 +810,9 @@ to their pins. The next register is in the slice or the island, one cycle
 away. The request outputs have no register in the east edge channel. They
 leave from the arbiter's output registers at the east end of the island's
 rows and cross the E slice to their pins, with no repeater between (design
-review Q16). The lookup pins reach only their lane's input registers in the
-strip along the island's west edge, and ``lookup_ready`` and ``lookup_credit``
-leave from registers there. These paths carry the wire across the west column
-and at most one gate. The clock latency to the registers that drive output
+review Q16). The lookup pins reach only their lane's lookup port registers
+beside them, and ``lookup_ready`` and ``lookup_credit`` leave from registers
+there (design review Q20). The clock latency to the registers that drive output
 pins counts against the output budgets. The request outputs have 501 ps for
 the clock latency to the arbiter, its clock to output and the wire across the
 E slice.
@@ -807,7 +821,9 @@ Latency
 ~~~~~~~
 
 A lookup that misses in an idle unit raises ``request_valid`` at the east pin
-at most 9 cycles after it was transferred at the west pins. We plan 8.
+at most 9 cycles after it was transferred at the west pins. We plan 9, which
+leaves no cycle spare: the lookup port at the pins took the cycle that the
+plan's first version kept in hand (design review Q20).
 
 .. list-table:: Isolated miss, west pin to east pin
    :header-rows: 1
@@ -819,31 +835,34 @@ at most 9 cycles after it was transferred at the west pins. We plan 8.
      - transfer at the west pins
      - pins
    * - 1
-     - lane input register, passed straight to the slice while the lane's entries are empty
-     - strip along the island's west edge
+     - lookup port register
+     - west edge channel, beside the pins
    * - 2
+     - head lookup entry
+     - strip along the island's west edge
+   * - 3
      - slice input register, row ID hashed and bucket address sent to the SRAM (read stage)
      - slice
-   * - 3
+   * - 4
      - match stage registers, read data 240 ps after the clock (estimate), tags compared and slot table read
      - slice
-   * - 4
+   * - 5
      - decision stage registers, insert decided
      - slice
-   * - 5
+   * - 6
      - insert registers, merged bucket written and request staged
      - slice
-   * - 6
+   * - 7
      - staging entry in the owner shard's queue, offer chosen
      - slice
-   * - 7
+   * - 8
      - slice offer register, ``request_valid`` to the top
      - slice
-   * - 8
+   * - 9
      - arbiter output register, ``request_valid`` at the pin
      - island, at the east end of its rows
 
-The latency run of the bench measures 8 cycles (``request_latency_cycles``).
+The latency run of the bench measures 9 cycles (``request_latency_cycles``).
 
 A pooling read reaches its first beat within 9 cycles of the grant. We plan
 7, counted from the cycle in which the matcher decides.
@@ -945,7 +964,7 @@ and runs on Verilator (``make bench``). Every run must end in ``BENCH PASS``.
      - ``slice_cycles_per_lookup`` 8.097 (worst slice), ``pool_lanes`` 4, ``miss_ratio`` 0.0364, so ``pool_rate_ratio`` 1.012
    * - ``latency``
      - isolated misses on every lane, twice
-     - ``request_latency_cycles`` 8
+     - ``request_latency_cycles`` 9
    * - ``core_reset``
      - core reset in mid-traffic, rows offered while the link is down, packets waiting for the first cycle of the links, exact first sample; a reset with ``test_mode`` high, which bypasses the synchronizer and brings the links up two cycles sooner
      -

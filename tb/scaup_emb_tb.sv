@@ -136,6 +136,7 @@ module scaup_emb_tb;
   sample_c open_by_tag[logic [15:0]];
   int      open_count[LANES];
   int      credits[LANES];
+  int      credits_owed[LANES];  // sums whose last beat left, credit pulse not yet seen
   int      tag_sequence[LANES];
   int      sample_serial = 0;
   bit      garbage_when_idle = 0;
@@ -648,6 +649,7 @@ module scaup_emb_tb;
           if (last || beat_index[n] == 16) begin
             in_packet[n] = 0;
             sums_done[n]++;
+            credits_owed[n]++;
             if (current_sample[n] != null) begin
               sample_c sample;
               sample = current_sample[n];
@@ -680,9 +682,11 @@ module scaup_emb_tb;
     for (int p = 0; p < LANES; p++) begin
       if (lookup_credit[p] && lookup_link_up && judging) begin
         credits[p]++;
-        if (credits[p] + open_count[p] > K)
-          fail($sformatf("pooling lane %0d: %0d credits and %0d open samples exceed K = %0d",
-                         p, credits[p], open_count[p], K));
+        if (credits_owed[p] > 0)
+          credits_owed[p]--;
+        if (credits[p] + open_count[p] + credits_owed[p] > K)
+          fail($sformatf("pooling lane %0d: %0d credits, %0d open samples and %0d credits owed exceed K = %0d",
+                         p, credits[p], open_count[p], credits_owed[p], K));
       end
     end
 
@@ -787,6 +791,7 @@ module scaup_emb_tb;
       lane_queue[n].delete();
       offering[n] = 0;
       credits[n] = 0;
+      credits_owed[n] = 0;
       open_count[n] = 0;
       read_queue[n].delete();
       pending[n].delete();
@@ -836,9 +841,9 @@ module scaup_emb_tb;
     string text;
     text = "";
     for (int n = 0; n < LANES; n++)
-      text = {text, $sformatf("lane %0d: queued %0d offered %0b pending %0d open %0d reads %0d credits %0d; ",
+      text = {text, $sformatf("lane %0d: queued %0d offered %0b pending %0d open %0d reads %0d credits %0d owed %0d; ",
                               n, lane_queue[n].size(), offering[n], pending[n].size(), open_count[n],
-                              read_queue[n].size(), credits[n])};
+                              read_queue[n].size(), credits[n], credits_owed[n])};
     text = {text, $sformatf("engine holds %0d rows", u_engine.pending_count())};
     return text;
   endfunction
@@ -908,14 +913,16 @@ module scaup_emb_tb;
     $display("INFO all lane credits %0d cycles after the links rose", cycle - link_rise_cycle);
     repeat (K + 4) @(posedge clk);
     for (int p = 0; p < LANES; p++)
-      if (credits[p] + open_count[p] != K)
+      if (credits[p] + open_count[p] + credits_owed[p] != K)
         fail($sformatf("pooling lane %0d got %0d credits after the links rose, expected K = %0d",
-                       p, credits[p] + open_count[p], K));
+                       p, credits[p] + open_count[p] + credits_owed[p], K));
   endtask
 
+  // Traffic may already run, so a sum that has left and whose pulse is
+  // still on its way counts as a credit
   function automatic bit all_credits_back();
     for (int p = 0; p < LANES; p++)
-      if (credits[p] + open_count[p] != K)
+      if (credits[p] + open_count[p] + credits_owed[p] != K)
         return 0;
     return 1;
   endfunction
@@ -983,6 +990,7 @@ module scaup_emb_tb;
       lane_enabled[n] = 1;
       pool_enabled[n] = 1;
       credits[n] = 0;
+      credits_owed[n] = 0;
       open_count[n] = 0;
       tag_sequence[n] = 0;
       in_packet[n] = 0;

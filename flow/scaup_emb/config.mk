@@ -30,11 +30,12 @@ export ASAP7_USE_VT ?= LVT RVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
-# The west lanes, their pooled ports and the request arbiter stay whole, so
+# The west lanes, their lookup and pooled ports and the request arbiter stay whole, so
 # that their own copies of the reset and link registers are not merged across
 # the die, and the flow can place each lane's parts by name.
 # The frontend names each instance's module after its path.
 export SYNTH_KEEP_MODULES = $(foreach lane,0 1 2 3 4 5 6 7,emb_west_port$$scaup_emb.g_lane[$(lane)].u_west_port) \
   $(foreach lane,0 1 2 3 4 5 6 7,emb_pooled_port$$scaup_emb.g_lane[$(lane)].u_pooled_port) \
+  $(foreach lane,0 1 2 3 4 5 6 7,emb_lookup_port$$scaup_emb.g_lane[$(lane)].u_lookup_port) \
   emb_request_arbiter$$scaup_emb.u_request_arbiter
 export SKIP_REPORT_METRICS = 1

@@ -18,8 +18,8 @@ set areas [row_areas]
 puts "[llength $areas] row areas"
 
 # PORT REGISTERS
-# The pooled port queue of each west lane sits in the west edge channel
-# beside the lane's pins, and the returned-row and shard-credit registers in
+# The lookup port and the pooled port queue of each west lane sit in the west
+# edge channel beside the lane's pins, and the returned-row and shard-credit registers in
 # the east edge channel beside theirs, because the pin budgets leave no time
 # to cross a slice column. They stand a free register width apart for the
 # muxes in front of them, and are held while the rest is placed around them.
@@ -91,8 +91,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set bottom [expr {min(max($centre - $pair_height / 2, [$core yMin]), [$core yMax] - $pair_height)}]
   foreach lane $pair_lanes half {0 1} {
     set low [expr {$bottom + $half * $pair_height / 2}]
-    lappend bands [list "g_lane\[$lane\].u_pooled_port" \
-      [list [$core xMin] $low $west_channel_right [expr {$low + $pair_height / 2}]]]
+    set rect [list [$core xMin] $low $west_channel_right [expr {$low + $pair_height / 2}]]
+    lappend bands [list "g_lane\[$lane\].u_pooled_port" $rect]
+    lappend bands [list "g_lane\[$lane\].u_lookup_port" $rect]
   }
 }
 set east_margin [expr {10 * $dbu}]
@@ -161,14 +162,25 @@ foreach inst [$block getInsts] {
 # pin bit sort by the lane's ready pin.
 proc register_pin_height {name} {
   set block [ord::get_db_block]
+  if {[regexp {g_lane\[([0-9]+)\]\.u_lookup_port/(.*)$} $name -> lane register]} {
+    set pin lookup_valid\[$lane\]
+    if {[regexp {^in_(row|tag|kind)\[([0-9]+)\]} $register -> field bit]} {
+      set width [dict get {row 32 tag 16 kind 2} $field]
+      set pin lookup_$field\[[expr {$lane * $width + $bit}]\]
+    } elseif {[regexp {^lookup_(ready|credit)} $register -> field]} {
+      set pin lookup_$field\[$lane\]
+    }
+    set box [[$block findBTerm $pin] getBBox]
+    return [expr {double([$box yMin] + [$box yMax]) / 2}]
+  }
   if {![regexp {g_lane\[([0-9]+)\]\.u_pooled_port/(.*)$} $name -> lane register]} {
     return 0.0
   }
   set pin pooled_ready\[$lane\]
-  if {[regexp {^(pooled_|second_|third_)?(data|tag)\[([0-9]+)\]} $register -> - field bit]} {
+  if {[regexp {^(pooled_|second_|third_|fourth_)?(data|tag)\[([0-9]+)\]} $register -> - field bit]} {
     set width [expr {$field eq "data" ? 64 : 16}]
     set pin pooled_$field\[[expr {$lane * $width + $bit}]\]
-  } elseif {[regexp {^(pooled_|second_|third_|head_)(last|status)} $register -> - field]} {
+  } elseif {[regexp {^(pooled_|second_|third_|fourth_|head_)(last|status)} $register -> - field]} {
     set pin [expr {$field eq "last" ? "pooled_last\[$lane\]" : "pooled_kind\[[expr {2 * $lane}]\]"}]
   } elseif {[regexp {^pooled_valid} $register]} {
     set pin pooled_valid\[$lane\]
@@ -200,7 +212,7 @@ dict for {rect entries} $members {
       lappend slots [list $row $left $right]
     }
   }
-  # A queue's three entries of one bit stand side by side, in the order of
+  # A queue's four entries of one bit stand side by side, in the order of
   # their pins, so that the wires between them stay short. In name order the
   # head, second and third entries took thirds of the band, and every bit's
   # wires ran the band's height in the 12 um channel.

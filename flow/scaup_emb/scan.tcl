@@ -170,8 +170,11 @@ proc stitch_top_chains {flops first count latch_master west_edge east_edge} {
 # UNIT CHAINS
 # Unit chain i enters the first slice of the ring at its chain i and takes
 # chain (i + k) mod 8 of the k-th slice. Every hop from one slice to the next
-# gets a DLLx1 lockup latch on the launching slice's clock, placed at that
-# slice's scan output pin.
+# gets a DLLx1 lockup latch on the launching slice's clock, placed at the
+# next slice's scan input pin. The latch opens half a cycle after the launch,
+# so the long wire from the launching slice goes before it, where the whole
+# cycle is free, and not after it (-181 ps at SS in func with the latch at the
+# launching slice's pin, run record 022).
 proc stitch_unit_chains {ring latch_master} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -192,7 +195,6 @@ proc stitch_unit_chains {ring latch_master} {
       }
       $scan_in connect $data
 
-      set scan_out [$slice findITerm "scan_out\[$index\]"]
       set data [output_net $slice "scan_out\[$index\]"]
       if {$k == $slice_count - 1} {
         break
@@ -203,7 +205,9 @@ proc stitch_unit_chains {ring latch_master} {
       [$latch findITerm CLK] connect [[$slice findITerm clk] getNet]
       set data [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $data
-      set box [$scan_out getBBox]
+      set next_slice [lindex $ring [expr {$k + 1}]]
+      set next_index [expr {($chain + $k + 1) % $slice_count}]
+      set box [[$next_slice findITerm "scan_in\[$next_index\]"] getBBox]
       $latch setLocation [$box xMin] [$box yMin]
       $latch setPlacementStatus PLACED
       incr latches

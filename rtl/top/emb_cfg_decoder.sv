@@ -7,10 +7,10 @@ module emb_cfg_decoder
 
   // LANES
   input  logic [SLICES-1:0]              offer,
-  input  logic [SLICES-1:0]              offer_write,
-  input  logic [SLICES*TAG_BITS-1:0]     offer_addr,
-  input  logic [SLICES*32-1:0]           offer_wdata,
   output logic [SLICES-1:0]              taken,
+  input  logic [SLICES-1:0]              taken_write,     // the taken packet, a cycle after taken
+  input  logic [SLICES*TAG_BITS-1:0]     taken_addr,
+  input  logic [SLICES*32-1:0]           taken_wdata,
   output logic [SLICES-1:0]              status_valid,
   output logic [TAG_BITS-1:0]            status_addr,
   output logic [31:0]                    status_data,
@@ -27,9 +27,10 @@ module emb_cfg_decoder
   input  logic [SLICES-1:0]              slices_swept
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     LOAD,
+    GATHER,
     ISSUE,
     WAIT_FIRST,
     WAIT_SECOND,
@@ -82,6 +83,21 @@ module emb_cfg_decoder
     end
   end
 
+  // GATHER
+  // The taken lane registers its packet in LOAD and every other lane sends
+  // zeros, so an OR over the lanes gives the packet without a lane select.
+  logic [TAG_BITS-1:0] gathered_addr;
+  logic [31:0]         gathered_wdata;
+
+  always_comb begin
+    gathered_addr = '0;
+    gathered_wdata = '0;
+    for (int i = 0; i < SLICES; i++) begin
+      gathered_addr = gathered_addr | taken_addr[i*TAG_BITS +: TAG_BITS];
+      gathered_wdata = gathered_wdata | taken_wdata[i*32 +: 32];
+    end
+  end
+
   // DECODE
   logic [3:0]  target;
   logic        mapped;
@@ -129,6 +145,9 @@ module emb_cfg_decoder
           end
         end
         LOAD: begin
+          state <= GATHER;
+        end
+        GATHER: begin
           state <= ISSUE;
         end
         ISSUE: begin
@@ -171,10 +190,10 @@ module emb_cfg_decoder
         end
       end
     end
-    if (state == LOAD) begin
-      command_write <= offer_write[lane];
-      command_addr <= offer_addr[lane*TAG_BITS +: TAG_BITS];
-      command_wdata <= offer_wdata[lane*32 +: 32];
+    if (state == GATHER) begin
+      command_write <= |taken_write;
+      command_addr <= gathered_addr;
+      command_wdata <= gathered_wdata;
     end
     if (state == ISSUE) begin
       cfg_write <= command_write;

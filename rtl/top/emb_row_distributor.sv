@@ -15,9 +15,9 @@ module emb_row_distributor
 
   // SLICES
   output logic [SLICES-1:0]    slice_row_valid,
-  output logic [SLOT_BITS-1:0] slice_row_slot,
-  output logic [1:0]           slice_row_beat,
-  output logic [BEAT_BITS-1:0] slice_row_data
+  output logic [SLICES*SLOT_BITS-1:0] slice_row_slot,
+  output logic [SLICES*2-1:0]         slice_row_beat,
+  output logic [SLICES*BEAT_BITS-1:0] slice_row_data
 );
 
   // EAST PORT REGISTER
@@ -44,9 +44,22 @@ module emb_row_distributor
     port_data <= row_data;
   end
 
-  // DISTRIBUTION REGISTER
-  // The data fields are shared by all slices, and only the addressed slice
-  // sees row_valid, so the four beats of a row stay back to back.
+  // DISTRIBUTION REGISTERS
+  // One register for the slices whose ports face the island's west corners
+  // and one for those at its east corners, each loaded from the port
+  // register, so that no path crosses both the east column and the island
+  // after a register that also feeds the near slices. The data fields are
+  // shared by the slices of a side, and only the addressed slice sees
+  // row_valid, so the four beats of a row stay back to back.
+  localparam logic [SLICES-1:0] WEST_CORNER_SLICES = 8'b1110_0001;  // SW, N, NW and W
+
+  logic [SLOT_BITS-1:0] west_slot;
+  logic [1:0]           west_beat;
+  logic [BEAT_BITS-1:0] west_data;
+  logic [SLOT_BITS-1:0] east_slot;
+  logic [1:0]           east_beat;
+  logic [BEAT_BITS-1:0] east_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_row_valid <= '0;
@@ -56,9 +69,18 @@ module emb_row_distributor
   end
 
   always_ff @(posedge clk) begin
-    slice_row_slot <= port_slot;
-    slice_row_beat <= port_beat;
-    slice_row_data <= port_data;
+    west_slot <= port_slot;
+    west_beat <= port_beat;
+    west_data <= port_data;
+    east_slot <= port_slot;
+    east_beat <= port_beat;
+    east_data <= port_data;
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    assign slice_row_slot[k*SLOT_BITS +: SLOT_BITS] = WEST_CORNER_SLICES[k] ? west_slot : east_slot;
+    assign slice_row_beat[k*2 +: 2] = WEST_CORNER_SLICES[k] ? west_beat : east_beat;
+    assign slice_row_data[k*BEAT_BITS +: BEAT_BITS] = WEST_CORNER_SLICES[k] ? west_data : east_data;
   end
 
 endmodule

@@ -6,20 +6,20 @@ module emb_west_port
   input  logic                   rst_next_n,       // D of the top's reset register
   input  logic                   link_up_next,     // D of the top's link register
 
-  // LOOKUP PINS
-  input  logic                   lookup_valid,
-  input  logic [1:0]             lookup_kind,
-  input  logic [ROW_ID_BITS-1:0] lookup_row,
-  input  logic [TAG_BITS-1:0]    lookup_tag,
-  output logic                   lookup_ready,
-  output logic                   lookup_credit,
+  // LOOKUP PORT BESIDE THE PINS
+  input  logic                   in_valid,
+  input  logic [1:0]             in_kind,
+  input  logic [ROW_ID_BITS-1:0] in_row,
+  input  logic [TAG_BITS-1:0]    in_tag,
+  output logic                   ready_q,          // lookup_ready one cycle later
+  output logic                   credit_q,         // lookup_credit one cycle later
 
   // POOLED PORT BESIDE THE PINS
-  output logic                   beat_valid,
-  output logic                   beat_status,      // a status answer, else a sum beat
-  output logic                   beat_last,
-  output logic [TAG_BITS-1:0]    beat_tag,
-  output logic [POOLED_BITS-1:0] beat_data,
+  output logic                   beat_valid_q,
+  output logic                   beat_status_q,    // a status answer, else a sum beat
+  output logic                   beat_last_q,
+  output logic [TAG_BITS-1:0]    beat_tag_q,
+  output logic [POOLED_BITS-1:0] beat_data_q,
   input  logic                   beat_taken,       // registered at the pooled port
   input  logic                   sum_done,         // registered at the pooled port
 
@@ -39,10 +39,10 @@ module emb_west_port
 
   // CONFIGURATION DECODER
   output logic                   cfg_offer,
-  output logic                   cfg_offer_write,
-  output logic [TAG_BITS-1:0]    cfg_offer_addr,
-  output logic [31:0]            cfg_offer_wdata,
   input  logic                   cfg_taken,        // pops the head in this cycle
+  output logic                   cfg_write_q,      // the taken packet, zero in other cycles
+  output logic [TAG_BITS-1:0]    cfg_addr_q,
+  output logic [31:0]            cfg_wdata_q,
   input  logic                   status_valid,
   input  logic [TAG_BITS-1:0]    status_addr,
   input  logic [31:0]            status_data
@@ -61,33 +61,12 @@ module emb_west_port
     link_up <= link_up_next;
   end
 
-  // LOOKUP INPUT REGISTER
-  // The lane logic sits in the strip along the island's west edge, 300 to
-  // 450 um from the pins, so the pins reach only these flops. The data flops
-  // load in every cycle, and only the valid flop has a gate in front of it.
-  // That flop has no reset because it clears one cycle after ready_q does,
-  // and the entries ignore it while the lane is in reset.
-  logic                   in_valid;
-  logic [1:0]             in_kind;
-  logic [ROW_ID_BITS-1:0] in_row;
-  logic [TAG_BITS-1:0]    in_tag;
-  logic                   ready_q;
-
-  always_ff @(posedge clk) begin
-    in_valid <= lookup_valid && ready_q;
-    in_kind <= lookup_kind;
-    in_row <= lookup_row;
-    in_tag <= lookup_tag;
-  end
-
-  assign lookup_ready = ready_q;
-
   // LOOKUP ENTRIES
-  // Three entries in order, head first. An empty lane passes a lookup from
-  // the input register straight to the slice. A configuration packet always
-  // enters an entry, because the decoder reads its fields again in the cycle
-  // after the offer.
+  // Three entries in order, head first. Every packet from the lookup port
+  // enters an entry, and the slice lane is driven by the head's flops alone,
+  // because a slice on the island's far side is a whole cycle of wire away.
   logic                   head_valid;
+  logic                   head_lookup;      // head_valid and the head is a lookup
   logic [1:0]             head_kind;
   logic [ROW_ID_BITS-1:0] head_row;
   logic [TAG_BITS-1:0]    head_tag;
@@ -99,50 +78,62 @@ module emb_west_port
   logic [1:0]             third_kind;
   logic [ROW_ID_BITS-1:0] third_row;
   logic [TAG_BITS-1:0]    third_tag;
-  logic                   in_is_cfg;
   logic                   head_is_cfg;
   logic                   head_pop;
-  logic                   in_pass;
-  logic                   in_write;
+  logic                   head_load;
+  logic                   head_valid_next;
+  logic                   head_is_cfg_next;
   logic                   second_valid_next;
   logic                   third_valid_next;
+  logic [1:0]             entries_next;
+  logic                   ready_sent;       // lookup_ready in this cycle
   logic                   status_room;
 
-  assign in_is_cfg = in_kind[1];
   assign head_is_cfg = head_kind[1];
   assign head_pop = head_valid && (head_is_cfg ? cfg_taken : slice_lookup_ready);
-  assign in_pass = !head_valid && in_valid && !in_is_cfg && slice_lookup_ready;
-  assign in_write = in_valid && !in_pass;
+  assign head_load = head_pop || !head_valid;
 
   always_comb begin
-    if (head_pop) begin
-      second_valid_next = third_valid || (second_valid && in_write);
-      third_valid_next = third_valid && in_write;
-    end else begin
-      second_valid_next = second_valid || (head_valid && in_write);
-      third_valid_next = third_valid || (second_valid && in_write);
+    head_valid_next = (head_valid && !head_pop) || second_valid || in_valid;
+    head_is_cfg_next = head_is_cfg;
+    if (head_load) begin
+      head_is_cfg_next = second_valid ? second_kind[1] : in_kind[1];
     end
+    if (head_pop) begin
+      second_valid_next = third_valid || (second_valid && in_valid);
+      third_valid_next = third_valid && in_valid;
+    end else begin
+      second_valid_next = second_valid || (head_valid && in_valid);
+      third_valid_next = third_valid || (second_valid && in_valid);
+    end
+    entries_next = 2'(head_valid_next) + 2'(second_valid_next) + 2'(third_valid_next);
   end
 
-  // Ready must leave room for a transfer in this cycle and one in the next.
-  // Only ready_q shows whether this cycle may have one, because lookup_valid
-  // feeds nothing but the input register.
+  // Ready reaches the pins one cycle after ready_q, and a packet taken there
+  // reaches the entries one cycle later, so ready leaves room for the packets
+  // that the two readies already sent may bring and for one more. It falls in
+  // the cycle after rst_next_n does, as lookup_ready did when it was driven
+  // from here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       second_valid <= 1'b0;
       third_valid <= 1'b0;
+      head_lookup <= 1'b0;
       ready_q <= 1'b0;
+      ready_sent <= 1'b0;
     end else begin
-      head_valid <= (head_valid && !head_pop) || second_valid || in_write;
+      head_valid <= head_valid_next;
       second_valid <= second_valid_next;
       third_valid <= third_valid_next;
-      ready_q <= link_up && !third_valid_next && !(second_valid_next && ready_q);
+      head_lookup <= head_valid_next && !head_is_cfg_next;
+      ready_q <= link_up && rst_next_n && (3'(entries_next) + 3'(ready_sent) + 3'(ready_q) <= 3'd2);
+      ready_sent <= ready_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_pop || !head_valid) begin
+    if (head_load) begin
       if (second_valid) begin
         head_kind <= second_kind;
         head_row <= second_row;
@@ -172,16 +163,22 @@ module emb_west_port
   end
 
   // SLICE LANE
-  assign slice_lookup_valid = head_valid ? !head_is_cfg : (in_valid && !in_is_cfg);
-  assign slice_lookup_kind = head_valid ? head_kind : in_kind;
-  assign slice_lookup_row = head_valid ? head_row : in_row;
-  assign slice_lookup_tag = head_valid ? head_tag : in_tag;
+  assign slice_lookup_valid = head_lookup;
+  assign slice_lookup_kind = head_kind;
+  assign slice_lookup_row = head_row;
+  assign slice_lookup_tag = head_tag;
 
+  // CONFIGURATION PACKETS
   // Reads wait at the head until their answer has a place in the status queue.
+  // The taken packet is registered here, zero in every other cycle, so that
+  // the decoder gathers the lanes with an OR and no lane select crosses the strip.
   assign cfg_offer = head_valid && head_is_cfg && (!head_kind[0] || status_room);
-  assign cfg_offer_write = !head_kind[0];
-  assign cfg_offer_addr = head_tag;
-  assign cfg_offer_wdata = head_row;
+
+  always_ff @(posedge clk) begin
+    cfg_write_q <= cfg_taken && !head_kind[0];
+    cfg_addr_q <= cfg_taken ? head_tag : '0;
+    cfg_wdata_q <= cfg_taken ? head_row : '0;
+  end
 
   // SUM BEATS FROM THE SLICE
   logic                   sum_valid;
@@ -285,15 +282,17 @@ module emb_west_port
   logic       take_status;
   logic       take_sum;
   logic       send_ready;
-  logic [1:0] port_credits;  // free entries of the pooled port queue
+  logic       beat_valid;
+  logic       taken_q;
+  logic       sum_done_q;
+  logic [2:0] port_credits;  // free entries of the pooled port queue
 
   assign take_status = !in_sum && (status_count != 2'd0);
   assign take_sum = !take_status && sum_valid;
-  assign send_ready = link_up && (port_credits != 2'd0);
+  assign send_ready = link_up && ((port_credits != 3'd0) || taken_q);
   assign status_pop = send_ready && take_status;
   assign sum_pop = send_ready && take_sum;
   assign beat_valid = status_pop || sum_pop;
-  assign beat_status = take_status;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,35 +302,55 @@ module emb_west_port
     end
   end
 
-  always_comb begin
-    if (take_status) begin
-      beat_last = 1'b1;
-      beat_tag = status_addr_q[status_read_index];
-      beat_data = {32'd0, status_data_q[status_read_index]};
+  // BEAT REGISTER
+  // The beat crosses the west column from these flops to the pooled port's
+  // queue, with no gate in front of the crossing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
     end else begin
-      beat_last = sum_last;
-      beat_tag = sum_tag;
-      beat_data = sum_data;
+      beat_valid_q <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_status_q <= take_status;
+    if (take_status) begin
+      beat_last_q <= 1'b1;
+      beat_tag_q <= status_addr_q[status_read_index];
+      beat_data_q <= {32'd0, status_data_q[status_read_index]};
+    end else begin
+      beat_last_q <= sum_last;
+      beat_tag_q <= sum_tag;
+      beat_data_q <= sum_data;
     end
   end
 
   // POOLED PORT CREDITS
   // One credit for each entry of the queue beside the pins. A credit comes
-  // back on the registered beat_taken and never on pooled_ready itself,
-  // because that path would cross the west column twice in one cycle.
-  // A beat sent in cycle t leaves the pins in t+1 at the earliest, and its
-  // credit can be spent again in t+3, so three entries carry a beat every cycle.
+  // back on the pooled port's registered beat_taken, registered again here
+  // after the column crossing, and never on pooled_ready itself. A beat sent
+  // in cycle t enters the queue at the end of t+1, leaves the pins in t+2 at
+  // the earliest, and its credit comes back as taken_q in t+4, where it can be
+  // spent at once, so four entries carry a beat every cycle.
+  always_ff @(posedge clk) begin
+    taken_q <= beat_taken;
+    sum_done_q <= sum_done;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_credits <= 2'd3;
+      port_credits <= 3'd4;
     end else begin
-      port_credits <= port_credits - 2'(beat_valid) + 2'(beat_taken);
+      port_credits <= port_credits - 3'(beat_valid) + 3'(taken_q);
     end
   end
 
   // LANE CREDITS
   // K credits go out one a cycle when the link rises, then one for each
-  // sum packet whose last beat leaves the lane.
+  // sum packet whose last beat leaves the lane. A credit reaches the pins one
+  // cycle after credit_q, so credit_q is cleared in the cycle after
+  // rst_next_n falls and no pulse leaves once lookup_link_up is low.
   localparam int PENDING_BITS = $clog2(2 * OPEN_SAMPLES);
 
   logic                    link_seen;
@@ -346,11 +365,11 @@ module emb_west_port
     if (!rst_n || !link_up) begin
       link_seen <= 1'b0;
       credit_pending <= '0;
-      lookup_credit <= 1'b0;
+      credit_q <= 1'b0;
     end else begin
       link_seen <= 1'b1;
-      credit_pending <= credit_pending + PENDING_BITS'(sum_done) + (link_rise ? PENDING_BITS'(OPEN_SAMPLES) : '0) - PENDING_BITS'(credit_send);
-      lookup_credit <= credit_send;
+      credit_pending <= credit_pending + PENDING_BITS'(sum_done_q) + (link_rise ? PENDING_BITS'(OPEN_SAMPLES) : '0) - PENDING_BITS'(credit_send);
+      credit_q <= credit_send && rst_next_n;
     end
   end
 

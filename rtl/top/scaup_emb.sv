@@ -102,9 +102,9 @@ module scaup_emb
   logic [N-1:0]                  slice_request_taken;
   logic [SHARDS-1:0]             shard_available;
   logic [N-1:0]                  slice_row_valid;
-  logic [SLOT_BITS-1:0]          slice_row_slot;
-  logic [1:0]                    slice_row_beat;
-  logic [BEAT_BITS-1:0]          slice_row_data;
+  logic [N*SLOT_BITS-1:0]        slice_row_slot;
+  logic [N*2-1:0]                slice_row_beat;
+  logic [N*BEAT_BITS-1:0]        slice_row_data;
   logic [N*N-1:0]                xbar_out_req;
   logic [N*N-1:0]                xbar_out_grant;
   logic [N-1:0]                  xbar_out_valid;
@@ -134,13 +134,21 @@ module scaup_emb
 
   // WEST LANES
   logic [N-1:0]          cfg_offer;
-  logic [N-1:0]          cfg_offer_write;
-  logic [N*TAG_BITS-1:0] cfg_offer_addr;
-  logic [N*32-1:0]       cfg_offer_wdata;
   logic [N-1:0]          cfg_taken;
+  logic [N-1:0]          cfg_taken_write;
+  logic [N*TAG_BITS-1:0] cfg_taken_addr;
+  logic [N*32-1:0]       cfg_taken_wdata;
   logic [N-1:0]          status_valid;
   logic [TAG_BITS-1:0]   status_addr;
   logic [31:0]           status_data;
+
+  // Lookup port to strip
+  logic [N-1:0]             in_valid;
+  logic [N*2-1:0]           in_kind;
+  logic [N*ROW_ID_BITS-1:0] in_row;
+  logic [N*TAG_BITS-1:0]    in_tag;
+  logic [N-1:0]             ready_next;
+  logic [N-1:0]             credit_next;
 
   // Strip to pooled port
   logic [N-1:0]             beat_valid;
@@ -152,21 +160,37 @@ module scaup_emb
   logic [N-1:0]             sum_done;
 
   for (genvar k = 0; k < N; k++) begin : g_lane
+    emb_lookup_port u_lookup_port (
+      .clk           (clk),
+      .lookup_valid  (lookup_valid[k]),
+      .lookup_kind   (lookup_kind[k*2 +: 2]),
+      .lookup_row    (lookup_row[k*32 +: 32]),
+      .lookup_tag    (lookup_tag[k*16 +: 16]),
+      .lookup_ready  (lookup_ready[k]),
+      .lookup_credit (lookup_credit[k]),
+      .in_valid      (in_valid[k]),
+      .in_kind       (in_kind[k*2 +: 2]),
+      .in_row        (in_row[k*ROW_ID_BITS +: ROW_ID_BITS]),
+      .in_tag        (in_tag[k*TAG_BITS +: TAG_BITS]),
+      .ready_next    (ready_next[k]),
+      .credit_next   (credit_next[k])
+    );
+
     emb_west_port u_west_port (
       .clk                (clk),
       .rst_next_n         (func_rst_next_n),
       .link_up_next       (link_next),
-      .lookup_valid       (lookup_valid[k]),
-      .lookup_kind        (lookup_kind[k*2 +: 2]),
-      .lookup_row         (lookup_row[k*32 +: 32]),
-      .lookup_tag         (lookup_tag[k*16 +: 16]),
-      .lookup_ready       (lookup_ready[k]),
-      .lookup_credit      (lookup_credit[k]),
-      .beat_valid         (beat_valid[k]),
-      .beat_status        (beat_status[k]),
-      .beat_last          (beat_last[k]),
-      .beat_tag           (beat_tag[k*TAG_BITS +: TAG_BITS]),
-      .beat_data          (beat_data[k*POOLED_BITS +: POOLED_BITS]),
+      .in_valid           (in_valid[k]),
+      .in_kind            (in_kind[k*2 +: 2]),
+      .in_row             (in_row[k*ROW_ID_BITS +: ROW_ID_BITS]),
+      .in_tag             (in_tag[k*TAG_BITS +: TAG_BITS]),
+      .ready_q            (ready_next[k]),
+      .credit_q           (credit_next[k]),
+      .beat_valid_q       (beat_valid[k]),
+      .beat_status_q      (beat_status[k]),
+      .beat_last_q        (beat_last[k]),
+      .beat_tag_q         (beat_tag[k*TAG_BITS +: TAG_BITS]),
+      .beat_data_q        (beat_data[k*POOLED_BITS +: POOLED_BITS]),
       .beat_taken         (beat_taken[k]),
       .sum_done           (sum_done[k]),
       .slice_lookup_valid (slice_lookup_valid[k]),
@@ -180,10 +204,10 @@ module scaup_emb
       .slice_pooled_data  (slice_pooled_data[k*POOLED_BITS +: POOLED_BITS]),
       .slice_pooled_ready (slice_pooled_ready[k]),
       .cfg_offer          (cfg_offer[k]),
-      .cfg_offer_write    (cfg_offer_write[k]),
-      .cfg_offer_addr     (cfg_offer_addr[k*TAG_BITS +: TAG_BITS]),
-      .cfg_offer_wdata    (cfg_offer_wdata[k*32 +: 32]),
       .cfg_taken          (cfg_taken[k]),
+      .cfg_write_q        (cfg_taken_write[k]),
+      .cfg_addr_q         (cfg_taken_addr[k*TAG_BITS +: TAG_BITS]),
+      .cfg_wdata_q        (cfg_taken_wdata[k*32 +: 32]),
       .status_valid       (status_valid[k]),
       .status_addr        (status_addr),
       .status_data        (status_data)
@@ -213,10 +237,10 @@ module scaup_emb
     .clk          (clk),
     .rst_n        (func_rst_n),
     .offer        (cfg_offer),
-    .offer_write  (cfg_offer_write),
-    .offer_addr   (cfg_offer_addr),
-    .offer_wdata  (cfg_offer_wdata),
     .taken        (cfg_taken),
+    .taken_write  (cfg_taken_write),
+    .taken_addr   (cfg_taken_addr),
+    .taken_wdata  (cfg_taken_wdata),
     .status_valid (status_valid),
     .status_addr  (status_addr),
     .status_data  (status_data),
@@ -382,9 +406,9 @@ module scaup_emb
       .request_taken  (slice_request_taken[k]),
       .request_credit (shard_available),
       .row_valid      (slice_row_valid[k]),
-      .row_slot       (slice_row_slot),
-      .row_beat       (slice_row_beat),
-      .row_data       (slice_row_data),
+      .row_slot       (slice_row_slot[k*SLOT_BITS +: SLOT_BITS]),
+      .row_beat       (slice_row_beat[k*2 +: 2]),
+      .row_data       (slice_row_data[k*BEAT_BITS +: BEAT_BITS]),
       .xbar_out_req   (xbar_out_req[k*N +: N]),
       .xbar_out_grant (xbar_out_grant[k*N +: N]),
       .xbar_out_valid (xbar_out_valid[k]),
