@@ -336,10 +336,20 @@ module emb_cache (
     end
   end
 
+`ifndef SYNTHESIS
+  logic [3:0] reset_history = '0;  // rst_n low at each of the last four edges
+  logic       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && taken_idle[5] && staged_with_credit[1]) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && taken_idle[5] && staged_with_credit[1]) begin
       assert (request_valid);
     end
   end
+`endif
 
 endmodule

@@ -84,13 +84,23 @@ module emb_fill (
     previous_beat <= beat_number;
   end
 
+`ifndef SYNTHESIS
+  logic [3:0] reset_history = '0;  // rst_n low at each of the last four edges
+  logic       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && beat_valid && beat_number != 2'd0) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && beat_valid && beat_number != 2'd0) begin
       assert (previous_valid && previous_slot == beat_slot && previous_beat == beat_number - 2'd1);
     end
-    if (rst_n && previous_valid && previous_beat != 2'd3) begin
+    if (rst_n && reset_seen && previous_valid && previous_beat != 2'd3) begin
       assert (beat_valid && beat_slot == previous_slot && beat_number == previous_beat + 2'd1);
     end
   end
+`endif
 
 endmodule

@@ -67,8 +67,18 @@ module emb_pool
     end
   end
 
-  beats_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  logic [3:0] reset_history = '0;  // rst_n low at each of the last four edges
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  beats_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                    xbar_in_valid |-> xbar_in_beat == arrival_beat);
+`endif
 
   if (PARTS == 1) begin : gen_input_register
     always_ff @(posedge clk) begin
@@ -136,8 +146,10 @@ module emb_pool
     assign head_pop = head_valid && part == '1;
     assign head_values = head_data[int'(part) * LANES * 16 +: LANES * 16];
 
-    input_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    input_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                      xbar_in_valid |-> fill != 2'(ENTRIES) || head_pop);
+`endif
   end
 
   // SET STATE
@@ -234,9 +246,11 @@ module emb_pool
     end
   end
 
-  row_needs_set: assert property (@(posedge clk) disable iff (!rst_n) row_allocate |-> free_found);
-  end_needs_set: assert property (@(posedge clk) disable iff (!rst_n) end_allocate |-> free_found);
-  one_match: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
+`ifndef SYNTHESIS
+  row_needs_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) row_allocate |-> free_found);
+  end_needs_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) end_allocate |-> free_found);
+  one_match: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(match));
+`endif
 
   // ACCUMULATOR POSITION
   // Each set is a ring of groups that moves one group toward position 0 at

@@ -182,9 +182,19 @@ module emb_row_buffer
 
     assign forward_hit[b] = |match;
 
-    overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> push_room);
-    single_match: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    logic [3:0] reset_history = '0;  // rst_n low at each of the last four edges
+    logic       reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      reset_history <= {reset_history[2:0], !rst_n};
+      reset_seen <= reset_seen || &reset_history;
+    end
+
+    overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> push_room);
+    single_match: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                    read_valid_q && read_bank_q == 1'(b) |-> $onehot0(match));
+`endif
   end
 
   assign bank0_ce = bank_ce[0];

@@ -265,8 +265,22 @@ module emb_slice (
   // POOLING
   // The pool never looks at slice_id, because the hub and the dispatcher bring
   // only samples whose tag[2:0] names this slice.
-  pooling_slice: assert property (@(posedge clk) disable iff (!reset_pool)
+  // Assertions in the slice start once rst_n has been low at four edges in a
+  // row, the shortest core reset. In a gate-level run the reset flops of the top
+  // and the slice start at random, and can pulse rst_n low for a cycle or two
+  // while the logic that drives the slice's inputs is still unreset.
+`ifndef SYNTHESIS
+  logic [3:0] reset_history = '0;  // rst_n low at each of the last four edges
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  pooling_slice: assert property (@(posedge clk) disable iff (!reset_pool || !reset_seen)
                                   xbar_in_valid |-> xbar_in_tag[2:0] == slice_id);
+`endif
 
   logic         sum_valid;
   logic [$clog2(emb_pkg::OPEN_SAMPLES)-1:0] sum_set;

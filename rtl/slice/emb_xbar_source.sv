@@ -77,9 +77,6 @@ module emb_xbar_source
         end
       end
     end
-
-    grant_needs_row: assert property (@(posedge clk) disable iff (!rst_n)
-                                      xbar_out_grant[d] |-> count[d] != '0);
   end
 
   // REQUESTS
@@ -140,8 +137,23 @@ module emb_xbar_source
     end
   end
 
-  one_row_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) row_active |-> !granted);
-  one_hot_grant: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(xbar_out_grant));
+`ifndef SYNTHESIS
+  logic [3:0] reset_history = '0;  // rst_n low at each of the last four edges
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  for (genvar d = 0; d < SLICES; d++) begin : gen_grant_check
+    grant_needs_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                                      xbar_out_grant[d] |-> count[d] != '0);
+  end
+
+  one_row_at_a_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) row_active |-> !granted);
+  one_hot_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(xbar_out_grant));
+`endif
 
   // SOURCE REGISTER
   logic                pending_valid;
