@@ -34,7 +34,7 @@ top-stamp-always:
 top-synth: $(TOP_BUILD)/synth.odb ## Synthesize the top with the slices as hardened macros (ORFS, Yosys)
 
 $(TOP_BUILD)/synth.md5: top-stamp-always
-	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) flow/scaup_emb/config.mk $(TOP_SLICE_LEF) $(TOP_SLICE_LIB),$(TOP_VT) $(TOP_DONT_USE))
+	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) flow/scaup_emb/config.mk flow/scaup_emb/synth_canonicalize.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB),$(TOP_VT) $(TOP_DONT_USE))
 
 # The platform overwrites DONT_USE_CELLS in its own config, so it is given on the command line.
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.md5

@@ -29,6 +29,7 @@ export CORNER = WC
 export ASAP7_USE_VT ?= LVT RVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scaup_emb/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL = 0
 # The west lanes, their pooled ports and the request arbiter stay whole, so
 # that their own copies of the reset and link registers are not merged across
