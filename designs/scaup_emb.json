@@ -26,6 +26,7 @@
     "rtl/top/emb_bist_controller.sv",
     "rtl/top/emb_cfg_decoder.sv",
     "rtl/top/emb_hub.sv",
+    "rtl/top/emb_lookup_port.sv",
     "rtl/top/emb_pooled_port.sv",
     "rtl/top/emb_request_arbiter.sv",
     "rtl/top/emb_reset_ctrl.sv",

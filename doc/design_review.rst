@@ -628,15 +628,16 @@ and a miss ratio below 1/4.
        at most a multiplexer at its far end. A lookup port at the pins
        registers the lookup pins and drives ready and credit, and the slice
        lane leaves from the head entry alone, which makes the isolated miss
-       9 cycles. The strip registers its beat and the pooled port's
-       returns, and the pooled queue grows to four entries to keep a beat
-       every cycle. The taken configuration packet is registered in its lane
-       and gathered by an OR. The returned rows pass a register for each
-       side of the island. The lockup latch of a hop between slices stands
-       at the next slice's scan input.
+       9 cycles. The next pooled beat waits in a beat register in the
+       strip, whose flops drive the crossing, and only its valid bit and
+       the returned credit pass a gate at an end, since a fourth queue
+       entry at the pins filled the west edge channel past routing. The
+       taken configuration packet is registered in its lane and gathered
+       by an OR. The returned rows pass a register for each side of the
+       island. The lockup latch of a hop between slices stands at the next
+       slice's scan input.
      - Bench runs ``latency`` (9 cycles), ``workload`` and
-       ``single_lookup_cycles_per_sample`` (16.00). Timing after routing not
-       measured yet.
+       ``single_lookup_cycles_per_sample`` (16.00); run record 023.
    * - Q21
      - Long-wire repeaters for the top's crossings have no row over a
        slice, so the repair at global route put them at the column edges,

@@ -289,15 +289,14 @@ a flop, with at most a multiplexer at its far end (design review Q20).
   registers the lookup pins and drives ``lookup_ready`` and
   ``lookup_credit`` from flops that the strip loads one cycle earlier.
 * The pooled port (``emb_pooled_port``) is placed beside the lane's pins. It
-  holds a queue of four beats whose head entry drives the pooled pins from
+  holds a queue of three beats whose head entry drives the pooled pins from
   its flops. ``pooled_ready`` reaches no other flop.
 * The rest of the lane (``emb_west_port``) is placed in the strip along the
   island's west edge, 300 to 450 um from the pins. The strip is 80 um wide
   and leaves the first and last 16 um of the island's rows to the wires of
   the slices whose port corners meet there (run records 018 and 019). It
   holds three lookup entries whose head drives the slice lane from its flops,
-  the sum stage and the status queue, chooses the next beat into a beat
-  register and keeps the lane credits.
+  the sum stage and the status queue, the beat register and the lane credits.
 
 Every packet taken at the pins enters a lookup entry in the next cycle, and
 the slice sees only the head entry, so a lookup reaches the slice input
@@ -309,14 +308,18 @@ lookup every second cycle in a slice. Ready and credit are cleared in the
 cycle after the reset request, so neither is seen at the pins after the links
 have fallen.
 
-The strip sends a beat only while it holds a credit for a free entry of the
-queue, and the pooled port writes the beat in the cycle after it leaves the
-beat register. A beat chosen in cycle ``t`` can leave the pins in ``t+2``,
-the port's registered ``beat_taken`` crosses back to a register in the strip
-in ``t+4``, and the credit can be spent again in that cycle. Four entries
-therefore carry one beat every cycle. The lane credit of a sum packet is
-counted from the port's registered ``sum_done``, which the strip registers
-again, so its pulse leaves the pins four cycles after the last beat.
+The next beat for the pooled port, a sum beat or a status answer, waits in
+the strip's beat register, whose flops drive the column crossing. The strip
+sends it only while it holds a credit for a free entry of the queue, and the
+pooled port writes the beat in the cycle it arrives. A beat sent in cycle
+``t`` can leave the pins in ``t+1``, the port's registered ``beat_taken``
+reaches the strip's credit count in ``t+2``, and the credit can be spent
+again in ``t+3``. Three entries therefore carry one beat every cycle. A
+fourth entry, with the beat and its return registered once more, filled the
+west edge channel past routing (71,100 overflows at global route against
+4,121), so the valid bit and the credit count keep one gate at their ends.
+The lane credit of a sum packet is counted from the port's registered
+``sum_done``, which the strip registers again.
 
 Crossbar
 ~~~~~~~~

@@ -212,7 +212,7 @@ dict for {rect entries} $members {
       lappend slots [list $row $left $right]
     }
   }
-  # A queue's four entries of one bit stand side by side, in the order of
+  # A queue's three entries of one bit stand side by side, in the order of
   # their pins, so that the wires between them stay short. In name order the
   # head, second and third entries took thirds of the band, and every bit's
   # wires ran the band's height in the 12 um channel.

@@ -6,3 +6,11 @@
 # the RTL does not have.
 memory_collect
 memory_map
+
+# REGISTER COPIES
+# The RTL keeps its own copies of some registers beside their loads (the
+# link outputs, the returned rows' register for each side of the island).
+# Merged into one flop by opt_merge, a copy's loads would be pulled across
+# the island again. The bits of one vector register with one input are still
+# merged (the slices' reset flops).
+setattr -set keep 1 {t:$*dff*}

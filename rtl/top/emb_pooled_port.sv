@@ -5,7 +5,7 @@ module emb_pooled_port
   input  logic                   clk,
   input  logic                   rst_next_n,       // D of the top's reset register
 
-  // BEATS FROM THE STRIP'S BEAT REGISTER
+  // BEATS FROM THE STRIP
   input  logic                   beat_valid,
   input  logic                   beat_status,      // a status answer, else a sum beat
   input  logic                   beat_last,
@@ -31,9 +31,9 @@ module emb_pooled_port
   end
 
   // BEAT QUEUE
-  // Four entries in order. The pooled pins are the head entry's flops.
-  // A beat from the strip's beat register is always written in the cycle it
-  // arrives, because the strip sends it only on a credit for a free entry.
+  // Three entries in order. The pooled pins are the head entry's flops.
+  // A beat from the strip is always written in the cycle it arrives, because
+  // the strip sends it only on a credit for a free entry.
   logic                   head_status;
   logic                   second_valid;
   logic                   second_status;
@@ -45,11 +45,6 @@ module emb_pooled_port
   logic                   third_last;
   logic [TAG_BITS-1:0]    third_tag;
   logic [POOLED_BITS-1:0] third_data;
-  logic                   fourth_valid;
-  logic                   fourth_status;
-  logic                   fourth_last;
-  logic [TAG_BITS-1:0]    fourth_tag;
-  logic [POOLED_BITS-1:0] fourth_data;
   logic                   pop;
 
   assign pop = pooled_valid && pooled_ready;
@@ -59,17 +54,14 @@ module emb_pooled_port
       pooled_valid <= 1'b0;
       second_valid <= 1'b0;
       third_valid <= 1'b0;
-      fourth_valid <= 1'b0;
     end else if (pop) begin
       pooled_valid <= second_valid || beat_valid;
       second_valid <= third_valid || (second_valid && beat_valid);
-      third_valid <= fourth_valid || (third_valid && beat_valid);
-      fourth_valid <= fourth_valid && beat_valid;
+      third_valid <= third_valid && beat_valid;
     end else begin
       pooled_valid <= pooled_valid || beat_valid;
       second_valid <= second_valid || (pooled_valid && beat_valid);
       third_valid <= third_valid || (second_valid && beat_valid);
-      fourth_valid <= fourth_valid || (third_valid && beat_valid);
     end
   end
 
@@ -101,23 +93,10 @@ module emb_pooled_port
       end
     end
     if (pop || !third_valid) begin
-      if (fourth_valid) begin
-        third_status <= fourth_status;
-        third_last <= fourth_last;
-        third_tag <= fourth_tag;
-        third_data <= fourth_data;
-      end else begin
-        third_status <= beat_status;
-        third_last <= beat_last;
-        third_tag <= beat_tag;
-        third_data <= beat_data;
-      end
-    end
-    if (pop || !fourth_valid) begin
-      fourth_status <= beat_status;
-      fourth_last <= beat_last;
-      fourth_tag <= beat_tag;
-      fourth_data <= beat_data;
+      third_status <= beat_status;
+      third_last <= beat_last;
+      third_tag <= beat_tag;
+      third_data <= beat_data;
     end
   end
 

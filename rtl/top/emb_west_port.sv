@@ -15,11 +15,11 @@ module emb_west_port
   output logic                   credit_q,         // lookup_credit one cycle later
 
   // POOLED PORT BESIDE THE PINS
-  output logic                   beat_valid_q,
-  output logic                   beat_status_q,    // a status answer, else a sum beat
-  output logic                   beat_last_q,
-  output logic [TAG_BITS-1:0]    beat_tag_q,
-  output logic [POOLED_BITS-1:0] beat_data_q,
+  output logic                   beat_valid,
+  output logic                   beat_status,      // a status answer, else a sum beat
+  output logic                   beat_last,
+  output logic [TAG_BITS-1:0]    beat_tag,
+  output logic [POOLED_BITS-1:0] beat_data,
   input  logic                   beat_taken,       // registered at the pooled port
   input  logic                   sum_done,         // registered at the pooled port
 
@@ -275,75 +275,74 @@ module emb_west_port
 
   assign status_room = (status_count != 2'd2);
 
-  // BEAT CHOICE
-  // A status answer may take the port between sum packets, never inside
-  // one, because the tensor cluster assembles a sum from consecutive beats.
+  // BEAT REGISTER
+  // The next beat for the pooled port waits in these flops, which drive the
+  // west column crossing with no gate in front of it, and only the valid bit
+  // passes the credit gate. A status answer may take the register between
+  // sum packets, never inside one, because the tensor cluster assembles a
+  // sum from consecutive beats.
+  logic       beat_held;
   logic       in_sum;
   logic       take_status;
   logic       take_sum;
   logic       send_ready;
-  logic       beat_valid;
-  logic       taken_q;
+  logic       beat_load;
   logic       sum_done_q;
-  logic [2:0] port_credits;  // free entries of the pooled port queue
+  logic [1:0] port_credits;  // free entries of the pooled port queue
 
+  assign send_ready = link_up && (port_credits != 2'd0);
+  assign beat_valid = beat_held && send_ready;
+  assign beat_load = !beat_held || beat_valid;
   assign take_status = !in_sum && (status_count != 2'd0);
   assign take_sum = !take_status && sum_valid;
-  assign send_ready = link_up && ((port_credits != 3'd0) || taken_q);
-  assign status_pop = send_ready && take_status;
-  assign sum_pop = send_ready && take_sum;
-  assign beat_valid = status_pop || sum_pop;
+  assign status_pop = beat_load && take_status;
+  assign sum_pop = beat_load && take_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_held <= 1'b0;
       in_sum <= 1'b0;
-    end else if (sum_pop) begin
-      in_sum <= !sum_last;
-    end
-  end
-
-  // BEAT REGISTER
-  // The beat crosses the west column from these flops to the pooled port's
-  // queue, with no gate in front of the crossing.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= beat_valid;
+      if (beat_load) begin
+        beat_held <= take_status || sum_valid;
+      end
+      if (sum_pop) begin
+        in_sum <= !sum_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_status_q <= take_status;
-    if (take_status) begin
-      beat_last_q <= 1'b1;
-      beat_tag_q <= status_addr_q[status_read_index];
-      beat_data_q <= {32'd0, status_data_q[status_read_index]};
-    end else begin
-      beat_last_q <= sum_last;
-      beat_tag_q <= sum_tag;
-      beat_data_q <= sum_data;
+    if (beat_load) begin
+      beat_status <= take_status;
+      if (take_status) begin
+        beat_last <= 1'b1;
+        beat_tag <= status_addr_q[status_read_index];
+        beat_data <= {32'd0, status_data_q[status_read_index]};
+      end else begin
+        beat_last <= sum_last;
+        beat_tag <= sum_tag;
+        beat_data <= sum_data;
+      end
     end
   end
 
   // POOLED PORT CREDITS
   // One credit for each entry of the queue beside the pins. A credit comes
-  // back on the pooled port's registered beat_taken, registered again here
-  // after the column crossing, and never on pooled_ready itself. A beat sent
-  // in cycle t enters the queue at the end of t+1, leaves the pins in t+2 at
-  // the earliest, and its credit comes back as taken_q in t+4, where it can be
-  // spent at once, so four entries carry a beat every cycle.
+  // back on the registered beat_taken and never on pooled_ready itself,
+  // because that path would cross the west column twice in one cycle.
+  // A beat sent in cycle t leaves the pins in t+1 at the earliest, and its
+  // credit can be spent again in t+3, so three entries carry a beat every cycle.
   always_ff @(posedge clk) begin
-    taken_q <= beat_taken;
-    sum_done_q <= sum_done;
+    if (!rst_n) begin
+      port_credits <= 2'd3;
+    end else begin
+      port_credits <= port_credits - 2'(beat_valid) + 2'(beat_taken);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_credits <= 3'd4;
-    end else begin
-      port_credits <= port_credits - 3'(beat_valid) + 3'(taken_q);
-    end
+    sum_done_q <= sum_done;
   end
 
   // LANE CREDITS
