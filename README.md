@@ -19,21 +19,22 @@ routes clean in 65 minutes, and its whole `signoff run --record` gives SIGNOFF P
 295.4 ps against the library's 320 ps, setup +5.1 ps and hold +5.5 ps in every mode and corner, and static IR 0.385%.
 Scan shift through its 8 chains and the four-state run pass on its final netlist.
 
-The top has its first detailed route, GDS and sign-off run (runs/022). Its global route still overflows (4,121 after
-12 iterations, mostly M6 at the island's west corners and over the W slice), so the router is stopped after three
-iterations for a trial, which leaves 22,004 violations. The repair at global route is hold only, with an incremental
-route in under a minute. On the extracted top, balanced against the routed slice's views, hold is met in the flow's
-own report (+0.9 ps SS, +0.3 ps FF) and setup misses by 368.6 ps at SS. Every large miss is a crossing of the west
-column or the island: 240 to 270 um of wire over a slice, where no buffer can stand, costs 210 to 240 ps at SS, and
-more where the congested island corners lengthen it. Each crossing has to become a cycle of its own, register to
-register, which is an RTL change (design review Q20). The sign-off run of that build (every check but drc, mutants and
-coverage) is in runs/022 and signoff/pending; the bench fails at once on the gate-level netlists because a slice
-assertion is live before the first reset reaches the slice.
+The top has its first detailed route, GDS and sign-off run (runs/022), on the RTL before run 023. Its global route
+overflowed 4,121 times after 12 iterations, the router was stopped after three detailed-route iterations for a trial
+(22,004 violations), and on the extracted top setup missed by 368.6 ps at SS, every large miss on a crossing of the
+west column or the island with logic at one end (design review Q20). Run 023 registers those crossings in the RTL: a
+lookup port beside the pins, the slice lane from the head entry alone, a beat register in the strip, the taken
+configuration packet registered in its lane, a returned-row register for each side of the island and each scan hop's
+lockup latch at the next slice. The isolated miss is now 9 cycles, the whole budget, and the twelve bench runs pass.
+Two top builds of that RTL reached global route and neither is routed: the first put a fourth pooled entry beside the
+pins and overflowed 71,100 times in the west edge channel; the second overflowed 5,628 times, and after the hold repair
+setup misses by 766.7 ps at SS on the returned rows' west register, which the placer spread over the island's middle
+(runs/023). The figures of run 022 stand for the top in signoff/pending until a new build is routed.
 
 The request arbiter's pick is one level of decode and one pass shallower, proved equal to the old module in Yosys
 (`make arbiter-equiv`), and the RTL is frozen at that commit, `6e3cb2e`. From there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit: the two east crossings of run 021 (`671f30e`) are the
-only ones so far. CI measures coverage at both levels. Skew through the hierarchy on the final netlists of run 022 is 115.3 ps at SS
+from a report, a review or a failing test, named in its commit: the two east crossings of run 021 (`671f30e`), the
+crossings of run 023 (`42fcb48`, `a6d614a`) and the slice assertions that wait for a core reset (`71a1837`). CI measures coverage at both levels. Skew through the hierarchy on the final netlists of run 022 is 115.3 ps at SS
 and 77.4 ps at FF, over the 100 ps target at SS.
 
 Figures come from these commits: the slice's placement `07f5fb2` (run 005), its clock tree and global route `72b1ad9`
@@ -55,8 +56,8 @@ on run 021's top; the top's build of run 021 `671f30e` (its repair stage and rou
 | hold, top | SS and FF | sign-off on the trial route: passes at SS and FF, -0.2 ps at TT on one scan input: **open** | runs/022 |
 | top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations: **open** | runs/022 |
 | skew through the hierarchy | at most 100 ps | final netlists and SPEF of build P: 115.3 ps at SS, 77.4 ps at FF; each slice 74 ps, the top's own registers set the spread: **open** (`make clock-skew`) | runs/022 |
-| pool rate, `pool_rate_ratio` | at most 1.10 | 1.012 (8.097 cycles a lookup, worst slice, at `POOL_LANES` = 4) | bench `test=workload` |
-| isolated miss, west pin to east pin | at most 9 cycles | 8 | bench `test=latency` |
+| pool rate, `pool_rate_ratio` | at most 1.10 | 1.025 (8.197 cycles a lookup, worst slice, at `POOL_LANES` = 4; runs/023) | bench `test=workload` |
+| isolated miss, west pin to east pin | at most 9 cycles | 9 (runs/023; 8 before the lookup port) | bench `test=latency` |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
 | slice size | about 25,000 cells | 76,779 cells after synthesis, 11,998 um2 of cells: far over the plan | runs/017 |
 | top size | about 15,000 cells of its own; sign-off size at most 45,000 | 53,224 cells of the synthesized top, buffers and ties aside (58,281 with them): **open** | runs/022 |
@@ -81,24 +82,23 @@ The unit's scan shift through its 12 chains and the BIST run through the TAP pas
 
 Open:
 
-- The top's setup (runs/022): -368.6 ps at SS on the extracted trial route, TNS -129,521 ps. The misses are the
-  crossings of the west column and of the island (design review Q20): a lane's pass-through mux to a slice on the
-  island's far side, the configuration decoder spread over the island, the pooled ports' entries behind the west
-  column crossing, and the shared row distribution register reaching the west slices. A crossing of 240 to 270 um
-  costs 210 to 240 ps at SS on the global route and can't be buffered, so each must become a register-to-register
-  cycle in the RTL; the pooled ports then need a fourth queue entry to keep their credit loop at full rate.
+- The top's setup: -368.6 ps at SS on the extracted trial route of run 022 (old RTL), TNS -129,521 ps, on the
+  crossings of the west column and of the island (design review Q20). The RTL now registers those crossings (runs/023),
+  and the new RTL's second build gives -766.7 ps at SS after the hold repair at global route, on the returned rows' west
+  register spread over the island's middle with one unbuffered gate driving four slices. The placement now keeps that
+  register to the strip; the slew and long-wire repair after global route is still missing (design review Q21).
 - The top's routing (runs/022): 4,121 overflow after 12 global-route iterations (M6 2,601), and 22,004 violations
   after the trial's three detailed-route iterations, with 1,001 shorts in trial A's traced layout. Slew on the
   crossings is not repaired (worst 1,052.6 ps at SS): repair at global route put the repeaters at the column edges
   and overflowed 34,030 times, so it is hold only now (design review Q21).
-- The gate-level bench (runs/022): every run fails at the first clock edge on the slice's `one_hot_grant` assertion,
-  which is live as soon as the slice's `rst_n` is high, and from a random start the top's reset pipeline can release
-  the slices before any reset has reached them. The slice's assertions must wait for a first reset: a slice RTL change
-  that needs a new slice sign-off run.
-- The `rtl` check fails on 1,372 registers and both link outputs (runs/022): 1,340 registers of the RTL find no
-  partner in the netlist, where synthesis named some registers itself, and 32 that read them differ. `equiv` passes,
-  and the two-state gate-level bench passes on the synthesized top from a zero start. The top's synthesis should keep
-  register names, and the check be run again.
+- The gate-level bench (runs/022) stopped at the first clock edge on slice assertions that judged state before any
+  reset had reached the slice. They now wait until the slice's `rst_n` has been low at four edges in a row (`71a1837`,
+  simulation only, the slice's netlist is unchanged), and the `gatesim` check passes 24 of 24 on build P's final
+  netlists. The new top RTL has no gate-level netlist yet.
+- The `rtl` check of run 022 failed with the slices' scan inputs not yet held in the comparison; with them held, build
+  P's final database passes it. The top's synthesis now maps register arrays to flops before synth, so every flop
+  keeps its RTL name, and keeps register copies apart (`266a95b`, `a6d614a`). The eight slice reset flops of the reset
+  controller still come out as one.
 - Clock skew through the hierarchy (runs/022): 115.3 ps at SS and 77.4 ps at FF on the final netlists. Each slice
   spreads 74 ps at SS, and the top's own registers set the spread, from the east port registers (577.8 ps) to the
   west pooled ports (693.1 ps). The tree stage balances the trunk and the edge jumps with M5's resistance where they
