@@ -113,14 +113,57 @@ route is hold only (design review Q21), so the long wire is not buffered after
 the route. The hold repair's incremental route took 45 minutes on this
 congestion (52 s on build P).
 
+Third build: the west register kept to the strip
+-------------------------------------------------
+
+The placement now keeps the returned rows' west register to the strip's
+width over the island's height (commit ``7ae00ee``). The third build, from
+placement on:
+
+.. code-block:: text
+
+   Tree built, repaired (ps)
+     slow setup WNS    -57.5  TNS    -1735.0  hold WNS      6.8  TNS        0.0
+   Total         18432745       3936691           21.36%            14 / 13 / 5529
+   Global route, before repair (ps)
+     slow setup WNS   -544.1  TNS   -64477.7  hold WNS    -48.4  TNS     -289.1
+     fast setup WNS   -312.7  TNS    -1025.7  hold WNS    -20.5  TNS     -212.4
+
+The worst endpoints on the global route, grouped (SS, ps, endpoint count):
+
+.. code-block:: text
+
+   -544.1   43 g_slice[].u_slice/row_data[]
+   -367.3   42 slice lookup_row[] pins, from the head lookup entries
+   -251.4   68 u_hub.in_data[]
+   -240.2    8 g_lane[].u_pooled_port/second_data[]
+   -167.8    6 request_row[]
+
+The row paths now start at the strip, and the last wire into the slice's pin
+still takes most of the cycle:
+
+.. code-block:: text
+
+    66.8  819.4 v u_row_distributor.west_data[111]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    85.2 1033.7 ^ wire7323/Y (BUFx24_ASAP7_75t_R)
+  1182.7 2216.4 ^ g_slice[0].u_slice/row_data[111] (emb_slice)
+
+A wire of 1.18 ns from a BUFx24 is far more than the 210 to 240 ps that a
+crossing of 240 to 270 um costs, so the global route takes these nets a long
+way round or onto slow layers near the island's west corners, where the
+overflow lies. This was not traced in this run. The head entries' paths to
+far slices (-367.3 ps) start at flops too, so registering the crossings
+alone does not close the top while the island corners stay congested.
+
 Not done
 --------
 
 - No detailed route, GDS or sign-off run of the new RTL at the top. The
   figures of runs 022 stand in signoff/pending for the top.
-- The west copy needs a placement rule that keeps it at the island's west
-  corners, and the repair after global route needs slew and long-wire repair
-  on the island's nets without the incremental route of the whole design.
+- The wires into the slices' pins at the island's west corners (1.18 ns on
+  one net) are not traced. The repair after global route needs slew and
+  long-wire repair on the island's nets without the incremental route of
+  the whole design.
 - The eight slice reset flops of the reset controller are still one flop
   after synthesis: keep on the register cell does not stop the bits of one
   vector register with one input from being merged.

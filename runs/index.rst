@@ -288,11 +288,11 @@ excluded. A dash marks a figure that the run did not reach.
    * - 023
      - ``42fcb48``, ``a6d614a``
      - ``scaup_emb``
-     - RTL: crossings of the west column and the island registered (Q20); first build with a fourth pooled entry to global route; second build to global route and hold repair
-     - -398.4 (first, global route); -447.1 (second, global route), -766.7 (second, after hold repair)
-     - -42,149 (first); -67,855 (second, before repair)
+     - RTL: crossings of the west column and the island registered (Q20); first build with a fourth pooled entry to global route; second build to global route and hold repair; third build (west register kept to the strip) to global route
+     - -398.4 (first, global route); -447.1 (second, global route), -766.7 (second, after hold repair); -544.1 (third, global route)
+     - -42,149 (first); -67,855 (second, before repair); -64,478 (third)
      - +5.1 (second, SS); -1.7 (second, FF)
-     - 71,100 (first); 5,628 (second)
+     - 71,100 (first); 5,628 (second); 5,529 (third)
      - -
      - -
      - -

@@ -28,8 +28,10 @@ configuration packet registered in its lane, a returned-row register for each si
 lockup latch at the next slice. The isolated miss is now 9 cycles, the whole budget, and the twelve bench runs pass.
 Two top builds of that RTL reached global route and neither is routed: the first put a fourth pooled entry beside the
 pins and overflowed 71,100 times in the west edge channel; the second overflowed 5,628 times, and after the hold repair
-setup misses by 766.7 ps at SS on the returned rows' west register, which the placer spread over the island's middle
-(runs/023). The figures of run 022 stand for the top in signoff/pending until a new build is routed.
+setup misses by 766.7 ps at SS on the returned rows' west register, which the placer spread over the island's middle.
+A third build with that register kept to the strip overflows 5,529 times at global route and misses by 544.1 ps before
+repair, on wires into the slices' pins at the island's west corners that take over a nanosecond on the global route's
+estimate, not yet traced (runs/023). The figures of run 022 stand for the top in signoff/pending until a new build is routed.
 
 The request arbiter's pick is one level of decode and one pass shallower, proved equal to the old module in Yosys
 (`make arbiter-equiv`), and the RTL is frozen at that commit, `6e3cb2e`. From there on an RTL change needs a reason
@@ -43,18 +45,18 @@ Figures come from these commits: the slice's placement `07f5fb2` (run 005), its 
 (run 018), its detailed route and sign-off with that margin `942e8fd` (run 020), its scan-enable repair, route and
 sign-off `3a0a09c` (run 021); the top's build P of run 022, its route, GDS and own checks, from
 placement on at `b5a404a` on the synthesis of `ebc6c2a`, with the sign-off configuration of `d07cd40`, and trial A
-on run 021's top; the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
+on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee` (third), to global route; the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
 `5c06083` with the tree of `d992de6` (run 019), `5dc8057` (run 018), `4480102` (run 017), `1a293f6` (run 016),
-`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench `3eeb43d`, with the RTL of
-`671f30e` for its twelve runs.
+`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench's twelve runs and figures at
+`a6d614a`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns, every mode | routed and extracted: +5.1 ps worst, TNS 0 (sign-off timing passes in every mode and corner) | runs/021 |
 | hold, slice | 8 ps uncertainty, SS and FF | +5.5 ps worst (sign-off, every mode and corner) | runs/021 |
-| core clock at SS, top | 1.176 ns | routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20): **open** | runs/022 |
+| core clock at SS, top | 1.176 ns | old RTL, routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20); crossings registered in the RTL, global route before repair: -544.1 ps: **open** | runs/022, 023 |
 | hold, top | SS and FF | sign-off on the trial route: passes at SS and FF, -0.2 ps at TT on one scan input: **open** | runs/022 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations: **open** | runs/022 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations; new RTL: 5,529 overflow at global route, not routed in detail: **open** | runs/022, 023 |
 | skew through the hierarchy | at most 100 ps | final netlists and SPEF of build P: 115.3 ps at SS, 77.4 ps at FF; each slice 74 ps, the top's own registers set the spread: **open** (`make clock-skew`) | runs/022 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.025 (8.197 cycles a lookup, worst slice, at `POOL_LANES` = 4; runs/023) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 9 (runs/023; 8 before the lookup port) | bench `test=latency` |
@@ -85,8 +87,11 @@ Open:
 - The top's setup: -368.6 ps at SS on the extracted trial route of run 022 (old RTL), TNS -129,521 ps, on the
   crossings of the west column and of the island (design review Q20). The RTL now registers those crossings (runs/023),
   and the new RTL's second build gives -766.7 ps at SS after the hold repair at global route, on the returned rows' west
-  register spread over the island's middle with one unbuffered gate driving four slices. The placement now keeps that
-  register to the strip; the slew and long-wire repair after global route is still missing (design review Q21).
+  register spread over the island's middle with one unbuffered gate driving four slices. With that register kept to the
+  strip, the third build misses by 544.1 ps at global route, before repair, on wires into the slices' pins at the
+  island's west corners (1.18 ns on one net, not traced) and by 367.3 ps from the head lookup entries to far slices.
+  Registering the crossings alone does not close the top while the island corners stay congested, and the slew and
+  long-wire repair after global route is still missing (design review Q21).
 - The top's routing (runs/022): 4,121 overflow after 12 global-route iterations (M6 2,601), and 22,004 violations
   after the trial's three detailed-route iterations, with 1,001 shorts in trial A's traced layout. Slew on the
   crossings is not repaired (worst 1,052.6 ps at SS): repair at global route put the repeaters at the column edges
