@@ -169,8 +169,10 @@ Not done
   vector register with one input from being merged.
 - The slice's whole sign-off run with its new assertions passed 27 checks and
   failed only ``record``, because the top bench's figures that the slice's
-  run reads changed (``request_latency_cycles`` 9 against the recorded 8);
-  it was run again with ``--record``.
+  run reads changed (``request_latency_cycles`` 9 against the recorded 8).
+  Run again with ``--record`` on the same routed slice of run 021, it ends
+  ``SIGNOFF PASS emb_slice: 27 passed`` and writes the new figures to
+  runs/signoff.csv.
 
 The placed top of the second build, coloured by cell density (the lanes'
 bands at the west edge, the strip and the island):

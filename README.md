@@ -17,7 +17,9 @@ the island's west side, and the top's wires, densest where the west lanes cross 
 The unit is not signed off. The slice of run 021 repairs its scan-enable nets to a tighter limit at global route,
 routes clean in 65 minutes, and its whole `signoff run --record` gives SIGNOFF PASS (runs/021). Its worst slew is
 295.4 ps against the library's 320 ps, setup +5.1 ps and hold +5.5 ps in every mode and corner, and static IR 0.385%.
-Scan shift through its 8 chains and the four-state run pass on its final netlist.
+Scan shift through its 8 chains and the four-state run pass on its final netlist. With its assertions that wait for a
+core reset (`71a1837`, simulation only), the same routed slice gives SIGNOFF PASS again in a whole `signoff run
+--record` (27 checks, runs/023).
 
 The top has its first detailed route, GDS and sign-off run (runs/022), on the RTL before run 023. Its global route
 overflowed 4,121 times after 12 iterations, the router was stopped after three detailed-route iterations for a trial
