@@ -11,6 +11,11 @@ memory_map
 # The RTL keeps its own copies of some registers beside their loads (the
 # link outputs, the returned rows' register for each side of the island).
 # Merged into one flop by opt_merge, a copy's loads would be pulled across
-# the island again. The bits of one vector register with one input are still
-# merged (the slices' reset flops).
+# the island again.
 setattr -set keep 1 {t:$*dff*}
+
+# SLICE RESET FLOPS
+# The slices' reset register is split into single-bit flops, which inherit
+# keep. Left whole, its bits share one input, and synth's wreduce takes them
+# for a sign extension and narrows the register to one flop in spite of keep.
+simplemap emb_reset_ctrl*/w:slice_rst_n %ci1 t:\$dff %i

@@ -104,8 +104,8 @@ Open:
   netlists. The new top RTL has no gate-level netlist yet.
 - The `rtl` check of run 022 failed with the slices' scan inputs not yet held in the comparison; with them held, build
   P's final database passes it. The top's synthesis now maps register arrays to flops before synth, so every flop
-  keeps its RTL name, and keeps register copies apart (`266a95b`, `a6d614a`). The eight slice reset flops of the reset
-  controller still come out as one.
+  keeps its RTL name, and keeps register copies apart (`266a95b`, `a6d614a`). The slice reset register of the reset
+  controller is split into single-bit flops before synth, because wreduce had narrowed its eight bits to one flop.
 - Clock skew through the hierarchy (runs/022): 115.3 ps at SS and 77.4 ps at FF on the final netlists. Each slice
   spreads 74 ps at SS, and the top's own registers set the spread, from the east port registers (577.8 ps) to the
   west pooled ports (693.1 ps). The tree stage balances the trunk and the edge jumps with M5's resistance where they
