@@ -13,22 +13,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Cell rows get the kit's M1 and M2 rails with M5 and M6 straps, which stop
-# at the slices. M7 crosses the slices and joins their M6 supply pins. M8 and
-# M9 carry power only and spread the bump current.
+# at the slices. M7 stops at the slices too, where the slice grid below lays
+# its own. M8 and M9 carry power only and spread the bump current.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.7
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.7
 
 # Bumps: VDD on a 50 um grid from (25, 25), VSS on the same grid moved by half
-# a pitch. Each bump sits over three M9 straps of its net, 4 um apart, under
+# a pitch. Each bump sits over four M9 straps of its net, 4 um apart, under
 # its 16 um pad.
 set bump_pitch 50.0
 set bump_pad 16.0
-set strap_offsets {-4.0 0.0 4.0}
+set strap_offsets {-6.0 -2.0 2.0 6.0}
 set m9_width 1.6
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 foreach {net start} {VDD 25.0 VSS 50.0} {
@@ -48,9 +48,23 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE CONNECTION
+# Over each slice, M7 runs in VSS and VDD pairs every 10.8 um, with one pair
+# astride the slice's vertical centre line. The sign-off IR analysis attaches
+# a slice's whole current to the middle of each of its M6 pins, and a pair
+# there takes it up to M8 without a run along those narrow pins.
+set slice_master [[ord::get_db] findMaster emb_slice]
+set slice_middle [expr {[$slice_master getWidth] / 2.0 / $dbu}]
+set m7_width 0.544
+set m7_gap 0.128
+set m7_pitch 10.8
+set m7_offset [format %.3f [expr {fmod($slice_middle - ($m7_width + $m7_gap) / 2, $m7_pitch)}]]
+
 define_pdn_grid -name slices -macro -cells emb_slice -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch \
+  -offset $m7_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # The slices leave M6 to the top's signals between their own straps, so the
 # top's M5 and M6 straps must stop at their edges as before. The grid
