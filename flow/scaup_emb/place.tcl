@@ -468,13 +468,14 @@ lappend bands [list "g_lane\[$lane\].u_west_port" [list $strip_left $band_bottom
 puts "lane $lane strip band [um $band_bottom] to [um $row_top] um"
 set island_rect [list $island_left $island_bottom $island_right $island_top]
 
-# The returned rows' west register feeds the four slices whose port corners
-# meet at the island's west corners. Left to the placer, its flops spread
-# along the island's middle, 20 to 200 um east of the strip, and one gate
-# drove four slices' pins across the whole island (-766.7 ps after the
-# global route, run record 023). They are kept to the strip's width, over
-# the island's whole height, between those corners.
-lappend bands [list "u_row_distributor.west_" [list $strip_left $island_bottom $strip_right $island_top]]
+# The returned rows' corner registers for the west corners stay in the
+# strip, each in the half of it next to its corner. Left to the placer, a
+# register for both west corners spread along the island's middle, 20 to
+# 200 um east of the strip, and one gate drove four slices' pins across the
+# whole island (-766.7 ps after the global route, run record 023).
+set island_middle [expr {($island_bottom + $island_top) / 2}]
+lappend bands [list "u_row_distributor.south_west_" [list $strip_left $island_bottom $strip_right $island_middle]]
+lappend bands [list "u_row_distributor.north_west_" [list $strip_left $island_middle $strip_right $island_top]]
 
 # The request arbiter picks one of eight offers from the island's four
 # corners and registers it for the east pins. Left to the placer, its pick
@@ -514,7 +515,7 @@ proc area_members {bands island_rect} {
       continue
     }
     set name [string map {\\ ""} [$inst getName]]
-    if {[string match g_lane* $name] || [string match u_request_arbiter* $name] || [string match u_row_distributor.west_* $name]} {
+    if {[string match g_lane* $name] || [string match u_request_arbiter* $name] || [string match u_row_distributor.*_west_* $name]} {
       # The unit's own gates only: repair buffers in it drive out of it, and
       # a gate in front of a port register stays beside that register.
       if {![regexp {/_[0-9]+_$} $name] && ![$master isSequential]} {

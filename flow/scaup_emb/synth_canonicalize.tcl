@@ -14,8 +14,13 @@ memory_map
 # the island again.
 setattr -set keep 1 {t:$*dff*}
 
-# SLICE RESET FLOPS
-# The slices' reset register is split into single-bit flops, which inherit
-# keep. Left whole, its bits share one input, and synth's wreduce takes them
-# for a sign extension and narrows the register to one flop in spite of keep.
-simplemap emb_reset_ctrl*/w:slice_rst_n %ci1 t:\$dff %i
+# ONE FLOP FOR EACH SLICE
+# The slices' reset register and the BIST controller's collar controls keep
+# one flop for each slice, so each register is split into single-bit flops,
+# which inherit keep. Left whole, their bits share one input, and synth's
+# wreduce takes them for a sign extension and narrows each register to one
+# flop in spite of keep.
+simplemap emb_reset_ctrl*/w:slice_rst_n \
+  emb_bist_controller*/w:bist_en emb_bist_controller*/w:bist_clear emb_bist_controller*/w:bist_ce \
+  emb_bist_controller*/w:bist_we emb_bist_controller*/w:bist_data \
+  %u %u %u %u %u %ci1 t:$*dff* %i

@@ -45,20 +45,24 @@ module emb_row_distributor
   end
 
   // DISTRIBUTION REGISTERS
-  // One register for the slices whose ports face the island's west corners
-  // and one for those at its east corners, each loaded from the port
-  // register, so that no path crosses both the east column and the island
-  // after a register that also feeds the near slices. The data fields are
-  // shared by the slices of a side, and only the addressed slice sees
-  // row_valid, so the four beats of a row stay back to back.
-  localparam logic [SLICES-1:0] WEST_CORNER_SLICES = 8'b1110_0001;  // SW, N, NW and W
-
-  logic [SLOT_BITS-1:0] west_slot;
-  logic [1:0]           west_beat;
-  logic [BEAT_BITS-1:0] west_data;
-  logic [SLOT_BITS-1:0] east_slot;
-  logic [1:0]           east_beat;
-  logic [BEAT_BITS-1:0] east_data;
+  // One register for each corner of the island, loaded from the port
+  // register, feeds the two slices whose ports meet there. One register for
+  // both west corners drove four slice pins 160 um apart around the
+  // keep-out, a 207 fF net (-544.1 ps on the global route, run record 023).
+  // Only the addressed slice sees row_valid, so the four beats of a row stay
+  // back to back.
+  logic [SLOT_BITS-1:0] south_west_slot;
+  logic [1:0]           south_west_beat;
+  logic [BEAT_BITS-1:0] south_west_data;
+  logic [SLOT_BITS-1:0] south_east_slot;
+  logic [1:0]           south_east_beat;
+  logic [BEAT_BITS-1:0] south_east_data;
+  logic [SLOT_BITS-1:0] north_east_slot;
+  logic [1:0]           north_east_beat;
+  logic [BEAT_BITS-1:0] north_east_data;
+  logic [SLOT_BITS-1:0] north_west_slot;
+  logic [1:0]           north_west_beat;
+  logic [BEAT_BITS-1:0] north_west_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,18 +73,41 @@ module emb_row_distributor
   end
 
   always_ff @(posedge clk) begin
-    west_slot <= port_slot;
-    west_beat <= port_beat;
-    west_data <= port_data;
-    east_slot <= port_slot;
-    east_beat <= port_beat;
-    east_data <= port_data;
+    south_west_slot <= port_slot;
+    south_west_beat <= port_beat;
+    south_west_data <= port_data;
+    south_east_slot <= port_slot;
+    south_east_beat <= port_beat;
+    south_east_data <= port_data;
+    north_east_slot <= port_slot;
+    north_east_beat <= port_beat;
+    north_east_data <= port_data;
+    north_west_slot <= port_slot;
+    north_west_beat <= port_beat;
+    north_west_data <= port_data;
   end
 
+  // Island corners in ring order: slices 0 and 7 at the south-west corner,
+  // 1 and 2 at the south-east, 3 and 4 at the north-east, 5 and 6 at the
+  // north-west
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
-    assign slice_row_slot[k*SLOT_BITS +: SLOT_BITS] = WEST_CORNER_SLICES[k] ? west_slot : east_slot;
-    assign slice_row_beat[k*2 +: 2] = WEST_CORNER_SLICES[k] ? west_beat : east_beat;
-    assign slice_row_data[k*BEAT_BITS +: BEAT_BITS] = WEST_CORNER_SLICES[k] ? west_data : east_data;
+    if (k == 0 || k == 7) begin : g_south_west
+      assign slice_row_slot[k*SLOT_BITS +: SLOT_BITS] = south_west_slot;
+      assign slice_row_beat[k*2 +: 2] = south_west_beat;
+      assign slice_row_data[k*BEAT_BITS +: BEAT_BITS] = south_west_data;
+    end else if (k <= 2) begin : g_south_east
+      assign slice_row_slot[k*SLOT_BITS +: SLOT_BITS] = south_east_slot;
+      assign slice_row_beat[k*2 +: 2] = south_east_beat;
+      assign slice_row_data[k*BEAT_BITS +: BEAT_BITS] = south_east_data;
+    end else if (k <= 4) begin : g_north_east
+      assign slice_row_slot[k*SLOT_BITS +: SLOT_BITS] = north_east_slot;
+      assign slice_row_beat[k*2 +: 2] = north_east_beat;
+      assign slice_row_data[k*BEAT_BITS +: BEAT_BITS] = north_east_data;
+    end else begin : g_north_west
+      assign slice_row_slot[k*SLOT_BITS +: SLOT_BITS] = north_west_slot;
+      assign slice_row_beat[k*2 +: 2] = north_west_beat;
+      assign slice_row_data[k*BEAT_BITS +: BEAT_BITS] = north_west_data;
+    end
   end
 
 endmodule
