@@ -633,8 +633,9 @@ and a miss ratio below 1/4.
        the returned credit pass a gate at an end, since a fourth queue
        entry at the pins filled the west edge channel past routing. The
        taken configuration packet is registered in its lane and gathered
-       by an OR. The returned rows pass a register for each side of the
-       island. The lockup latch of a hop between slices stands at the next
+       by an OR. The returned rows pass a register for each corner of the
+       island, since one register for both west corners drove four slices'
+       pins through a 207 fF net around the keep-out (run record 024). The lockup latch of a hop between slices stands at the next
        slice's scan input.
      - Bench runs ``latency`` (9 cycles), ``workload`` and
        ``single_lookup_cycles_per_sample`` (16.00); run record 023.
@@ -655,6 +656,11 @@ and a miss ratio below 1/4.
        VDD against the top's 2.0% share. The worst points lie in the SW
        and NE slices, away from the keep-out.
      - serious
-     - Open. The grid above the slices (M7 to M9 and the bumps' feed)
-       must carry more; the plan's split of 0.4% and 2.0% stays.
-     - Run record 022.
+     - Fixed in the grid, not yet signed off. The analysis attaches a
+       slice's whole current to the middle of its M6 pins, and 7.2 mV of
+       the 20.5 mV at the SW slice was the run along one pin to the nearest
+       M7 strap. An M7 pair now stands on each slice's centre line, M8 is
+       2.0 um at 6.4 um and each bump feeds four M9 straps: 1.48% and 1.39%
+       by the same method on the grid stage's database, without the top's
+       own cells. The plan's split of 0.4% and 2.0% stays.
+     - Run records 022, 024.

@@ -757,7 +757,10 @@ Power grid
 * The slice grid has M1 and M2 rails and M5 and M6 straps, with its power
   pins on M6.
 * The top grid has M7 straps that join the slices' M6, and M8 and M9 straps
-  for power only.
+  for power only. Over each slice, M7 runs in VSS and VDD pairs every
+  10.8 um, with one pair astride the slice's vertical centre line. M8 is
+  2.0 um wide at a 6.4 um pitch, and each bump pad covers four 1.6 um M9
+  straps of its net.
 * VDD bumps are on a 50 um grid at (25 + 50i, 25 + 50j), and VSS bumps on the
   same grid moved by 25 um in x and y. A bump whose 16 um pad would leave the
   die or touch the keep-out is left out. On the 684.828 x 486.0 um die that
@@ -774,6 +777,15 @@ the path from bump to cell, so the 2.4% is shared out:
 
 * top 2.0%, from the bumps through M9, M8 and M7 to the slice pins
 * slice 0.4%, from its M6 pins to the M1 rails
+
+The sign-off analysis attaches the whole current of a hardened slice to the
+middle of each of its M6 supply pins. On the first top grid, 7.2 mV of the
+20.5 mV drop at the SW slice's VSS was the run along those 0.288 um pins to
+the nearest M7 strap, so the M7 pair on the slice's centre line takes that
+current straight up. The same method on the grid stage's database, with the
+slices at their own runs' power and the top's own cells left out, gives
+1.48% on VSS and 1.39% on VDD, against 2.93% and 2.28% for the first grid
+(run record 024).
 
 The slice's path is short and its straps are dense. The top carries the whole
 unit's current laterally and has to bridge the gap in the bump array at the

@@ -26,7 +26,7 @@ overflowed 4,121 times after 12 iterations, the router was stopped after three d
 (22,004 violations), and on the extracted top setup missed by 368.6 ps at SS, every large miss on a crossing of the
 west column or the island with logic at one end (design review Q20). Run 023 registers those crossings in the RTL: a
 lookup port beside the pins, the slice lane from the head entry alone, a beat register in the strip, the taken
-configuration packet registered in its lane, a returned-row register for each side of the island and each scan hop's
+configuration packet registered in its lane, a returned-row register for each corner of the island and each scan hop's
 lockup latch at the next slice. The isolated miss is now 9 cycles, the whole budget, and the twelve bench runs pass.
 Two top builds of that RTL reached global route and neither is routed: the first put a fourth pooled entry beside the
 pins and overflowed 71,100 times in the west edge channel; the second overflowed 5,628 times, and after the hold repair
