@@ -297,3 +297,15 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - -
      - `023 <023_crossings_registered.rst>`_
+   * - 024
+     - ``f819b89``, ``969d46e``
+     - ``scaup_emb``
+     - RTL: a returned-row register for each island corner; synthesis keeps one reset flop and one set of BIST collar flops for each slice; grid for IR; trial with the west lanes' bands against their channels (dropped); build to global route and hold repair
+     - -290.2 (bands trial, global route); -210.3 (build, global route)
+     - -26,229 (bands trial); -16,559 (build)
+     - +5.3 (build, SS); -4.1 (build, FF)
+     - 48,769 (bands trial); 6,096 (build)
+     - -
+     - -
+     - -
+     - `024 <024_corner_registers_grid.rst>`_

@@ -32,8 +32,11 @@ Two top builds of that RTL reached global route and neither is routed: the first
 pins and overflowed 71,100 times in the west edge channel; the second overflowed 5,628 times, and after the hold repair
 setup misses by 766.7 ps at SS on the returned rows' west register, which the placer spread over the island's middle.
 A third build with that register kept to the strip overflows 5,529 times at global route and misses by 544.1 ps before
-repair, on wires into the slices' pins at the island's west corners that take over a nanosecond on the global route's
-estimate, not yet traced (runs/023). The figures of run 022 stand for the top in signoff/pending until a new build is routed.
+repair, on one register's 207 fF net to four slices at both west corners (runs/023, 024). Run 024 gives each island
+corner its own returned-row register, keeps one reset flop and one set of BIST collar flops for each slice, and
+strengthens the top grid for IR. Its build reaches global route at 6,096 overflows and -210.3 ps before repair, and
+its detailed route (three iterations, a trial like run 022's) is running at the commit of this state. The figures of
+run 022 stand for the top in signoff/pending until a new build is routed.
 
 The request arbiter's pick is one level of decode and one pass shallower, proved equal to the old module in Yosys
 (`make arbiter-equiv`), and the RTL is frozen at that commit, `6e3cb2e`. From there on an RTL change needs a reason
@@ -47,7 +50,7 @@ Figures come from these commits: the slice's placement `07f5fb2` (run 005), its 
 (run 018), its detailed route and sign-off with that margin `942e8fd` (run 020), its scan-enable repair, route and
 sign-off `3a0a09c` (run 021); the top's build P of run 022, its route, GDS and own checks, from
 placement on at `b5a404a` on the synthesis of `ebc6c2a`, with the sign-off configuration of `d07cd40`, and trial A
-on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee` (third), to global route; the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
+on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee` (third), to global route; the top's build of run 024 at `f819b89` with the grid of `969d46e`, to global route; the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
 `5c06083` with the tree of `d992de6` (run 019), `5dc8057` (run 018), `4480102` (run 017), `1a293f6` (run 016),
 `bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench's twelve runs and figures at
 `a6d614a`.
@@ -56,7 +59,7 @@ on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns, every mode | routed and extracted: +5.1 ps worst, TNS 0 (sign-off timing passes in every mode and corner) | runs/021 |
 | hold, slice | 8 ps uncertainty, SS and FF | +5.5 ps worst (sign-off, every mode and corner) | runs/021 |
-| core clock at SS, top | 1.176 ns | old RTL, routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20); crossings registered in the RTL, global route before repair: -544.1 ps: **open** | runs/022, 023 |
+| core clock at SS, top | 1.176 ns | old RTL, routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20); crossings and corner registers in the RTL, global route before repair: -210.3 ps: **open** | runs/022, 023, 024 |
 | hold, top | SS and FF | sign-off on the trial route: passes at SS and FF, -0.2 ps at TT on one scan input: **open** | runs/022 |
 | top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations; new RTL: 5,529 overflow at global route, not routed in detail: **open** | runs/022, 023 |
 | skew through the hierarchy | at most 100 ps | final netlists and SPEF of build P: 115.3 ps at SS, 77.4 ps at FF; each slice 74 ps, the top's own registers set the spread: **open** (`make clock-skew`) | runs/022 |
@@ -71,7 +74,7 @@ on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
 | no control output unknown after reset | four-state simulation | passes on the RTL and with the final slice netlist of run 021; with the final top netlist the links come up, but the one lookup's sum does not leave (gate-level unknowns, not traced): **open** | `make fourstate`, runs/021, 022 |
-| IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`): **open** | runs/021, 022 |
+| IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`, run 022); the grid of run 024 gives 1.39% VDD and 1.48% VSS by the same method on the grid stage's database without the top's own cells (an estimate): **open** | runs/021, 022, 024 |
 | scan shift, BIST through the TAP | every chain, every macro | on the final netlists of both levels (run 022): shift passes through the 12 unit chains (110,451 shifts, 0 errors), and BIST reports each of two faulty macros alone | `make scan-shift-top`, `make bist-netlist`, runs/022 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv). Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
 
@@ -89,11 +92,10 @@ Open:
 - The top's setup: -368.6 ps at SS on the extracted trial route of run 022 (old RTL), TNS -129,521 ps, on the
   crossings of the west column and of the island (design review Q20). The RTL now registers those crossings (runs/023),
   and the new RTL's second build gives -766.7 ps at SS after the hold repair at global route, on the returned rows' west
-  register spread over the island's middle with one unbuffered gate driving four slices. With that register kept to the
-  strip, the third build misses by 544.1 ps at global route, before repair, on wires into the slices' pins at the
-  island's west corners (1.18 ns on one net, not traced) and by 367.3 ps from the head lookup entries to far slices.
-  Registering the crossings alone does not close the top while the island corners stay congested, and the slew and
-  long-wire repair after global route is still missing (design review Q21).
+  register spread over the island's middle with one unbuffered gate driving four slices. With a register for each
+  island corner (runs/024), the global route misses by 210.3 ps before repair: the reset of the shard credit
+  registers beside the east pins (-210.3 ps), the hub's input data (-196.8 ps) and the pooled ports' entries behind
+  the beat register (-167.1 ps). The slew and long-wire repair after global route is still missing (design review Q21).
 - The top's routing (runs/022): 4,121 overflow after 12 global-route iterations (M6 2,601), and 22,004 violations
   after the trial's three detailed-route iterations, with 1,001 shorts in trial A's traced layout. Slew on the
   crossings is not repaired (worst 1,052.6 ps at SS): repair at global route put the repeaters at the column edges
@@ -105,7 +107,8 @@ Open:
 - The `rtl` check of run 022 failed with the slices' scan inputs not yet held in the comparison; with them held, build
   P's final database passes it. The top's synthesis now maps register arrays to flops before synth, so every flop
   keeps its RTL name, and keeps register copies apart (`266a95b`, `a6d614a`). The slice reset register of the reset
-  controller is split into single-bit flops before synth, because wreduce had narrowed its eight bits to one flop.
+  controller and the BIST controller's collar controls are split into single-bit flops before synth, because wreduce
+  had narrowed each to one flop (runs/024).
 - Clock skew through the hierarchy (runs/022): 115.3 ps at SS and 77.4 ps at FF on the final netlists. Each slice
   spreads 74 ps at SS, and the top's own registers set the spread, from the east port registers (577.8 ps) to the
   west pooled ports (693.1 ps). The tree stage balances the trunk and the edge jumps with M5's resistance where they
