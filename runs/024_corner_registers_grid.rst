@@ -153,6 +153,23 @@ global route, grouped:
    -138.8   14 g_lane[].u_west_port/sum_spare_tag[]  <- g_slice[].u_slice
    -116.3   55 g_lane[].u_pooled_port/pooled_data[]  <- g_lane[].u_west_port/beat_data[]
 
+A detailed-route trial of this build, stopped after four iterations at 6
+threads (``TOP_ROUTE_END_ITER=3``), took about 44 minutes for its first
+iteration and 30 for each of the next, at about 20 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 83080.
+   [INFO DRT-0199]   Number of violations = 46440.
+   [INFO DRT-0199]   Number of violations = 46198.
+
+Run 022's build P gave 53,741, 23,511 and 22,004 at the same points. The
+router does not converge on either: the third iteration removes almost
+nothing, which points at the global route's overflow rather than at the
+router's settings. The build machine was replaced during the fourth
+iteration and the databases were lost, so the route has no GDS or sign-off
+run.
+
 The top's lock, design, bench and coverage checks pass on the new RTL (lines
 99.88%, branches 99.73%, ``request_latency_cycles`` 9,
 ``slice_cycles_per_lookup`` 8.197).

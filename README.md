@@ -35,7 +35,9 @@ A third build with that register kept to the strip overflows 5,529 times at glob
 repair, on one register's 207 fF net to four slices at both west corners (runs/023, 024). Run 024 gives each island
 corner its own returned-row register, keeps one reset flop and one set of BIST collar flops for each slice, and
 strengthens the top grid for IR. Its build reaches global route at 6,096 overflows and -210.3 ps before repair, and
-its detailed route (three iterations, a trial like run 022's) is running at the commit of this state. The figures of
+its detailed route, a trial of four iterations at 6 threads, left 83,080, 46,440 and 46,198 violations after the first
+three (run 022's build P: 53,741, 23,511 and 22,004). The build machine was replaced during the fourth iteration and
+the databases were lost, so that route has no GDS or sign-off run. The figures of
 run 022 stand for the top in signoff/pending until a new build is routed.
 
 The request arbiter's pick is one level of decode and one pass shallower, proved equal to the old module in Yosys
