@@ -19,14 +19,28 @@ FOURSTATE_SLICE = $(or $(FOURSTATE_SLICE_NETLIST),$(FOURSTATE_DIR)/rtl/emb_slice
 # same logic, so their models are copies under the other names.
 FOURSTATE_KIT_FILES := $(notdir $(wildcard $(FOURSTATE_KIT)/asap7sc7p5t_*.v)) empty.v
 FOURSTATE_CELLS := $(foreach vt,R L SL,$(addprefix $(FOURSTATE_DIR)/cells/$(vt)_,$(FOURSTATE_KIT_FILES)))
+FOURSTATE_SEQ := $(FOURSTATE_DIR)/cells/R_$(notdir $(wildcard $(FOURSTATE_KIT)/asap7sc7p5t_SEQ_*.v))
 
-$(FOURSTATE_CELLS) &: $(addprefix $(FOURSTATE_KIT)/,$(FOURSTATE_KIT_FILES))
+# The kit's flops and latches switch in zero time, and a netlist's clock
+# buffers delay a clock by delta cycles only, so a slice flop behind its clock
+# tree would load what a top flop takes on the same edge. Every flop and latch
+# output is delayed by 10 ps, the kit's time step, to avoid that race. The
+# clock gates keep their zero-delay output.
+FOURSTATE_CLOCK_TO_Q := 0.01
+
+$(FOURSTATE_CELLS) &: $(addprefix $(FOURSTATE_KIT)/,$(FOURSTATE_KIT_FILES)) mk/fourstate.mk
 	@mkdir -p $(FOURSTATE_DIR)/cells
 	for vt in R L SL; do \
 	  for file in $(FOURSTATE_KIT_FILES); do \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(FOURSTATE_KIT)/$$file > $(FOURSTATE_DIR)/cells/$${vt}_$$file; \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	        -e "s/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #($(FOURSTATE_CLOCK_TO_Q)) (\2, \3);/" \
+	        $(FOURSTATE_KIT)/$$file > $(FOURSTATE_DIR)/cells/$${vt}_$$file; \
 	  done; \
 	done
+	@test "$$(grep -c 'buf #($(FOURSTATE_CLOCK_TO_Q))' $(FOURSTATE_SEQ))" -eq \
+	      "$$(grep -c '^module [^I]' $(FOURSTATE_SEQ))" \
+	  || { echo "FAIL not every flop and latch model of $(FOURSTATE_SEQ) got its output delay"; \
+	       rm -f $(FOURSTATE_CELLS); exit 1; }
 
 # ELABORATED RTL
 # $(1) output folder, $(2) top-level RTL files

@@ -322,6 +322,73 @@ known, while 42 of the 48 ``select_source`` bits and 14 of the 16
 ``in_beat`` bits, which have no reset, are unknown; the slices' insides
 were not dumped, and the stall was not found.
 
+The four-state stall, traced
+----------------------------
+
+The stall is a race of the zero-delay simulation, not an unknown. The
+kit's flop models switch their outputs in the time step of the clock edge,
+and a netlist's clock buffers delay a flop's clock by delta cycles only, so
+a slice flop behind the slice's clock tree loads the value that a top flop
+takes on the same edge. The RTL's flops update after every buffer has
+switched, which is why the top's RTL passes with the final slice netlist.
+
+It was reproduced without a slice netlist, on the synthesized top of the
+current RTL (``f819b89``) with the slice as RTL behind a chain of eight
+buffers on its clock. Slice 0 reads one row from itself through the hub.
+Mid-cycle values:
+
+.. list-table:: One row through the hub, by cycle
+   :header-rows: 1
+
+   * - top
+     - hub ``grant_q[0][0]``
+     - slice ``grant_q[0]``
+     - ``xbar_out_valid`` (beats 0 to 3)
+     - hub ``in_valid`` (beats)
+   * - RTL
+     - 636
+     - 637
+     - 639 to 642
+     - 641 to 644 (0 to 3)
+   * - synthesized
+     - 635
+     - 635
+     - 637 to 640
+     - 640 to 642 (1 to 3)
+
+The slice's port register ``grant_q`` loads the hub's grant in the cycle
+that sets it, so the row leaves the slice a cycle early. The hub opens its
+four-beat select window four cycles after the grant, so beat 0 passes
+unselected, the pool of slice 0 gets beats 1 to 3 only, and its row never
+completes. In silicon this crossing is an ordinary register-to-register
+path whose hold time sign-off checks.
+
+The four-state run's copies of the kit models now delay every flop and
+latch output by 10 ps (``mk/fourstate.mk``). The clock gates keep their
+zero-delay output, and no RTL changed.
+
+.. list-table:: Four-state runs before and after the output delay
+   :header-rows: 1
+
+   * - design
+     - before
+     - after
+   * - RTL (``make fourstate``)
+     - links up after 264 cycles, PASS
+     - links up after 264 cycles, PASS
+   * - synthesized top, slice RTL
+     - links up after 264 cycles, PASS
+     - links up after 264 cycles, PASS
+   * - synthesized top, slice RTL behind eight clock buffers
+     - links up after 263 cycles, cycle 1218: the sum did not leave
+     - links up after 264 cycles, PASS, every crossbar cycle as on the RTL
+   * - fault case (``make fourstate-fault``)
+     - not run
+     - fails on ``lookup_ready`` as intended
+
+The final netlists of both levels have not been run together since, because
+the current RTL has no final top netlist yet.
+
 The project's own checks on build P
 ------------------------------------
 
