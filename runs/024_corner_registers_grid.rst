@@ -163,10 +163,10 @@ iteration and 30 for each of the next, at about 20 GB:
    [INFO DRT-0199]   Number of violations = 46440.
    [INFO DRT-0199]   Number of violations = 46198.
 
-Run 022's build P gave 53,741, 23,511 and 22,004 at the same points. The
-router does not converge on either: the third iteration removes almost
-nothing, which points at the global route's overflow rather than at the
-router's settings. The build machine was replaced during the fourth
+Run 022's build P gave 53,741, 23,511 and 22,004 at the same points. On
+both the third iteration removed little. Later iterations, which rip up
+more, were not seen, so whether the router converges is not known. The
+build machine was replaced during the fourth
 iteration and the databases were lost, so the route has no GDS or sign-off
 run.
 
