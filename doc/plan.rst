@@ -701,6 +701,11 @@ channels and on M6 over the slices.
   with the entries of one bit side by side. At the die's corners a
   lane's registers lie up to 55 um from its pins on average, since the
   pair's band cannot be centred on its pins there.
+* The inner pairs' bands stand 24 um from their pin groups toward the die's
+  middle, where the channel beside the W slice's macro corner has no band.
+  The edge pairs' wires climb the channel to the free M6 beside the inner
+  channels, and centred bands put the inner lanes' queues across their way
+  (about 1,800 overflows on the channel's vertical layers, run record 025).
 * The crossing is judged at global route of the top. The channels alone
   overflowed (run records 012 to 014), so the slice now leaves M6 outside
   its macro corner to the top, and the lanes and the ports that meet in the

@@ -78,9 +78,15 @@ puts "west lanes south to north: $lane_order"
 
 # Two lanes share each pin group. Their queues take the lower and the upper
 # half of a band 96 um tall around the group, moved inside the core at the
-# die's corners. The bands of neighbouring groups stay about 20 um apart.
+# die's corners. The edge pairs' wires rise or fall along the channel to the
+# free M6 beside the inner channels, so the inner pairs' bands stand 24 um
+# toward the die's middle from their groups. Centred on the groups, the
+# inner lanes' queues and the edge pairs' wires met in the same 30 um of
+# channel, which overflowed 1,800 times on its vertical layers at global
+# route (run record 025).
 set bands {}
 set pair_height [expr {96 * $dbu}]
+set inner_shift [expr {24 * $dbu}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_lanes [lrange $lane_order [expr {2 * $pair}] [expr {2 * $pair + 1}]]
   set heights {}
@@ -88,6 +94,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
     lappend heights {*}[lane_pin_heights lookup_ $lane] {*}[lane_pin_heights pooled_ $lane]
   }
   set centre [expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}]
+  set centre [expr {$centre + [lindex {0 1 -1 0} $pair] * $inner_shift}]
   set bottom [expr {min(max($centre - $pair_height / 2, [$core yMin]), [$core yMax] - $pair_height)}]
   foreach lane $pair_lanes half {0 1} {
     set low [expr {$bottom + $half * $pair_height / 2}]

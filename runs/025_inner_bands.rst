@@ -1,0 +1,131 @@
+025: the slice rebuilt from a clean checkout, and the inner lanes' bands moved
+=============================================================================
+
+The build machine was replaced after run 024, so every database was gone.
+We rebuilt the slice from a clean checkout to GDS and ran its whole
+sign-off again, built the top on views of the slice's tree database to
+global route, traced where its overflow lay, and moved the bands of the
+inner west lanes.
+
+The slice from a clean checkout
+-------------------------------
+
+``make slice-views slice-final`` on commit ``bef1160`` took 7 minutes to
+placement, 70 minutes of detailed route at 8 threads (28 GB at its peak) and
+ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Detailed route: 0 violations left
+     slow setup WNS     10.7  TNS        0.0  hold WNS     13.9  TNS        0.0
+     fast setup WNS    187.4  TNS        0.0  hold WNS      5.5  TNS        0.0
+
+The global route gave +4.9 ps of setup at SS and +7.2 ps of hold at FF,
+as in run 018. The sign-off figures of this slice are in runs/signoff.csv
+and in the table at the end of this record.
+
+Where the top overflows
+-----------------------
+
+The top of commit ``27a5a0b`` (build C, on the views of the slice's tree
+database) ended its 12 global-route iterations with 6,123 overflows, against
+6,096 for the same RTL in run 024. Binned from the congestion report:
+
+.. list-table:: Overflow at global route by area
+   :header-rows: 1
+
+   * - area (um)
+     - build C
+     - build D
+   * - west edge, x 0 to 40
+     - 3,566
+     - 652
+   * - W column, x 40 to 225 (mostly its east edge)
+     - 205
+     - 816
+   * - island's south-west corner
+     - 1,028
+     - 614
+   * - island's north-west corner
+     - 731
+     - 782
+   * - strip, x 236 to 316
+     - 426
+     - 51
+   * - elsewhere
+     - 167
+     - 138
+   * - total
+     - 6,123
+     - 3,053
+
+At the west edge the overflow lay in two stretches of the edge channel, y 110
+to 160 and y 330 to 390, 1,800 of it on the channel's vertical layers. Its
+nets there were mostly those of the lane 1 and lane 4 pooled ports
+(7,192 and 5,509 gcell crossings), then the wires of lanes 7 and 0 in the
+south and of lanes 5 and 6 in the north. The edge pairs' bands lie at the
+die's corners, beside the SW and NW slices' macro corners, where the slices
+block M6. Their wires climb the channel to the free M6 above the SW slice's
+macro corner (y 108 to 158) and below the NW slice's (y 327 to 378). The
+inner pairs' bands were centred on their pin groups, so the lower half of
+the southern inner band (lane 1, y 115 to 163) and the upper half of the
+northern one (lane 4, y 322 to 370) stood in those same stretches, with up to
+320 cells in 10 um of channel. Between the two inner bands, beside the W
+slice's macro corner, 63 um of channel held no band.
+
+The fix
+-------
+
+The inner pairs' bands now stand 24 um from their pin groups toward the
+die's middle (lane 1 y 139 to 187, lane 2 187 to 235, lane 3 250 to 298,
+lane 4 298 to 346). Lane 2's and lane 3's registers lie up to 60 um from
+their pins, and the west input and output groups still meet their budgets
+at placement. Build D is build C with this
+placement:
+
+.. list-table:: The top at global route, SS ``func`` (ps)
+   :header-rows: 1
+
+   * -
+     - build C
+     - build D
+   * - overflow after 12 iterations (M6)
+     - 6,123 (2,879)
+     - 3,053 (2,290)
+   * - overflow on M2, M3, M4, M5, M7
+     - 483, 877, 452, 677, 755
+     - 151, 175, 104, 176, 157
+   * - setup before repair (TNS)
+     - -290.6 (-31,646.6)
+     - -199.7 (-23,903.5)
+   * - after the hold repair: setup / hold SS / hold FF
+     - -290.6 / +5.0 / -4.8
+     - -199.7 / +3.6 / -4.0
+   * - wires across the middle of the W column
+     - 1,137
+     - 1,116
+
+.. image:: img/025_groute_overflow.png
+
+The picture shows the overflow of builds C (left) and D (right), one pixel a
+micron, north up. The west edge is almost clear. What is left lies over the
+east edge of the W column and at the island's two west corners. Every west
+lane enters the island through its 149 um west edge, on M6 over the W slice or
+through the two corner channels, together with the pins of the SW, W and NW
+slices that face those channels. By our count of the lanes and the
+slices' pin edges about 3,000 wires cross that line, close to the tracks that
+M6 and the corner channels give there (an estimate, not measured from the
+guides), so the remainder needs fewer wires across the line rather than
+another placement.
+
+Not done in this run
+--------------------
+
+* Build C's detailed-route trial was killed by the out-of-memory killer
+  during its first iteration (at 70% with 57,216 violations, 19.9 GB), while
+  the slice's sign-off and build D's global route ran beside it. Build D's
+  detailed-route trial was started after that.
+* Builds C and D are on the slice's tree views, whose clock latency is up to
+  40 ps off the routed slice's. The figures judge the placement, not hold at
+  sign-off.
