@@ -28,7 +28,7 @@ and in the table at the end of this record.
 Where the top overflows
 -----------------------
 
-The top of commit ``27a5a0b`` (build C, on the views of the slice's tree
+The top of commit ``bef1160`` (build C, on the views of the slice's tree
 database) ended its 12 global-route iterations with 6,123 overflows, against
 6,096 for the same RTL in run 024. Binned from the congestion report:
 
