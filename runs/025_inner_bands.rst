@@ -22,8 +22,32 @@ ended clean:
      fast setup WNS    187.4  TNS        0.0  hold WNS      5.5  TNS        0.0
 
 The global route gave +4.9 ps of setup at SS and +7.2 ps of hold at FF,
-as in run 018. The sign-off figures of this slice are in runs/signoff.csv
-and in the table at the end of this record.
+as in run 018. The whole sign-off run with ``--record`` took 66 minutes at
+4 jobs:
+
+.. code-block:: text
+
+   SIGNOFF PASS emb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every recorded figure equals run 021's, so runs/signoff.csv did not change
+(setup +5.1 ps, hold +5.5 ps, 51.01 mW, 12,036 um2 of cells). The deck of the drc
+check ran on 66 of the die's 330 windows, as it draws them. The mutant
+check passed its bars with three survivors. Two are the ones listed since
+run 019 (``emb_hash.sv:12`` and ``emb_row_buffer.sv:153``). The third is
+new to the list:
+
+.. code-block:: text
+
+   survivor 26 (all): u_cache.u_bucket.insert_way[1] stuck at 0 in 'memwr_v2', in the logic of
+   u_cache.u_slot_table.owner_way (Yosys's $memwr_v2, pin DATA, bit 1 of 2)
+
+With it, an insert into bucket way 2 or 3 names way 0 or 1 as the slot's
+owner, so a later lookup of that row misses and asks for the row again. The
+sums stay right, and the bench did not count the requests. SURVIVOR_TEST
+
+The four-state run with this slice's final netlist and build C's
+synthesized top passes (links up after 264 cycles, ``FOURSTATE PASS after
+975 cycles``), with the flop models' 10 ps output delay of ``ed3486b``.
 
 Where the top overflows
 -----------------------
@@ -106,6 +130,42 @@ placement:
      - 1,137
      - 1,116
 
+The committed flow on the routed slice's views (build M, at ``225ca8b``
+with the bands above) confirms it:
+
+.. code-block:: text
+
+   Total         18510675       3798045           20.52%            14 / 12 / 2729
+   west column crossing at x 117.936 um: 1136 wires on 4265 usable tracks
+     slow setup WNS   -243.1  TNS   -19096.6  hold WNS    -30.2  TNS     -697.3
+
+.. list-table:: Build M against run 024's build on the same views, SS ``func`` (ps)
+   :header-rows: 1
+
+   * -
+     - run 024
+     - build M
+   * - after the clock tree, setup / hold SS / hold FF
+     - -3.9 / +5.6 / -0.2
+     - -151.3 / +6.1 / +4.4
+   * - overflow after 12 iterations (M6)
+     - 6,096 (2,953)
+     - 2,729 (2,036)
+   * - setup before repair (TNS)
+     - -210.3 (-16,559.4)
+     - -243.1 (-19,096.6)
+   * - after the hold repair, setup / hold SS / hold FF
+     - -210.3 / +5.3 / -4.1
+     - -243.1 / +5.1 / -1.2
+
+The worst path at global route is the same as in run 024, the core reset
+from the reset controller to the shard credit registers beside the east
+pins. The tree stage's repair met setup (+0.013 ns) and then ended at
+-151.3 ps after the hold repair and legalization, where run 024 ended at
+-3.9 ps. Build C, without the band change, ended that stage at -143.8 ps
+on the tree views, so the bands are not the cause. The cause was not
+traced.
+
 .. image:: img/025_groute_overflow.png
 
 The picture shows the overflow of builds C (left) and D (right), one pixel a
@@ -119,6 +179,31 @@ M6 and the corner channels give there (an estimate, not measured from the
 guides), so the remainder needs fewer wires across the line rather than
 another placement.
 
+Detailed-route trial of build D
+-------------------------------
+
+Build D went through the hold repair at global route (setup -199.7 ps,
+hold +3.6 ps at SS and -4.0 ps at FF) and then two detailed-route
+iterations at 6 threads (``TOP_ROUTE_END_ITER=1``), 55 and 50 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 64777.
+   [INFO DRT-0199]   Number of violations = 28385.
+   Detailed route: 25184 violations left
+
+Run 024's build gave 83,080 and 46,440 at the same points, and run 022's
+build P 53,741 and 23,511. The markers of the report lie in the strip
+(9,540), in the west edge channel (8,060, of which 7,057 between y 120 and
+200, on M2 to M5), in the island east of the strip (4,282) and at the
+island's west corners (3,106). Shorts (6,380) and end-of-line rules make up
+most of them. The west edge channel keeps most of its markers where lane 1's
+band now lies (y 139 to 187), beside the free M6 above the SW slice's macro
+corner, while the global route shows only 652 overflows on the whole west
+edge, so the channel's cell density there matters as much as its tracks. In
+the north, where lane 4's band moved away from the free M6 below the NW
+slice, only 542 markers remain.
+
 Not done in this run
 --------------------
 
@@ -126,6 +211,8 @@ Not done in this run
   during its first iteration (at 70% with 57,216 violations, 19.9 GB), while
   the slice's sign-off and build D's global route ran beside it. Build D's
   detailed-route trial was started after that.
+* Build D's route was not taken further than two iterations, and has no
+  sign-off run.
 * Builds C and D are on the slice's tree views, whose clock latency is up to
   40 ps off the routed slice's. The figures judge the placement, not hold at
   sign-off.

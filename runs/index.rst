@@ -309,3 +309,15 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - -
      - `024 <024_corner_registers_grid.rst>`_
+   * - 025
+     - ``bef1160``, ``225ca8b``
+     - ``emb_slice``, ``scaup_emb``
+     - slice: rebuilt from a clean checkout to GDS, whole sign-off run (SIGNOFF PASS); top: builds C and D on the slice's tree views to global route, the inner lanes' bands moved in D, two detailed-route iterations of D; build M on the routed slice's views to global route and hold repair
+     - +5.1 (slice, sign-off); -290.6 (C), -199.7 (D), -243.1 (M), top at global route
+     - 0 (slice); -31,647 (C), -23,904 (D), -19,097 (M)
+     - +5.5 (slice, sign-off); -4.8 (C, FF), -4.0 (D, FF), -1.2 (M, FF)
+     - 0 (slice); 6,123 (C), 3,053 (D), 2,729 (M)
+     - 0 (slice); 28,385 (D, after two detailed-route iterations)
+     - -
+     - 12,036 (slice)
+     - `025 <025_inner_bands.rst>`_

@@ -19,7 +19,9 @@ routes clean in 65 minutes, and its whole `signoff run --record` gives SIGNOFF P
 295.4 ps against the library's 320 ps, setup +5.1 ps and hold +5.5 ps in every mode and corner, and static IR 0.385%.
 Scan shift through its 8 chains and the four-state run pass on its final netlist. With its assertions that wait for a
 core reset (`71a1837`, simulation only), the same routed slice gives SIGNOFF PASS again in a whole `signoff run
---record` (27 checks, runs/023).
+--record` (27 checks, runs/023). After the build machine was replaced, the slice was rebuilt from a clean checkout
+at `bef1160` and routed clean again, and its whole `signoff run --record` gave SIGNOFF PASS with the same recorded
+figures (runs/025).
 
 The top has its first detailed route, GDS and sign-off run (runs/022), on the RTL before run 023. Its global route
 overflowed 4,121 times after 12 iterations, the router was stopped after three detailed-route iterations for a trial
@@ -37,8 +39,15 @@ corner its own returned-row register, keeps one reset flop and one set of BIST c
 strengthens the top grid for IR. Its build reaches global route at 6,096 overflows and -210.3 ps before repair, and
 its detailed route, a trial of four iterations at 6 threads, left 83,080, 46,440 and 46,198 violations after the first
 three (run 022's build P: 53,741, 23,511 and 22,004). The build machine was replaced during the fourth iteration and
-the databases were lost, so that route has no GDS or sign-off run. The figures of
-run 022 stand for the top in signoff/pending until a new build is routed.
+the databases were lost, so that route has no GDS or sign-off run. Run 025 traced most of the overflow to the west
+edge channel, where the inner lanes' queues stood in the way of the edge pairs' wires, and moved the inner pairs'
+bands 24 um toward the die's middle. On the slice's tree views the overflow falls from 6,123 to 3,053 and setup before
+repair from -290.6 to -199.7 ps, and the first detailed-route iteration leaves 64,777 violations (83,080 in run 024).
+After the second iteration 28,385 are left (run 024: 46,440), most of them in the strip and in the west edge channel
+beside lane 1's band. On the routed slice's views the committed flow gives 2,729 overflows and -243.1 ps before repair
+(build M), on the same reset path to the east credit registers as in run 024. What is left of the overflow lies where
+every west lane and the W column slices' corner pins cross into the island. The figures of run 022 stand for the top in
+signoff/pending until a new build is routed.
 
 The request arbiter's pick is one level of decode and one pass shallower, proved equal to the old module in Yosys
 (`make arbiter-equiv`), and the RTL is frozen at that commit, `6e3cb2e`. From there on an RTL change needs a reason
@@ -54,16 +63,16 @@ sign-off `3a0a09c` (run 021); the top's build P of run 022, its route, GDS and o
 placement on at `b5a404a` on the synthesis of `ebc6c2a`, with the sign-off configuration of `d07cd40`, and trial A
 on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee` (third), to global route; the top's build of run 024 at `f819b89` with the grid of `969d46e`, to global route; the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
 `5c06083` with the tree of `d992de6` (run 019), `5dc8057` (run 018), `4480102` (run 017), `1a293f6` (run 016),
-`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the bench's twelve runs and figures at
+`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the slice's rebuild and sign-off at `bef1160` (run 025); the top's builds C and D of run 025 on the slice's tree views, at `bef1160` and with the bands of `225ca8b`; the bench's twelve runs and figures at
 `a6d614a`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns, every mode | routed and extracted: +5.1 ps worst, TNS 0 (sign-off timing passes in every mode and corner) | runs/021 |
 | hold, slice | 8 ps uncertainty, SS and FF | +5.5 ps worst (sign-off, every mode and corner) | runs/021 |
-| core clock at SS, top | 1.176 ns | old RTL, routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20); crossings and corner registers in the RTL, global route before repair: -210.3 ps: **open** | runs/022, 023, 024 |
+| core clock at SS, top | 1.176 ns | old RTL, routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20); crossings and corner registers in the RTL, global route before repair: -210.3 ps; with the inner lanes' bands moved, -199.7 ps on the slice's tree views: **open** | runs/022, 023, 024, 025 |
 | hold, top | SS and FF | sign-off on the trial route: passes at SS and FF, -0.2 ps at TT on one scan input: **open** | runs/022 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations; new RTL: 5,529 overflow at global route, not routed in detail: **open** | runs/022, 023 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations; new RTL: 6,096 overflow at global route (run 024), 3,053 with the inner lanes' bands moved (run 025, on the slice's tree views); 28,385 violations after two detailed-route iterations of that build: **open** | runs/022, 023, 024, 025 |
 | skew through the hierarchy | at most 100 ps | final netlists and SPEF of build P: 115.3 ps at SS, 77.4 ps at FF; each slice 74 ps, the top's own registers set the spread: **open** (`make clock-skew`) | runs/022 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.025 (8.197 cycles a lookup, worst slice, at `POOL_LANES` = 4; runs/023) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 9 (runs/023; 8 before the lookup port) | bench `test=latency` |
@@ -75,10 +84,10 @@ on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee
 | scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops; top: chains 8-11 of 2,423 to 2,424 flops, chains 0-7 of 15,765 flops through the 8 slices, 56 lockup latches between slices (final database of run 022) | runs/005, 022 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
-| no control output unknown after reset | four-state simulation | passes on the RTL, with the final slice netlist of run 021 and with the synthesized top of the current RTL; the stall on run 022's final netlists was a zero-delay clock race of the flop models, not an unknown, and the flop models now switch 10 ps after the clock; both final netlists together not rerun yet: **open** | `make fourstate`, runs/021, 022 |
+| no control output unknown after reset | four-state simulation | passes on the RTL, with the final slice netlist of run 021 and with the synthesized top of the current RTL, alone and with the final slice netlist of run 025; the stall on run 022's final netlists was a zero-delay clock race of the flop models, not an unknown, and the flop models now switch 10 ps after the clock; the current RTL has no final top netlist yet: **open** | `make fourstate`, runs/021, 022, 025 |
 | IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`, run 022); the grid of run 024 gives 1.39% VDD and 1.48% VSS by the same method on the grid stage's database without the top's own cells (an estimate): **open** | runs/021, 022, 024 |
 | scan shift, BIST through the TAP | every chain, every macro | on the final netlists of both levels (run 022): shift passes through the 12 unit chains (110,451 shifts, 0 errors), and BIST reports each of two faulty macros alone | `make scan-shift-top`, `make bist-netlist`, runs/022 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv). Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv), again with the same figures on the rebuild of run 025. Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
 the Murphi models and the hub model (`make model`), the slice of run 021 to GDS with its views, its static IR drop and SIGNOFF PASS, the
@@ -98,6 +107,9 @@ Open:
   island corner (runs/024), the global route misses by 210.3 ps before repair: the reset of the shard credit
   registers beside the east pins (-210.3 ps), the hub's input data (-196.8 ps) and the pooled ports' entries behind
   the beat register (-167.1 ps). The slew and long-wire repair after global route is still missing (design review Q21).
+- The top's tree stage on the routed slice's views now ends at -151.3 ps of setup after its hold repair and
+  legalization (run 024: -3.9 ps), and the cause was not traced (runs/025). The west edge channel still holds 8,060
+  of build D's 25,184 detailed-route markers, 7,057 of them beside lane 1's band (runs/025).
 - The top's routing (runs/022): 4,121 overflow after 12 global-route iterations (M6 2,601), and 22,004 violations
   after the trial's three detailed-route iterations, with 1,001 shorts in trial A's traced layout. Slew on the
   crossings is not repaired (worst 1,052.6 ps at SS): repair at global route put the repeaters at the column edges
