@@ -151,6 +151,57 @@
                      total_requests[LANE] - requests_before));
   endtask
 
+  // Full buckets hit at every way. After a core reset 128 rows of slice 0 fill
+  // 32 buckets of four, one bucket after another. Once every row has been
+  // returned and read, each row is looked up again and must hit, because the
+  // slice holds no other row. The second pass starts and ends with a bucket of
+  // two rows, which moves the third and fourth row of each bucket two places
+  // along the order of the misses.
+  task automatic full_bucket_hits();
+    localparam int LANE = 0;
+    int pool_lanes[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    logic [31:0] rows[$];
+    longint requests_before;
+    longint second_start;
+    int missed;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_idle();
+      core_reset(4);
+      links_settle();
+      set_engine_delay(20, 60);
+      rows.delete();
+      for (int k = 0; k < emb_pkg::SLOTS; k++)
+        rows.push_back(bucket_row(8'(40 * pass + (k + 2 * pass) / 4), 30000 + 200 * pass + k));
+
+      // Misses fill the buckets
+      requests_before = total_requests[LANE];
+      send_rows(LANE, rows, 16, pool_lanes);
+      wait_idle();
+      if (total_requests[LANE] - requests_before != emb_pkg::SLOTS)
+        fail($sformatf("full buckets, pass %0d: %0d requests for %0d new rows after a core reset",
+                       pass, total_requests[LANE] - requests_before, emb_pkg::SLOTS));
+
+      // Every row again
+      requests_before = total_requests[LANE];
+      second_start = cycle;
+      send_rows(LANE, rows, 16, pool_lanes);
+      wait_idle();
+      missed = 0;
+      foreach (rows[k])
+        if (request_cycle.exists(key_of(LANE, rows[k])) && request_cycle[key_of(LANE, rows[k])] >= second_start) begin
+          $display("DETAIL full buckets, pass %0d: row %h of bucket %h, miss %0d after the reset, requested again in cycle %0d",
+                   pass, rows[k], 8'(row_hash(rows[k])), k + 1, request_cycle[key_of(LANE, rows[k])]);
+          missed++;
+        end
+      $display("INFO full buckets, pass %0d: %0d rows in %0d buckets looked up again in %0d cycles, %0d requests",
+               pass, emb_pkg::SLOTS, emb_pkg::SLOTS / 4 + pass, cycle - second_start, total_requests[LANE] - requests_before);
+      if (total_requests[LANE] != requests_before || missed > 0)
+        fail($sformatf("full buckets, pass %0d: %0d filled rows of slice %0d missed again with %0d requests, expected every row to hit",
+                       pass, missed, LANE, total_requests[LANE] - requests_before));
+    end
+  endtask
+
   // A slot moves between two buckets at one way. 127 rows are held pending,
   // so a miss can only take the one slot left. Buckets A and B each hold
   // `way` of those rows, so a new row in either goes to the next way. Row X
@@ -399,6 +450,7 @@
   task automatic slice_zero_stress();
     cancelling_sums();
     slot_pressure();
+    full_bucket_hits();
     slot_between_buckets();
     fill_beside_join();
     overflow_sums();
