@@ -43,7 +43,15 @@ new to the list:
 
 With it, an insert into bucket way 2 or 3 names way 0 or 1 as the slot's
 owner, so a later lookup of that row misses and asks for the row again. The
-sums stay right, and the bench did not count the requests. SURVIVOR_TEST
+sums stay right, and the bench did not count the requests. The mutant
+changes only slot 71's write port, which no test had put in way 2 or 3 and
+hit again. The directed run now fills 32 buckets of slice 0 with four rows
+each after a core reset and looks all 128 rows up again with no request
+allowed, in two passes offset by two ways (``5686eed``). A copy of the RTL
+with the mutant made by hand fails it (``2 filled rows of slice 0 missed
+again with 2 requests``), the twelve runs pass, and the slice's mutant check
+gives 29 of 30 (survivor 16 left) and 19 of 20 in control logic (survivor
+101 left).
 
 The four-state run with this slice's final netlist and build C's
 synthesized top passes (links up after 264 cycles, ``FOURSTATE PASS after
@@ -212,7 +220,10 @@ Not done in this run
   the slice's sign-off and build D's global route ran beside it. Build D's
   detailed-route trial was started after that.
 * Build D's route was not taken further than two iterations, and has no
-  sign-off run.
+  sign-off run. Its final database gave the picture below, supply grid and
+  fill hidden.
+
+.. image:: img/025_top_routed.png
 * Builds C and D are on the slice's tree views, whose clock latency is up to
   40 ps off the routed slice's. The figures judge the placement, not hold at
   sign-off.

@@ -6,9 +6,9 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![routed top](runs/img/022_top_routed.png)
+![routed top](runs/img/025_top_routed.png)
 
-The picture is the routed top of run 022 (build P, a trial route stopped after three iterations), supply grid and
+The picture is the routed top of run 025 (build D, a trial route stopped after two iterations), supply grid and
 fill hidden: eight slices, drawn as their abstracts, in a ring around the island, the keep-out as the dark square at
 the island's west side, and the top's wires, densest where the west lanes cross the W column and enter the island.
 
@@ -63,7 +63,7 @@ sign-off `3a0a09c` (run 021); the top's build P of run 022, its route, GDS and o
 placement on at `b5a404a` on the synthesis of `ebc6c2a`, with the sign-off configuration of `d07cd40`, and trial A
 on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee` (third), to global route; the top's build of run 024 at `f819b89` with the grid of `969d46e`, to global route; the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
 `5c06083` with the tree of `d992de6` (run 019), `5dc8057` (run 018), `4480102` (run 017), `1a293f6` (run 016),
-`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the slice's rebuild and sign-off at `bef1160` (run 025); the top's builds C and D of run 025 on the slice's tree views, at `bef1160` and with the bands of `225ca8b`; the bench's twelve runs and figures at
+`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the slice's rebuild and sign-off at `bef1160` (run 025); the top's builds C and D of run 025 on the slice's tree views, at `bef1160` and with the bands of `225ca8b` (the picture is build D's), and its build M at `225ca8b` on the routed slice's views; the bench's twelve runs and figures at
 `a6d614a`.
 
 | target | specification | measured | run |
@@ -130,7 +130,9 @@ Open:
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
   19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
   `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
-  `emb_row_buffer.sv:153` (one bit of a fill write buffer entry). No port can see any of the four: the hub reads a
+  `emb_row_buffer.sv:153` (one bit of a fill write buffer entry). A fifth, the slot table's owner way written with one bit
+stuck for slot 71, survived the rebuilt slice's sign-off run and is killed since by a directed test of full buckets
+(runs/025). No port can see any of the four: the hub reads a
   source's valid only in the four cycles after its own grant, the changed TAP subtraction feeds one compare whose
   result is the same for every instruction length, the hash mutant XORs every hash with one constant so rows still
   share buckets and tags exactly as before, and no fill and read sequence that the slice's ports allow uses the third
