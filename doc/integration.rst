@@ -32,9 +32,9 @@ Clocks
      - chip TAP controller or tester
      - asynchronous to ``clk`` in every mode
 
-The clock latency from the ``clk`` pin to the port registers is given in the
-block's Liberty model. The chip's clock tree must treat that latency as the
-block's insertion delay.
+The chip's clock tree must treat the clock latency from the ``clk`` pin to the
+port registers as the block's insertion delay. No Liberty model of the block is
+built yet, so that latency is not yet given in a view.
 
 The port budgets assume these external delays against ``clk``: 470 ps at the
 west inputs and outputs, 640 ps at the east outputs, 590 ps at the east inputs,
@@ -95,8 +95,13 @@ have at least 2 lookups and the miss ratio over all lanes should stay below
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout. The file names
-under build/ will be confirmed when the hand-off target lands.
+The views below are planned and are not built yet. No make target writes the
+top's LEF, its Liberty model, the hand-off folder or standalone copies of the
+constraints: the constraint files of each mode source the sign-off tool's
+script and take their budgets from the laid-out design. The Makefile builds
+today the top's GDS, netlist and SPEF (``make top-final``), the slice's GDS,
+netlist, SPEF, LEF and Liberty views (``make slice-final slice-views``) and the
+scan chain and BIST descriptions (``make scan-report-top``).
 
 .. list-table::
    :header-rows: 1

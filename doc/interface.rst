@@ -91,7 +91,7 @@ All ports except the TAP are synchronous to the rising edge of ``clk``.
    * - ``pooled_data``
      - out
      - 512
-     - 64 bits a lane: sums ``2i`` (bits 31:0) and ``2i+1`` (bits 63:32) in beat ``i``; register value in bits 31:0 of a status answer
+     - 64 bits a lane: sums ``2i`` (bits 31:0) and ``2i+1`` (bits 63:32) in beat ``i``; register value in bits 31:0 of a status answer, whose bits 63:32 are zero
    * - ``pooled_ready``
      - in
      - 8
@@ -190,7 +190,8 @@ Lookup lanes
 
 A lane transfers a packet in every cycle in which ``lookup_valid[n]`` and
 ``lookup_ready[n]`` are both high. The dispatcher must hold a packet's fields
-while it waits. ``lookup_ready`` never depends combinationally on
+while it waits, and it may withdraw a packet that has not been taken and offer
+another. ``lookup_ready`` never depends combinationally on
 ``lookup_valid``.
 
 * A lookup (kind 0) asks for row ``lookup_row`` on behalf of sample
@@ -198,18 +199,23 @@ while it waits. ``lookup_ready`` never depends combinationally on
   arrives. Any row may be sent on any lane, and a row sent on two lanes is
   cached in both slices. This gives the same sums.
 * A sample end (kind 1) must be sent on lane ``tag[2:0]``. ``lookup_row[7:0]``
-  gives the number of lookups of the sample, 1 to 255. It may arrive before,
+  gives the number of lookups of the sample, 1 to 255, and bits 31:8 are
+  ignored. It may arrive before,
   among or after the sample's lookups.
 * A configuration write (kind 2) writes ``lookup_row`` to the register at
   address ``lookup_tag``. A configuration read (kind 3) asks for the register
   at ``lookup_tag`` and is answered on the pooled lane of the same lane.
 
-Sample credits. A sample is open from its first lookup until its pooled sum has
-left the unit. The dispatcher may open a sample whose pooling lane is ``p`` only
+Sample credits. A sample is open from its first packet, a lookup or its sample
+end, until its pooled sum has left the unit. The dispatcher may open a sample whose pooling lane is ``p`` only
 while it holds a credit for lane ``p``, and it spends that credit in doing so.
 The unit pulses ``lookup_credit[p]`` once for each sum packet whose last beat
 leaves pooled lane ``p``, and K = 6 times (one pulse a cycle) each time
 ``lookup_link_up`` rises, so each pooling lane has at most six open samples.
+The six pulses after a rise come in six consecutive cycles, the first of them
+three cycles after the first cycle in which ``lookup_link_up`` is high. The
+pulse for a sum packet comes five cycles after the cycle in which its last beat
+is taken.
 The tags of the open samples of one pooling lane must differ.
 
 Throughput. Each slice pools one lookup every 32/``POOL_LANES`` cycles when its
@@ -304,7 +310,9 @@ Configuration registers
 ``lookup_tag[15:12]`` of a configuration packet selects the target: 0 to 7 a
 slice, 8 the top. ``lookup_tag[7:0]`` selects the register, and bits 11:8 must
 be zero. A write to a read-only or unmapped address is ignored, and a read of
-an unmapped address answers zero. Counters count transfers at the slice's
+an unmapped address answers zero. Register bits that the tables do not name
+(``CONTROL`` bits 31:3, ``LINK`` bits 7:3 and 31:16) read 0, and writes to them
+are ignored. Counters count transfers at the slice's
 lookup lane and wrap at 2\ :sup:`32`. A write of any value to a counter clears
 it.
 
@@ -359,8 +367,11 @@ it.
 Ordering. A configuration packet takes effect after every earlier packet on
 its lane has entered the slice of that lane. Packets on different lanes are
 not ordered against each other, so a write and a read of one register from two
-lanes in the same cycle may take either order. A write that changes
-``shard_field`` applies to requests staged after it takes effect.
+lanes in the same cycle may take either order. Configuration packets of one lane
+take effect in the order sent. Lookups sent after a ``CONTROL`` write on the
+same lane use the new ``shard_field``. Lookups sent after a counter clear on the
+same lane may be counted before the clear takes effect, and so be left out of
+the count.
 
 Same-resource cases
 -------------------
