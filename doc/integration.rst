@@ -82,6 +82,8 @@ The dispatcher (west edge, lookup lanes) must:
   lane ``p``, and spend that credit in doing so
 * send each sample-end packet on lane ``tag[2:0]``, with the number of
   lookups (1 to 255)
+* keep at most four configuration reads unanswered on each lane, counting a
+  read from its transfer until its status answer leaves the pooled lane
 * keep the tags of the open samples of one pooling lane distinct
 * hold a packet's fields while ``lookup_ready`` is low
 

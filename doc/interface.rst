@@ -245,8 +245,11 @@ free, so sums of the same rows in a different order may differ by rounding.
 Status answers. A configuration read is answered on pooled lane ``n`` of the
 lane ``n`` that carried it. The answer follows every sum packet whose first
 beat had left lane ``n`` before the read was transferred, and it may go ahead of
-sum packets that had not started. A read waiting for its answer never stops
-later packets on its lookup lane. Reads from one lane are answered in order.
+sum packets that had not started. Reads from one lane are answered in order.
+A read is unanswered from the cycle in which it is transferred at the west
+pins until its answer beat leaves the pooled lane, and a lane may have at most
+four unanswered reads. Within that limit, and whatever ``pooled_ready`` does,
+a read waiting for its answer never stops later packets on its lookup lane.
 
 East edge
 ---------
@@ -357,7 +360,10 @@ it.
      - bit 0 lookup link up, bit 1 request link up, bit 2 pooled link up, bits 15:8 slices swept
 
 Ordering. A configuration packet takes effect after every earlier packet on
-its lane has entered the slice of that lane. Packets on different lanes are
+its lane has entered the slice of that lane. The configuration packets of one
+lane take effect in the order sent, so a write sent after a read does not
+change what the read returns. Lookups sent after a read are not held behind
+it, so a counter read may include some of them. Packets on different lanes are
 not ordered against each other, so a write and a read of one register from two
 lanes in the same cycle may take either order. A write that changes
 ``shard_field`` applies to requests staged after it takes effect.

@@ -12,7 +12,6 @@ module emb_cfg_decoder
   input  logic [SLICES*TAG_BITS-1:0]     taken_addr,
   input  logic [SLICES*32-1:0]           taken_wdata,
   output logic [SLICES-1:0]              status_valid,
-  output logic [TAG_BITS-1:0]            status_addr,
   output logic [31:0]                    status_data,
 
   // SLICE REGISTER BUS
@@ -50,9 +49,9 @@ module emb_cfg_decoder
   // LANE ARBITRATION
   // The offers cross from the west channel to the island, so they are
   // registered here and the pick works on the offers of the previous cycle.
-  // An offer is withdrawn only by its own pick, and a lane's room for an
-  // answer falls only when this decoder answers, so a stale offer is never
-  // wrong, given the SETTLE cycle after each answer.
+  // An offer is withdrawn only by its own pick, a write when it is taken and
+  // a read when it is answered, so a stale offer is never wrong, given the
+  // SETTLE cycle after each answer.
   logic [SLICES-1:0] offer_q;
 
   always_ff @(posedge clk) begin
@@ -122,7 +121,7 @@ module emb_cfg_decoder
   // SEQUENCE
   // The decoder goes back to IDLE only once an answer has entered its lane's
   // status queue and the lane's offer has been registered after that, so the
-  // room check behind the next pick is exact.
+  // next pick never takes the same read twice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -199,7 +198,6 @@ module emb_cfg_decoder
       cfg_write <= command_write;
       cfg_addr <= command_addr[7:0];
       cfg_wdata <= command_wdata;
-      status_addr <= command_addr;
       status_data <= top_value;
     end
     if (state == CAPTURE) begin

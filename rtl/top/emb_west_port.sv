@@ -43,8 +43,7 @@ module emb_west_port
   output logic                   cfg_write_q,      // the taken packet, zero in other cycles
   output logic [TAG_BITS-1:0]    cfg_addr_q,
   output logic [31:0]            cfg_wdata_q,
-  input  logic                   status_valid,
-  input  logic [TAG_BITS-1:0]    status_addr,
+  input  logic                   status_valid,     // answer to the lane's oldest read not yet answered
   input  logic [31:0]            status_data
 );
 
@@ -88,9 +87,18 @@ module emb_west_port
   logic [1:0]             entries_next;
   logic                   ready_sent;       // lookup_ready in this cycle
   logic                   status_room;
+  logic                   read_waiting;     // a read in the status queue not yet taken by the decoder
+  logic                   read_push;
 
+  // A read leaves the head in the cycle it arrives there and waits for the
+  // decoder in the status queue, so it never holds the lookups behind it. A
+  // write stays at the head until the decoder takes it, and the decoder takes
+  // it only after the lane's earlier reads, so the packets of one lane take
+  // effect in order.
   assign head_is_cfg = head_kind[1];
-  assign head_pop = head_valid && (head_is_cfg ? cfg_taken : slice_lookup_ready);
+  assign read_push = head_valid && head_is_cfg && head_kind[0] && status_room;
+  assign head_pop = head_valid && (head_is_cfg ? (head_kind[0] ? status_room : cfg_taken && !read_waiting)
+                                                : slice_lookup_ready);
   assign head_load = head_pop || !head_valid;
 
   always_comb begin
@@ -168,18 +176,6 @@ module emb_west_port
   assign slice_lookup_row = head_row;
   assign slice_lookup_tag = head_tag;
 
-  // CONFIGURATION PACKETS
-  // Reads wait at the head until their answer has a place in the status queue.
-  // The taken packet is registered here, zero in every other cycle, so that
-  // the decoder gathers the lanes with an OR and no lane select crosses the strip.
-  assign cfg_offer = head_valid && head_is_cfg && (!head_kind[0] || status_room);
-
-  always_ff @(posedge clk) begin
-    cfg_write_q <= cfg_taken && !head_kind[0];
-    cfg_addr_q <= cfg_taken ? head_tag : '0;
-    cfg_wdata_q <= cfg_taken ? head_row : '0;
-  end
-
   // SUM BEATS FROM THE SLICE
   logic                   sum_valid;
   logic                   sum_last;
@@ -243,37 +239,61 @@ module emb_west_port
   assign slice_pooled_ready = sum_ready_q;
 
   // STATUS QUEUE
-  logic [1:0]          status_count;
-  logic                status_write_index;
-  logic                status_read_index;
-  logic [TAG_BITS-1:0] status_addr_q [2];
-  logic [31:0]         status_data_q [2];
+  // One entry for each read from the cycle it leaves the head until its
+  // answer enters the beat register. Four entries cover the four unanswered
+  // reads that the dispatcher may have on a lane, so the decoder can answer
+  // every one of them while pooled_ready is low. Pointers are one bit wider
+  // than the index: tail takes reads from the head, next follows the decoder's
+  // answers, and head sends answers to the beat register.
+  localparam int STATUS_ENTRIES = 4;
+
+  logic [2:0]          status_tail;
+  logic [2:0]          status_next;
+  logic [2:0]          status_head;
+  logic [TAG_BITS-1:0] status_addr_q [STATUS_ENTRIES];
+  logic [31:0]         status_data_q [STATUS_ENTRIES];
+  logic                answer_waiting;
   logic                status_pop;
+
+  assign status_room = (status_tail[1:0] != status_head[1:0]) || (status_tail[2] == status_head[2]);
+  assign read_waiting = (status_tail != status_next);
+  assign answer_waiting = (status_next != status_head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_count <= '0;
-      status_write_index <= 1'b0;
-      status_read_index <= 1'b0;
+      status_tail <= '0;
+      status_next <= '0;
+      status_head <= '0;
     end else begin
-      status_count <= status_count + 2'(status_valid) - 2'(status_pop);
-      if (status_valid) begin
-        status_write_index <= !status_write_index;
-      end
-      if (status_pop) begin
-        status_read_index <= !status_read_index;
-      end
+      status_tail <= status_tail + 3'(read_push);
+      status_next <= status_next + 3'(status_valid);
+      status_head <= status_head + 3'(status_pop);
     end
   end
 
   always_ff @(posedge clk) begin
+    if (read_push) begin
+      status_addr_q[status_tail[1:0]] <= head_tag;
+    end
     if (status_valid) begin
-      status_addr_q[status_write_index] <= status_addr;
-      status_data_q[status_write_index] <= status_data;
+      status_data_q[status_next[1:0]] <= status_data;
     end
   end
 
-  assign status_room = (status_count != 2'd2);
+  // CONFIGURATION PACKETS
+  // The lane offers its oldest waiting read, or else a write at the head. The
+  // taken packet is registered here, zero in every other cycle, so that the
+  // decoder gathers the lanes with an OR and no lane select crosses the strip.
+  logic write_taken;
+
+  assign cfg_offer = read_waiting || (head_valid && head_is_cfg && !head_kind[0]);
+  assign write_taken = cfg_taken && !read_waiting;
+
+  always_ff @(posedge clk) begin
+    cfg_write_q <= write_taken;
+    cfg_addr_q <= cfg_taken ? (read_waiting ? status_addr_q[status_next[1:0]] : head_tag) : '0;
+    cfg_wdata_q <= write_taken ? head_row : '0;
+  end
 
   // BEAT REGISTER
   // The next beat for the pooled port waits in these flops, which drive the
@@ -293,7 +313,7 @@ module emb_west_port
   assign send_ready = link_up && (port_credits != 2'd0);
   assign beat_valid = beat_held && send_ready;
   assign beat_load = !beat_held || beat_valid;
-  assign take_status = !in_sum && (status_count != 2'd0);
+  assign take_status = !in_sum && answer_waiting;
   assign take_sum = !take_status && sum_valid;
   assign status_pop = beat_load && take_status;
   assign sum_pop = beat_load && take_sum;
@@ -317,8 +337,8 @@ module emb_west_port
       beat_status <= take_status;
       if (take_status) begin
         beat_last <= 1'b1;
-        beat_tag <= status_addr_q[status_read_index];
-        beat_data <= {32'd0, status_data_q[status_read_index]};
+        beat_tag <= status_addr_q[status_head[1:0]];
+        beat_data <= {32'd0, status_data_q[status_head[1:0]]};
       end else begin
         beat_last <= sum_last;
         beat_tag <= sum_tag;

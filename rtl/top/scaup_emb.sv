@@ -139,7 +139,6 @@ module scaup_emb
   logic [N*TAG_BITS-1:0] cfg_taken_addr;
   logic [N*32-1:0]       cfg_taken_wdata;
   logic [N-1:0]          status_valid;
-  logic [TAG_BITS-1:0]   status_addr;
   logic [31:0]           status_data;
 
   // Lookup port to strip
@@ -209,7 +208,6 @@ module scaup_emb
       .cfg_addr_q         (cfg_taken_addr[k*TAG_BITS +: TAG_BITS]),
       .cfg_wdata_q        (cfg_taken_wdata[k*32 +: 32]),
       .status_valid       (status_valid[k]),
-      .status_addr        (status_addr),
       .status_data        (status_data)
     );
 
@@ -242,7 +240,6 @@ module scaup_emb
     .taken_addr   (cfg_taken_addr),
     .taken_wdata  (cfg_taken_wdata),
     .status_valid (status_valid),
-    .status_addr  (status_addr),
     .status_data  (status_data),
     .cfg_valid    (cfg_valid),
     .cfg_write    (cfg_write),
