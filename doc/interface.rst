@@ -280,8 +280,8 @@ While ``lookup_link_up`` is low, ``lookup_ready`` is low, the dispatcher clears
 its lane credits, and the unit sends no credit pulses. While ``pooled_link_up``
 is low, ``pooled_valid`` is low, and the tensor cluster discards any sum packet
 whose last beat it has not received. While ``request_link_up`` is low,
-``request_valid`` is low and ``row_valid`` is ignored, and the engine drops
-every request and row that it holds for this unit.
+``request_valid`` is low, ``row_valid`` and ``request_credit`` are ignored, and
+the engine drops every request and row that it holds for this unit.
 
 Resets
 ------

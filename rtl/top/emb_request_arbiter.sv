@@ -36,14 +36,24 @@ module emb_request_arbiter
   // The port register stands at the east pins and the counters in the
   // island, so a second register takes the pulses across the east column
   // and the counters see them one cycle later.
+  //
+  // A pulse is kept only if request_link_up was high at the pin in its own
+  // cycle. It reaches the counts two cycles later, when a pulse from just
+  // before the rise would find them counting. The gate takes a copy of the
+  // pin's link register kept beside the pins. The copy also holds credit_q
+  // at zero through a core reset, so credit_q needs no reset from the island.
+  logic              credit_q_link_up;   // request_link_up, placed with credit_q by name
   logic [SHARDS-1:0] credit_arrived;
 
   always_ff @(posedge clk) begin
+    credit_q_link_up <= link_next;
+    credit_q <= request_credit & {SHARDS{credit_q_link_up}};
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q <= '0;
       credit_arrived <= '0;
     end else begin
-      credit_q <= request_credit;
       credit_arrived <= credit_q;
     end
   end
