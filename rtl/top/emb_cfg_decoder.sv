@@ -107,12 +107,13 @@ module emb_cfg_decoder
   assign mapped = (command_addr[11:8] == 4'd0);
   assign to_slice = mapped && !target[3];
 
+  // The three links rise and fall together, so link_up gives LINK bits 2:0.
   always_comb begin
     top_value = 32'd0;
     if (mapped && (target == TARGET_TOP)) begin
       case (command_addr[7:0])
         REG_UNIT_ID: top_value = UNIT_ID;
-        REG_LINK:    top_value = {16'd0, slices_swept, 6'd0, link_up, link_up};
+        REG_LINK:    top_value = {16'd0, slices_swept, 5'd0, link_up, link_up, link_up};
         default:     top_value = 32'd0;
       endcase
     end
