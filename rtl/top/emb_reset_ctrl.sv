@@ -51,13 +51,20 @@ module emb_reset_ctrl
   end
 
   // LINK STATE
+  // A slice's link bit counts only after it has been seen low since the last
+  // functional reset. The slices' link bits fall two cycles after func_rst_q,
+  // so a reset of one or two cycles would otherwise reload swept_q from bits
+  // that have not fallen yet and raise the links inside the reset.
   logic [SLICES-1:0] swept_q;
+  logic [SLICES-1:0] link_fell;
 
   always_ff @(posedge clk) begin
     if (!func_rst_q) begin
+      link_fell <= '0;
       swept_q <= '0;
     end else begin
-      swept_q <= slice_link_up;
+      link_fell <= link_fell | ~slice_link_up;
+      swept_q <= slice_link_up & link_fell;
     end
   end
 
