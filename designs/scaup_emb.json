@@ -31,6 +31,7 @@
     "rtl/top/emb_request_arbiter.sv",
     "rtl/top/emb_reset_ctrl.sv",
     "rtl/top/emb_row_distributor.sv",
+    "rtl/top/emb_sync_clear.sv",
     "rtl/top/emb_tap.sv",
     "rtl/top/emb_tap_bist_sync.sv",
     "rtl/top/emb_west_port.sv",

@@ -16,7 +16,7 @@ module emb_bist_controller
 
   // STATUS
   output logic                      running,
-  output logic                      done,
+  output logic                      finished,   // one cycle at the normal end of a run
   output logic [MACROS-1:0]         fail,
   output logic [MACROS-1:0]         fail_mask,  // mask of the run that set fail
 
@@ -71,18 +71,17 @@ module emb_bist_controller
   assign last_step = (step == 8'hFF) && (!two_ops || second_op);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || cancel) begin
       running <= 1'b0;
-      done <= 1'b0;
-    end else if (cancel) begin
-      running <= 1'b0;
-      done <= 1'b0;
+      finished <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
-      done <= 1'b0;
+      finished <= 1'b0;
     end else if (phase == FINISH) begin
       running <= 1'b0;
-      done <= 1'b1;
+      finished <= 1'b1;
+    end else begin
+      finished <= 1'b0;
     end
   end
 

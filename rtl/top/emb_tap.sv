@@ -12,7 +12,8 @@ module emb_tap
 
   // BIST REGISTERS
   output logic [MACROS-1:0] bist_mask,
-  output logic              bist_start_toggle,
+  output logic              bist_start_write, // valid at the falling edge of tck
+  output logic              test_logic_reset,
   input  logic              status_done,
   input  logic              status_running,
   input  logic [MACROS-1:0] status_fail,
@@ -134,18 +135,27 @@ module emb_tap
     end
   end
 
-  // BIST CONTROL
-  // A start is a toggle, so the core clock side can see it however slow or
-  // fast the TAP is clocked.
+  // TEST-LOGIC-RESET FLAG
+  // A flop copy of the state decode, so that the core clock side gets a
+  // clean level whether the state was reached through trst_n or tms.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      test_logic_reset <= 1'b1;
+    end else begin
+      test_logic_reset <= (state_next == TEST_LOGIC_RESET);
+    end
+  end
+
+  // BIST CONTROL
+  // The mask and the start are updated at the falling edge of TCK in
+  // Update-DR, half a TCK period before the state is left.
+  assign bist_start_write = (state == UPDATE_DR) && (ir == IR_BIST_CTRL) && dr_shift[MACROS];
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       bist_mask <= '0;
-      bist_start_toggle <= 1'b0;
     end else if ((state == UPDATE_DR) && (ir == IR_BIST_CTRL)) begin
       bist_mask <= dr_shift[MACROS-1:0];
-      if (dr_shift[MACROS]) begin
-        bist_start_toggle <= !bist_start_toggle;
-      end
     end
   end
 

@@ -1,4 +1,4 @@
-// Crossings between the TAP's BIST registers and the BIST controller.
+// BIST start and status handshake between the TAP and the BIST controller.
 module emb_tap_bist_sync
   import emb_pkg::*;
 #(
@@ -7,19 +7,18 @@ module emb_tap_bist_sync
   // CORE CLOCK SIDE
   input  logic              clk,
   input  logic              core_rst_n,
-  input  logic              busy,             // controller running
   output logic              start,
   output logic [MACROS-1:0] run_mask,
-  output logic              cancel,
-  input  logic              done,
-  input  logic              running,
+  output logic              cancel,           // TAP in Test-Logic-Reset
+  input  logic              finished,         // run ended normally, one cycle
   input  logic [MACROS-1:0] fail,
   input  logic [MACROS-1:0] fail_mask,
 
   // TCK SIDE
   input  logic              tck,
   input  logic              trst_n,
-  input  logic              start_toggle,
+  input  logic              start_write,      // BIST_CTRL start in Update-DR
+  input  logic              test_logic_reset,
   input  logic [MACROS-1:0] mask,             // quasi-static, written in tck
   output logic              status_done,
   output logic              status_running,
@@ -27,99 +26,114 @@ module emb_tap_bist_sync
   output logic [MACROS-1:0] status_mask
 );
 
-  // START INTO CLK
-  // The toggle passes one flop more than the TAP reset, so a toggle cleared
-  // by trst_n is always seen after trst_n itself and never reads as a start.
-  // While the core or TAP reset is applied, the last seen toggle follows the
-  // synchronized one, so a toggle left from before the reset is no start.
-  logic trst_sync_n;
-  logic toggle_sync;
-  logic toggle_delayed;
-  logic toggle_seen;
-  logic new_toggle;
+  // Every start is a request that the core clock side answers exactly once,
+  // either as a finished run or as a stopped one. The TAP shows running from
+  // the Update-DR of the start until the answer has crossed back, and it takes
+  // no other start in that time.
 
-  emb_sync u_trst_sync (
-    .clk (clk),
-    .d   (trst_n),
-    .q   (trst_sync_n)
-  );
+  // TCK SIDE: REQUEST
+  logic request;                                  // toggles at each start taken
+  logic completed;                                // follows request at the answer
+  logic pending;
+  logic answer;
+  logic answer_sync;
+  logic answer_done;
+  logic done_q;
 
-  emb_sync u_start_sync (
-    .clk (clk),
-    .d   (start_toggle),
-    .q   (toggle_sync)
-  );
+  assign pending = (request != completed);
 
-  always_ff @(posedge clk) begin
-    toggle_delayed <= toggle_sync;
-  end
-
-  assign new_toggle = (toggle_delayed != toggle_seen);
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n || !trst_sync_n) begin
-      toggle_seen <= toggle_delayed;
-      start <= 1'b0;
-    end else begin
-      toggle_seen <= toggle_delayed;
-      start <= new_toggle && !busy;
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      request <= 1'b0;
+    end else if (start_write && !pending) begin
+      request <= !request;
     end
   end
 
-  // The mask has been stable in tck flops since long before the toggle
-  // arrived, and it is taken only together with a start.
-  always_ff @(posedge clk) begin
-    if (core_rst_n && trst_sync_n && new_toggle && !busy) begin
-      run_mask <= mask;
-    end
-  end
-
-  assign cancel = !trst_sync_n;
-
-  // STATUS INTO TCK
-  // Done, fail and the mask of the finished run live in tck flops that only
-  // trst_n clears, so a core reset leaves them readable. The clk side changes
-  // fail and its mask only at the end of a run, long after done has fallen,
-  // so they are stable whenever the synchronized done is high. They are
-  // copied at every tck edge while it is high, because tck may be stopped
-  // when the run ends. After trst_n, done must be seen low once before it
-  // counts, so a level left from before the TAP reset is not taken.
-  logic done_sync;
-  logic running_sync;
-  logic done_armed;
-
-  emb_sync u_done_sync (
-    .clk (tck),
-    .d   (done),
-    .q   (done_sync)
-  );
-
-  emb_sync u_running_sync (
-    .clk (tck),
-    .d   (running),
-    .q   (running_sync)
+  // TCK SIDE: ANSWER
+  // The fail bits, their mask and the kind of answer are written in clk before
+  // the answer toggles, and they stay until the next request.
+  emb_sync_clear u_answer_sync (
+    .clk     (tck),
+    .clear_n (trst_n),
+    .d       (answer),
+    .q       (answer_sync)
   );
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      done_armed <= 1'b0;
-      status_done <= 1'b0;
+      completed <= 1'b0;
+      done_q <= 1'b0;
       status_fail <= '0;
       status_mask <= '0;
-    end else begin
-      if (!done_sync) begin
-        done_armed <= 1'b1;
-      end
-      if (running_sync) begin
-        status_done <= 1'b0;
-      end else if (done_sync && done_armed) begin
-        status_done <= 1'b1;
+    end else if (pending && (answer_sync == request)) begin
+      completed <= request;
+      done_q <= answer_done;
+      if (answer_done) begin
         status_fail <= fail;
         status_mask <= fail_mask;
       end
     end
   end
 
-  assign status_running = running_sync;
+  assign status_running = pending;
+  assign status_done = done_q && !pending;
+
+  // CORE CLOCK SIDE: INPUTS
+  // The request passes one flop more than the Test-Logic-Reset flag. A request
+  // cleared by trst_n therefore never arrives before the cancel, which makes
+  // the answer follow it, and is never taken as a start.
+  logic request_sync;
+  logic request_seen;
+  logic open;
+  logic launched;
+
+  emb_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    request_seen <= request_sync;
+  end
+
+  emb_sync u_reset_sync (
+    .clk (clk),
+    .d   (test_logic_reset),
+    .q   (cancel)
+  );
+
+  assign open = (request_seen != answer);
+
+  // CORE CLOCK SIDE: START AND ANSWER
+  // A request that meets the core reset or Test-Logic-Reset is answered as a
+  // stopped run, whether it had started or not, so it never starts later.
+  // The answer is not reset, because the TAP side outlives a core reset.
+  always_ff @(posedge clk) begin
+    start <= 1'b0;
+    if (!core_rst_n || cancel) begin
+      launched <= 1'b0;
+      answer <= request_seen;
+      if (open) begin
+        answer_done <= 1'b0;
+      end
+    end else if (open && !launched) begin
+      start <= 1'b1;
+      launched <= 1'b1;
+    end else if (open && finished) begin
+      launched <= 1'b0;
+      answer <= request_seen;
+      answer_done <= 1'b1;
+    end
+  end
+
+  // The mask was written at the same Update-DR as the request and cannot
+  // change again before the request has been seen here.
+  always_ff @(posedge clk) begin
+    if (core_rst_n && !cancel && open && !launched) begin
+      run_mask <= mask;
+    end
+  end
 
 endmodule

@@ -41,9 +41,7 @@ module scaup_emb
   input  logic         tms,
   input  logic         tdi,
   output logic         tdo,
-  /* verilator lint_off SYNCASYNCNET */
-  input  logic         trst_n,           // TAP reset, also synchronized into clk
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic         trst_n,           // TAP reset
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -310,11 +308,12 @@ module scaup_emb
   logic              bist_start;
   logic [MACROS-1:0] bist_run_mask;
   logic              bist_cancel;
-  logic              bist_done;
+  logic              bist_finished;
   logic [MACROS-1:0] bist_result;
   logic [MACROS-1:0] bist_result_mask;
   logic [MACROS-1:0] tap_bist_mask;
-  logic              tap_start_toggle;
+  logic              tap_start_write;
+  logic              tap_test_logic_reset;
   logic              status_done;
   logic              status_running;
   logic [MACROS-1:0] status_fail;
@@ -327,7 +326,8 @@ module scaup_emb
     .tdi               (tdi),
     .tdo               (tdo),
     .bist_mask         (tap_bist_mask),
-    .bist_start_toggle (tap_start_toggle),
+    .bist_start_write  (tap_start_write),
+    .test_logic_reset  (tap_test_logic_reset),
     .status_done       (status_done),
     .status_running    (status_running),
     .status_fail       (status_fail),
@@ -335,24 +335,23 @@ module scaup_emb
   );
 
   emb_tap_bist_sync u_tap_bist_sync (
-    .clk            (clk),
-    .core_rst_n     (core_rst_n),
-    .busy           (bist_running),
-    .start          (bist_start),
-    .run_mask       (bist_run_mask),
-    .cancel         (bist_cancel),
-    .done           (bist_done),
-    .running        (bist_running),
-    .fail           (bist_result),
-    .fail_mask      (bist_result_mask),
-    .tck            (tck),
-    .trst_n         (trst_n),
-    .start_toggle   (tap_start_toggle),
-    .mask           (tap_bist_mask),
-    .status_done    (status_done),
-    .status_running (status_running),
-    .status_fail    (status_fail),
-    .status_mask    (status_mask)
+    .clk              (clk),
+    .core_rst_n       (core_rst_n),
+    .start            (bist_start),
+    .run_mask         (bist_run_mask),
+    .cancel           (bist_cancel),
+    .finished         (bist_finished),
+    .fail             (bist_result),
+    .fail_mask        (bist_result_mask),
+    .tck              (tck),
+    .trst_n           (trst_n),
+    .start_write      (tap_start_write),
+    .test_logic_reset (tap_test_logic_reset),
+    .mask             (tap_bist_mask),
+    .status_done      (status_done),
+    .status_running   (status_running),
+    .status_fail      (status_fail),
+    .status_mask      (status_mask)
   );
 
   emb_bist_controller u_bist_controller (
@@ -363,7 +362,7 @@ module scaup_emb
     .run_mask   (bist_run_mask),
     .cancel     (bist_cancel),
     .running    (bist_running),
-    .done       (bist_done),
+    .finished   (bist_finished),
     .fail       (bist_result),
     .fail_mask  (bist_result_mask),
     .bist_en    (bist_en),
