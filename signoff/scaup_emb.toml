@@ -92,20 +92,20 @@ reason = "the upper bit of each lane's two-bit pooled_kind is always low: the po
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_controller.done", "u_bist_controller.running", "u_tap.bist_start_toggle"]
-reason = "BIST handshake between clk and tck: the start toggle into clk and the done and running levels into tck, each through a two-flop synchronizer"
+from = ["u_tap_bist_sync.request", "u_tap_bist_sync.answer", "u_tap.test_logic_reset"]
+reason = "BIST handshake between tck and clk: the request toggle and the Test-Logic-Reset flag into clk, and the answer toggle into tck, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_mask"]
 to = ["u_tap_bist_sync.run_mask"]
-reason = "the macro mask is written in tck before the start toggle and is taken in clk only together with the synchronized toggle"
+reason = "the macro mask is written at the same Update-DR as the request toggle and is taken in clk only when the synchronized request arrives, long before the next Update-DR"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_controller.fail", "u_bist_controller.fail_mask"]
-to = ["u_tap_bist_sync.status_fail", "u_tap_bist_sync.status_mask"]
-reason = "the fail bits and their mask change only at the end of a run and are taken in tck only while the synchronized done is high"
+from = ["u_bist_controller.fail", "u_bist_controller.fail_mask", "u_tap_bist_sync.answer_done"]
+to = ["u_tap_bist_sync.status_fail", "u_tap_bist_sync.status_mask", "u_tap_bist_sync.done_q"]
+reason = "the fail bits, their mask and the kind of answer are written in clk no later than the answer toggle and stay until the next request, and they are taken in tck only when the synchronized answer matches the pending request"
 
 [[crossing]]
 scheme = "reset"
@@ -121,12 +121,6 @@ modes = ["capture"]
 reason = "in test mode the reset synchronizer is bypassed, so that the tester drives the core reset of every register directly"
 
 [[crossing]]
-scheme = "reset"
-from = ["trst_n"]
-to = ["u_tap_bist_sync.u_trst_sync.meta"]
-reason = "the TAP reset enters clk through a two-flop synchronizer"
-
-[[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n is the TAP's asynchronous reset (IEEE 1149.1): it clears the TAP controller, its registers and the BIST status flops at once, and is released with tck stopped"
+reason = "trst_n is the TAP's asynchronous reset (IEEE 1149.1): it clears the TAP controller, its registers, the BIST request and status flops and the answer synchronizer at once, and is released with tck stopped; it reaches clk only through the Test-Logic-Reset flag"
