@@ -46,8 +46,10 @@ Reset sequence
 
 #. Power up with ``rst_n`` and ``trst_n`` low and ``clk`` running.
    ``scan_en`` and ``test_mode`` are low, and stay low in functional use.
-#. Release ``trst_n``. This must be done at least once after power-up,
-   because the BIST done and fail bits are cleared only by ``trst_n``.
+#. Release ``trst_n`` after it has been low for at least four ``clk``
+   cycles. ``tck`` need not run while it is low. This must be done at least
+   once after power-up, because the BIST done and fail bits are cleared only
+   by ``trst_n``. Test-Logic-Reset through ``tms`` does not clear them.
 #. Hold ``rst_n`` low for at least four ``clk`` cycles, then release it. The
    release is synchronized inside the block.
 #. The block sweeps its buckets, and ``lookup_link_up``, ``pooled_link_up`` and
@@ -56,8 +58,9 @@ Reset sequence
    Neighbours must wait for the links rather than count cycles.
 
 ``rst_n`` may be asserted at any time. The links fall a few cycles later, and
-traffic in flight is lost as described below. ``trst_n`` alone leaves traffic
-running unless a BIST run is in progress.
+traffic in flight is lost as described below. ``trst_n`` alone, and
+Test-Logic-Reset through ``tms``, leave traffic running unless a BIST run is in
+progress. Either stops a run, and the links rise about 265 cycles later.
 
 Duties of the neighbours
 ------------------------
@@ -181,7 +184,9 @@ list, 2 and 3 the row-buffer banks. A run goes as follows:
 #. Load ``BIST_CTRL`` with the mask and bit 32 set. The run starts at
    Update-DR.
 #. The run takes about 2,600 ``clk`` cycles (about 3.1 us at 850 MHz). Poll
-   ``BIST_STATUS`` until done (bit 32) is set.
+   ``BIST_STATUS`` with ``tck`` running until done (bit 32) is set. The TAP
+   sees the end of a run at the third rising ``tck`` edge after it, and takes
+   no other start until then.
 #. Read the fail bits. A set bit marks a macro that read a wrong value.
 
 A run takes the three links down and discards the cache, so it must be started

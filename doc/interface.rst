@@ -294,9 +294,17 @@ in 256 cycles and the links rise about 265 cycles after ``rst_n`` rises.
 Nothing is transferred on any port while the links are down.
 
 TAP reset. ``trst_n`` is asynchronous and resets only the TAP and its BIST
-registers. It must be held low for at least four ``clk`` cycles, so that the
-core side sees it. Traffic goes on. If it lands during BIST, the run stops, the BIST
-done and fail bits read zero, and the unit reinitializes as after BIST.
+registers, with or without ``tck`` running. It must be held low for at least
+four ``clk`` cycles, so that the core side sees it. Traffic goes on. If it
+lands during BIST, the run stops, the BIST done and fail bits read zero, and
+the unit reinitializes as after BIST.
+
+Test-Logic-Reset, whether reached through ``trst_n`` or through ``tms``, stops
+a run. A run stopped through ``tms`` reads done 0 and running 0 with the fail
+bits and mask of the last finished run, since only ``trst_n`` clears them. The
+links rise about 265 cycles after Test-Logic-Reset is entered (264 in
+simulation). Outside a run, Test-Logic-Reset through ``tms`` changes nothing
+in the core.
 
 Configuration registers
 -----------------------
@@ -411,16 +419,70 @@ bits.
      - 1 bit
 
 Writing ``BIST_CTRL`` with bit 32 set starts a run on the macros of the mask
-when the TAP passes Update-DR. A run takes both links down and discards the
-cache, as a core reset does. It writes and reads every address of every
-selected macro with solid backgrounds (March C-: up w0; up r0 w1; up r1 w0;
-down r0 w1; down r1 w0; either r0), about 2,600 cycles of ``clk``. Then done
-is set, each fail bit shows whether that macro read a wrong value at least
-once, and the slices sweep and bring the links up. Done and fail are held in
-``tck`` flops that only ``trst_n`` clears, so they survive a core reset. A
-start while a run is going on is ignored. A core reset during a run stops it,
-and that run then reads done 0 and running 0 with the fail bits of the last
-finished run.
+at Update-DR, the falling edge of ``tck`` in that state, where the mask is
+also written. A run takes both links down and discards the cache, as a core
+reset does. It writes and reads every address of every selected macro with
+solid backgrounds (March C-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+either r0), about 2,600 cycles of ``clk``. Then done is set, each fail bit shows
+whether that macro read a wrong value at least once, and the slices sweep and
+bring the links up. Done and fail are held in ``tck`` flops that only
+``trst_n`` clears, so they survive a core reset.
+
+Run state. Every start that the TAP takes ends in exactly one of two ways,
+and ``BIST_STATUS`` shows the run state as below. Running goes high at the
+Update-DR of the start and falls at the same ``tck`` edge at which done is set
+or the run is seen as stopped, so the status never passes through a third
+state.
+
+.. list-table:: ``BIST_STATUS`` run state
+   :header-rows: 1
+
+   * - state
+     - done
+     - running
+     - fail and mask
+   * - no run since ``trst_n``
+     - 0
+     - 0
+     - zero
+   * - from the Update-DR of a start until its end is seen
+     - 0
+     - 1
+     - last finished run
+   * - finished
+     - 1
+     - 0
+     - this run
+   * - stopped by a core reset or by Test-Logic-Reset through ``tms``
+     - 0
+     - 0
+     - last finished run
+
+These rules decide every start:
+
+* A start written while ``BIST_STATUS`` shows running is ignored, and the
+  mask of that write does not change the run in progress. A run that ends in
+  ``clk`` is seen at the third rising ``tck`` edge after its end, so running
+  stays high for 2 to 3 TCK periods (68 to 102 cycles at 40 ns) after the
+  run has ended, and ``tck`` must run for the end to be seen. A start written
+  after a scan that read done 1 or running 0 is always taken.
+* A start reaches the core side 2 to 4 cycles after its Update-DR, and the
+  links fall about 7 cycles after the Update-DR.
+* A start whose Update-DR comes before ``rst_n`` falls, or while it is low,
+  never runs after that reset. It ends as a stopped run, whether it had
+  started or not. The one window is a start whose Update-DR comes within 2
+  cycles of the rise of ``rst_n``, which may run after the reset or end as
+  stopped. A start written 2 or more cycles after ``rst_n`` rises runs.
+* A core reset at any point of a run, including its first cycles, stops it.
+* After ``trst_n``, the status reads zero until a later run ends, whatever the
+  run was doing when ``trst_n`` fell. A run that ends within 3 cycles after
+  ``trst_n`` falls may finish in the core and bring the links up as after a
+  normal run, but it still reads zero. A start whose Update-DR comes less than
+  3 cycles before ``trst_n`` falls may not reach the core, in which case no
+  run starts and the links stay up.
+* A run that ends within 3 cycles after Test-Logic-Reset is entered through
+  ``tms`` may finish and read done 1 with its own fail bits. A later end is a
+  stopped run.
 
 The instruction register captures 0b0001 in Capture-IR. Codes not in the table
 select ``BYPASS``. The IDCODE's manufacturer field (bits 11:1) is zero and is
