@@ -90,7 +90,9 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=config_reads",
+      "+test=link_edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -19,7 +19,9 @@ BENCH_RUNS := \
 	+test=directed \
 	+test=random|+seed=1 \
 	+test=random|+seed=2 \
-	+test=random|+seed=3
+	+test=random|+seed=3 \
+	+test=config_reads \
+	+test=link_edges
 
 # Behaviour of the kit's clock-gate cell for this build only; sign-off brings its own cell models.
 $(BENCH_DIR)/kit_cells.sv:
@@ -31,7 +33,7 @@ $(BENCH_DIR)/kit_cells.sv:
 		'  assign GCLK = CLK & enable_latch;' \
 		'endmodule' > $@
 
-$(BENCH_DIR)/Vscaup_emb_tb: $(BENCH_RTL) $(BENCH_TB) tb/scaup_emb_tb_tests.svh tb/scaup_emb_tb_stress.svh $(BENCH_DIR)/kit_cells.sv
+$(BENCH_DIR)/Vscaup_emb_tb: $(BENCH_RTL) $(BENCH_TB) tb/scaup_emb_tb_tests.svh tb/scaup_emb_tb_stress.svh tb/scaup_emb_tb_lanes.svh $(BENCH_DIR)/kit_cells.sv
 	verilator --binary --timing -O2 -CFLAGS -O2 -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--top-module scaup_emb_tb -Itb -Mdir $(BENCH_DIR)/obj $(BENCH_DIR)/kit_cells.sv $(BENCH_RTL) $(BENCH_TB) \
 		-o ../Vscaup_emb_tb > $(BENCH_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
@@ -61,6 +63,28 @@ bench: $(BENCH_DIR)/Vscaup_emb_tb $(BENCH_DATA) ## run every bench run; each mus
 .PHONY: bench-one
 bench-one: $(BENCH_DIR)/Vscaup_emb_tb $(BENCH_DATA) ## one bench run, for example TEST="+test=random +seed=3"
 	$(BENCH_DIR)/Vscaup_emb_tb $(if $(findstring +,$(TEST)),$(TEST),+test=$(TEST)) +period_ns=$(BENCH_PERIOD_NS)
+
+# FAULT CASE
+# The testbench delays the grant of the first pooling read that it times in
+# an idle hub, so its first beat reaches the pooling input two cycles late.
+# The latency run must pass without the delay and fail on the pooling read
+# latency with it.
+BENCH_FAULT_DIR := $(BENCH_DIR)/pool_latency_fault
+
+.PHONY: bench-pool-latency-fault
+bench-pool-latency-fault: $(BENCH_DIR)/Vscaup_emb_tb ## the bench must fail on a pooling read whose first beat comes late
+	@mkdir -p $(BENCH_FAULT_DIR)
+	@$(BENCH_DIR)/Vscaup_emb_tb +test=latency +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_FAULT_DIR)/clean.log 2>&1; \
+	  grep -v '^- \|^FIGURE ' $(BENCH_FAULT_DIR)/clean.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { echo "FAIL the latency run does not pass without the delayed beat"; exit 1; }
+	@grep -q '^INFO pooling reads in an idle hub: [1-9]' $(BENCH_FAULT_DIR)/clean.log \
+	  || { echo "FAIL the latency run timed no pooling read in an idle hub"; exit 1; }
+	@$(BENCH_DIR)/Vscaup_emb_tb +test=latency +pool_latency_fault +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_FAULT_DIR)/fault.log 2>&1; \
+	  if grep -v '^- \|^FIGURE ' $(BENCH_FAULT_DIR)/fault.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "FAIL the latency run passed with a pooling read delayed by two cycles"; exit 1; fi
+	@grep -q '^ERROR .*pooling read from slice .* cycles after the request, limit' $(BENCH_FAULT_DIR)/fault.log \
+	  || { echo "FAIL the latency run failed, but not on the pooling read latency"; exit 1; }
+	@echo "PASS bench-pool-latency-fault: $$(grep -m1 '^ERROR .*pooling read' $(BENCH_FAULT_DIR)/fault.log)"
 
 .PHONY: model-ref-test
 model-ref-test: ## self-test of the reference model's arithmetic and hash

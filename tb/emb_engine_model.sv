@@ -25,6 +25,7 @@ module emb_engine_model (
   int credit_permille = 1000;
   int delay_min = 100;
   int delay_max = 100;
+  logic [15:0] pulse_once = '0;  // one pulse for each bit at the next edge, whatever the link state
 
   // STATE
   int           unit_credit[16];
@@ -137,6 +138,15 @@ module emb_engine_model (
           unit_credit[s]++;
         end
     end
+
+    // Pulses asked for by the test count only where the link is up
+    for (int s = 0; s < 16; s++)
+      if (pulse_once[s]) begin
+        pulses[s] = 1'b1;
+        if (request_link_up && judging)
+          unit_credit[s]++;
+      end
+    pulse_once = '0;
     request_credit <= pulses;
 
     // Next beat: injected rows first, then the due answers in random order

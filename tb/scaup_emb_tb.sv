@@ -7,7 +7,7 @@ module scaup_emb_tb;
   localparam int LANES = 8;
   localparam int K = emb_pkg::OPEN_SAMPLES;
   localparam int LATENCY_LIMIT = 9;
-  localparam logic [31:0] LINK_ALL_UP = 32'h0000_FF03;
+  localparam logic [31:0] LINK_ALL_UP = 32'h0000_FF07;
   localparam longint RUN_CYCLE_LIMIT = 80000;
   localparam longint STALL_LIMIT = 12000;
   localparam logic [1:0] KIND_LOOKUP = emb_pkg::KIND_LOOKUP;
@@ -870,6 +870,7 @@ module scaup_emb_tb;
   endtask
 
   function automatic void end_run();
+    report_pool_reads();
     for (int n = 0; n < LANES; n++)
       $display("INFO lane %0d: %0d packets taken, %0d cycles waiting for lookup_ready, %0d sums",
                n, lane_transfers[n], lane_waits[n], completed_samples[n]);
@@ -983,6 +984,7 @@ module scaup_emb_tb;
 
   `include "scaup_emb_tb_tests.svh"
   `include "scaup_emb_tb_stress.svh"
+  `include "scaup_emb_tb_lanes.svh"
 
   // RUN SELECTION
   initial begin
@@ -1019,6 +1021,7 @@ module scaup_emb_tb;
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    pool_latency_fault = $test$plusargs("pool_latency_fault");
     seed_random(seed);
     for (int i = 0; i < 64; i++) begin
       logic [31:0] mixed;
@@ -1051,6 +1054,8 @@ module scaup_emb_tb;
       "credits":     test_credits();
       "directed":    test_directed();
       "random":      test_random();
+      "config_reads": test_config_reads();
+      "link_edges":  test_link_edges();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
