@@ -90,9 +90,7 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=config_reads",
-      "+test=link_edges"
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

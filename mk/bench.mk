@@ -5,6 +5,9 @@ BENCH_RTL := rtl/common/emb_pkg.sv $(sort $(filter-out rtl/common/emb_pkg.sv,$(w
 	$(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 BENCH_TB := tb/emb_tb_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
 	tb/emb_engine_model.sv tb/emb_tap_driver.sv tb/scaup_emb_tb.sv
+# The probe reads signals inside the design, so it stays out of the bench
+# that design.json gives and that sign-off also runs on netlists.
+BENCH_PROBES := tb/emb_pool_probe.sv
 BENCH_DATA := tests/cases/pool_fixed_order.hex
 BENCH_PERIOD_NS ?= 1.176
 BENCH_RUNS := \
@@ -19,9 +22,7 @@ BENCH_RUNS := \
 	+test=directed \
 	+test=random|+seed=1 \
 	+test=random|+seed=2 \
-	+test=random|+seed=3 \
-	+test=config_reads \
-	+test=link_edges
+	+test=random|+seed=3
 
 # Behaviour of the kit's clock-gate cell for this build only; sign-off brings its own cell models.
 $(BENCH_DIR)/kit_cells.sv:
@@ -33,9 +34,9 @@ $(BENCH_DIR)/kit_cells.sv:
 		'  assign GCLK = CLK & enable_latch;' \
 		'endmodule' > $@
 
-$(BENCH_DIR)/Vscaup_emb_tb: $(BENCH_RTL) $(BENCH_TB) tb/scaup_emb_tb_tests.svh tb/scaup_emb_tb_stress.svh tb/scaup_emb_tb_lanes.svh $(BENCH_DIR)/kit_cells.sv
+$(BENCH_DIR)/Vscaup_emb_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_PROBES) tb/scaup_emb_tb_tests.svh tb/scaup_emb_tb_stress.svh tb/scaup_emb_tb_lanes.svh $(BENCH_DIR)/kit_cells.sv
 	verilator --binary --timing -O2 -CFLAGS -O2 -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-		--top-module scaup_emb_tb -Itb -Mdir $(BENCH_DIR)/obj $(BENCH_DIR)/kit_cells.sv $(BENCH_RTL) $(BENCH_TB) \
+		--top-module scaup_emb_tb -Itb -Mdir $(BENCH_DIR)/obj $(BENCH_DIR)/kit_cells.sv $(BENCH_RTL) $(BENCH_TB) $(BENCH_PROBES) \
 		-o ../Vscaup_emb_tb > $(BENCH_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
 
 .PHONY: bench-build

@@ -8,6 +8,14 @@ package emb_tb_pkg;
   longint last_progress;
   bit judging;  // outputs are judged only once the power-on reset has acted
 
+  // POOLING READS IN AN IDLE HUB
+  // Timed by emb_pool_probe, which only the make flow's bench binds, because
+  // it reads signals inside the design.
+  bit pool_probe_bound = 0;
+  int pool_reads = 0;
+  int pool_read_fastest = 1000;
+  int pool_read_slowest = 0;
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);

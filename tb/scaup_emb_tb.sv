@@ -1021,7 +1021,6 @@ module scaup_emb_tb;
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    pool_latency_fault = $test$plusargs("pool_latency_fault");
     seed_random(seed);
     for (int i = 0; i < 64; i++) begin
       logic [31:0] mixed;
@@ -1050,8 +1049,14 @@ module scaup_emb_tb;
       "tap_reset":   test_tap_reset();
       "bist":        test_bist();
       "bist_busy":   test_bist_busy();
-      "config":      test_config();
-      "credits":     test_credits();
+      "config": begin
+        test_config_reads();
+        test_config();
+      end
+      "credits": begin
+        test_credits();
+        test_link_edges();
+      end
       "directed":    test_directed();
       "random":      test_random();
       "config_reads": test_config_reads();

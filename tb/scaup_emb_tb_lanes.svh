@@ -1,24 +1,8 @@
-// LOOKUP LANES, LINK EDGES AND POOLING READS
+// LOOKUP LANES AND LINK EDGES
 
   localparam int READS_PER_LANE = 4;    // unanswered reads that a lane may hold
   localparam int LANE_PACE_LIMIT = 4;   // cycles between packets of a lane with reads waiting
-  localparam int POOL_READ_LIMIT = 9;
-  localparam int POOL_READ_QUIET = 16;
   localparam real POOL_RATE_LIMIT = 1.10;
-
-  // HIERARCHICAL PROBES
-  // A pooling read starts in the first cycle in which the source slice raises
-  // xbar_out_req for its destination. Its first beat has arrived in the first
-  // cycle in which the destination's pooling input holds beat 0, which is
-  // emb_pool's head_valid, loaded from xbar_in_* one cycle after the hub's
-  // output register.
-  logic [LANES*LANES-1:0] source_request;  // source s, destination d at s*LANES+d
-  logic [LANES-1:0]       pool_input;
-
-  for (genvar k = 0; k < LANES; k++) begin : g_probe
-    assign source_request[k*LANES +: LANES] = dut.g_slice[k].u_slice.xbar_out_req;
-    assign pool_input[k] = dut.g_slice[k].u_slice.u_pool.head_valid;
-  end
 
   // HALF-CYCLE MONITOR STATE
   longint      negedge_count = 0;
@@ -31,17 +15,8 @@
   longint      lane_log_time[LANES][$];
   logic [1:0]  lane_log_kind[LANES][$];
   bit          read_limit_check = 0;
-  int          hub_quiet = 0;
-  int          timed_source = -1;
-  int          timed_destination;
-  longint      timed_start;
-  int          pool_reads = 0;
-  int          pool_read_fastest = 1000;
-  int          pool_read_slowest = 0;
-  bit          pool_latency_fault = 0;
-  bit          pool_fault_done = 0;
 
-  // Sampling at the falling edge sees every pin and probe as it stands for
+  // Sampling at the falling edge sees every pin as it stands for
   // the whole cycle, and keeps clear of the order of the rising-edge blocks.
   always @(negedge clk) begin
     negedge_count++;
@@ -69,66 +44,16 @@
           fail($sformatf("bench: lane %0d holds %0d unanswered reads, more than %0d", n, read_queue[n].size(), READS_PER_LANE));
           read_limit_check = 0;
         end
-
-    // Pooling reads in an idle hub
-    if (!judging || !lookup_link_up) begin
-      timed_source = -1;
-      hub_quiet = 0;
-    end else begin
-      if (timed_source >= 0) begin
-        if (pool_input[timed_destination]) begin
-          int latency;
-          latency = int'(negedge_count - timed_start);
-          pool_reads++;
-          if (latency < pool_read_fastest)
-            pool_read_fastest = latency;
-          if (latency > pool_read_slowest)
-            pool_read_slowest = latency;
-          if (latency > POOL_READ_LIMIT)
-            fail($sformatf("pooling read from slice %0d to slice %0d in an idle hub: first beat at the pooling input %0d cycles after the request, limit %0d",
-                           timed_source, timed_destination, latency, POOL_READ_LIMIT));
-          timed_source = -1;
-        end else if (negedge_count - timed_start > 64) begin
-          fail($sformatf("pooling read from slice %0d to slice %0d in an idle hub: no first beat at the pooling input within 64 cycles",
-                         timed_source, timed_destination));
-          timed_source = -1;
-        end
-      end else if (hub_quiet >= POOL_READ_QUIET && $onehot(source_request) && pool_input == '0) begin
-        for (int i = 0; i < LANES * LANES; i++)
-          if (source_request[i]) begin
-            timed_source = i / LANES;
-            timed_destination = i % LANES;
-          end
-        timed_start = negedge_count;
-        if (pool_latency_fault && !pool_fault_done) begin
-          // The destination is made to look busy for four more cycles, so its
-          // grant and the first beat come two cycles late. The hub is idle,
-          // so no beat is lost.
-          for (int d = 0; d < LANES; d++)
-            if (d == timed_destination)
-              dut.u_hub.dest_wait[d] = 3'd4;
-          pool_fault_done = 1;
-          $display("INFO pooling read from slice %0d to slice %0d delayed on purpose", timed_source, timed_destination);
-        end
-      end
-      if (source_request == '0 && xbar_out_grant_any() == 1'b0 && pool_input == '0
-          && dut.xbar_out_valid == '0 && dut.xbar_in_valid == '0)
-        hub_quiet++;
-      else
-        hub_quiet = 0;
-    end
   end
 
-  function automatic bit xbar_out_grant_any();
-    return |dut.xbar_out_grant;
-  endfunction
-
   function automatic void report_pool_reads();
+    if (!pool_probe_bound)
+      return;
     if (pool_reads == 0)
       $display("INFO pooling reads in an idle hub: none timed");
     else
-      $display("INFO pooling reads in an idle hub: %0d timed, %0d to %0d cycles from the request to the first beat at the pooling input, limit %0d",
-               pool_reads, pool_read_fastest, pool_read_slowest, POOL_READ_LIMIT);
+      $display("INFO pooling reads in an idle hub: %0d timed, %0d to %0d cycles from the request to the first beat at the pooling input",
+               pool_reads, pool_read_fastest, pool_read_slowest);
   endfunction
 
   // LANE TRANSFER LOG
@@ -188,7 +113,7 @@
   // READS BESIDE LOOKUPS
   // Two reads on every lane in consecutive cycles, then lookups of cached
   // rows on lane 6 for a sample that lane 7 closes behind its own reads. The
-  // decoder answers one read at a time, so the lookups must not wait for it.
+  // lookups must go at the lane's own pace while the reads wait.
   task automatic reads_beside_lookups();
     localparam int LANE = 6;
     localparam int POOL = 7;
@@ -445,6 +370,7 @@
       reads_behind_held_lane(reads);
     config_order();
     workload_with_reads();
+    read_limit_check = 0;
   endtask
 
   // SHARD CREDITS AT THE LINK RISE
@@ -532,7 +458,7 @@
       send_sample(sample);
       wait_idle();
     end
-    if (pool_reads - reads_before < LANES)
+    if (pool_probe_bound && pool_reads - reads_before < LANES)
       fail($sformatf("only %0d of %0d isolated hits were timed as pooling reads in an idle hub", pool_reads - reads_before, LANES));
   endtask
 
