@@ -237,8 +237,8 @@
     int cut_lane;
     int waited;
 
-    // A lookup, then a read, a write and a read of CONTROL on lane 2. The
-    // lookup entered the slice before the write, so it keeps the old field.
+    // A lookup, a read, a write and a read of CONTROL, and a lookup on lane 2.
+    // The first lookup keeps the old field and the second takes the new one.
     set_engine_delay(20, 60);
     foreach (fields[k])
       fields[k] = 3'h2;
@@ -246,7 +246,9 @@
     do
       early = fresh_row();
     while (shard_of(early, 3'h2) == shard_of(early, 3'h6));
-    late = fresh_row();
+    do
+      late = fresh_row();
+    while (shard_of(late, 3'h2) == shard_of(late, 3'h6));
     hold_pooled[2] = 1;
     hold_pooled[5] = 1;
     sample = new_sample(2);
@@ -254,6 +256,7 @@
     sample.add(2, late);
     sample.expect_exact();
     strict_shard[key_of(2, early)] = shard_of(early, 3'h2);
+    strict_shard[key_of(2, late)] = shard_of(late, 3'h6);
     packets.push_back(make_packet(KIND_LOOKUP, early, sample.tag));
     packets.push_back(read_packet(2, emb_pkg::REG_CONTROL));
     packets.push_back(make_packet(KIND_CFG_WRITE, 32'h6, register_tag(2, emb_pkg::REG_CONTROL)));
