@@ -19,7 +19,27 @@ BENCH_RUNS := \
 	+test=directed \
 	+test=random|+seed=1 \
 	+test=random|+seed=2 \
-	+test=random|+seed=3
+	+test=random|+seed=3 \
+	+test=bist_tap_reset|+bist_fault=g_slice[2].u_slice.u_waiter_ram \
+	+test=bist_tms_reset|+bist_fault=g_slice[7].u_slice.u_bank1_ram \
+	+test=bist_core_reset|+bist_fault=g_slice[6].u_slice.u_bucket_ram \
+	+test=bist_status|+bist_fault=g_slice[1].u_slice.u_bank0_ram \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+1 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+2 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+3 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+4 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+5 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+6 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+7 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+8 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+9 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+10 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+11 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+12 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+13 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+14 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+15 \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+16
 
 # Behaviour of the kit's clock-gate cell for this build only; sign-off brings its own cell models.
 $(BENCH_DIR)/kit_cells.sv:
@@ -31,7 +51,7 @@ $(BENCH_DIR)/kit_cells.sv:
 		'  assign GCLK = CLK & enable_latch;' \
 		'endmodule' > $@
 
-$(BENCH_DIR)/Vscaup_emb_tb: $(BENCH_RTL) $(BENCH_TB) tb/scaup_emb_tb_tests.svh tb/scaup_emb_tb_stress.svh $(BENCH_DIR)/kit_cells.sv
+$(BENCH_DIR)/Vscaup_emb_tb: $(BENCH_RTL) $(BENCH_TB) tb/scaup_emb_tb_tests.svh tb/scaup_emb_tb_stress.svh tb/scaup_emb_tb_bist.svh $(BENCH_DIR)/kit_cells.sv
 	verilator --binary --timing -O2 -CFLAGS -O2 -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--top-module scaup_emb_tb -Itb -Mdir $(BENCH_DIR)/obj $(BENCH_DIR)/kit_cells.sv $(BENCH_RTL) $(BENCH_TB) \
 		-o ../Vscaup_emb_tb > $(BENCH_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }

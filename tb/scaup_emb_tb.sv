@@ -983,6 +983,7 @@ module scaup_emb_tb;
 
   `include "scaup_emb_tb_tests.svh"
   `include "scaup_emb_tb_stress.svh"
+  `include "scaup_emb_tb_bist.svh"
 
   // RUN SELECTION
   initial begin
@@ -1029,16 +1030,20 @@ module scaup_emb_tb;
     $display("INFO test %s seed %0d clock period %0.3f ns", test_name, seed, period_ns);
 
     // Power-on reset of both domains
-    rst_n = 1'b0;
-    judging = 0;
-    repeat (8) @(posedge clk);
-    judging = 1;
-    repeat (4) @(posedge clk);
-    #(period_ns * 0.3);
-    rst_n = 1'b1;
-    @(posedge clk);
-    reset_release_cycle = cycle;
-    links_settle();
+    if (test_name == "power_up") begin
+      power_up_sequence();
+    end else begin
+      rst_n = 1'b0;
+      judging = 0;
+      repeat (8) @(posedge clk);
+      judging = 1;
+      repeat (4) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      @(posedge clk);
+      reset_release_cycle = cycle;
+      links_settle();
+    end
 
     case (test_name)
       "workload":    test_workload();
@@ -1051,6 +1056,11 @@ module scaup_emb_tb;
       "credits":     test_credits();
       "directed":    test_directed();
       "random":      test_random();
+      "power_up":         test_power_up();
+      "bist_tap_reset":   test_bist_tap_reset();
+      "bist_tms_reset":   test_bist_tms_reset();
+      "bist_core_reset":  test_bist_core_reset();
+      "bist_status":      test_bist_status();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
