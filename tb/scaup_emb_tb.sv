@@ -7,6 +7,7 @@ module scaup_emb_tb;
   localparam int LANES = 8;
   localparam int K = emb_pkg::OPEN_SAMPLES;
   localparam int LATENCY_LIMIT = 9;
+  localparam int READS_PER_LANE = 4;    // unanswered reads that a lane may hold
   localparam logic [31:0] LINK_ALL_UP = 32'h0000_FF07;
   localparam longint RUN_CYCLE_LIMIT = 80000;
   localparam longint STALL_LIMIT = 12000;
@@ -713,7 +714,9 @@ module scaup_emb_tb;
 
     // Offer the next packet on each lane
     for (int n = 0; n < LANES; n++) begin
-      if (!offering[n] && lane_queue[n].size() > 0) begin
+      // A read waits while its lane has four unanswered, as the dispatcher must
+      if (!offering[n] && lane_queue[n].size() > 0 &&
+          !(lane_queue[n][0].kind == KIND_CFG_READ && read_queue[n].size() >= READS_PER_LANE)) begin
         if (lane_queue[n][0].gap > 0) begin
           lane_queue[n][0].gap--;
         end else begin

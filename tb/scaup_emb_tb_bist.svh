@@ -75,11 +75,14 @@
     expect_link_down = 0;
   endtask
 
+  real reset_rise_ns;
+
   task automatic pulse_core_reset(real low_ns);
     expect_link_down = 1;
     rst_n = 1'b0;
     #(low_ns);
     rst_n = 1'b1;
+    reset_rise_ns = $realtime;
     @(posedge clk);
     reset_release_cycle = cycle;
   endtask
@@ -317,7 +320,8 @@
         pulse_core_reset(6 * period_ns);
       end
     join
-    wait_links_back(what, rises, $realtime, 256, 330);
+    // The TAP write ends after Update-DR, so the fork can end after rst_n rose.
+    wait_links_back(what, rises, reset_rise_ns, 256, 330);
     expect_status(what, earlier_status);
   endtask
 

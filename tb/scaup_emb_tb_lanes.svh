@@ -1,6 +1,5 @@
 // LOOKUP LANES AND LINK EDGES
 
-  localparam int READS_PER_LANE = 4;    // unanswered reads that a lane may hold
   localparam int LANE_PACE_LIMIT = 4;   // cycles between packets of a lane with reads waiting
   localparam real POOL_RATE_LIMIT = 1.10;
 

@@ -28,6 +28,7 @@ module emb_request_arbiter
   localparam int COUNT_BITS = $clog2(MAX_SHARD_CREDITS + 1);
 
   logic [SHARDS-1:0]     credit_q;
+  logic                  credit_q_link_up;
   logic [SHARDS-1:0]     credit_arrived;
   logic [COUNT_BITS:0]   credit_count [SHARDS];   // one request ahead of what is left
   logic [SHARDS-1:0]     credit_nonzero;
@@ -35,11 +36,14 @@ module emb_request_arbiter
 
   // CREDIT PULSES
   always_ff @(posedge clk) begin
+    credit_q_link_up <= link_next;
+    credit_q <= request_credit & {SHARDS{credit_q_link_up}};
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q <= '0;
       credit_arrived <= '0;
     end else begin
-      credit_q <= request_credit;
       credit_arrived <= credit_q;
     end
   end
