@@ -53,8 +53,8 @@ module emb_reset_ctrl
   // LINK STATE
   // A slice's link bit counts only after it has been seen low since the last
   // functional reset. The slices' link bits fall two cycles after func_rst_q,
-  // so a reset of one or two cycles would otherwise reload swept_q from bits
-  // that have not fallen yet and raise the links inside the reset.
+  // so a one-cycle reset would otherwise reload swept_q from bits that have
+  // not fallen yet and raise the links inside the reset.
   logic [SLICES-1:0] swept_q;
   logic [SLICES-1:0] link_fell;
 
