@@ -23,18 +23,22 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.7
 
-# Bumps: VDD on a 50 um grid from (25, 25), VSS on the same grid moved by half
-# a pitch. Each bump sits over four M9 straps of its net, 4 um apart, under
-# its 16 um pad.
+# Bumps stand on one 50 um array from (25, 25) um, VSS and VDD alternating
+# in a checkerboard, so every bump is at least a pitch from every other. A
+# column of pads holds both nets, and four 2.0 um M9 straps run under it,
+# VSS and VDD in turn, two of each under every pad. The grid generator drops
+# a strap that comes within about 2 um of one of the other net, so the straps
+# keep 2.2 um apart.
 set bump_pitch 50.0
 set bump_pad 16.0
-set strap_offsets {-6.0 -2.0 2.0 6.0}
-set m9_width 1.6
+set bump_origin 25.0
+set m9_width 2.0
+set strap_offsets {VSS {-6.3 2.1} VDD {-2.1 6.3}}
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-foreach {net start} {VDD 25.0 VSS 50.0} {
-  foreach offset $strap_offsets {
+dict for {net offsets} $strap_offsets {
+  foreach offset $offsets {
     add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
-      -offset [expr {$start + $offset - $core_left}]
+      -offset [expr {$bump_origin + $offset - $core_left}]
   }
 }
 
@@ -87,9 +91,9 @@ foreach obstruction $strap_stops {
 
 # BUMPS
 # No bump pad may touch the keep-out. Each bump feeds its net at three points
-# along each M9 strap under its pad, which signoff reads as power sources.
-# The grid trims its straps at the last M8 crossing, so a point near the die
-# edge may move onto the strap's end.
+# along each of its M9 straps under the pad, which signoff reads as power
+# sources. The grid trims its straps at the last M8 crossing, so a point near
+# the die edge may move onto the strap's end.
 set keepout {}
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M1"} {
@@ -117,44 +121,75 @@ proc m9_straps {net} {
   return $boxes
 }
 
+# Array sites
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set half_pad [expr {$bump_pad / 2}]
+set bumps {}
+set column 0
+for {set x $bump_origin} {$x + $half_pad <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+  set row 0
+  for {set y $bump_origin} {$y + $half_pad <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+    set net [expr {($column + $row) % 2 ? "VDD" : "VSS"}]
+    incr row
+    if {$x + $half_pad > $keepout_left && $x - $half_pad < $keepout_right &&
+        $y + $half_pad > $keepout_bottom && $y - $half_pad < $keepout_top} {
+      puts "site ($x, $y) left out for the keep-out"
+      continue
+    }
+    lappend bumps [list $net $x $y]
+  }
+  incr column
+}
+
+# Bump spacing
+set nearest inf
+foreach first $bumps {
+  foreach second $bumps {
+    if {$first ne $second} {
+      set nearest [expr {min($nearest, hypot([lindex $first 1] - [lindex $second 1], [lindex $first 2] - [lindex $second 2]))}]
+    }
+  }
+}
+puts [format "%d bumps, nearest two %.3f um apart" [llength $bumps] $nearest]
+if {$nearest < $bump_pitch} {
+  error "bumps stand $nearest um apart, less than the $bump_pitch um pitch"
+}
+
+# Feed points
 set bump_file [open $build/bumps.csv w]
 puts $bump_file "net,x_um,y_um"
 set sources [open $build/power_sources.toml w]
 puts $sources "\[power\]"
-foreach {net start} {VDD 25.0 VSS 50.0} {
+dict for {net offsets} $strap_offsets {
   set straps [m9_straps $net]
   set points {}
-  set bumps 0
-  for {set x $start} {$x + $half_pad <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $start} {$y + $half_pad <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-      if {$x + $half_pad > $keepout_left && $x - $half_pad < $keepout_right &&
-          $y + $half_pad > $keepout_bottom && $y - $half_pad < $keepout_top} {
+  set count 0
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net} {
+      continue
+    }
+    incr count
+    puts $bump_file "$net,$x,$y"
+    set under_pad 0
+    foreach strap $straps {
+      lassign $strap left bottom right top
+      set centre [expr {($left + $right) / 2}]
+      if {abs($centre - $x) > $half_pad || $bottom > $y || $top < $y} {
         continue
       }
-      incr bumps
-      puts $bump_file "$net,$x,$y"
-      set under_pad 0
-      foreach strap $straps {
-        lassign $strap left bottom right top
-        set centre [expr {($left + $right) / 2}]
-        if {abs($centre - $x) > $half_pad || $bottom > $y || $top < $y} {
-          continue
-        }
-        incr under_pad
-        foreach dy {-6.0 0.0 6.0} {
-          set feed [expr {min(max($y + $dy, $bottom), $top)}]
-          lappend points [format {["M9", %.3f, %.3f]} $centre $feed]
-        }
-      }
-      if {$under_pad != [llength $strap_offsets]} {
-        error "$net bump at ($x, $y) has $under_pad M9 straps under its pad"
+      incr under_pad
+      foreach dy {-6.0 0.0 6.0} {
+        set feed [expr {min(max($y + $dy, $bottom), $top)}]
+        lappend points [format {["M9", %.3f, %.3f]} $centre $feed]
       }
     }
+    if {$under_pad != [llength $offsets]} {
+      error "$net bump at ($x, $y) has $under_pad M9 straps of its net under its pad"
+    }
   }
-  puts "$net: $bumps bumps, [llength $points] feed points"
+  puts "$net: $count bumps, [llength $points] feed points"
   puts $sources "sources.$net = \[\n  [join $points ",\n  "],\n\]"
 }
 close $sources
