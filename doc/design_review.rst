@@ -664,3 +664,16 @@ and a miss ratio below 1/4.
        by the same method on the grid stage's database, without the top's
        own cells. The plan's split of 0.4% and 2.0% stays.
      - Run records 022, 024.
+   * - Q23
+     - The VSS bumps stood on the VDD grid moved by half a pitch, so every
+       VSS bump was 35.4 um from four VDD bumps, against the
+       specification's 50 um pitch. The 254 bumps were nearly twice the 140
+       sites of a 50 um array on the die, and the IR figures of Q22 rested
+       on them.
+     - serious
+     - Fixed in the grid, not yet signed off. One 50 um array from
+       (25, 25) um, VSS and VDD in a checkerboard, 70 VSS and 69 VDD
+       bumps, four M9 straps under each pad column. The grid stage fails
+       when two bumps stand closer than the pitch. By the method of Q22 the
+       drop rises to 1.91% on VSS and 1.84% on VDD, within the top's 2.0%.
+     - Run record 026.

@@ -196,10 +196,14 @@ cycles after the run ends.
 Power
 -----
 
-* VDD and VSS bumps are on 50 um grids, VDD at (25 + 50i, 25 + 50j) and VSS
-  moved by 25 um in x and y, 139 of each on the 721.116 x 511.92 um die. There
-  are no bumps in the 40 x 40 um keep-out centred 40% in from the west edge at
-  mid height, which is left for the thermal diode and droop monitor.
+* The VDD and VSS bumps share one array of 16 um pads at a 50 um pitch,
+  at (25 + 50i, 25 + 50j) um from the die's lower-left corner, with i from
+  0 to 13 and j from 0 to 9. A site carries VSS when i + j is even and VDD
+  when it is odd, so every bump is at least 50 um from every other. The site
+  at (275, 225) falls on the 40 x 40 um keep-out centred 40% in from the west
+  edge at mid height, which is left for the thermal diode and droop monitor,
+  and has no bump. On the 684.828 x 486.0 um die that gives 70 VSS and 69 VDD
+  bumps.
 * M8 and M9 carry power only. The block routes signals on M1 to M7.
 * Static IR drop inside the block is at most 2.4% at the sustained workload's
   power (2.0% in the top grid, 0.4% in the slices), which is 3% at 1.25 times

@@ -764,12 +764,34 @@ Power grid
 * The top grid has M7 straps that join the slices' M6, and M8 and M9 straps
   for power only. Over each slice, M7 runs in VSS and VDD pairs every
   10.8 um, with one pair astride the slice's vertical centre line. M8 is
-  2.0 um wide at a 6.4 um pitch, and each bump pad covers four 1.6 um M9
-  straps of its net.
-* VDD bumps are on a 50 um grid at (25 + 50i, 25 + 50j), and VSS bumps on the
-  same grid moved by 25 um in x and y. A bump whose 16 um pad would leave the
-  die or touch the keep-out is left out. On the 684.828 x 486.0 um die that
-  leaves 139 VDD and 115 VSS bumps.
+  2.0 um wide at a 6.4 um pitch. Under each column of bump pads run four
+  2.0 um M9 straps, VSS and VDD in turn, 2.2 um apart, and each pad feeds
+  the two straps of its own net.
+
+Bump array
+~~~~~~~~~~
+
+The bumps of both nets share one array with a 50 um pitch, and the nets
+alternate in a checkerboard. Every bump has four bumps of the other net at
+50 um and its nearest bumps of its own net at 70.7 um. No point of the die
+is more than 35.4 um from a bump, except beside the keep-out.
+
+* A 16 um pad must lie inside the die. Fourteen columns take 13 x 50 + 16 =
+  666 um of the 684.828 um width and ten rows take 466 um of the 486.0 um
+  height, so the array has 140 sites for any origin from 8 to 26.8 um in x
+  and from 8 to 28 um in y.
+* The keep-out with an 8 um margin for the pads spans 56.1 x 56.5 um, more
+  than a pitch in both directions, so at least one site always falls on it.
+  With the origin at (25, 25) um exactly one does, the site at (275, 225).
+  The pad north of it stands 3.75 um clear of the keep-out, and its four
+  neighbours are 50 um away. An origin centred on the die would lose two
+  sites there.
+* The site (25 + 50i, 25 + 50j) carries VSS when i + j is even and VDD when
+  it is odd. That leaves 139 bumps, 70 VSS and 69 VDD.
+* The current of a slice reaches the bumps through M8 and M9, so a slice is
+  not tied to the bumps above it. Each slice of the south and middle rows
+  lies under 12 bump centres, 6 of each net, and each slice of the north row
+  under 8, with a row of bumps just beyond its south and north edges.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -789,8 +811,9 @@ middle of each of its M6 supply pins. On the first top grid, 7.2 mV of the
 the nearest M7 strap, so the M7 pair on the slice's centre line takes that
 current straight up. The same method on the grid stage's database, with the
 slices at their own runs' power and the top's own cells left out, gives
-1.48% on VSS and 1.39% on VDD, against 2.93% and 2.28% for the first grid
-(run record 024).
+1.91% on VSS and 1.84% on VDD on the bump array above (run record 026). The
+earlier array, which put every VSS bump 35.4 um from four VDD bumps, gave
+1.48% and 1.39%, and the first grid 2.93% and 2.28% (run record 024).
 
 The slice's path is short and its straps are dense. The top carries the whole
 unit's current laterally and has to bridge the gap in the bump array at the
