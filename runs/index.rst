@@ -321,3 +321,15 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - 12,036 (slice)
      - `025 <025_inner_bands.rst>`_
+   * - 026
+     - ``3746e59``
+     - ``scaup_emb``
+     - power grid on the slice's tree views: one 50 um checkerboard bump array (70 VSS, 69 VDD, nearest two 50.0 um apart); static IR estimate without the top's cells 1.91% VSS and 1.84% VDD (run 024's array 1.48% and 1.39%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `026 <026_bump_array.rst>`_

@@ -85,7 +85,7 @@ on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
 | no control output unknown after reset | four-state simulation | passes on the RTL, with the final slice netlist of run 021 and with the synthesized top of the current RTL, alone and with the final slice netlist of run 025; the stall on run 022's final netlists was a zero-delay clock race of the flop models, not an unknown, and the flop models now switch 10 ps after the clock; the current RTL has no final top netlist yet: **open** | `make fourstate`, runs/021, 022, 025 |
-| IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`, run 022); the grid of run 024 gives 1.39% VDD and 1.48% VSS by the same method on the grid stage's database without the top's own cells (an estimate): **open** | runs/021, 022, 024 |
+| IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`, run 022); on the 50 um checkerboard bump array of run 026, 1.84% VDD and 1.91% VSS by the same method on the grid stage's database without the top's own cells (an estimate; run 024's denser array gave 1.39% and 1.48%): **open** | runs/021, 022, 024, 026 |
 | scan shift, BIST through the TAP | every chain, every macro | on the final netlists of both levels (run 022): shift passes through the 12 unit chains (110,451 shifts, 0 errors), and BIST reports each of two faulty macros alone | `make scan-shift-top`, `make bist-netlist`, runs/022 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv), again with the same figures on the rebuild of run 025. Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
 
