@@ -17,7 +17,8 @@ scan-report-slice: $(SCAN_SLICE_CHAINS) ## scan chain and BIST descriptions of t
 
 $(SCAN_SLICE_CHAINS): $(SCAN_SLICE_DB) flow/common/scan_report.tcl rtl/common/emb_pkg.sv rtl/top/emb_tap.sv
 	@mkdir -p $(@D)
-	SCAN_DB=$(SCAN_SLICE_DB) SCAN_CHAINS=$@ SCAN_BIST=$(@D)/bist.txt $(SCAN_OPENROAD) flow/common/scan_report.tcl
+	SCAN_DB=$(SCAN_SLICE_DB) SCAN_CHAINS=$@ SCAN_BIST=$(@D)/bist.txt $(SCAN_OPENROAD) flow/common/scan_report.tcl \
+	  || { [ ! -e $@ ] || mv -f $@ $@.failed; exit 1; }
 
 $(BUILD)/emb_slice/bist.txt: $(SCAN_SLICE_CHAINS) ;
 
@@ -27,7 +28,7 @@ scan-report-top: $(SCAN_TOP_CHAINS) ## scan chain and BIST descriptions of the t
 $(SCAN_TOP_CHAINS): $(SCAN_TOP_DB) $(SCAN_SLICE_CHAINS) flow/common/scan_report.tcl rtl/common/emb_pkg.sv rtl/top/emb_tap.sv
 	@mkdir -p $(@D)
 	SCAN_DB=$(SCAN_TOP_DB) SCAN_CHAINS=$@ SCAN_BIST=$(@D)/bist.txt SCAN_BLOCKS="emb_slice=$(SCAN_SLICE_CHAINS)" \
-	  SCAN_SLICE_DB=$(SCAN_SLICE_DB) $(SCAN_OPENROAD) flow/common/scan_report.tcl
+	  SCAN_SLICE_DB=$(SCAN_SLICE_DB) $(SCAN_OPENROAD) flow/common/scan_report.tcl || { [ ! -e $@ ] || mv -f $@ $@.failed; exit 1; }
 
 $(BUILD)/scaup_emb/bist.txt: $(SCAN_TOP_CHAINS) ;
 

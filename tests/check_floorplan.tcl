@@ -316,7 +316,16 @@ proc output_of {inst pin} {
   return [$iterm getNet]
 }
 
-# Returns {flops slices latches} or an error text.
+# The net at the clock pin of a flop, latch or slice
+proc leaf_net {inst} {
+  set net [output_of $inst [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
+  return [expr {$net eq "NULL" ? "-" : [$net getName]}]
+}
+
+# Returns {flops slices latches crossings faults} or an error text. A
+# crossing is a pair of neighbouring flops or slices on different clock
+# nets. Each needs a lockup latch between them, and every latch must be on
+# the net of the element before it.
 proc trace_chain {block index slice_lengths limit} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -326,18 +335,41 @@ proc trace_chain {block index slice_lengths limit} {
   set flops 0
   set slices {}
   set latches 0
+  set crossings 0
+  set faults {}
+  set launch "NULL"
+  set between {}
   for {set step 0} {$step < $limit} {incr step} {
     set next [chain_step $net]
     if {[llength $next] != 1} {
       return "chain $index after $flops flops reaches [llength $next] scan inputs instead of one"
     }
     lassign [lindex $next 0] kind object index_in_slice
+    if {$kind in {flop slice}} {
+      if {$launch ne "NULL"} {
+        set from [leaf_net $launch]
+        set to [leaf_net $object]
+        if {$from ne $to} {
+          incr crossings
+          if {![llength $between]} {
+            lappend faults "[$launch getName] to [$object getName] ($from to $to) without a latch"
+          }
+        }
+        foreach latch $between {
+          if {[leaf_net $latch] ne $from} {
+            lappend faults "[$latch getName] on [leaf_net $latch] after [$launch getName] on $from"
+          }
+        }
+      }
+      set launch $object
+      set between {}
+    }
     switch $kind {
       port {
         if {$object ne "scan_out\[$index\]"} {
           return "chain $index ends at $object"
         }
-        return [list $flops $slices $latches]
+        return [list $flops $slices $latches $crossings $faults]
       }
       flop {
         incr flops
@@ -345,6 +377,7 @@ proc trace_chain {block index slice_lengths limit} {
       }
       latch {
         incr latches
+        lappend between $object
         set net [output_of $object Q]
       }
       slice {
@@ -387,12 +420,45 @@ proc chain_lengths {block indices slice_lengths limit} {
   set lengths {}
   foreach index $indices {
     set result [trace_chain $block $index $slice_lengths $limit]
-    if {[llength $result] != 3 || ![string is integer -strict [lindex $result 0]]} {
+    if {[llength $result] != 5 || ![string is integer -strict [lindex $result 0]]} {
       return [list error $result]
     }
     dict set lengths $index $result
   }
   return [list ok $lengths]
+}
+
+# Lockup latches at the crossings between clock nets. Once the tree is
+# built, a register's clock net is driven by a tree buffer or inverter, and
+# the crossings are counted between its leaf nets.
+proc check_latches {block lengths} {
+  set tree 0
+  foreach inst [$block getInsts] {
+    if {$tree || ![string match SDF* [[$inst getMaster] getName]] || [output_of $inst CLK] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[output_of $inst CLK] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set tree 1
+      }
+    }
+  }
+  set nets [expr {$tree ? "leaf nets of the built tree" : "clock nets ahead of the tree"}]
+  set crossings 0
+  set latches 0
+  set faults {}
+  dict for {index result} $lengths {
+    lassign $result - - chain_latches chain_crossings chain_faults
+    incr crossings $chain_crossings
+    incr latches $chain_latches
+    lappend faults {*}[lmap fault $chain_faults {string cat "chain $index: " $fault}]
+  }
+  set figure "$crossings crossings between $nets, $latches lockup latches"
+  if {[llength $faults]} {
+    item FAIL scan_latches "$figure, [llength $faults] faults: [join [lrange $faults 0 2] {; }]"
+  } else {
+    item PASS scan_latches "$figure, each crossing with a latch on the launching net"
+  }
 }
 
 proc spread {lengths} {
@@ -746,6 +812,7 @@ if {$level eq "emb_slice"} {
         } else {
           item PASS chains $figure
         }
+        check_latches $block $lengths
       }
     }
   }
@@ -1055,6 +1122,7 @@ if {$level eq "scaup_emb"} {
         } else {
           item PASS chains $figure
         }
+        check_latches $block $lengths
       }
     }
   }

@@ -143,7 +143,20 @@ proc clock_of {inst} {
   return [netlist_name [$net getName]]
 }
 
+# The net at an element's clock pin, which is a leaf net of the tree once the tree is built
+proc leaf_of {inst} {
+  set pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
+  set net [input_net $inst $pin]
+  if {$net eq "NULL"} {
+    return "-"
+  }
+  return [netlist_name [$net getName]]
+}
+
 # CHAINS
+# Two neighbours on different leaf nets need a lockup latch between them, on
+# the leaf net of the element that launches into it. Ahead of the tree the
+# leaf nets are the clock port's net and the clock gates' outputs.
 set chain_count 0
 while {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL"} {
   incr chain_count
@@ -155,6 +168,9 @@ if {$chain_count == 0} {
 set lines {}
 set chained {}
 set unlatched {}
+set misclocked {}
+set crossings 0
+set tree_built 0
 set lengths {}
 set latch_total 0
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -168,25 +184,43 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set inverted 0
   set position 0
   set latches 0
-  set branch ""
+  set launch ""
+  set launch_leaf ""
+  set between {}
   foreach element $elements {
     lassign $element kind inst cell block_index
     set name [netlist_name [$inst getName]]
+    set leaf [leaf_of $inst]
+    if {$kind ne "segment" && $leaf ne "-" && $leaf ne [clock_of $inst]} {
+      set tree_built 1
+    }
+    if {$kind in {flop segment}} {
+      if {$launch ne "" && $launch_leaf ne $leaf} {
+        incr crossings
+        if {![llength $between]} {
+          lappend unlatched "$launch to $name ($launch_leaf to $leaf)"
+        }
+      }
+      foreach latch $between {
+        lassign $latch latch_name latch_leaf
+        if {$launch ne "" && $latch_leaf ne $launch_leaf} {
+          lappend misclocked "$latch_name on $latch_leaf after $launch on $launch_leaf"
+        }
+      }
+      set launch $name
+      set launch_leaf $leaf
+      set between {}
+    }
     switch $kind {
       flop {
-        set clock [clock_of $inst]
-        if {$branch ne "" && $branch ne $clock} {
-          lappend unlatched "$name ($branch to $clock)"
-        }
-        set branch $clock
-        lappend body "flop $position $inverted - $name $cell $clock"
+        lappend body "flop $position $inverted - $name $cell $leaf"
         dict set chained $name 1
         incr position
         set inverted [expr {!$inverted}]
       }
       latch {
-        lappend body "latch - $inverted - $name $cell [clock_of $inst]"
-        set branch ""
+        lappend body "latch - $inverted - $name $cell $leaf"
+        lappend between [list $name $leaf]
         incr latches
       }
       inverter {
@@ -213,7 +247,6 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         incr position $length
         set inverted [expr {$inverted ^ $block_inverted}]
-        set branch ""
       }
     }
   }
@@ -248,7 +281,8 @@ puts $file "#   flop POSITION INVERTED BLOCK_INSTANCE INSTANCE CELL CLOCK_NET"
 puts $file "#   latch - INVERTED BLOCK_INSTANCE INSTANCE CELL CLOCK_NET"
 puts $file "#   inverter - INVERTED BLOCK_INSTANCE INSTANCE CELL -"
 puts $file "#   segment - INVERTED BLOCK_INSTANCE BLOCK_CHAIN BLOCK_CELL LENGTH"
-puts $file "# CLOCK_NET is the clock branch: a clock gate's output or the clock port, ahead of the tree."
+puts $file "# CLOCK_NET is the net at the clock pin: a leaf net of the built tree, or ahead of the tree a clock"
+puts $file "# gate's output or the clock port's net."
 puts $file "# BLOCK_INSTANCE is - for cells of $design itself."
 puts $file "design $design chains $chain_count"
 foreach line $lines {
@@ -260,18 +294,32 @@ foreach line [concat $unchained $plain] {
 foreach crossing $unlatched {
   puts $file "unlatched $crossing"
 }
+foreach latch $misclocked {
+  puts $file "misclocked $latch"
+}
 puts $file "summary chains $chain_count flops [tcl::mathop::+ {*}$lengths] shortest [tcl::mathfunc::min {*}$lengths]\
-  longest [tcl::mathfunc::max {*}$lengths] latches $latch_total unchained [llength $unchained] nonscan [llength $plain] unlatched [llength $unlatched]"
+  longest [tcl::mathfunc::max {*}$lengths] latches $latch_total unchained [llength $unchained] nonscan [llength $plain]\
+  tree $tree_built crossings $crossings unlatched [llength $unlatched] misclocked [llength $misclocked]"
 close $file
+set nets [expr {$tree_built ? "leaf nets of the built tree" : "clock nets ahead of the tree"}]
 puts "Scan chains of $design: lengths [join $lengths { }], $latch_total lockup latches,\
-  [llength $unchained] scan flops outside the chains, [llength $plain] flops without scan,\
-  [llength $unlatched] branch changes without a lockup latch"
+  [llength $unchained] scan flops outside the chains, [llength $plain] flops without scan"
+puts "Crossings between $nets: $crossings, [llength $unlatched] without a lockup latch,\
+  [llength $misclocked] latches off their launching element's net"
+foreach line [lrange [concat [lmap item $unlatched {list unlatched $item}] [lmap item $misclocked {list misclocked $item}]] 0 9] {
+  puts "  [join $line { }]"
+}
+# The BIST table is still written, and the run fails at its end.
+set unlatched_fault [expr {[llength $unlatched] || [llength $misclocked]}]
+if {$unlatched_fault} {
+  puts "Error: scan chains of $design cross clock nets without a lockup latch on the launching net"
+}
 
 # BIST
 # Macro 4k+m is macro m of the slice at ring position k. The roles come from emb_pkg (MACRO_BUCKET
 # and so on), whose wrappers are named u_<role>_ram, and the register layout from emb_tap.
 if {![info exists ::env(SCAN_BIST)]} {
-  return
+  exit $unlatched_fault
 }
 
 proc rtl_constant {path name} {
@@ -372,3 +420,4 @@ for {set k 0} {$k < $slices} {incr k} {
 }
 close $file
 puts "BIST table of $design: $macros macros, $slices slices"
+exit $unlatched_fault
