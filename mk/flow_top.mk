@@ -92,7 +92,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.md5
 top-cts: $(TOP_BUILD)/cts.odb ## Clock trees against the slices' views, repair at SS and FF
 
 $(TOP_BUILD)/cts.md5: $(TOP_BUILD)/place.odb top-stamp-always
-	$(call top_stamp,$(TOP_BUILD)/place.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_STAGE_COMMON) flow/scaup_emb/cts.tcl,$(TOP_VT))
+	$(call top_stamp,$(TOP_BUILD)/place.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_STAGE_COMMON) flow/common/scan.tcl flow/scaup_emb/scan.tcl flow/scaup_emb/cts.tcl,$(TOP_VT))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.md5
 	$(TOP_OPENROAD) flow/scaup_emb/cts.tcl > $(TOP_BUILD)/logs/cts.log 2>&1 \

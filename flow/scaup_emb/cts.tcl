@@ -38,11 +38,24 @@ set west_edge [west_channel_edge]
 set east_edge [east_channel_edge]
 set inset [expr {14 * $dbu}]
 
+# SCAN LATCHES OFF THE TREE
+# The lockup latches go back on the leaf net of their launching element once
+# the tree is built, so the tree neither clusters nor balances them.
+set scan_latches 0
+foreach inst [$block getInsts] {
+  if {[string match DLL* [[$inst getMaster] getName]] && [string match scan_*lockup_* [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    incr scan_latches
+  }
+}
+puts "$scan_latches scan lockup latches taken off the clock net"
+
 # Registers in the channels between slices (lane and hub stages next to the slices' ports) are
 # grouped by 40 um tiles. Mixed into the island's branches, they stretched those trees by up to
 # 280 ps.
 set channel_tile [expr {40 * $dbu}]
 set root_net [[$block findBTerm clk] getNet]
+
 set sinks {}
 set west_sinks {}
 foreach iterm [$root_net getITerms] {
@@ -282,6 +295,14 @@ clock_tree_synthesis \
   -no_obstruction_aware \
   -repair_clock_nets
 stage_done clock_tree
+
+# SCAN CHAINS ON THE LEAF NETS
+# The leaf clusters are walked in bands of 20 um, which gave the least scan
+# wire of the bands from 10 to 80 um (run record 026).
+source flow/scaup_emb/scan.tcl
+restitch_top_chains 8 4 DLLx1_ASAP7_75t_$kit_tag $west_edge $east_edge [expr {20 * $dbu}]
+clock_hop_latches
+stage_done scan_chains
 
 # CLOCK ROUTING RULES
 # The tree builder gives every clock net a wider-spacing rule. Under
