@@ -140,13 +140,16 @@ Scan
 * 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chain ``i`` of 0 to
   7 enters the SW slice at its chain ``i`` and takes chain ``(i + k) mod 8``
   of the ``k``-th slice of the ring, so all eight have 15,765 flops (placed
-  database). A DLLx1 lockup latch sits at each of the seven hops between
-  slices. Chains 8 to 11 are the top's own, 1,872 to 1,873 flops.
+  database). A DLLx1 lockup latch on the launching slice's clock net sits at
+  each of the seven hops between slices. Chains 8 to 11 are the top's own,
+  2,825 to 2,826 flops, with a lockup latch at each of their 608 changes of
+  leaf net in the clock tree.
 * ``make scan-report-top`` writes the chain description
   (``build/scaup_emb/scan_chains.txt``: each chain's ports and length, every
-  flop in order with its polarity and clock branch, and the lockup latches)
+  flop in order with its polarity and clock net, and the lockup latches)
   and the BIST description (``build/scaup_emb/bist.txt``: TAP codes, register
-  fields, and the mask bit of every macro) from the database.
+  fields, and the mask bit of every macro) from the database. It fails where
+  a chain changes clock net without a lockup latch on the launching net.
 * Shift with ``scan_en`` and ``test_mode`` high and ``clk`` at 100 MHz. Capture
   at speed (1.176 ns, launch on capture) with ``scan_en`` low and ``test_mode``
   high. ``test_mode`` bypasses the reset synchronizer.

@@ -457,8 +457,12 @@ Scan
   order and takes chain (``i`` + ``k``) mod 8 of the slice at ring position
   ``k``. Every unit chain then holds each slice chain index exactly once, and
   the eight unit chains have the same length. Chains 8 to 11 are the top's own.
-* A DLLx1 lockup latch sits at every hop between slices and wherever a chain
-  passes from one clock-gate branch to another.
+* A DLLx1 lockup latch sits wherever a chain passes from one leaf net of the
+  clock tree to another, on the leaf net of the flop or slice that launches
+  into it, and at every hop between slices, on the launching slice's clock
+  net. Ahead of the tree the leaf nets are the clock port's net and the clock
+  gates' outputs. The top's clock tree stage therefore stitches chains 8 to
+  11 again, with the flops of each leaf net together (run record 026).
 * Shift runs at 100 MHz on ``clk`` (``shift`` mode). The slice synthesizes to
   about 16,600 flops, so a slice chain holds about 2,070 and a unit chain,
   which takes one chain from each slice, about 16,600.

@@ -76,3 +76,37 @@ check-floorplan-fault-top: ## the floorplan check must fail on a placed top with
 	@grep '^FAIL top_channel_cells:' $(CHECK_DIR)/fault_channel_cell.log \
 	  || { tail -n 5 $(CHECK_DIR)/fault_channel_cell.log; echo "FAIL the check failed, but not on top_channel_cells"; exit 1; }
 	@echo "PASS check-floorplan-fault-top: the cell in the channel fails top_channel_cells"
+
+# CHAINS ON THE BUILT TREE
+# Outside CI: the check on the top after its clock tree stage, where the
+# lockup latches are counted between the tree's leaf nets. Only the scan
+# items are judged there. In two copies one latch is taken out of its chain
+# or moved onto the capturing flop's leaf net, and the check must fail
+# scan_latches on each.
+CHECK_TOP_TREE ?= $(BUILD)/scaup_emb/cts.odb
+CHECK_LATCH_FAULTS := removed reclocked
+check_top_tree = $(subst $(CHECK_TOP_PLACE),$(1),$(check_top))
+
+.PHONY: check-scan-tree
+check-scan-tree: ## the top after its clock tree: chains, and a lockup latch at every crossing between leaf nets
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_top_tree,$(CHECK_TOP_TREE)) > $(CHECK_DIR)/scan_tree.log 2>&1 || true
+	@grep '^[A-Z]* top_\(chains\|scan_latches\):\|^Error' $(CHECK_DIR)/scan_tree.log
+	@grep -q '^PASS top_chains:' $(CHECK_DIR)/scan_tree.log \
+	  && grep -q '^PASS top_scan_latches: .* leaf nets of the built tree' $(CHECK_DIR)/scan_tree.log \
+	  || { echo "FAIL check-scan-tree: $(CHECK_TOP_TREE)"; exit 1; }
+	@echo "PASS check-scan-tree: $(CHECK_TOP_TREE)"
+
+.PHONY: check-scan-tree-fault
+check-scan-tree-fault: check-scan-tree ## the tree's scan check must fail on a top with one lockup latch removed or on the wrong leaf net
+	@for kind in $(CHECK_LATCH_FAULTS); do \
+	  copy=$(CHECK_DIR)/fault_latch_$$kind.odb; \
+	  FAULT_KIND=$$kind FAULT_SOURCE_DB=$(CHECK_TOP_TREE) FAULT_RESULT_DB=$$copy \
+	    openroad -exit -no_init -no_splash -threads 1 tests/cases/scan_latch_fault.tcl > $(CHECK_DIR)/fault_latch_$$kind.edit.log 2>&1; \
+	  grep '^EDIT' $(CHECK_DIR)/fault_latch_$$kind.edit.log || { tail -n 5 $(CHECK_DIR)/fault_latch_$$kind.edit.log; exit 1; }; \
+	  if $(call check_top_tree,$$copy) > $(CHECK_DIR)/fault_latch_$$kind.log 2>&1; then \
+	    echo "FAIL the check passed a top with the latch $$kind"; exit 1; fi; \
+	  grep '^FAIL top_scan_latches:' $(CHECK_DIR)/fault_latch_$$kind.log \
+	    || { tail -n 5 $(CHECK_DIR)/fault_latch_$$kind.log; echo "FAIL the check failed, but not on top_scan_latches"; exit 1; }; \
+	  echo "PASS check-scan-tree-fault: the latch $$kind fails top_scan_latches"; \
+	done

@@ -321,3 +321,15 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - 12,036 (slice)
      - `025 <025_inner_bands.rst>`_
+   * - 026
+     - see record
+     - ``scaup_emb``
+     - synthesis to clock tree on the slice's tree views, three versions of the tree stage: as it was, chains 8 to 11 stitched again on the leaf nets with the hop latches at the next slice's pin, and at the launching slice's pin (kept)
+     - -126.3 (as it was), -126.8 (kept), clock tree stage
+     - -11,873 (as it was), -13,817 (kept)
+     - +2.0 (as it was, FF), +4.7 (kept, FF)
+     - -
+     - -
+     - -
+     - -
+     - `026 <026_lockup_latches.rst>`_
