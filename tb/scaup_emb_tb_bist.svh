@@ -8,6 +8,7 @@
   // LINK EDGES AT THE PINS
   real    link_fall_ns = 0.0;
   real    link_up_ns = 0.0;
+  real    reset_release_ns = 0.0;
   int     link_falls = 0;
   int     link_rises = 0;
   bit     link_seen = 0;
@@ -80,6 +81,7 @@
     rst_n = 1'b0;
     #(low_ns);
     rst_n = 1'b1;
+    reset_release_ns = $realtime;
     @(posedge clk);
     reset_release_cycle = cycle;
   endtask
@@ -309,6 +311,9 @@
     int rises;
     rises = link_rises;
     what = $sformatf("start with rst_n falling %0d cycles after Update-DR", offset);
+
+    // The run may start at Update-DR and then be stopped by the reset
+    expect_link_down = 1;
     fork
       u_tap.write_bist(32'h0F0F_0F0F, 1'b1);
       begin
@@ -317,7 +322,7 @@
         pulse_core_reset(6 * period_ns);
       end
     join
-    wait_links_back(what, rises, $realtime, 256, 330);
+    wait_links_back(what, rises, reset_release_ns, 256, 330);
     expect_status(what, earlier_status);
   endtask
 
@@ -330,7 +335,7 @@
     start_run(32'h00FF_FF00);
     wait_until_ns(link_fall_ns + offset * period_ns);
     pulse_core_reset(6 * period_ns);
-    wait_links_back(what, rises, $realtime, 256, 330);
+    wait_links_back(what, rises, reset_release_ns, 256, 330);
     expect_status(what, {last_mask, 1'b0, 1'b0, last_fail});
   endtask
 
