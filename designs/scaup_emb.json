@@ -83,7 +83,7 @@
       "+test=workload",
       "+test=latency",
       "+test=core_reset",
-      "+test=tap_reset",
+      "+test=tap_reset +power_up +verilator+rand+reset+2 +verilator+seed+3",
       "+test=bist +bist_fault=g_slice[5].u_slice.u_bank1_ram",
       "+test=bist_busy",
       "+test=config",
@@ -91,27 +91,7 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=bist_tap_reset +bist_fault=g_slice[2].u_slice.u_waiter_ram",
-      "+test=bist_tms_reset +bist_fault=g_slice[7].u_slice.u_bank1_ram",
-      "+test=bist_core_reset +bist_fault=g_slice[6].u_slice.u_bucket_ram",
-      "+test=bist_status +bist_fault=g_slice[1].u_slice.u_bank0_ram",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+14",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+15",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+16"
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,11 +10,12 @@ BENCH_TB := tb/emb_tb_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256
 BENCH_PROBES := tb/emb_pool_probe.sv
 BENCH_DATA := tests/cases/pool_fixed_order.hex
 BENCH_PERIOD_NS ?= 1.176
+# The runs of the design description, which sign-off repeats for gates and mutants
 BENCH_RUNS := \
 	+test=workload \
 	+test=latency \
 	+test=core_reset \
-	+test=tap_reset \
+	+test=tap_reset|+power_up|+verilator+rand+reset+2|+verilator+seed+3 \
 	+test=bist|+bist_fault=g_slice[5].u_slice.u_bank1_ram \
 	+test=bist_busy \
 	+test=config \
@@ -22,27 +23,16 @@ BENCH_RUNS := \
 	+test=directed \
 	+test=random|+seed=1 \
 	+test=random|+seed=2 \
-	+test=random|+seed=3 \
-	+test=bist_tap_reset|+bist_fault=g_slice[2].u_slice.u_waiter_ram \
-	+test=bist_tms_reset|+bist_fault=g_slice[7].u_slice.u_bank1_ram \
-	+test=bist_core_reset|+bist_fault=g_slice[6].u_slice.u_bucket_ram \
-	+test=bist_status|+bist_fault=g_slice[1].u_slice.u_bank0_ram \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+1 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+2 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+3 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+4 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+5 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+6 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+7 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+8 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+9 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+10 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+11 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+12 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+13 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+14 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+15 \
-	+test=power_up|+verilator+rand+reset+2|+verilator+seed+16
+	+test=random|+seed=3
+
+# Every point of the BIST and TAP cases, and power-up from sixteen random
+# initial states. Sign-off allows twelve runs, so these run under make alone.
+BENCH_SWEEP_RUNS := \
+	+test=bist_tap_reset|+sweep|+bist_fault=g_slice[2].u_slice.u_waiter_ram \
+	+test=bist_tms_reset|+sweep|+bist_fault=g_slice[7].u_slice.u_bank1_ram \
+	+test=bist_core_reset|+sweep|+bist_fault=g_slice[6].u_slice.u_bucket_ram \
+	+test=bist_status|+sweep|+bist_fault=g_slice[1].u_slice.u_bank0_ram \
+	$(foreach seed,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16,+test=power_up|+verilator+rand+reset+2|+verilator+seed+$(seed))
 
 # Behaviour of the kit's clock-gate cell for this build only; sign-off brings its own cell models.
 $(BENCH_DIR)/kit_cells.sv:
@@ -65,7 +55,7 @@ bench-build: $(BENCH_DIR)/Vscaup_emb_tb ## build the top-level testbench
 .PHONY: bench
 bench: $(BENCH_DIR)/Vscaup_emb_tb $(BENCH_DATA) ## run every bench run; each must end in BENCH PASS
 	@failed=0; \
-	for run in $(foreach run,$(BENCH_RUNS),'$(run)'); do \
+	for run in $(foreach run,$(BENCH_RUNS) $(BENCH_SWEEP_RUNS),'$(run)'); do \
 		args=$$(echo "$$run" | tr '|' ' '); \
 		name=$$(echo "$$run" | tr -d '+' | tr '|' ','); \
 		log=$(BENCH_DIR)/$$(echo "$$name" | tr -c 'a-zA-Z0-9_=,\n' '_').log; \

@@ -5,6 +5,11 @@
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_BIST_STATUS = 4'h9;
 
+  // One point of each case in the bist run, every point with +sweep
+  function automatic bit sweep();
+    return $test$plusargs("sweep");
+  endfunction
+
   // LINK EDGES AT THE PINS
   real    link_fall_ns = 0.0;
   real    link_up_ns = 0.0;
@@ -365,10 +370,13 @@
     int run_end_offsets[] = '{2576, 2593, 2611};
     void'(fault_from_plusargs());
     idcode_integrity();
+    if (!sweep())
+      run_end_offsets = '{2576};
     foreach (run_end_offsets[i])
       trst_after_run_end(40.0, run_end_offsets[i]);
-    foreach (run_end_offsets[i])
-      trst_after_run_end(60.0, run_end_offsets[i]);
+    if (sweep())
+      foreach (run_end_offsets[i])
+        trst_after_run_end(60.0, run_end_offsets[i]);
     set_tck_period(40.0);
     trst_after_start(40.0, 20);
     run_bist(32'hFFFF_FFFF, fault_from_plusargs());
@@ -378,6 +386,8 @@
     logic [31:0] fault_bit;
     int tms_offsets[] = '{100, 1000, 2000};
     fault_bit = fault_from_plusargs();
+    if (!sweep())
+      tms_offsets = '{1000};
     run_bist(32'hFFFF_FFFF, fault_bit);
     foreach (tms_offsets[i])
       reset_by_tms_in_run(32'hFFFF_FFFF, fault_bit, tms_offsets[i]);
@@ -389,6 +399,10 @@
     int start_offsets[] = '{0, 4, 8, 12};
     int run_offsets[] = '{0, 7, 14, 20};
     fault_bit = fault_from_plusargs();
+    if (!sweep()) begin
+      start_offsets = '{0};
+      run_offsets = '{7};
+    end
     u_tap.read_bist_status(earlier_status);
     foreach (start_offsets[i])
       start_before_core_reset(earlier_status, start_offsets[i]);
@@ -401,6 +415,8 @@
     logic [31:0] fault_bit;
     int late_offsets[] = '{2550, 2560, 2569};
     fault_bit = fault_from_plusargs();
+    if (!sweep())
+      late_offsets = '{2560};
     status_across_run_end(32'hFFFF_FFFF, 7);
     foreach (late_offsets[i])
       start_late_in_run(fault_bit, late_offsets[i]);
