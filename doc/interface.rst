@@ -297,8 +297,9 @@ Core reset. ``rst_n`` is asynchronous. It must be held low for at least four
 flops (bypassed when ``test_mode`` is high). A core reset alone brings all
 three links down, clears the cache, every slot, every queue, every open sample
 and every credit count, and leaves the TAP, the BIST mask and the BIST done and
-fail bits as they were. A BIST start that was written before the reset is not
-taken as a new start. After the reset ends, each slice sweeps its 256 buckets
+fail bits as they were. A BIST start that was written before the reset, or
+while ``rst_n`` is low, is not taken as a new start (BIST gives the window at
+the rise of ``rst_n``). After the reset ends, each slice sweeps its 256 buckets
 in 256 cycles and the links rise about 265 cycles after ``rst_n`` rises.
 Nothing is transferred on any port while the links are down.
 
@@ -381,11 +382,10 @@ lane take effect in the order sent, so a write sent after a read does not
 change what the read returns. Lookups sent after a read are not held behind
 it, so a counter read may include some of them. Packets on different lanes are
 not ordered against each other, so a write and a read of one register from two
-lanes in the same cycle may take either order. Configuration packets of one lane
-take effect in the order sent. Lookups sent after a ``CONTROL`` write on the
-same lane use the new ``shard_field``. Lookups sent after a counter clear on the
-same lane may be counted before the clear takes effect, and so be left out of
-the count.
+lanes in the same cycle may take either order. Lookups sent after a
+``CONTROL`` write on the same lane use the new ``shard_field``. Lookups sent
+after a counter clear on the same lane may be counted before the clear takes
+effect, and so be left out of the count.
 
 Same-resource cases
 -------------------
@@ -427,7 +427,7 @@ bits.
      - 32 bits, 0x15CAE001 (selected after a TAP reset)
    * - 0x8
      - ``BIST_CTRL``
-     - 33 bits: bits 31:0 macro mask, bit 32 start
+     - 33 bits: bits 31:0 macro mask, bit 32 start; Capture-DR loads the mask last written, with bit 32 zero
    * - 0x9
      - ``BIST_STATUS``
      - 66 bits, read only: bits 31:0 fail per macro, bit 32 done, bit 33 running, bits 65:34 the mask of the last finished run
@@ -442,8 +442,10 @@ reset does. It writes and reads every address of every selected macro with
 solid backgrounds (March C-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 either r0), about 2,600 cycles of ``clk``. Then done is set, each fail bit shows
 whether that macro read a wrong value at least once, and the slices sweep and
-bring the links up. Done and fail are held in ``tck`` flops that only
-``trst_n`` clears, so they survive a core reset.
+bring the links up. Done, fail and the mask of the last finished run are held
+in ``tck`` flops that only ``trst_n`` clears, so they survive a core reset. A
+start with mask 0 runs the whole sequence, with the links down, and tests no
+macro.
 
 Run state. Every start that the TAP takes ends in exactly one of two ways,
 and ``BIST_STATUS`` shows the run state as below. Running goes high at the
