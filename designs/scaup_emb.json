@@ -83,15 +83,15 @@
       "+test=workload",
       "+test=latency",
       "+test=core_reset",
-      "+test=tap_reset +power_up +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=tap_reset",
       "+test=bist +bist_fault=g_slice[5].u_slice.u_bank1_ram",
       "+test=bist_busy",
       "+test=config",
       "+test=credits",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=bist_crossing +bist_fault=g_slice[2].u_slice.u_waiter_ram",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -15,19 +15,22 @@ BENCH_RUNS := \
 	+test=workload \
 	+test=latency \
 	+test=core_reset \
-	+test=tap_reset|+power_up|+verilator+rand+reset+2|+verilator+seed+3 \
+	+test=tap_reset \
 	+test=bist|+bist_fault=g_slice[5].u_slice.u_bank1_ram \
 	+test=bist_busy \
 	+test=config \
 	+test=credits \
 	+test=directed \
 	+test=random|+seed=1 \
-	+test=random|+seed=2 \
-	+test=random|+seed=3
+	+test=bist_crossing|+bist_fault=g_slice[2].u_slice.u_waiter_ram \
+	+test=power_up|+verilator+rand+reset+2|+verilator+seed+3
 
-# Every point of the BIST and TAP cases, and power-up from sixteen random
-# initial states. Sign-off allows twelve runs, so these run under make alone.
+# Two more random seeds, every point of the BIST and TAP cases and power-up
+# from sixteen random initial states. Sign-off allows twelve runs, so these
+# run under make alone.
 BENCH_SWEEP_RUNS := \
+	+test=random|+seed=2 \
+	+test=random|+seed=3 \
 	+test=bist_tap_reset|+sweep|+bist_fault=g_slice[2].u_slice.u_waiter_ram \
 	+test=bist_tms_reset|+sweep|+bist_fault=g_slice[7].u_slice.u_bank1_ram \
 	+test=bist_core_reset|+sweep|+bist_fault=g_slice[6].u_slice.u_bucket_ram \

@@ -1035,7 +1035,7 @@ module scaup_emb_tb;
     $display("INFO test %s seed %0d clock period %0.3f ns", test_name, seed, period_ns);
 
     // Power-on reset of both domains
-    if (test_name == "power_up" || $test$plusargs("power_up")) begin
+    if (test_name == "power_up") begin
       power_up_sequence();
     end else begin
       rst_n = 1'b0;
@@ -1054,13 +1054,9 @@ module scaup_emb_tb;
       "workload":    test_workload();
       "latency":     test_latency();
       "core_reset":  test_core_reset();
-      "tap_reset": begin
-        if ($test$plusargs("power_up"))
-          test_power_up();
-        test_tap_reset();
-      end
-      "bist": begin
-        test_bist();
+      "tap_reset":   test_tap_reset();
+      "bist":        test_bist();
+      "bist_crossing": begin
         test_bist_tap_reset();
         test_bist_tms_reset();
         test_bist_core_reset();

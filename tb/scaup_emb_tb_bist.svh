@@ -5,7 +5,7 @@
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_BIST_STATUS = 4'h9;
 
-  // One point of each case in the bist run, every point with +sweep
+  // One point of each case in the bist_crossing run, every point with +sweep
   function automatic bit sweep();
     return $test$plusargs("sweep");
   endfunction
