@@ -417,7 +417,11 @@
     fault_bit = fault_from_plusargs();
     if (!sweep())
       late_offsets = '{2560};
-    status_across_run_end(32'hFFFF_FFFF, 7);
+
+    // The status captures take seven runs, past the cycle limit of the
+    // bist_crossing run, so they run with +sweep alone.
+    if (sweep())
+      status_across_run_end(32'hFFFF_FFFF, 7);
     foreach (late_offsets[i])
       start_late_in_run(fault_bit, late_offsets[i]);
   endtask
