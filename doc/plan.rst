@@ -461,8 +461,9 @@ Scan
   clock tree to another, on the leaf net of the flop or slice that launches
   into it, and at every hop between slices, on the launching slice's clock
   net. Ahead of the tree the leaf nets are the clock port's net and the clock
-  gates' outputs. The top's clock tree stage therefore stitches chains 8 to
-  11 again, with the flops of each leaf net together (run record 027).
+  gates' outputs. The clock tree stage of each level therefore stitches its
+  own chains again (the slice's 8, the top's 8 to 11), with the flops of
+  each leaf net together and the leaf nets in 20 um bands (run record 027).
 * Shift runs at 100 MHz on ``clk`` (``shift`` mode). The slice synthesizes to
   about 16,600 flops, so a slice chain holds about 2,070 and a unit chain,
   which takes one chain from each slice, about 16,600.

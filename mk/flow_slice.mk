@@ -92,7 +92,7 @@ SLICE_CORNERS_TCL := flow/emb_slice/corners.tcl flow/emb_slice/procs.tcl
 slice-cts: $(SLICE_BUILD)/cts.odb ## Clock tree, SRAM clocks on it, setup and hold repair at SS and FF
 
 $(SLICE_BUILD)/cts.md5: $(SLICE_BUILD)/place.odb FORCE
-	$(call content_stamp,$(SLICE_BUILD)/place.odb $(SLICE_CORNERS_TCL) $(SLICE_COMMON) $(SLICE_SDC) flow/emb_slice/cts.tcl,$(SLICE_VT))
+	$(call content_stamp,$(SLICE_BUILD)/place.odb $(SLICE_CORNERS_TCL) $(SLICE_COMMON) $(SLICE_SDC) flow/common/scan.tcl flow/emb_slice/cts.tcl,$(SLICE_VT))
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.md5
 	$(SLICE_OPENROAD) flow/emb_slice/cts.tcl > $(SLICE_BUILD)/logs/cts.log 2>&1 \

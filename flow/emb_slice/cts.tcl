@@ -29,6 +29,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SCAN LATCHES OFF THE TREE
+# The chains are stitched again on the built tree, so the lockup latches of the placement stage come
+# off the clock to keep the tree from clustering and balancing them.
+set scan_latches 0
+foreach inst [$block getInsts] {
+  if {[string match DLL* [[$inst getMaster] getName]] && [string match scan_lockup_* [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    incr scan_latches
+  }
+}
+puts "$scan_latches scan lockup latches taken off the clock net"
+
 # CLOCK TREE
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_$kit_tag \
@@ -85,6 +97,17 @@ foreach {iterm root} $sram_pins {
   puts [format "SRAM clock: %s on %s, driver %.1f um away" [[$iterm getInst] getName] \
     [$nearest getName] [expr {$best / 1000.0}]]
 }
+
+# SCAN CHAINS ON THE LEAF NETS
+# All flops are taken leaf net by leaf net, the leaf nets in a snake of 20 um bands, and cut into 8
+# equal chains. Each change of leaf net gets a DLLx1 beside the launching flop, on its leaf net.
+source flow/common/scan.tcl
+set dbu [$block getDbUnitsPerMicron]
+lassign [unlink_chains 0 8] heads tails flops
+set chains [split_even [leaf_order $flops [expr {20 * $dbu}]] 8]
+lassign [relink_chains $chains 0 DLLx1_ASAP7_75t_$kit_tag $heads $tails] lengths leaves latches
+puts "Slice chains on the tree: [join $lengths { }] flops, $leaves leaf nets, $latches lockup latches"
+detailed_placement
 
 # TREE REPORT
 estimate_parasitics -placement
