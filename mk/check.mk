@@ -110,3 +110,31 @@ check-scan-tree-fault: check-scan-tree ## the tree's scan check must fail on a t
 	    || { tail -n 5 $(CHECK_DIR)/fault_latch_$$kind.log; echo "FAIL the check failed, but not on top_scan_latches"; exit 1; }; \
 	  echo "PASS check-scan-tree-fault: the latch $$kind fails top_scan_latches"; \
 	done
+
+# The same check on the slice after its clock tree stage, and the same two
+# faults in copies of it.
+CHECK_SLICE_TREE ?= $(BUILD)/emb_slice/cts.odb
+
+.PHONY: check-scan-tree-slice
+check-scan-tree-slice: ## the slice after its clock tree: chains, and a lockup latch at every crossing between leaf nets
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_slice,$(CHECK_SLICE_TREE)) > $(CHECK_DIR)/scan_tree_slice.log 2>&1 || true
+	@grep '^[A-Z]* slice_\(chains\|scan_latches\):\|^Error' $(CHECK_DIR)/scan_tree_slice.log
+	@grep -q '^PASS slice_chains:' $(CHECK_DIR)/scan_tree_slice.log \
+	  && grep -q '^PASS slice_scan_latches: .* leaf nets of the built tree' $(CHECK_DIR)/scan_tree_slice.log \
+	  || { echo "FAIL check-scan-tree-slice: $(CHECK_SLICE_TREE)"; exit 1; }
+	@echo "PASS check-scan-tree-slice: $(CHECK_SLICE_TREE)"
+
+.PHONY: check-scan-tree-slice-fault
+check-scan-tree-slice-fault: check-scan-tree-slice ## the tree's scan check must fail on a slice with one lockup latch removed or on the wrong leaf net
+	@for kind in $(CHECK_LATCH_FAULTS); do \
+	  copy=$(CHECK_DIR)/fault_slice_latch_$$kind.odb; \
+	  FAULT_KIND=$$kind FAULT_SOURCE_DB=$(CHECK_SLICE_TREE) FAULT_RESULT_DB=$$copy \
+	    openroad -exit -no_init -no_splash -threads 1 tests/cases/scan_latch_fault.tcl > $(CHECK_DIR)/fault_slice_latch_$$kind.edit.log 2>&1; \
+	  grep '^EDIT' $(CHECK_DIR)/fault_slice_latch_$$kind.edit.log || { tail -n 5 $(CHECK_DIR)/fault_slice_latch_$$kind.edit.log; exit 1; }; \
+	  if $(call check_slice,$$copy) > $(CHECK_DIR)/fault_slice_latch_$$kind.log 2>&1; then \
+	    echo "FAIL the check passed a slice with the latch $$kind"; exit 1; fi; \
+	  grep '^FAIL slice_scan_latches:' $(CHECK_DIR)/fault_slice_latch_$$kind.log \
+	    || { tail -n 5 $(CHECK_DIR)/fault_slice_latch_$$kind.log; echo "FAIL the check failed, but not on slice_scan_latches"; exit 1; }; \
+	  echo "PASS check-scan-tree-slice-fault: the latch $$kind fails slice_scan_latches"; \
+	done

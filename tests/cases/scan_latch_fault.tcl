@@ -1,6 +1,6 @@
-# A copy of the top after its clock tree stage with one lockup latch between
-# two leaf nets taken out of its chain (FAULT_KIND removed), or moved onto
-# the capturing flop's leaf net (FAULT_KIND reclocked).
+# A copy of the top or the slice after its clock tree stage with one lockup
+# latch between two leaf nets taken out of its chain (FAULT_KIND removed), or
+# moved onto the capturing flop's leaf net (FAULT_KIND reclocked).
 read_db $::env(FAULT_SOURCE_DB)
 set block [ord::get_db_block]
 set kind $::env(FAULT_KIND)

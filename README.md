@@ -179,6 +179,7 @@ Other targets (`make help` lists them all):
 | `make scan-report-top`, `scan-shift-slice`, `scan-shift-top`, `bist-netlist` | test-floor descriptions from the database, shift through every chain, BIST through the TAP on netlists |
 | `make flat-timing`, `clock-skew`, `slvt-share` | flat timing and clock arrival across both levels, SLVT share (on final netlists and SPEF) |
 | `make check-floorplan`, `make check-floorplan-fault-top` | floorplan and scan targets of both placed levels, and the top's fault case (a cell in a channel that stays free) |
+| `make check-scan-tree`, `check-scan-tree-slice` and their `-fault` targets | a lockup latch at every change of leaf net on each level's clock tree database, and the fault cases (a latch removed, a latch on the capturing flop's leaf net) |
 | `make slice-views-fault` | the slice's abstract must stop on a slice wire on the top's M6 and on a slice without its M6 blockage |
 | `make signoff` | both levels to GDS, every sign-off check at both levels and the project's own checks (hours) |
 
