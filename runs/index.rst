@@ -345,3 +345,15 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - -
      - `027 <027_lockup_latches.rst>`_
+   * - 028
+     - ``bb88333``
+     - ``emb_slice``, ``scaup_emb``
+     - slice: rebuilt from a clean checkout and routed clean; top: build R with the port, BIST crossing, lockup latch and bump repairs, to global route and hold repair
+     - -32.8 (tree stage), -329.8 (global route)
+     - -272.3 (tree stage), -18,342.6 (after hold repair)
+     - +5.3 (SS), +2.6 (FF)
+     - 3,831
+     - 0 (slice)
+     - -
+     - -
+     - `028 <028_repairs_build.rst>`_

@@ -14,7 +14,20 @@ the island's west side, and the top's wires, densest where the west lanes cross 
 
 ## Status
 
-The unit is not signed off. The slice of run 021 repairs its scan-enable nets to a tighter limit at global route,
+The unit is not signed off. The latest top RTL and flow carry these repairs, laid out once as build R of run 028
+(`bb88333`, to global route only): configuration reads leave the lookup entry at once and wait in a four-entry status
+queue per lane, so a lane with up to four unanswered reads keeps taking packets; LINK reads bit 2; a shard credit
+pulse counts only while `request_link_up` is high at the pin; BIST start, run state and status cross between `tck` and
+`clk` as one request and one answer a run, Test-Logic-Reset through `tms` stops a run, and a functional reset of any
+length gives one link fall and one rise; the top's chains are stitched again on the clock tree's leaf nets with a
+lockup latch at every change (run 027); every bump stands 50 um from every other (run 026). The bench checks each of
+these, and each check was seen to fail on the RTL before the repair. Build R's tree stage ends at -32.8 ps, and its
+global route overflows 3,831 times with setup at -329.8 ps before repair (build D of run 025: 3,053 and -199.7 ps), not
+yet traced. The slice flow now also stitches its chains again after its tree (904 lockup latches on the slice's tree
+database); the routed and signed-off slice of runs 021 and 025 predates that change and must be rebuilt, routed and
+signed off again. The top's function checks (`signoff run --only lock,design,bench,mutants,coverage`) failed in this
+session on the `bist_crossing` run passing its cycle limit; the run was cut to fit and `make bench` passed every other
+run, but the corrected bench was not run again before this state was committed. The slice of run 021 repairs its scan-enable nets to a tighter limit at global route,
 routes clean in 65 minutes, and its whole `signoff run --record` gives SIGNOFF PASS (runs/021). Its worst slew is
 295.4 ps against the library's 320 ps, setup +5.1 ps and hold +5.5 ps in every mode and corner, and static IR 0.385%.
 Scan shift through its 8 chains and the four-state run pass on its final netlist. With its assertions that wait for a
@@ -76,6 +89,8 @@ on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee
 | skew through the hierarchy | at most 100 ps | final netlists and SPEF of build P: 115.3 ps at SS, 77.4 ps at FF; each slice 74 ps, the top's own registers set the spread: **open** (`make clock-skew`) | runs/022 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.025 (8.197 cycles a lookup, worst slice, at `POOL_LANES` = 4; runs/023) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 9 (runs/023; 8 before the lookup port) | bench `test=latency` |
+| pooling read, source request to first beat at the pooling input | at most 9 cycles in an idle hub | 8 (bench probe, `make bench` only, since sign-off's bench may not reach inside the design; `make bench-pool-latency-fault` sees it fail on a beat delayed two cycles) | bench `test=latency`, run 028 |
+| bump pitch | 50 um | one checkerboard array, nearest two bumps 50.000 um apart (70 VSS, 69 VDD) | runs/026 |
 | `POOL_LANES` | 4 or 8 | 4 (runs/001) | runs/001 |
 | slice size | about 25,000 cells | 76,779 cells after synthesis, 11,998 um2 of cells: far over the plan | runs/017 |
 | top size | about 15,000 cells of its own; sign-off size at most 45,000 | 53,224 cells of the synthesized top, buffers and ties aside (58,281 with them): **open** | runs/022 |
@@ -129,12 +144,13 @@ Open:
   can only route on M7, M6 or M4 (design review Q17).
 - Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
   19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
-  `emb_tap.sv:130` (`dr_length - 1`, bit 1), slice `emb_hash.sv:12` (one bit of the hash mix) and
+  `emb_tap.sv:130` (`dr_length - 1`, bit 1; a 48-bit IDCODE integrity scan is now in the bench to kill it, and the
+  mutant check has not yet been run with it), slice `emb_hash.sv:12` (one bit of the hash mix) and
   `emb_row_buffer.sv:153` (one bit of a fill write buffer entry). A fifth, the slot table's owner way written with one bit
 stuck for slot 71, survived the rebuilt slice's sign-off run and is killed since by a directed test of full buckets
-(runs/025). No port can see any of the four: the hub reads a
-  source's valid only in the four cycles after its own grant, the changed TAP subtraction feeds one compare whose
-  result is the same for every instruction length, the hash mutant XORs every hash with one constant so rows still
+(runs/025). The TAP mutant was listed as invisible at the ports, which was wrong: it stops IDCODE shifting at bit 29, so
+  data shifted in at `tdi` never reaches `tdo`. No port can see the other three: the hub reads a
+  source's valid only in the four cycles after its own grant, the hash mutant XORs every hash with one constant so rows still
   share buckets and tags exactly as before, and no fill and read sequence that the slice's ports allow uses the third
   write buffer entry of bank 0. These are reasoned, not proved by the tool, whose equivalence step ran out of memory
   at the top. On the frozen RTL the top's mutants give the same figures and survivors (runs/019).
