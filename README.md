@@ -76,8 +76,8 @@ sign-off `3a0a09c` (run 021); the top's build P of run 022, its route, GDS and o
 placement on at `b5a404a` on the synthesis of `ebc6c2a`, with the sign-off configuration of `d07cd40`, and trial A
 on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee` (third), to global route; the top's build of run 024 at `f819b89` with the grid of `969d46e`, to global route; the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
 `5c06083` with the tree of `d992de6` (run 019), `5dc8057` (run 018), `4480102` (run 017), `1a293f6` (run 016),
-`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the slice's rebuild and sign-off at `bef1160` (run 025); the top's builds C and D of run 025 on the slice's tree views, at `bef1160` and with the bands of `225ca8b` (the picture is build D's), and its build M at `225ca8b` on the routed slice's views; the bench's twelve runs and figures at
-`a6d614a`.
+`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the slice's rebuild and sign-off at `bef1160` (run 025); the top's builds C and D of run 025 on the slice's tree views, at `bef1160` and with the bands of `225ca8b` (the picture is build D's), and its build M at `225ca8b` on the routed slice's views; the top's build R of run 028 at `bb88333` on the slice's tree views, and the slice's rebuild to a clean route in the same run; the bump array of run 026 at `3746e59`; the top's tree stage of run 027 at `6837cd9`; the bench's figures at
+`a6d614a`, and its new checks on the repaired RTL in `make bench` at the parent of `6f46a0e` (every run passed but `bist_crossing`, which `6f46a0e` cut to fit its cycle limit and which was not run again).
 
 | target | specification | measured | run |
 |---|---|---|---|
