@@ -300,7 +300,9 @@ and a miss ratio below 1/4.
        and the lane deadlocked.
      - serious
      - A read waits only for sum packets whose first beat had left, and a
-       pending read never blocks later packets on its lane.
+       pending read never blocks later packets on its lane, except that a
+       later configuration write waits until the decoder has taken the
+       lane's earlier reads.
      - ``test=config`` and ``test=random`` place status reads directly
        ahead of sample ends on the pooling lane, and the bench fails on a
        stall. Covered.

@@ -255,7 +255,9 @@ sum packets that had not started. Reads from one lane are answered in order.
 A read is unanswered from the cycle in which it is transferred at the west
 pins until its answer beat leaves the pooled lane, and a lane may have at most
 four unanswered reads. Within that limit, and whatever ``pooled_ready`` does,
-a read waiting for its answer never stops later packets on its lookup lane.
+a read waiting for its answer never stops later packets on its lookup lane,
+except that a later configuration write waits, with the packets behind it,
+until the decoder has taken every earlier read of its lane.
 
 East edge
 ---------

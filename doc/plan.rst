@@ -358,8 +358,9 @@ A packet takes effect only after every earlier packet on its lane has entered
 that lane's slice. A status read is answered on the pooled lane of the same
 lane. It waits only for the sum packets whose first beat had left that pooled
 lane when the read was transferred, and it never blocks later packets on its
-lookup lane. The answer is one beat, placed between sum packets and never
-inside one.
+lookup lane, except that a later configuration write waits, with the packets
+behind it, until the decoder has taken every earlier read of its lane. The
+answer is one beat, placed between sum packets and never inside one.
 
 Clocks, resets and modes
 ------------------------
