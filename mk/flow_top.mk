@@ -110,7 +110,7 @@ $(TOP_BUILD)/groute_routed.odb: $(TOP_BUILD)/groute_routed.md5
 	  || { tail -30 $(TOP_BUILD)/logs/groute.log; exit 1; }
 
 .PHONY: top-grepair
-top-grepair: $(TOP_BUILD)/groute.odb ## Slew, capacitance and hold repair on the global route
+top-grepair: $(TOP_BUILD)/groute.odb ## Setup repair by sizing and hold repair on the global route
 
 $(TOP_BUILD)/groute.md5: $(TOP_BUILD)/groute_routed.odb top-stamp-always
 	$(call top_stamp,$(TOP_BUILD)/groute_routed.odb $(TOP_BUILD)/groute_routed.segs $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_STAGE_COMMON) flow/scaup_emb/grepair.tcl,$(TOP_VT))

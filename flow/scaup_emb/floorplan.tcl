@@ -227,6 +227,13 @@ set keepout [list \
 puts "keep-out [lmap v $keepout {um $v}]"
 lappend blocked $keepout
 
+# The island's rows west of the keep-out, beside it, hold no cells. A lane
+# placed there stood 40 um of keep-out from the rest of its strip band, and
+# its paths went round the keep-out (-329.8 ps before repair), while the
+# strip's wires west of the keep-out overflowed 1,298 times of 3,831 at
+# global route (run record 029).
+lappend blocked [list $column1_left [lindex $keepout 1] [lindex $keepout 0] [lindex $keepout 3]]
+
 foreach rect $blocked {
   odb::dbBlockage_create $block {*}$rect
 }

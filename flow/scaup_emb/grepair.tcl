@@ -16,13 +16,18 @@ estimate_parasitics -global_routing
 report_corners "Global route, before repair"
 stage_done read
 
-# HOLD
-# Only hold is repaired on the global route. Slew and long-wire repair here
+# SETUP
+# Setup is repaired by sizing and swaps alone. Slew and long-wire repair here
 # put 1,333 repeaters over the slices, which the legalizer moved to the column
 # edges, and the full route that followed overflowed 34,030 times against
-# 3,963 before it (run record 022). Setup is not repaired either: its misses
-# are on the column crossings, which sizing can't shorten.
+# 3,963 before it (run record 022). The misses now lie inside the island,
+# on weak gates driving wires that the route made longer than placement
+# estimated (run record 029).
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+stage_done repair_setup
+
+# HOLD
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -484,6 +484,14 @@ set island_middle [expr {($island_bottom + $island_top) / 2}]
 lappend bands [list "u_row_distributor.south_west_" [list $strip_left $island_bottom $strip_right $island_middle]]
 lappend bands [list "u_row_distributor.north_west_" [list $strip_left $island_middle $strip_right $island_top]]
 
+# The east corners' registers likewise stay in the island's east 40 um. Left
+# free, the north-east register stood 100 um west of its corner on the branch
+# of the port register's net toward the north-west corner (-207.4 ps before
+# repair, run record 029).
+set east_left [expr {$island_right - 40 * $dbu}]
+lappend bands [list "u_row_distributor.south_east_" [list $east_left $island_bottom $island_right $island_middle]]
+lappend bands [list "u_row_distributor.north_east_" [list $east_left $island_middle $island_right $island_top]]
+
 # The request arbiter picks one of eight offers from the island's four
 # corners and registers it for the east pins. Left to the placer, its pick
 # logic went to the north-east corner and its data muxes to the slices'
@@ -522,7 +530,7 @@ proc area_members {bands island_rect} {
       continue
     }
     set name [string map {\\ ""} [$inst getName]]
-    if {[string match g_lane* $name] || [string match u_request_arbiter* $name] || [string match u_row_distributor.*_west_* $name]} {
+    if {[string match g_lane* $name] || [string match u_request_arbiter* $name] || [string match u_row_distributor.*_west_* $name] || [string match u_row_distributor.*_east_* $name]} {
       # The unit's own gates only: repair buffers in it drive out of it, and
       # a gate in front of a port register stays beside that register.
       if {![regexp {/_[0-9]+_$} $name] && ![$master isSequential]} {

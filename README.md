@@ -189,7 +189,7 @@ Other targets (`make help` lists them all):
 | `make model` | the Murphi models and the hub and pooling model (outside CI, about 3 minutes) |
 | `make slice-synth` ... `slice-place`, `slice-cts`, `slice-global-route`, `slice-route`, `slice-final`, `slice-views` | the slice flow to GDS, one database a stage, and its views for the top |
 | `make top-synth` ... `top-place`, `top-image` | the top flow on the slice's views |
-| `make top-cts`, `top-groute`, `top-grepair`, `top-route`, `top-final`, `top-final-image` | the top's clock tree, global route and its hold repair, detailed route (`TOP_ROUTE_END_ITER` stops it early for a trial), GDS and a picture of the routed top; the power-grid stage checks that `signoff/scaup_emb_power.toml`, the bumps' feed points for sign-off, equals the list it writes |
+| `make top-cts`, `top-groute`, `top-grepair`, `top-route`, `top-final`, `top-final-image` | the top's clock tree, global route and its setup (sizing only) and hold repair, detailed route (`TOP_ROUTE_END_ITER` stops it early for a trial), GDS and a picture of the routed top; the power-grid stage checks that `signoff/scaup_emb_power.toml`, the bumps' feed points for sign-off, equals the list it writes |
 | `make fourstate`, `make fourstate-fault` | the four-state reset simulation in Icarus, and its fault case |
 | `make arbiter-equiv`, `make arbiter-equiv-fault` | the request arbiter proved equal to its two-pass reference (Yosys), and its fault case |
 | `make scan-report-top`, `scan-shift-slice`, `scan-shift-top`, `bist-netlist` | test-floor descriptions from the database, shift through every chain, BIST through the TAP on netlists |
