@@ -144,11 +144,13 @@ Scan
 
 * 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chain ``i`` of 0 to
   7 enters the SW slice at its chain ``i`` and takes chain ``(i + k) mod 8``
-  of the ``k``-th slice of the ring, so all eight have 15,765 flops (placed
-  database). A DLLx1 lockup latch on the launching slice's clock net sits at
-  each of the seven hops between slices. Chains 8 to 11 are the top's own,
-  2,825 to 2,826 flops, with a lockup latch at each of their 608 changes of
-  leaf net in the clock tree.
+  of the ``k``-th slice of the ring, so all eight have 15,765 flops and 911
+  lockup latches: the 904 of the eight slice chains that each one passes,
+  one at each change of leaf net in the slice's tree, and a DLLx1 on the
+  launching slice's clock net at each of the seven hops between slices. Chains 8 to 11 are the top's own,
+  3,026 to 3,027 flops, with a lockup latch at each of their 640 changes of
+  leaf net in the clock tree. These figures are from the chain report of
+  the top's tree database of run 029.
 * ``make scan-report-top`` writes the chain description
   (``build/scaup_emb/scan_chains.txt``: each chain's ports and length, every
   flop in order with its polarity and clock net, and the lockup latches)

@@ -100,6 +100,36 @@ bench-pool-latency-fault: $(BENCH_DIR)/Vscaup_emb_tb ## the bench must fail on a
 	  || { echo "FAIL the latency run failed, but not on the pooling read latency"; exit 1; }
 	@echo "PASS bench-pool-latency-fault: $$(grep -m1 '^ERROR .*pooling read' $(BENCH_FAULT_DIR)/fault.log)"
 
+# The TAP's shift condition with one bit of the length inverted keeps IDCODE
+# reading 0x15CAE001, since its bits 31 to 29 are zero, but data shifted in
+# at tdi never comes out. The bench is built on a copy of the RTL with that
+# change, and its bist_crossing run must fail on the IDCODE integrity scan.
+TAP_MUTANT_DIR := $(BENCH_DIR)/tap_mutant
+
+.PHONY: bench-tap-mutant
+bench-tap-mutant: $(BENCH_DATA) ## the bench must fail on a TAP whose shift condition has one length bit inverted
+	@rm -rf $(TAP_MUTANT_DIR) && mkdir -p $(TAP_MUTANT_DIR)/rtl
+	@sed -f tests/cases/tap_shift_mutant.sed rtl/top/emb_tap.sv > $(TAP_MUTANT_DIR)/rtl/emb_tap.sv
+	@if cmp -s rtl/top/emb_tap.sv $(TAP_MUTANT_DIR)/rtl/emb_tap.sv; then \
+	  echo "FAIL tests/cases/tap_shift_mutant.sed changed nothing in emb_tap.sv"; exit 1; fi
+	@printf '%s\n' \
+		'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+		'  logic enable_latch;' \
+		'  always_latch if (!CLK) enable_latch = ENA | SE;' \
+		'  assign GCLK = CLK & enable_latch;' \
+		'endmodule' > $(TAP_MUTANT_DIR)/kit_cells.sv
+	verilator --binary --timing -O2 -CFLAGS -O2 -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module scaup_emb_tb -Itb -Mdir $(TAP_MUTANT_DIR)/obj $(TAP_MUTANT_DIR)/kit_cells.sv \
+		$(filter-out rtl/top/emb_tap.sv,$(BENCH_RTL)) $(TAP_MUTANT_DIR)/rtl/emb_tap.sv $(BENCH_TB) \
+		-o ../Vscaup_emb_tb > $(TAP_MUTANT_DIR)/build.log 2>&1 || { tail -n 40 $(TAP_MUTANT_DIR)/build.log; exit 1; }
+	@$(TAP_MUTANT_DIR)/Vscaup_emb_tb +test=bist_crossing +bist_fault=g_slice[2].u_slice.u_waiter_ram \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(TAP_MUTANT_DIR)/run.log 2>&1; \
+	  if grep -v '^- \|^FIGURE ' $(TAP_MUTANT_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "FAIL the bist_crossing run passed on the TAP mutant"; exit 1; fi
+	@grep -q '^ERROR .*IDCODE integrity scan' $(TAP_MUTANT_DIR)/run.log \
+	  || { echo "FAIL the bist_crossing run failed on the TAP mutant, but not on the IDCODE integrity scan"; exit 1; }
+	@echo "PASS bench-tap-mutant: $$(grep -m1 '^ERROR .*IDCODE' $(TAP_MUTANT_DIR)/run.log)"
+
 .PHONY: model-ref-test
 model-ref-test: ## self-test of the reference model's arithmetic and hash
 	python3 model/emb_ref.py selftest

@@ -142,18 +142,19 @@ Open:
   spreads 74 ps at SS, and the top's own registers set the spread, from the east port registers (577.8 ps) to the
   west pooled ports (693.1 ps). The tree stage balances the trunk and the edge jumps with M5's resistance where they
   can only route on M7, M6 or M4 (design review Q17).
-- Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic, slice 29 of 30 and
-  19 of 20, one more proved equivalent). Survivors: top `emb_xbar_source.sv:152` (`pending_valid` reset) and
-  `emb_tap.sv:130` (`dr_length - 1`, bit 1; a 48-bit IDCODE integrity scan is now in the bench to kill it, and the
-  mutant check has not yet been run with it), slice `emb_hash.sv:12` (one bit of the hash mix) and
-  `emb_row_buffer.sv:153` (one bit of a fill write buffer entry). A fifth, the slot table's owner way written with one bit
-stuck for slot 71, survived the rebuilt slice's sign-off run and is killed since by a directed test of full buckets
-(runs/025). The TAP mutant was listed as invisible at the ports, which was wrong: it stops IDCODE shifting at bit 29, so
-  data shifted in at `tdi` never reaches `tdo`. No port can see the other three: the hub reads a
-  source's valid only in the four cycles after its own grant, the hash mutant XORs every hash with one constant so rows still
-  share buckets and tags exactly as before, and no fill and read sequence that the slice's ports allow uses the third
-  write buffer entry of bank 0. These are reasoned, not proved by the tool, whose equivalence step ran out of memory
-  at the top. On the frozen RTL the top's mutants give the same figures and survivors (runs/019).
+- Mutants: the checks pass their bars at both levels (top 28 of 30 and 20 of 20 in control logic on the current
+  bench, run 029; slice 29 of 30 and 19 of 20, one more proved equivalent, run 025). Survivors: top
+  `emb_xbar_source.sv:164` (`pending_valid` reset) and `emb_tap.sv:131` (bit 1 of `dr_length - 1` stuck at 1 in the
+  shift condition), slice `emb_hash.sv:12` (one bit of the hash mix) and `emb_row_buffer.sv:153` (one bit of a fill
+  write buffer entry). No port can see them: the hub reads a source's valid only in the four cycles after its own
+  grant; the TAP mutant changes the shift length only where bit 1 of `dr_length - 1` is 0 (BYPASS, BIST_CTRL and
+  BIST_STATUS), and there it shifts only flops above the register's own length, which every Capture-DR reloads and
+  nothing reads; the hash mutant XORs every hash with one constant, so rows still share buckets and tags exactly as
+  before; and no fill and read sequence that the slice's ports allow uses the third write buffer entry of bank 0.
+  These are reasoned, not proved by the tool: at the top its equivalence step and its unused-difference step are two
+  Yosys runs that each passed 20 GB, and the kernel stopped one (run 029). The earlier draw of the TAP mutant, the
+  same bit inverted, is visible: IDCODE then shifts only below bit 29, and the bench's 48-bit IDCODE integrity scan
+  fails on it (`make bench-tap-mutant`, run 029).
 - Both levels are two to three times the planned cell counts: about 680,000 cells for the unit against about
   215,000 in the requirements. The pooling accumulators, the slot table and the staging pool set the flop count
   (runs/002, 005), and the lanes' split adds 733 flops a lane. The size check of `signoff` passes at the slice and fails at the top (53,224 cells against at most 45,000, runs/022).
