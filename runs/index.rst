@@ -357,3 +357,15 @@ excluded. A dash marks a figure that the run did not reach.
      - -
      - -
      - `028 <028_repairs_build.rst>`_
+   * - 029
+     - ``e0f60fd``
+     - ``emb_slice``, ``scaup_emb``
+     - top: build S with the rows beside the keep-out blocked, the east corner registers kept east and setup sized on the global route, to global route and repair; build R's global route repaired again by sizing (trial); slice: rebuilt from placement with its chains stitched on its tree
+     - -46.1 (tree stage), -220.0 (global route), -182.1 (after repair); build R trial -72.2
+     - -1,437.4 (tree stage), -2,705.6 (after repair)
+     - +6.0 (SS), -2.4 (FF)
+     - 3,156
+     - -
+     - -
+     - -
+     - `029 <029_keepout_rows_sizing.rst>`_

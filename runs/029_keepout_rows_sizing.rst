@@ -1,0 +1,147 @@
+029: rows beside the keep-out, setup sizing on the global route, and the slice with its new chains
+==================================================================================================
+
+Build R of run 028 missed setup by 329.8 ps before repair at global route,
+and its global route overflowed 3,831 times. This run traced both, changed the
+top flow and laid the top out again as build S, to global route. In parallel
+the slice was rebuilt from placement with the chains stitched again after its
+tree (commit ``20843b2``), and the function checks of the top ran again on
+the current bench.
+
+Build R traced
+--------------
+
+The worst path of build R ran inside lane 2's west port, from
+``status_tail[1]`` to ``status_addr_q[0][3]``. Lane 2's strip band lies
+beside the keep-out, and the placer had put its status queue flops at
+x = 252 um, in the 18 um of island rows west of the keep-out, and the queue's
+pointers at x = 310 um, east of it. The wires between them went round the
+keep-out (a NAND2x1 at 396.3 ps and an OA21x2 at 324.8 ps). The sixth path,
+lane 2's ``status_addr_q[2][3]`` to ``beat_tag[3]``, was split the same way.
+The overflow, binned in 10 um columns from the congestion report, was
+1,298 in x = 240 to 260 um, that is in those same rows west of the keep-out,
+and 1,348 in the vertical channel and over the W column's east edge
+(x = 200 to 240 um).
+
+The other large misses were single weak gates on long wires (an AND3x1 at
+356.7 ps into ``u_cfg_decoder.cfg_valid[5]``) and the returned-row register
+of the north-east corner, which stood at x = 350 um, 100 um west of its
+corner, on the branch of the port register's net toward the north-west
+corner (-207.4 ps).
+
+The global-route stage repaired hold alone. Its setup repair by sizing and
+threshold swaps, with no buffering and no gate cloning, was tried on build
+R's routed database:
+
+.. code-block:: text
+
+   Global route, before repair (ps)
+     slow setup WNS   -329.8  TNS   -19028.1  hold WNS    -29.9  TNS    -1568.1
+       final |       0 |     340 |        0 |      0 |    27 |    +0.0% |  -72.245 | ...
+   Global route, repaired (ps)
+     slow setup WNS    -72.2  TNS     -921.7  hold WNS      5.0  TNS        0.0
+     fast setup WNS    157.2  TNS        0.0  hold WNS      2.7  TNS        0.0
+
+Changes
+-------
+
+* The floorplan blocks the island's rows west of the keep-out over the
+  keep-out's height, so no cell stands there and the strip bands of lanes 2
+  and 3 keep only their rows east of it (``e0f60fd``).
+* The returned-row registers of the two east corners are kept to the
+  island's east 40 um, each in the half next to its corner, as the west
+  corners' registers are kept to the strip.
+* The global-route stage repairs setup by sizing and swaps before the hold
+  repair.
+
+Build S
+-------
+
+Build S is the top at ``e0f60fd`` on the tree views of the slice rebuilt
+below, at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build R (run 028)
+     - build S
+   * - tree stage, repaired: setup SS / hold SS / hold FF (ps)
+     - -32.8 (TNS -272.3) / +5.8 / +4.1
+     - -46.1 (TNS -1,437.4) / +5.1 / -14.8
+   * - global route overflow (M6, M2, M4)
+     - 3,831 (2,191, 575, 469)
+     - 3,156 (2,301, 173, 152)
+   * - overflow in x = 240 to 260 um
+     - 1,298
+     - 147
+   * - global route, before repair: setup SS (TNS)
+     - -329.8 (-19,028.1)
+     - -220.0 (-22,210.5)
+   * - after setup and hold repair: setup SS (TNS) / hold SS / hold FF
+     - -329.8 (hold repair alone) / +5.3 / +2.6
+     - -182.1 (-2,705.6) / +6.0 / -2.4
+   * - top chains 8 to 11
+     - 3,026 to 3,027 flops, 644 latches
+     - 3,026 to 3,027 flops, 640 latches on 637 leaf nets
+
+Lines from the logs::
+
+    Global route, before repair (ps)
+      slow setup WNS   -220.0  TNS   -22210.5  hold WNS    -82.0  TNS    -2732.8
+      fast setup WNS    -38.2  TNS      -59.2  hold WNS    -84.9  TNS    -3850.3
+    Global route, repaired (ps)
+      slow setup WNS   -182.1  TNS    -2705.6  hold WNS      6.0  TNS        0.0
+      fast setup WNS    -26.7  TNS      -28.4  hold WNS     -2.4  TNS       -2.4
+    Scan chains of scaup_emb: lengths 15765 (x 8) 3027 3027 3026 3026, 7928 lockup latches, 0 scan flops outside the chains
+    Crossings between leaf nets of the built tree: 672, 0 without a lockup latch, 0 latches off their launching element's net
+
+After repair the ten worst setup paths are the east request outputs
+(``request_shard[1]`` at -182.1 ps down to ``request_row[2]`` at -136.3 ps)
+and the BIST reset synchronizer's fanout to ``u_tap_bist_sync.run_mask``
+(-133.6 ps). On the same database with placement estimates,
+``request_shard[1]`` has +72.3 ps (build R: +33.2 ps), so the loss is in the
+global route: one BUFx16f stage across the E slice takes 397.3 ps against
+204.9 ps estimated. The router's resistance-aware mode lifts only the tenth
+of the nets with the least slack, and these outputs may have fallen out of
+that tenth in this build. That was not checked. Setup at FF misses on the
+scan path from a lockup latch into the next flop's scan input, timed in
+``func`` over half a cycle: before repair ``scan_lockup_9_258`` to
+``u_hub.in_data[585]`` at -101.4 ps, then two more latches at -47.6 and
+-45.7 ps. Build R had +115.4 ps at FF before repair. Why these latches'
+paths grew was not traced.
+
+The picture ``runs/img/029_groute_overflow.png`` maps the overflow. What is
+left lies over the W column's east edge and in the vertical channel beside
+it (x = 180 to 236 um), where the lanes' wires that cross the W slices on
+M6 come out of the slices into gcells with three free tracks (1,092 of the
+1,640 overflows in that area are in such gcells), and in the west edge
+channel beside lanes 1 and 2's pins (x = 0 to 20 um, y = 120 to 160 um).
+No detailed route was started.
+
+The slice with its new chains
+-----------------------------
+
+The slice was rebuilt from placement at the committed flow (the placement
+stage's inputs had changed with the common scan script) and its 8 chains
+stitched again on its tree: 1,970 to 1,971 flops, 906 leaf nets, 904
+lockup latches. Its tree stage ended at +0.4 ps of setup and +16.5 ps of
+hold at SS (+9.1 ps at FF), and its global route, repaired, at +11.4 ps of
+setup, +24.2 ps of hold at SS and +7.3 ps at FF with no overflow. The
+detailed route left 38,222, 7,060 and 5,800 violations after its first
+three iterations.
+
+Function checks
+---------------
+
+``make bench`` passes every run and every point of the sweeps, and
+``signoff run --only lock,design,bench,mutants,coverage`` passes all five
+checks on the current bench: mutants 28 of 30 and 20 of 20 in control
+logic. The survivors are ``emb_xbar_source.sv:164`` and
+``emb_tap.sv:131``, bit 1 of ``dr_length - 1`` stuck at 1, which changes the
+shift only above the length of the selected register. The tool's two Yosys
+runs that look for equivalent mutants each passed 20 GB beside the slice's
+detailed route: the kernel stopped one and the other was stopped to keep the
+route alive, so the survivors are reasoned and not proved. The earlier draw,
+the same bit inverted, is killed by the IDCODE integrity scan
+(``make bench-tap-mutant``).
