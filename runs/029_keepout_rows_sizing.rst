@@ -102,9 +102,12 @@ and the BIST reset synchronizer's fanout to ``u_tap_bist_sync.run_mask``
 (-133.6 ps). On the same database with placement estimates,
 ``request_shard[1]`` has +72.3 ps (build R: +33.2 ps), so the loss is in the
 global route: one BUFx16f stage across the E slice takes 397.3 ps against
-204.9 ps estimated. The router's resistance-aware mode lifts only the tenth
-of the nets with the least slack, and these outputs may have fallen out of
-that tenth in this build. That was not checked. Setup at FF misses on the
+204.9 ps estimated. Its net's route guides run 222.3 um on M2, in the
+channel beside the E slice, where build R's same net ran 217.2 um on M6.
+The router's resistance-aware mode lifts only the tenth of the nets with the
+least slack, and M6 overflowed more in this build (2,301 against 2,191).
+Which of the two kept the net on M2 was not found, and no per-net layer
+setting was tried. Setup at FF misses on the
 scan path from a lockup latch into the next flop's scan input, timed in
 ``func`` over half a cycle: before repair ``scan_lockup_9_258`` to
 ``u_hub.in_data[585]`` at -101.4 ps, then two more latches at -47.6 and
@@ -128,8 +131,28 @@ stitched again on its tree: 1,970 to 1,971 flops, 906 leaf nets, 904
 lockup latches. Its tree stage ended at +0.4 ps of setup and +16.5 ps of
 hold at SS (+9.1 ps at FF), and its global route, repaired, at +11.4 ps of
 setup, +24.2 ps of hold at SS and +7.3 ps at FF with no overflow. The
-detailed route left 38,222, 7,060 and 5,800 violations after its first
-three iterations.
+detailed route at 8 threads left 38,222, 7,060, 5,800, 431, 67, 42, 39, 39
+and 0 violations, in 2 h 45 min beside the top's builds (28.4 GB peak).
+On the extracted route setup was -2.1 ps at SS, and 111 threshold swaps took
+it to +16.8 ps. The finishing stage reads:
+
+.. code-block:: text
+
+   Routed, extracted, func (ps)
+     slow setup WNS     14.3  TNS        0.0  hold WNS      5.8  TNS        0.0
+     fast setup WNS    185.4  TNS        0.0  hold WNS      2.0  TNS        0.0
+   Cells: 78101, area 12164 um2, SLVT 14241 (18.2%)
+   Scan chains of emb_slice: lengths 1971 1971 1971 1971 1971 1970 1970 1970, 904 lockup latches, 0 scan flops outside the chains, 0 flops without scan
+   Crossings between leaf nets of the built tree: 904, 0 without a lockup latch, 0 latches off their launching element's net
+
+``make scan-shift-slice`` on the routed slice's netlist passes: 8 chains,
+13,893 shifts, 0 errors. The picture ``runs/img/029_slice_routed.png`` is
+the routed slice.
+The whole ``signoff run --record`` of the routed slice was started at 6
+jobs. When this record was written, 92 minutes in, these checks had passed:
+placement, size, structure, design, grid, lvs, crossings, equiv, parasitics,
+electrical, slack (72 of 72 items) and corners. None had failed, and the
+others had no result yet.
 
 Function checks
 ---------------
