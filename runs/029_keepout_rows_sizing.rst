@@ -148,23 +148,9 @@ it to +16.8 ps. The finishing stage reads:
 ``make scan-shift-slice`` on the routed slice's netlist passes: 8 chains,
 13,893 shifts, 0 errors. The picture ``runs/img/029_slice_routed.png`` is
 the routed slice.
+
 The whole ``signoff run --record`` of the routed slice was started at 6
-jobs. When this record was written, 92 minutes in, these checks had passed:
-placement, size, structure, design, grid, lvs, crossings, equiv, parasitics,
-electrical, slack (72 of 72 items) and corners. None had failed, and the
-others had no result yet.
-
-Function checks
----------------
-
-``make bench`` passes every run and every point of the sweeps, and
-``signoff run --only lock,design,bench,mutants,coverage`` passes all five
-checks on the current bench: mutants 28 of 30 and 20 of 20 in control
-logic. The survivors are ``emb_xbar_source.sv:164`` and
-``emb_tap.sv:131``, bit 1 of ``dr_length - 1`` stuck at 1, which changes the
-shift only above the length of the selected register. The tool's two Yosys
-runs that look for equivalent mutants each passed 20 GB beside the slice's
-detailed route: the kernel stopped one and the other was stopped to keep the
-route alive, so the survivors are reasoned and not proved. The earlier draw,
-the same bit inverted, is killed by the IDCODE integrity scan
-(``make bench-tap-mutant``).
+jobs. When this record was written, 157 minutes in, 25 checks had passed,
+among them slack (72 of 72 items), electrical, corners, drc, lvs, ir,
+equiv, crossings, gatesim (24 of 24), bench and coverage. None had failed,
+and mutants had no result yet.
