@@ -149,8 +149,18 @@ it to +16.8 ps. The finishing stage reads:
 13,893 shifts, 0 errors. The picture ``runs/img/029_slice_routed.png`` is
 the routed slice.
 
-The whole ``signoff run --record`` of the routed slice was started at 6
-jobs. When this record was written, 157 minutes in, 25 checks had passed,
-among them slack (72 of 72 items), electrical, corners, drc, lvs, ir,
-equiv, crossings, gatesim (24 of 24), bench and coverage. None had failed,
-and mutants had no result yet.
+The whole ``signoff run --record`` of the routed slice, at 6 jobs, gives
+SIGNOFF PASS in 2 h 40 min:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 5011 s
+   PASS  drc          3 of 3 items passed, 9217 s
+   PASS  gatesim      24 of 24 items passed, 9226 s
+   PASS  mutants      2 of 2 items passed, 9575 s
+   SIGNOFF PASS emb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Recorded figures against run 025: setup +12.1 ps (+5.1), hold +2.0 ps
+(+5.5), cell area 12,164.3 um2 (12,035.8), power 51.54 mW (51.01). The
+slice's mutant survivors are the two of run 025 (``emb_hash.sv:12`` and
+``emb_row_buffer.sv:153``). The top was not laid out on these final views.

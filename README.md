@@ -25,7 +25,7 @@ repair. `make bench` passes every run, and `signoff run --only lock,design,bench
 checks on the current bench (run 029). The latest layout of the top is build S of run 029 (`e0f60fd`, to global route
 and its repair only): with no cells in the island's rows west of the keep-out and setup sized on the global route,
 it overflows 3,156 times (build R of run 028: 3,831) and misses setup by 182.1 ps after repair, on the east request
-outputs, whose wires the router put on M2 in the channel beside the E slice. The slice was rebuilt in run 029 with its chains stitched again after its tree (904 lockup latches, one at every change of leaf net) and routed clean; scan shift through its 8 chains passes on its netlist. Its whole `signoff run --record` was still running when this state was committed: 25 checks had passed (among them slack in every mode and corner, electrical, drc, lvs, ir, equiv, gatesim, bench and coverage), none had failed, and mutants had no result yet, so the slice is not yet signed off again.
+outputs, whose wires the router put on M2 in the channel beside the E slice. The slice was rebuilt in run 029 with its chains stitched again after its tree (904 lockup latches, one at every change of leaf net) and routed clean; scan shift through its 8 chains passes on its netlist. Its whole `signoff run --record` gives SIGNOFF PASS (27 checks, setup +12.1 ps and hold +2.0 ps in every mode and corner, runs/029 and runs/signoff.csv), so the slice is signed off again with the chains that the flow now builds.
 The slice of run 021 repairs its scan-enable nets to a tighter limit at global route,
 routes clean in 65 minutes, and its whole `signoff run --record` gives SIGNOFF PASS (runs/021). Its worst slew is
 295.4 ps against the library's 320 ps, setup +5.1 ps and hold +5.5 ps in every mode and corner, and static IR 0.385%.
@@ -80,8 +80,8 @@ on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 1.176 ns, every mode | routed and extracted: +5.1 ps worst, TNS 0 (sign-off timing passes in every mode and corner) | runs/021 |
-| hold, slice | 8 ps uncertainty, SS and FF | +5.5 ps worst (sign-off, every mode and corner) | runs/021 |
+| core clock at SS, slice | 1.176 ns, every mode | routed and extracted: +12.1 ps worst, TNS 0 (sign-off timing passes in every mode and corner; run 021: +5.1 ps) | runs/029 |
+| hold, slice | 8 ps uncertainty, SS and FF | +2.0 ps worst (sign-off, every mode and corner; run 021: +5.5 ps) | runs/029 |
 | core clock at SS, top | 1.176 ns | old RTL, routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20); crossings and corner registers in the RTL, global route before repair: -210.3 ps; with the inner lanes' bands moved, -199.7 ps on the slice's tree views; current RTL, build S, after setup sizing at global route: -182.1 ps (east request outputs): **open** | runs/022, 023, 024, 025, 029 |
 | hold, top | SS and FF | sign-off on the trial route: passes at SS and FF, -0.2 ps at TT on one scan input: **open** | runs/022 |
 | top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations; new RTL: 6,096 overflow at global route (run 024), 3,053 with the inner lanes' bands moved (run 025, on the slice's tree views); 28,385 violations after two detailed-route iterations of that build; current RTL, build S: 3,156 overflow at global route, no detailed route: **open** | runs/022, 023, 024, 025, 029 |
@@ -101,7 +101,7 @@ on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee
 | no control output unknown after reset | four-state simulation | passes on the RTL, with the final slice netlist of run 021 and with the synthesized top of the current RTL, alone and with the final slice netlist of run 025; the stall on run 022's final netlists was a zero-delay clock race of the flop models, not an unknown, and the flop models now switch 10 ps after the clock; the current RTL has no final top netlist yet: **open** | `make fourstate`, runs/021, 022, 025 |
 | IR drop | 0.4% slice, 2.0% top | slice 0.385% VDD, 0.185% VSS; top 2.27% VDD, 2.94% VSS at the bumps (sign-off `ir`, run 022); on the 50 um checkerboard bump array of run 026, 1.84% VDD and 1.91% VSS by the same method on the grid stage's database without the top's own cells (an estimate; run 024's denser array gave 1.39% and 1.48%): **open** | runs/021, 022, 024, 026 |
 | scan shift, BIST through the TAP | every chain, every macro | on the final netlists of both levels (run 022): shift passes through the 12 unit chains (110,451 shifts, 0 errors), and BIST reports each of two faulty macros alone | `make scan-shift-top`, `make bist-netlist`, runs/022 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv), again with the same figures on the rebuild of run 025; the rebuild of run 029 with its chains stitched on the tree has no whole result yet (25 checks passed, none failed, mutants still running, when this state was committed). Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, a whole run with `--record` on the routed slice of run 021 (27 checks pass; setup +5.1 ps, hold +5.5 ps, worst slew 295.4 ps; runs/signoff.csv), again with the same figures on the rebuild of run 025; and SIGNOFF PASS again on the rebuild of run 029 with its chains stitched on the tree (27 checks; setup +12.1 ps, hold +2.0 ps). Top, build P without drc, mutants and coverage: 15 checks pass, 10 fail (size, equiv, rtl, gatesim, routing, lvs, ir, slack, clocks, electrical); equiv passes since, with the slices' scan inputs held in the comparison: **open** | runs/021, 022 |
 
 Closed in this state: the slice's RTL, the bench (twelve runs pass, coverage above the bar at both levels),
 the Murphi models and the hub model (`make model`), the slice of run 021 to GDS with its views, its static IR drop and SIGNOFF PASS, the
