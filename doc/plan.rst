@@ -639,7 +639,7 @@ Pins
      - 1,106
      - M4
    * - east
-     - returned rows (141) beside the channel south of the E slice, requests and credits (64) beside the channel north of it
+     - returned rows (141) beside the channel south of the E slice, requests and credits (64) beside the E slice's northern 51 um, where the slice leaves M6 free outside its macro corner
      - 205
      - M4
    * - south
@@ -858,8 +858,10 @@ The pooled ports and the east inputs are registered in the edge channels next
 to their pins. The next register is in the slice or the island, one cycle
 away. The request outputs have no register in the east edge channel. They
 leave from the arbiter's output registers at the east end of the island's
-rows and cross the E slice to their pins, with no repeater between (design
-review Q16). The lookup pins reach only their lane's lookup port registers
+rows and cross the E slice on M6 to their pins, with no repeater between
+(design review Q16). Their pins therefore face the part of the slice that is
+free on M6. Facing the channel north of the slice, the router ran them along
+the channel on M2, whose resistance made the longest crossing 182 ps late. The lookup pins reach only their lane's lookup port registers
 beside them, and ``lookup_ready`` and ``lookup_credit`` leave from registers
 there (design review Q20). The clock latency to the registers that drive output
 pins counts against the output budgets. The request outputs have 501 ps for

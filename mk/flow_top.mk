@@ -122,7 +122,7 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.md5
 # DETAILED ROUTE
 # The router's result depends on its thread count, so the stage always runs
 # on the same number.
-TOP_ROUTE_THREADS := 6
+TOP_ROUTE_THREADS := 12
 
 .PHONY: top-route
 top-route: $(TOP_BUILD)/route.odb ## Detailed route and antenna check

@@ -292,9 +292,9 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 
 # PINS
 # Every port is placed by script on a track of its edge. West: eight lanes of
-# lookup and pooled ports from south to north. East: returned rows and
-# requests facing the channels beside the east slice. South: clock, reset,
-# TAP and scan around the die's centre line.
+# lookup and pooled ports from south to north. East: returned rows facing
+# the channel south of the east slice, requests facing the slice itself.
+# South: clock, reset, TAP and scan around the die's centre line.
 proc port_bits {pattern} {
   set bits {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -422,8 +422,45 @@ proc ordered_names {pattern} {
   return [lmap entry [lsort -index 0 [lsort -integer -index 1 $names]] {lindex $entry 2}]
 }
 
+# The request pins face the part of the east slice that the slice leaves free
+# on M6 (outside its macro corner), so that the outputs from the arbiter take
+# the straight M6 route over the slice. Facing the channel north of the slice,
+# one output ran 222 um on M2 along the channel and missed by 182.1 ps after
+# repair (run record 029).
+foreach entry $slices {
+  lassign $entry index inst
+  if {[lrange [lindex $ring $index] 0 1] eq {2 1}} {
+    set east_slice $inst
+    set east_bottom [dict get $location $index y]
+  }
+}
+set flipped [expr {[$east_slice getOrient] in {MX R180}}]
+set covered {}
+foreach obstruction [$slice_master getObstructions] {
+  if {[[$obstruction getTechLayer] getName] eq "M6"} {
+    set low [expr {$flipped ? $slice_height - [$obstruction yMax] : [$obstruction yMin]}]
+    set high [expr {$flipped ? $slice_height - [$obstruction yMin] : [$obstruction yMax]}]
+    lappend covered [list $low $high]
+  }
+}
+set free_low 0
+set free_high 0
+set cursor 0
+foreach span [concat [lsort -integer -index 0 $covered] [list [list $slice_height $slice_height]]] {
+  lassign $span low high
+  if {$low - $cursor > $free_high - $free_low} {
+    set free_low $cursor
+    set free_high $low
+  }
+  set cursor [expr {max($cursor, $high)}]
+}
+if {$free_high - $free_low < 20 * $dbu} {
+  error "the east slice has no band free on M6 for the request wires"
+}
+puts "request pins face the east slice's free M6 band at [um [expr {$east_bottom + $free_low}]] to [um [expr {$east_bottom + $free_high}]] um"
+
 set east_step [expr {5 * $pitch}]
-foreach {pattern low high} [list row_* $row0_top $row1_bottom request_* $row1_top $row2_bottom] {
+foreach {pattern low high} [list row_* $row0_top $row1_bottom request_* [expr {$east_bottom + $free_low}] [expr {$east_bottom + $free_high}]] {
   set names [ordered_names $pattern]
   set centre [expr {($low + $high) / 2}]
   place_edge_pins $names east [on_track [expr {$centre - [llength $names] * $east_step / 2}]] $east_step
