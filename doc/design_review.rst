@@ -582,8 +582,11 @@ and a miss ratio below 1/4.
        east end of the island's rows, 27 um nearer the pins, and after the
        tree the request outputs meet setup (-10.0 ps before the move). The
        plan's latency table now follows the RTL, with the arbiter's output
-       registers driving the pins in cycle 8.
-     - Run record 019, with timing after routing not measured.
+       registers driving the pins in cycle 8. The request pins face the
+       E slice's northern band, which the slice leaves free on M6, so the
+       outputs cross the slice on M6 (run record 030).
+     - Run record 019, with timing after routing not measured; run record
+       030, at global route.
        ``test=latency``: ``request_latency_cycles`` 8 for the plan's table.
    * - Q17
      - The tree stage balances every clock wire with M5's resistance, but

@@ -148,9 +148,9 @@ Scan
   lockup latches: the 904 of the eight slice chains that each one passes,
   one at each change of leaf net in the slice's tree, and a DLLx1 on the
   launching slice's clock net at each of the seven hops between slices. Chains 8 to 11 are the top's own,
-  3,026 to 3,027 flops, with a lockup latch at each of their 640 changes of
-  leaf net in the clock tree. These figures are from the chain report of
-  the top's tree database of run 029.
+  3,026 to 3,027 flops, with a lockup latch at every change of leaf net in
+  the clock tree (645 latches over 641 leaf nets). These figures
+  are from the chain check of the top's tree database of run 030.
 * ``make scan-report-top`` writes the chain description
   (``build/scaup_emb/scan_chains.txt``: each chain's ports and length, every
   flop in order with its polarity and clock net, and the lockup latches)

@@ -22,10 +22,13 @@ run state and status cross between `tck` and `clk` as one request and one answer
 stitched again on the clock tree's leaf nets with a lockup latch at every change (run 027); every bump stands 50 um
 from every other (run 026). The bench checks each of these, and each check was seen to fail on the RTL before the
 repair. `make bench` passes every run, and `signoff run --only lock,design,bench,mutants,coverage` passes all five
-checks on the current bench (run 029). The latest layout of the top is build S of run 029 (`e0f60fd`, to global route
-and its repair only): with no cells in the island's rows west of the keep-out and setup sized on the global route,
-it overflows 3,156 times (build R of run 028: 3,831) and misses setup by 182.1 ps after repair, on the east request
-outputs, whose wires the router put on M2 in the channel beside the E slice. The slice was rebuilt in run 029 with its chains stitched again after its tree (904 lockup latches, one at every change of leaf net) and routed clean; scan shift through its 8 chains passes on its netlist. Its whole `signoff run --record` gives SIGNOFF PASS (27 checks, setup +12.1 ps and hold +2.0 ps in every mode and corner, runs/029 and runs/signoff.csv), so the slice is signed off again with the chains that the flow now builds.
+checks on the current bench (run 029). The latest layout of the top is build T of run 030 (`9830e79`, on the final
+views of the slice signed off in run 029): with the request pins facing the E slice's band that is free on M6, the
+request outputs cross the slice on M6, and after setup sizing and hold repair at global route setup misses by 13.5 ps
+at one endpoint, with hold +5.3 ps at SS and +2.4 ps at FF (build S of run 029: -182.1 ps). Its global route still
+overflows 2,626 times (build S: 3,156), 1,847 of them where the west lanes and the W column slices' corner pins enter
+the island beside the keep-out, and its detailed route, started to see how it converges, left 99,058 violations after
+the first iteration and was stopped in the second. The top is not routed. The slice was rebuilt in run 029 with its chains stitched again after its tree (904 lockup latches, one at every change of leaf net) and routed clean; scan shift through its 8 chains passes on its netlist. Its whole `signoff run --record` gives SIGNOFF PASS (27 checks, setup +12.1 ps and hold +2.0 ps in every mode and corner, runs/029 and runs/signoff.csv), so the slice is signed off again with the chains that the flow now builds.
 The slice of run 021 repairs its scan-enable nets to a tighter limit at global route,
 routes clean in 65 minutes, and its whole `signoff run --record` gives SIGNOFF PASS (runs/021). Its worst slew is
 295.4 ps against the library's 320 ps, setup +5.1 ps and hold +5.5 ps in every mode and corner, and static IR 0.385%.
@@ -75,16 +78,16 @@ sign-off `3a0a09c` (run 021); the top's build P of run 022, its route, GDS and o
 placement on at `b5a404a` on the synthesis of `ebc6c2a`, with the sign-off configuration of `d07cd40`, and trial A
 on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee` (third), to global route; the top's build of run 024 at `f819b89` with the grid of `969d46e`, to global route; the top's build of run 021 `671f30e` (its repair stage and route trial at the commit that adds record 021), its floorplan, placement and tree before that
 `5c06083` with the tree of `d992de6` (run 019), `5dc8057` (run 018), `4480102` (run 017), `1a293f6` (run 016),
-`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the slice's rebuild and sign-off at `bef1160` (run 025); the top's builds C and D of run 025 on the slice's tree views, at `bef1160` and with the bands of `225ca8b` (the picture is build D's), and its build M at `225ca8b` on the routed slice's views; the top's build R of run 028 at `bb88333` on the slice's tree views, and the slice's rebuild to a clean route in the same run; the bump array of run 026 at `3746e59`; the top's tree stage of run 027 at `6837cd9`; the top's build S of run 029 at `e0f60fd` on the tree views of the slice rebuilt in that run, and that slice's rebuild, route and sign-off from the checkout of `f50de62` (its flow is the same at `e0f60fd`); the function checks of run 029 at `f50de62`; the bench's figures at
+`bca80fe` (run 014), `d8b0bd3` (run 007) and `f2e2a8e` (runs 011, 012); the slice's rebuild and sign-off at `bef1160` (run 025); the top's builds C and D of run 025 on the slice's tree views, at `bef1160` and with the bands of `225ca8b` (the picture is build D's), and its build M at `225ca8b` on the routed slice's views; the top's build R of run 028 at `bb88333` on the slice's tree views, and the slice's rebuild to a clean route in the same run; the bump array of run 026 at `3746e59`; the top's tree stage of run 027 at `6837cd9`; the top's build S of run 029 at `e0f60fd` on the tree views of the slice rebuilt in that run, and that slice's rebuild, route and sign-off from the checkout of `f50de62` (its flow is the same at `e0f60fd`); the function checks of run 029 at `f50de62`; the top's build T of run 030 at `9830e79` on the final views of run 029's slice; the bench's figures at
 `a6d614a`, and its new checks on the repaired RTL in `make bench` at `f50de62` (every run passes).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns, every mode | routed and extracted: +12.1 ps worst, TNS 0 (sign-off timing passes in every mode and corner; run 021: +5.1 ps) | runs/029 |
 | hold, slice | 8 ps uncertainty, SS and FF | +2.0 ps worst (sign-off, every mode and corner; run 021: +5.5 ps) | runs/029 |
-| core clock at SS, top | 1.176 ns | old RTL, routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20); crossings and corner registers in the RTL, global route before repair: -210.3 ps; with the inner lanes' bands moved, -199.7 ps on the slice's tree views; current RTL, build S, after setup sizing at global route: -182.1 ps (east request outputs): **open** | runs/022, 023, 024, 025, 029 |
+| core clock at SS, top | 1.176 ns | old RTL, routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20); crossings and corner registers in the RTL, global route before repair: -210.3 ps; with the inner lanes' bands moved, -199.7 ps on the slice's tree views; current RTL, build S, after setup sizing at global route: -182.1 ps (east request outputs); build T, request pins facing the E slice, on the slice's final views: -13.5 ps after repair at global route, one endpoint: **open** | runs/022, 023, 024, 025, 029, 030 |
 | hold, top | SS and FF | sign-off on the trial route: passes at SS and FF, -0.2 ps at TT on one scan input: **open** | runs/022 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations; new RTL: 6,096 overflow at global route (run 024), 3,053 with the inner lanes' bands moved (run 025, on the slice's tree views); 28,385 violations after two detailed-route iterations of that build; current RTL, build S: 3,156 overflow at global route, no detailed route: **open** | runs/022, 023, 024, 025, 029 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations; new RTL: 6,096 overflow at global route (run 024), 3,053 with the inner lanes' bands moved (run 025, on the slice's tree views); 28,385 violations after two detailed-route iterations of that build; current RTL, build S: 3,156 overflow at global route; build T: 2,626, and 99,058 violations after the first detailed-route iteration (stopped in the second): **open** | runs/022, 023, 024, 025, 029, 030 |
 | skew through the hierarchy | at most 100 ps | final netlists and SPEF of build P: 115.3 ps at SS, 77.4 ps at FF; each slice 74 ps, the top's own registers set the spread: **open** (`make clock-skew`) | runs/022 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.025 (8.197 cycles a lookup, worst slice, at `POOL_LANES` = 4; runs/023) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 9 (runs/023; 8 before the lookup port) | bench `test=latency` |
@@ -95,7 +98,7 @@ on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee
 | top size | about 15,000 cells of its own; sign-off size at most 45,000 | 53,224 cells of the synthesized top, buffers and ties aside (58,281 with them): **open** | runs/022 |
 | slice outline at 53% | 158 x 108 um planned | 212.544 x 146.880 um at 53.0% | runs/005 |
 | SLVT share | at most 32% | slice 18.2% on the routed slice of run 029 (14,241 of 78,101 cells), top none | runs/029 |
-| scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops, 904 lockup latches on the tree's leaf nets; top: chains 8-11 of 3,026 to 3,027 flops with 640 lockup latches, chains 0-7 of 15,765 flops through the 8 slices with 911 latches each, 7 of them between slices (tree databases of run 029) | runs/005, 029 |
+| scan chains | 8 per slice, 4 in the top, equal within two | slice: 8 of 1,970 to 1,971 flops, 904 lockup latches on the tree's leaf nets; top: chains 8-11 of 3,026 to 3,027 flops with 645 lockup latches, chains 0-7 of 15,765 flops through the 8 slices with 911 latches each, 7 of them between slices (slice's tree database of run 029, top's of run 030) | runs/005, 029, 030 |
 | die, ring, channels, keep-out | 1.4:1, 12 um channels, 40 x 40 um keep-out | 684.828 x 486.0 um (1.409:1), channels 10.8 to 11.99 um, keep-out blocked | runs/006 |
 | coverage | 90% of lines and branches | top 99.875% lines, 99.728% branches on the frozen RTL; slice 99.8%, 99.8% | `signoff --only coverage`, runs/019 |
 | no control output unknown after reset | four-state simulation | passes on the RTL, with the final slice netlist of run 021 and with the synthesized top of the current RTL, alone and with the final slice netlist of run 025; the stall on run 022's final netlists was a zero-delay clock race of the flop models, not an unknown, and the flop models now switch 10 ps after the clock; the current RTL has no final top netlist yet: **open** | `make fourstate`, runs/021, 022, 025 |
@@ -120,10 +123,10 @@ Open:
   register spread over the island's middle with one unbuffered gate driving four slices. With a register for each
   island corner (runs/024), the global route misses by 210.3 ps before repair: the reset of the shard credit
   registers beside the east pins (-210.3 ps), the hub's input data (-196.8 ps) and the pooled ports' entries behind
-  the beat register (-167.1 ps). On the current RTL (build S, runs/029), sizing and swaps at global route take setup
-  from -220.0 to -182.1 ps; what is left is the east request outputs, routed on M2 in the channel beside the E slice
-  (-182.1 to -136.3 ps), the BIST reset synchronizer's fanout to `run_mask` (-133.6 ps), and at FF lockup latches'
-  scan paths into the next flop (-26.7 ps). The slew and long-wire repair after global route is still missing (design
+  the beat register (-167.1 ps). On the current RTL, build T (runs/030), with the request pins facing the E slice's band free on M6
+  and on the slice's final views, sizing and swaps at global route take setup from -202.3 to -13.5 ps at one
+  endpoint (the returned-row port register to the north-west corner's register); hold is +5.3 ps at SS and +2.4 ps
+  at FF. 3,561 pins are over the slew limit at that stage, the worst on the unbuffered wires across the W column. The slew and long-wire repair after global route is still missing (design
   review Q21).
 - The top's tree stage on the routed slice's views now ends at -151.3 ps of setup after its hold repair and
   legalization (run 024: -3.9 ps), and the cause was not traced (runs/025). The west edge channel still holds 8,060
@@ -131,7 +134,9 @@ Open:
 - The top's routing (runs/022): 4,121 overflow after 12 global-route iterations (M6 2,601), and 22,004 violations
   after the trial's three detailed-route iterations, with 1,001 shorts in trial A's traced layout. Slew on the
   crossings is not repaired (worst 1,052.6 ps at SS): repair at global route put the repeaters at the column edges
-  and overflowed 34,030 times, so it is hold only now (design review Q21).
+  and overflowed 34,030 times, so it is hold only now (design review Q21). Build T of run 030 overflows 2,626 times at
+  global route, 1,847 of them where the west lanes and the W column slices' corner pins enter the island beside the
+  keep-out, and its detailed route left 99,058 violations after its first iteration.
 - The gate-level bench (runs/022) stopped at the first clock edge on slice assertions that judged state before any
   reset had reached the slice. They now wait until the slice's `rst_n` has been low at four edges in a row (`71a1837`,
   simulation only, the slice's netlist is unchanged), and the `gatesim` check passes 24 of 24 on build P's final
