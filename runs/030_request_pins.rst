@@ -94,9 +94,39 @@ after 30% of its work in 22 minutes, and the run was stopped there, since it
 could not end within this session. A trial from the same database with
 ``TOP_ROUTE_END_ITER=1`` gave the same 99,058 after its first iteration
 (50 minutes, 24.2 GB peak), so the router repeats at a fixed thread count.
+That trial runs two iterations with this setting and left 56,467 violations
+after the second (57 minutes, 26.6 GB peak; run 025's build D: 28,385). Its
+report holds 36,681 markers::
+
+    Detailed route: 36681 violations left
+
+.. list-table::
+   :header-rows: 1
+
+   * - area (x in um)
+     - markers
+   * - west edge channel (x < 12)
+     - 3,380
+   * - W column (12 to 224)
+     - 212
+   * - vertical channel and the strip west of the keep-out (224 to 254)
+     - 8,144
+   * - island east of that, and the east column
+     - 24,945
+
+Of the island's markers, 22,709 lie in x = 250 to 350 um and y = 150 to
+300 um, around the keep-out, and most are on M2 to M4 (shorts, end-of-line
+and metal spacing). So the router's trouble is not the W column, where the
+global route's overflow lies, but the lanes' strip logic and the hub packed
+around the keep-out on the lower layers. The picture
+``runs/img/030_top_trial_route.png`` is this trial route, supply grid hidden;
+the request outputs show as the M6 band over the E slice's northern part.
 
 Not done
 --------
 
 No detailed route of the top is clean, so there is no final top database,
-GDS or sign-off run of the current RTL.
+GDS or sign-off run of the current RTL, and no extracted timing of build T.
+The next build should lower the cell density in the island around the
+keep-out, where the detailed router fails, as well as widen the entry from
+the W column. Neither was tried.

@@ -372,12 +372,12 @@ excluded. A dash marks a figure that the run did not reach.
    * - 030
      - ``9830e79``
      - ``scaup_emb``
-     - top: build T with the request pins facing the E slice, on the slice's final views, to global route and repair; detailed route stopped in its second iteration
+     - top: build T with the request pins facing the E slice, on the slice's final views, to global route and repair; detailed route stopped in its second iteration, and a trial of two iterations
      - -25.7 (tree stage), -202.3 (global route), -13.5 (after repair)
      - -139.0 (tree stage), -13.5 (after repair)
      - +5.3 (SS), +2.4 (FF)
      - 2,626
-     - 99,058 (after the first detailed-route iteration)
+     - 99,058 after the first detailed-route iteration, 56,467 after the second (trial)
      - -
      - -
      - `030 <030_request_pins.rst>`_

@@ -6,11 +6,12 @@ each), fetch missing rows from remote shards over the east edge, and leave as FP
 level (`scaup_emb`) holds the 8x8 crossbar, the request arbiter, the configuration decoder, memory BIST and an
 IEEE 1149.1 TAP. It is implemented in ASAP7 for 850 MHz.
 
-![routed top](runs/img/025_top_routed.png)
+![routed top](runs/img/030_top_trial_route.png)
 
-The picture is the routed top of run 025 (build D, a trial route stopped after two iterations), supply grid and
-fill hidden: eight slices, drawn as their abstracts, in a ring around the island, the keep-out as the dark square at
-the island's west side, and the top's wires, densest where the west lanes cross the W column and enter the island.
+The picture is the top of run 030 (build T) after two detailed-route iterations of a trial, 56,467 violations left,
+supply grid hidden: eight slices, drawn as their abstracts, in a ring around the island, the keep-out as the dark
+square at the island's west side, and the top's wires, densest where the west lanes cross the W column and enter the
+island. The detailed router's violations lie mostly around the keep-out, on M2 to M4.
 
 ## Status
 
@@ -28,7 +29,8 @@ request outputs cross the slice on M6, and after setup sizing and hold repair at
 at one endpoint, with hold +5.3 ps at SS and +2.4 ps at FF (build S of run 029: -182.1 ps). Its global route still
 overflows 2,626 times (build S: 3,156), 1,847 of them where the west lanes and the W column slices' corner pins enter
 the island beside the keep-out, and its detailed route, started to see how it converges, left 99,058 violations after
-the first iteration and was stopped in the second. The top is not routed. The slice was rebuilt in run 029 with its chains stitched again after its tree (904 lockup latches, one at every change of leaf net) and routed clean; scan shift through its 8 chains passes on its netlist. Its whole `signoff run --record` gives SIGNOFF PASS (27 checks, setup +12.1 ps and hold +2.0 ps in every mode and corner, runs/029 and runs/signoff.csv), so the slice is signed off again with the chains that the flow now builds.
+the first iteration and 56,467 after the second, most of them in the island around the keep-out on M2 to M4. The top
+is not routed. The slice was rebuilt in run 029 with its chains stitched again after its tree (904 lockup latches, one at every change of leaf net) and routed clean; scan shift through its 8 chains passes on its netlist. Its whole `signoff run --record` gives SIGNOFF PASS (27 checks, setup +12.1 ps and hold +2.0 ps in every mode and corner, runs/029 and runs/signoff.csv), so the slice is signed off again with the chains that the flow now builds.
 The slice of run 021 repairs its scan-enable nets to a tighter limit at global route,
 routes clean in 65 minutes, and its whole `signoff run --record` gives SIGNOFF PASS (runs/021). Its worst slew is
 295.4 ps against the library's 320 ps, setup +5.1 ps and hold +5.5 ps in every mode and corner, and static IR 0.385%.
@@ -87,7 +89,7 @@ on run 021's top; the top's builds of run 023 at `a6d614a` (second) and `7ae00ee
 | hold, slice | 8 ps uncertainty, SS and FF | +2.0 ps worst (sign-off, every mode and corner; run 021: +5.5 ps) | runs/029 |
 | core clock at SS, top | 1.176 ns | old RTL, routed (trial, three detailed-route iterations) and extracted, sign-off: setup -368.6 ps in `func`, `capture` and `bist` (1,744 endpoints), on the column and island crossings (design review Q20); crossings and corner registers in the RTL, global route before repair: -210.3 ps; with the inner lanes' bands moved, -199.7 ps on the slice's tree views; current RTL, build S, after setup sizing at global route: -182.1 ps (east request outputs); build T, request pins facing the E slice, on the slice's final views: -13.5 ps after repair at global route, one endpoint: **open** | runs/022, 023, 024, 025, 029, 030 |
 | hold, top | SS and FF | sign-off on the trial route: passes at SS and FF, -0.2 ps at TT on one scan input: **open** | runs/022 |
-| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations; new RTL: 6,096 overflow at global route (run 024), 3,053 with the inner lanes' bands moved (run 025, on the slice's tree views); 28,385 violations after two detailed-route iterations of that build; current RTL, build S: 3,156 overflow at global route; build T: 2,626, and 99,058 violations after the first detailed-route iteration (stopped in the second): **open** | runs/022, 023, 024, 025, 029, 030 |
+| top routing, west column (R11) | the crossing fits M2, M4 and M6 | the crossing fits (1,197 wires on 4,265 usable tracks); 4,121 overflow after 12 global-route iterations (M6 2,601); 22,004 violations after three detailed-route iterations; new RTL: 6,096 overflow at global route (run 024), 3,053 with the inner lanes' bands moved (run 025, on the slice's tree views); 28,385 violations after two detailed-route iterations of that build; current RTL, build S: 3,156 overflow at global route; build T: 2,626, and 99,058 violations after the first detailed-route iteration, 56,467 after the second (trial): **open** | runs/022, 023, 024, 025, 029, 030 |
 | skew through the hierarchy | at most 100 ps | final netlists and SPEF of build P: 115.3 ps at SS, 77.4 ps at FF; each slice 74 ps, the top's own registers set the spread: **open** (`make clock-skew`) | runs/022 |
 | pool rate, `pool_rate_ratio` | at most 1.10 | 1.025 (8.197 cycles a lookup, worst slice, at `POOL_LANES` = 4; runs/023) | bench `test=workload` |
 | isolated miss, west pin to east pin | at most 9 cycles | 9 (runs/023; 8 before the lookup port) | bench `test=latency` |
@@ -136,7 +138,8 @@ Open:
   crossings is not repaired (worst 1,052.6 ps at SS): repair at global route put the repeaters at the column edges
   and overflowed 34,030 times, so it is hold only now (design review Q21). Build T of run 030 overflows 2,626 times at
   global route, 1,847 of them where the west lanes and the W column slices' corner pins enter the island beside the
-  keep-out, and its detailed route left 99,058 violations after its first iteration.
+  keep-out, and its detailed route left 99,058 violations after its first iteration and 56,467 after the second, most in the
+  island around the keep-out on M2 to M4.
 - The gate-level bench (runs/022) stopped at the first clock edge on slice assertions that judged state before any
   reset had reached the slice. They now wait until the slice's `rst_n` has been low at four edges in a row (`71a1837`,
   simulation only, the slice's netlist is unchanged), and the `gatesim` check passes 24 of 24 on build P's final
